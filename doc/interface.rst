@@ -1,0 +1,410 @@
+Newquay-BIN interface
+=====================
+
+The block has a primitive stream on the west edge, an AXI4 write master on
+the east edge, and an AXI4-Lite register slave with its interrupt on the
+south edge. Formats and the tile test are in the Newquay-BIN specification
+(sections Formats and Tile test).
+
+Ports
+-----
+
+Every input is registered at its edge, except ``m_axi_awready`` and
+``m_axi_wready``, which drive only the enables of their output register
+slices. Every output is driven by a register at its edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 1.45 GHz
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register clock, 725 MHz, divided from ``core_clk``, rising edges
+       aligned
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core_clk
+     - synchronous reset of the core, active low; also ARESETn of the
+       AXI4 write master
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - reg_clk
+     - synchronous reset of the registers, active low; also ARESETn of
+       the AXI4-Lite slave
+   * - ``prim_valid``
+     - in
+     - 1
+     - core_clk
+     - primitive valid
+   * - ``prim_ready``
+     - out
+     - 1
+     - core_clk
+     - primitive ready
+   * - ``prim_data``
+     - in
+     - 256
+     - core_clk
+     - primitive or end-of-frame token
+   * - ``m_axi_awaddr``
+     - out
+     - 40
+     - core_clk
+     - block address, 64-byte aligned
+   * - ``m_axi_awvalid``
+     - out
+     - 1
+     - core_clk
+     -
+   * - ``m_axi_awready``
+     - in
+     - 1
+     - core_clk
+     -
+   * - ``m_axi_wdata``
+     - out
+     - 512
+     - core_clk
+     - one block
+   * - ``m_axi_wvalid``
+     - out
+     - 1
+     - core_clk
+     -
+   * - ``m_axi_wready``
+     - in
+     - 1
+     - core_clk
+     -
+   * - ``m_axi_bresp``
+     - in
+     - 2
+     - core_clk
+     -
+   * - ``m_axi_bvalid``
+     - in
+     - 1
+     - core_clk
+     -
+   * - ``m_axi_bready``
+     - out
+     - 1
+     - core_clk
+     -
+   * - ``s_axil_awaddr``
+     - in
+     - 12
+     - reg_clk
+     - byte address; bits 1:0 are ignored
+   * - ``s_axil_awvalid``
+     - in
+     - 1
+     - reg_clk
+     -
+   * - ``s_axil_awready``
+     - out
+     - 1
+     - reg_clk
+     -
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - reg_clk
+     -
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - reg_clk
+     - ignored; every write is a whole word
+   * - ``s_axil_wvalid``
+     - in
+     - 1
+     - reg_clk
+     -
+   * - ``s_axil_wready``
+     - out
+     - 1
+     - reg_clk
+     -
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - reg_clk
+     - OKAY or SLVERR
+   * - ``s_axil_bvalid``
+     - out
+     - 1
+     - reg_clk
+     -
+   * - ``s_axil_bready``
+     - in
+     - 1
+     - reg_clk
+     -
+   * - ``s_axil_araddr``
+     - in
+     - 12
+     - reg_clk
+     - byte address; bits 1:0 are ignored
+   * - ``s_axil_arvalid``
+     - in
+     - 1
+     - reg_clk
+     -
+   * - ``s_axil_arready``
+     - out
+     - 1
+     - reg_clk
+     -
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - reg_clk
+     -
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - reg_clk
+     - OKAY or SLVERR
+   * - ``s_axil_rvalid``
+     - out
+     - 1
+     - reg_clk
+     -
+   * - ``s_axil_rready``
+     - in
+     - 1
+     - reg_clk
+     -
+   * - ``irq``
+     - out
+     - 1
+     - reg_clk
+     - interrupt, active high, a level
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 32
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 32
+     -
+     - scan chain outputs
+
+The AXI4 fields that are not ports are tied at integration: ``AWLEN`` 0,
+``AWSIZE`` 3'b110 (64 bytes), ``AWBURST`` INCR, ``WSTRB`` all ones,
+``WLAST`` 1, and no IDs. ``AWPROT`` and ``ARPROT`` of the AXI4-Lite slave
+are not ports.
+
+Primitive stream
+----------------
+
+A transfer takes place in a cycle in which ``prim_valid`` and
+``prim_ready`` are both high. ``prim_data`` carries a primitive or, with
+bit 176 set, the end-of-frame token. The block takes primitives into the
+core only between frame start and the end-of-frame token. A small input
+buffer can accept a few transfers at other times, then ``prim_ready``
+falls until the next frame starts. ``prim_ready`` is low during a core
+reset and for three cycles after it.
+
+AXI4 write master
+-----------------
+
+Each write is one beat of 64 bytes. The master raises ``m_axi_awvalid``
+and ``m_axi_wvalid`` together for each block, and each channel completes
+on its own handshake. At most 32 writes are outstanding, that is, issued
+on AW and not yet answered on B. ``m_axi_bready`` is high except during a
+core reset. Responses return in order, as AXI4 requires for one ID. The
+order of block writes is free, because every block has its own address
+and completion waits for every response.
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses on the AXI4-Lite slave. Bits
+not listed read as zero, and writes to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 31:16 0x4E51, 15:8 version 0x01, 7:0 ``LANES``
+   * - 0x004
+     - ``CTRL``
+     - WO
+     - 0 ``START`` (write 1); reads as zero
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0 ``BUSY``, 1 ``CORE_RESET``, 2 ``OVERFLOW``, 3 ``ERROR``
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0 ``DONE``, 1 ``OVERFLOW``, 2 ``ERROR``, 3 ``ABORTED``
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - RW
+     - 3:0, one for each bit of ``IRQ_STATUS``
+   * - 0x014
+     - ``LIST_BASE_LO``
+     - RW
+     - 31:6 address bits 31:6
+   * - 0x018
+     - ``LIST_BASE_HI``
+     - RW
+     - 7:0 address bits 39:32
+   * - 0x01C
+     - ``LIST_LIMIT``
+     - RW
+     - 27:0 region size in blocks
+   * - 0x020
+     - ``HEAD_BASE_LO``
+     - RW
+     - 31:6 address bits 31:6
+   * - 0x024
+     - ``HEAD_BASE_HI``
+     - RW
+     - 7:0 address bits 39:32
+   * - 0x028
+     - ``SCREEN``
+     - RW
+     - 12:0 ``WIDTH``, 28:16 ``HEIGHT``, in pixels
+   * - 0x02C
+     - ``BLOCKS_USED``
+     - RO
+     - 28:0 list blocks handed out in the current or last frame
+   * - 0x030
+     - ``ENTRIES_DROPPED``
+     - RO
+     - 31:0 entries dropped by overflow in the current or last frame
+   * - 0x034
+     - ``PRIMS_DISCARDED``
+     - RO
+     - 31:0 primitives discarded (out of range or zero area) in the
+       current or last frame
+   * - 0x038
+     - ``ERROR_ADDR_LO``
+     - RO
+     - 31:0 address bits 31:0 of the first failing write of the frame
+   * - 0x03C
+     - ``ERROR_ADDR_HI``
+     - RO
+     - 7:0 address bits 39:32, 9:8 its B response
+
+Every RW register resets to zero on ``reg_rst_n``. The RO counters and
+error fields belong to the core: they are cleared at frame start and by
+``core_rst_n``, and hold their values after a frame. ``STATUS.OVERFLOW``
+and ``STATUS.ERROR`` describe the current or last frame.
+
+Write and read responses
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave takes a write when both ``s_axil_awvalid`` and
+``s_axil_wvalid`` are high, and answers it on B. It has one write and one
+read in flight at most. A write or read to an address beyond 0x03C, and a
+write to a read-only register, gets SLVERR and changes nothing. A read of
+``CTRL`` returns zero with OKAY.
+
+``START`` is accepted with OKAY when ``STATUS.BUSY`` and
+``STATUS.CORE_RESET`` are both zero. It then sets ``BUSY``, and the core
+takes the frame. Otherwise the write is refused with SLVERR and nothing
+changes. A write to ``CTRL`` with bit 0 clear has no effect and gets OKAY.
+
+``STATUS.BUSY`` is set from an accepted ``START`` until the core reports
+the frame complete or aborted. ``STATUS.CORE_RESET`` is set while the
+core is in reset.
+
+Interrupt
+~~~~~~~~~
+
+``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set. The
+bits of ``IRQ_STATUS`` are set by events and cleared by writing 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - event
+   * - ``DONE``
+     - a frame has completed: every block and the head table are written
+       and every B response has returned
+   * - ``OVERFLOW``
+     - the list region ran out in the current frame
+   * - ``ERROR``
+     - a B response other than OKAY
+   * - ``ABORTED``
+     - a core reset ended a frame that had been accepted, whether or not
+       the core had taken it
+
+When an event and a write that clears its bit fall in one cycle, the event
+wins and the bit stays set.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - consecutive primitives on one macro-tile
+     - entries are appended in arrival order; the tail line is forwarded
+       inside the bank, at full rate
+   * - two lanes on one bank in one cycle
+     - cannot happen: the entries of one cycle come from one window,
+       whose macro-tiles lie in eight different banks
+   * - ``START`` while busy
+     - refused with SLVERR; the running frame is not changed
+   * - ``START`` while the core is in reset
+     - refused with SLVERR
+   * - ``START`` accepted, then a core reset before the core takes it
+     - the start is cleared, ``ABORTED`` is raised, and the core stays
+       idle after the reset
+   * - register write during a frame
+     - takes effect at the next ``START``
+   * - AXI4-Lite read and write to one register in one cycle
+     - both are served; the read returns the value from before the write
+   * - end of frame with writes outstanding
+     - ``DONE`` waits for every B response, the head table included
+   * - list region runs out
+     - see the specification, section Overflow; the frame completes and
+       raises ``DONE`` as well as ``OVERFLOW``
+   * - AXI error response
+     - ``ERROR`` with the first failing address; the frame completes
+   * - primitives after the end-of-frame token
+     - wait on the stream until the next frame starts, and belong to it
+   * - ``core_rst_n`` alone in mid-frame
+     - the frame is lost; the write master drops its outstanding writes
+       (the interconnect is reset with it); registers keep their values;
+       ``ABORTED`` is raised; the next ``START`` runs a fresh frame
+   * - ``reg_rst_n`` alone in mid-frame
+     - registers, interrupt and the AXI4-Lite slave reset; the frame
+       continues on its copied parameters; when it completes, ``BUSY``
+       falls and ``DONE`` is raised
+   * - both resets together
+     - the block returns to its reset state

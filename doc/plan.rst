@@ -1,0 +1,533 @@
+Newquay-BIN specification
+=========================
+
+Newquay-BIN is the two-level macro-tile binner of a mobile tile-based GPU.
+It takes screen-space triangles on a 256-bit valid/ready stream, finds the
+128x128-pixel macro-tiles and the 16x16-pixel tiles inside them that each
+triangle can touch, and appends one entry (primitive ID, 64-bit tile mask)
+for each touched macro-tile to that macro-tile's list in memory. Lists are
+written as 64-byte blocks over a 512-bit AXI4 write master. Software
+controls frames over an AXI4-Lite slave on a clock of half the core rate.
+
+The block is built on ASAP7 with the metal stack cut to M7, at 1.45 GHz,
+with 26 SRAM macros. Ports and registers are in the interface
+specification (Newquay-BIN interface, sections Ports and Registers).
+
+Screen and tiles
+----------------
+
+The screen is at most 4096 x 2048 pixels, which is 32 x 16 macro-tiles.
+
+* A macro-tile is addressed by ``(mx, my)``, ``mx`` in 0..31 and ``my`` in
+  0..15. Its index is ``m = 32*my + mx``.
+* A tile inside a macro-tile is addressed by column ``i`` and row ``j``,
+  both 0..7. Its bit in the tile mask is ``8*j + i``.
+* Pixel ``(P, Q)`` lies in macro-tile ``(P >> 7, Q >> 7)`` and in tile
+  ``((P >> 4) & 7, (Q >> 4) & 7)``.
+* Each frame has its own screen size, ``WIDTH`` and ``HEIGHT`` in pixels.
+  The frame covers ``MTW = min(32, (WIDTH + 127) >> 7)`` columns and
+  ``MTH = min(16, (HEIGHT + 127) >> 7)`` rows of macro-tiles. Macro-tiles
+  outside that range never receive entries. Tiles that lie beyond the
+  screen inside a partly covered macro-tile can be set in a mask, and the
+  consumer ignores them.
+
+Formats
+-------
+
+Primitive
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - notes
+   * - 31:0
+     - ``prim_id``
+     - copied into every entry
+   * - 55:32
+     - ``x0``
+     - signed 16.8 fixed point, pixels
+   * - 79:56
+     - ``y0``
+     -
+   * - 103:80
+     - ``x1``
+     -
+   * - 127:104
+     - ``y1``
+     -
+   * - 151:128
+     - ``x2``
+     -
+   * - 175:152
+     - ``y2``
+     -
+   * - 176
+     - ``eof``
+     - end-of-frame token; every other field is ignored
+   * - 255:177
+     - reserved
+     - ignored
+
+The accepted coordinate range is -8192.0 <= x, y < 8192.0 pixels, which is
+a raw value in ``[-2**21, 2**21)``. A primitive with any coordinate outside
+that range is discarded and counted in ``PRIMS_DISCARDED``. A primitive
+whose signed area is zero is also discarded and counted there.
+
+Entry
+~~~~~
+
+An entry is 96 bits: ``prim_id`` in bits 31:0 and the tile mask in bits
+95:32. Entries of one macro-tile are kept in the order in which their
+primitives arrived on the stream. The primitive ID plays no part in that
+order.
+
+List block
+~~~~~~~~~~
+
+A list block is 512 bits, one AXI beat, written at
+``LIST_BASE + 64*index``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 96k+95 : 96k (k = 0..4)
+     - entry k, valid for k < ``count``
+   * - 507:480
+     - ``next``: index of the next block of the list; in a last block, the
+       block's own index
+   * - 510:508
+     - ``count``: number of valid entries, 0 to 5
+   * - 511
+     - ``last``: set in the last block of a list
+
+Entry slots at or above ``count`` are written as zero. A block that is not
+the last has ``count = 5``. The last block has ``count`` 0 to 5. A count of
+0 occurs when a block filled with the list's last entry: the full block
+already links to the next index, so that block is written empty at the end
+of the frame.
+
+Tail line
+~~~~~~~~~
+
+The tail line is the block that a macro-tile is filling. It has the list
+block's format, with its own index in ``next`` until it is written. A tail
+line is held in the tail cache or in a bank's merge register, never in
+memory, until it is full or the frame ends.
+
+Head table
+~~~~~~~~~~
+
+The head table has 512 words of 32 bits (2 KiB), written at the end of a
+frame as 32 blocks, block ``k`` at ``HEAD_BASE + 64*k``. Block ``k`` holds
+the words of macro-tiles ``16k`` to ``16k + 15``, word ``w`` in bits
+``32w+31 : 32w``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 27:0
+     - index of the first block of the list
+   * - 30:28
+     - zero
+   * - 31
+     - valid: the macro-tile has a list in this frame
+
+A macro-tile without a list has a word of zero.
+
+Queue tag
+~~~~~~~~~
+
+Each entry of the block queue carries a 29-bit tag beside its 512 bits of
+data: bit 28 is the kind (0 list block, 1 head block) and bits 27:0 the
+index (block index, or head block number 0 to 31). The tags are held in
+flops, because the block fills both queue macros.
+
+Tile test
+---------
+
+Each of the three edges gives a 64-bit mask. The three masks are ANDed.
+The tests are conservative: a tile that the triangle touches is never left
+out of the mask. A tile near an edge that the triangle misses can be set.
+
+Edge setup
+~~~~~~~~~~
+
+Raw coordinates are in units of 1/256 pixel. Edge ``e`` runs from vertex
+``a`` to vertex ``b``, with (e, a, b) = (0, 1, 2), (1, 2, 0), (2, 0, 1).
+
+::
+
+   A_e = y_a - y_b                       23-bit signed
+   B_e = x_b - x_a                       23-bit signed
+   C_e = -(A_e * x_a + B_e * y_a)        45-bit signed
+   D   = A_0 * x_0 + B_0 * y_0 + C_0     signed area, doubled
+
+If ``D = 0`` the primitive is discarded. If ``D < 0``, ``A``, ``B`` and
+``C`` of all three edges are negated, so that the inside of every edge is
+where its edge function is not negative.
+
+The edge function at integer pixel ``(P, Q)`` is
+
+::
+
+   E_e(256 P, 256 Q) = 256 * (A_e P + B_e Q) + C_e
+
+and, because ``A_e P + B_e Q`` is an integer, ``E_e >= 0`` exactly when
+
+::
+
+   F_e(P, Q) = A_e P + B_e Q + (C_e >>> 8) >= 0
+
+where ``>>>`` is an arithmetic shift (floor division by a power of two).
+Every test below works on ``F``.
+
+Bounding box
+~~~~~~~~~~~~
+
+``xmin``, ``xmax``, ``ymin`` and ``ymax`` are the raw minimum and maximum
+of the three vertices. The macro-tile range is
+
+::
+
+   mx_lo = max(0, xmin >>> 15)       mx_hi = min(MTW - 1, xmax >>> 15)
+   my_lo = max(0, ymin >>> 15)       my_hi = min(MTH - 1, ymax >>> 15)
+
+A primitive with ``mx_lo > mx_hi`` or ``my_lo > my_hi`` is off the screen
+and makes no entry. It is not counted as discarded.
+
+First level: macro-tiles
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each macro-tile in the range, the edge value at its origin is exact
+(38-bit signed):
+
+::
+
+   M_e = A_e * (128 mx) + B_e * (128 my) + (C_e >>> 8)
+
+The macro-tile passes edge ``e`` when the edge function at its corner
+furthest inside the edge is not negative:
+
+::
+
+   M_e + 128 * max(A_e, 0) + 128 * max(B_e, 0) >= 0
+
+A macro-tile that fails any edge makes no entry.
+
+Second level: tiles
+~~~~~~~~~~~~~~~~~~~
+
+Each edge is brought to a reduced precision. The shift ``s_e`` is the
+smallest value in 0..11 for which both ``A_e >>> s_e`` and
+``B_e >>> s_e`` lie in [-2048, 2047].
+
+::
+
+   A'_e = A_e >>> s_e                            12-bit signed
+   B'_e = B_e >>> s_e                            12-bit signed
+   cx_e = 16 if A_e >= 0 else 0                  trivial-reject corner
+   cy_e = 16 if B_e >= 0 else 0
+   X_e[i] = A'_e * (16 i + cx_e),  i = 0..7      20-bit signed
+   Y_e[j] = B'_e * (16 j + cy_e),  j = 0..7      20-bit signed
+
+For each macro-tile that passes the first level, the reduced edge value is
+
+::
+
+   R_e = (M_e >>> s_e) + (256 if s_e > 0 else 0)
+
+saturated to [-2**20, 2**20 - 1] (21-bit signed). Tile ``(i, j)`` passes
+edge ``e`` when
+
+::
+
+   R_e + Y_e[j] + X_e[i] >= 0
+
+evaluated without overflow (23 bits). The mask of the macro-tile has bit
+``8j + i`` set when the tile passes all three edges. A macro-tile whose
+mask is zero makes no entry.
+
+Why the reduced test never drops a touched tile: write
+``A_e = 2**s A'_e + a`` with ``0 <= a < 2**s``, and likewise ``b`` for
+``B_e``. For the corner offsets ``u = 16i + cx`` and ``v = 16j + cy``,
+both in 0..128,
+
+::
+
+   F_e = 2**s (A'_e u + B'_e v) + M_e + a u + b v
+      <= 2**s (A'_e u + B'_e v) + M_e + (2**s - 1) * 256
+
+so ``F_e >= 0`` implies ``A'_e u + B'_e v + (M_e >>> s) + 256 >= 0`` when
+``s > 0``, and the test is exact when ``s = 0``. Saturation does not change
+a result, because ``|A'_e u + B'_e v|`` is below ``2**19``. The extra
+margin is at most 256 reduced units, about a quarter pixel, since
+``max(|A'|, |B'|) >= 1024`` whenever ``s > 0``.
+
+The walker's first level is exact and the second level is a superset of
+the exact tile test, so the AND of both never rejects a tile that an exact
+test accepts. The exact tile test accepts every tile that the closed
+triangle overlaps.
+
+Pipeline and throughput
+-----------------------
+
+Every stage is a valid/ready stage, and no stall travels across the block
+as one net. With ``LANES`` lanes, the block accepts one primitive a cycle
+and writes ``LANES`` macro-tile entries a cycle, when each primitive
+touches at most ``LANES`` macro-tiles inside one window and the entries of
+a cycle fall in different banks.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``nqb_prim_in``
+     - input register and skid buffer; passes primitives to setup only
+       between a frame start and the end-of-frame token
+   * - ``nqb_edge_setup``
+     - range check, edge equations, orientation, bounding box, shifts and
+       tile terms, pipelined
+   * - ``nqb_mt_walk``
+     - visits the bounding box in windows, makes the first-level test and
+       issues up to ``LANES`` macro-tiles a cycle with ``R_e``
+   * - ``nqb_lane``
+     - second-level test of one macro-tile a cycle, 192 comparisons
+   * - ``nqb_xbar``
+     - routes each lane's entry to its bank, in primitive order
+   * - ``nqb_merge_bank``
+     - appends entries to tail lines, one entry a cycle, and sweeps its
+       tails at the end of a frame
+   * - ``nqb_block_alloc``
+     - hands out block indices up to ``LIST_LIMIT``
+   * - ``nqb_block_queue``
+     - row flush buses, 64-block queue with bypass, tags in flops
+   * - ``nqb_axi_wr``
+     - AXI4 write master, output register slices, outstanding writes,
+       error capture
+   * - ``nqb_frame_ctrl``
+     - frame start, drain, head table, completion, overflow
+   * - ``nqb_reg_axil``
+     - AXI4-Lite slave, registers and interrupt on ``reg_clk``
+
+Windows and banks
+~~~~~~~~~~~~~~~~~
+
+The walker visits the windows of 4 x 2 macro-tiles, aligned so that a
+window holds ``mx`` 4w..4w+3 and ``my`` 2v..2v+1, that meet the bounding
+box, in raster order. Inside a window it issues the macro-tiles that pass
+the first level, up to ``LANES`` in a cycle. A primitive whose passing
+macro-tiles lie in one window and number at most ``LANES`` leaves the
+walker in one cycle.
+
+Macro-tile ``(mx, my)`` belongs to bank ``{my[0], mx[1:0]}`` and is line
+``{my[3:1], mx[4:2]}`` of that bank's tail cache. Every window maps to
+eight different banks, so the entries issued in one cycle never meet in a
+bank. Banks 0 to 3 form row 0 and banks 4 to 7 row 1.
+
+Throughput workload
+~~~~~~~~~~~~~~~~~~~
+
+The throughput workload is a stream of at least 14,000 triangles. Each
+triangle touches exactly ``LANES`` macro-tiles, all in one window and so in
+different banks. 32 triangles are sent on each footprint, and footprints
+follow in raster order over the 4096 x 2048 screen, starting again at the
+top left when the screen is used up. The AXI slave is always ready. The
+footprints, as macro-tile offsets from the footprint's origin, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - footprint
+     - origins
+   * - 2
+     - (0,0) (1,0)
+     - ``mx`` even
+   * - 3
+     - (0,0) (1,0) (0,1)
+     - ``mx`` even, ``my`` even
+   * - 4
+     - (0,0) (1,0) (0,1) (1,1)
+     - ``mx`` even, ``my`` even
+   * - 5
+     - (0,0) (1,0) (2,0) (0,1) (1,1)
+     - ``mx`` a multiple of 4, ``my`` even
+
+Both rates are measured over a steady window of at least 8,192 cycles
+that leaves out the first and last 1,024 cycles of the stream and the
+end-of-frame sweep. The primitive rate must reach 950 a thousand cycles,
+and the entry rate 950 a thousand cycles for each lane.
+
+Frames
+------
+
+* Software writes ``LIST_BASE``, ``LIST_LIMIT``, ``HEAD_BASE`` and
+  ``SCREEN``, then ``START``. The register side copies these values into
+  a command when ``START`` is accepted, and the core copies the command
+  into its own flops at frame start. A register write after ``START``
+  applies to the next frame.
+* Frame start clears every tail valid flop and merge register, restarts
+  the block count at index 0 and clears the frame's counters.
+* Primitives are taken from the stream only between frame start and the
+  end-of-frame token. Primitives that arrive after the token, or before
+  ``START``, wait on the stream and belong to the next frame. They do not
+  keep the core busy.
+* The first entry of a macro-tile in a frame allocates its first block and
+  sets its head. Each entry is inserted into the macro-tile's tail line.
+  When a tail line is full, a new index is allocated, written into the full
+  block's ``next`` field, and the full block is written to memory. The new
+  tail line is empty and has the new index.
+* The end-of-frame token passes behind the last entries through every
+  bank. Each bank then writes every valid tail line as a last block, an
+  empty one too. The 32 head table blocks follow. ``DONE`` and its
+  interrupt are raised when the B response of every write of the frame
+  has returned.
+* Block indices are handed out from 0 up, each at most once in a frame.
+  The order in which indices go to macro-tiles, and the order of the block
+  writes, depend on timing and are free. Every block is written exactly
+  once.
+
+Overflow
+~~~~~~~~
+
+The region holds ``LIST_LIMIT`` blocks. Overflow happens only when every
+one of the ``LIST_LIMIT`` indices of the frame has been handed out and one
+more is needed.
+
+* When a tail line fills and no index is left, the full block is written
+  with ``last`` set, and the macro-tile's list is closed.
+* When the first entry of a macro-tile finds no index, the macro-tile gets
+  no list and its head word stays zero.
+* Every later entry for a closed or missing list is dropped and counted in
+  ``ENTRIES_DROPPED``.
+* ``OVERFLOW`` and its interrupt are raised, and the frame drains to its
+  end as usual. Nothing waits for memory, so the block cannot deadlock.
+
+Which macro-tiles lose entries near the limit depends on timing. Every
+list is then a prefix of the list that an unlimited region would give, the
+number of blocks used equals ``LIST_LIMIT``, and the entries written plus
+``ENTRIES_DROPPED`` equal the entries made.
+
+Write errors
+~~~~~~~~~~~~
+
+A B response other than OKAY sets ``ERROR``, records the address of the
+first failing write of the frame and its response in ``ERROR_ADDR``, and
+raises the interrupt. The frame still completes and raises ``DONE``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - macro
+     - count
+     - organisation
+   * - tail cache
+     - fakeram7_64x256
+     - 16
+     - 8 banks of two macros (low and high half of a 512-bit line), 64
+       lines each
+   * - list heads
+     - fakeram7_64x28
+     - 8
+     - one for each bank, next to its merge slice
+   * - block queue
+     - fakeram7_64x256
+     - 2
+     - 64 blocks of 512 bits, low and high half
+
+All are single-port, behind the wrappers ``nqb_sram_64x256`` and
+``nqb_sram_64x28``. The kit ships no simulation model for these macros,
+so the project keeps its own in ``sim/``. A read returns the addressed word
+after the clock edge and holds it until the next read. A write does not
+change the read data. The Liberty of the macros has only a typical view,
+so every SRAM timing figure in this document is an estimate, and timing
+derates the macros by 10%.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup / hold uncertainty
+     - insertion delay
+   * - ``core_clk``
+     - 689.655 ps
+     - 20 / 8 ps
+     - at most 380 ps
+   * - ``reg_clk``
+     - 1379.31 ps
+     - 40 / 8 ps
+     - at most 450 ps
+
+``reg_clk`` is divided from ``core_clk`` by the GPU's clock controller,
+and both arrive with rising edges aligned. Paths between them are timed
+in one core period. Commands from the register side and status from the
+core are held as levels, so neither is lost to the 2:1 ratio.
+
+Resets
+~~~~~~
+
+Both resets are synchronous and active low. Each enters through a
+register and a pipeline of reset flops, three stages in all, so the logic
+behind it leaves reset three cycles of its clock after the port is
+released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - scope
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - aborts the frame, the primitive port and the AXI4 write master
+       (the interconnect is reset with it); clears the core's counters
+       and status; the registers keep their values
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles
+     - resets the registers, the AXI4-Lite slave and the interrupt; a
+       running frame continues on its copied parameters
+
+Both clocks must run during either reset. The minimum length of
+``core_rst_n`` covers its pipeline and the register side's view of the
+core's reset, which needs up to two ``reg_clk`` cycles. While a reset is
+asserted and until its pipeline has cleared, no port behind it accepts a
+transfer: ``prim_ready``, the AXI4-Lite ready outputs and ``m_axi_bready``
+are low and no valid output is raised.
+
+A ``START`` that the register side has accepted but the core has not yet
+taken is cleared when the register side sees the core in reset, and that
+frame is reported as aborted. A core reset during a frame also reports the
+frame as aborted.
+
+Modes
+~~~~~
+
+* ``func``: both clocks at their functional rates, ``scan_en`` held at 0.
+* ``shift``: both clock ports carry the 100 MHz tester clock, clock gates
+  are open through their test enable, and ``scan_en`` shifts the 32 scan
+  chains.
+
+Scan capture runs on the functional clocks and is covered by ``func``
+timing. Each chain holds flops of one clock only, and the chains are
+shared between the two clocks in proportion to their flops, so that the
+lengths are balanced. Every chain starts and ends on an ungated flop near
+the north pins.

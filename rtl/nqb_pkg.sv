@@ -1,0 +1,79 @@
+// Shared parameters and types of the Newquay-BIN binner.
+package nqb_pkg;
+
+  // SIZING
+  localparam int LANES = 4;                  // macro-tiles tested per cycle, 2 to 5
+  localparam int BANKS = 8;
+  localparam int LINES = 64;                 // tail lines per bank
+  localparam int SLOTS = 5;                  // entries per list block
+
+  // FIELD WIDTHS
+  localparam int PRIM_ID_W  = 32;
+  localparam int COORD_W    = 24;            // signed 16.8 pixels
+  localparam int MASK_W     = 64;
+  localparam int MT_W       = 9;             // {my[3:0], mx[4:0]}
+  localparam int INDEX_W    = 28;            // block index
+  localparam int ADDR_W     = 40;
+  localparam int BLOCK_W    = 512;
+  localparam int ENTRY_W    = PRIM_ID_W + MASK_W;
+  localparam int TAG_W      = 29;            // queue tag {kind, index}
+  localparam int EDGE_A_W   = 23;            // A and B of an edge
+  localparam int EDGE_M_W   = 38;            // exact edge value at a macro-tile origin
+  localparam int TERM_W     = 20;            // X and Y tile terms
+  localparam int REDUCED_W  = 21;            // reduced edge value R
+  localparam int SCAN_CHAINS = 32;
+
+  // PRIMITIVE FIELDS
+  localparam int PRIM_EOF_BIT = 176;
+
+  // LIST BLOCK FIELDS
+  localparam int LINK_NEXT_LSB  = 480;
+  localparam int LINK_COUNT_LSB = 508;
+  localparam int LINK_LAST_BIT  = 511;
+
+  // BANK MAPPING
+  function automatic logic [2:0] bank_of(input logic [MT_W-1:0] mt);
+    return {mt[5], mt[1:0]};
+  endfunction
+
+  function automatic logic [5:0] line_of(input logic [MT_W-1:0] mt);
+    return {mt[8:6], mt[4:2]};
+  endfunction
+
+  // ENTRY
+  typedef struct packed {
+    logic [MT_W-1:0]      mt;                // macro-tile {my, mx}
+    logic [PRIM_ID_W-1:0] prim_id;
+    logic [MASK_W-1:0]    mask;
+  } entry_t;
+
+  // FRAME PARAMETERS
+  typedef struct packed {
+    logic [ADDR_W-7:0]  list_base;           // address bits 39:6
+    logic [INDEX_W-1:0] list_limit;
+    logic [ADDR_W-7:0]  head_base;           // address bits 39:6
+    logic [12:0]        width;               // pixels
+    logic [12:0]        height;              // pixels
+  } frame_params_t;
+
+  // REGISTER SIDE TO CORE
+  typedef struct packed {
+    logic          start_req;                // level, held until start_ack or core reset
+    frame_params_t params;                   // stable while start_req is high
+  } command_t;
+
+  // CORE TO REGISTER SIDE
+  typedef struct packed {
+    logic               in_reset;            // core logic is in reset
+    logic               start_ack;           // follows start_req once the frame is taken
+    logic               busy;                // frame taken and not complete
+    logic               overflow;            // current or last frame
+    logic               error;               // current or last frame
+    logic [ADDR_W-1:0]  error_addr;
+    logic [1:0]         error_resp;
+    logic [INDEX_W:0]   blocks_used;
+    logic [31:0]        entries_dropped;
+    logic [31:0]        prims_discarded;
+  } core_status_t;
+
+endpackage
