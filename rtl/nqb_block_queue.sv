@@ -1,0 +1,281 @@
+// Row flush buses and the 64-block queue in front of the write master.
+module nqb_block_queue
+  import nqb_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst,
+  input  logic                            test_enable,
+  // banks
+  input  logic [BANKS-1:0]                flush_valid,
+  input  logic [BANKS-1:0][BLOCK_W-1:0]   flush_block,
+  input  logic [BANKS-1:0][INDEX_W-1:0]   flush_index,
+  output logic [BANKS-1:0]                flush_ready,
+  // head table
+  input  logic                            head_valid,
+  input  logic [BLOCK_W-1:0]              head_block,
+  input  logic [4:0]                      head_number,
+  output logic                            head_ready,
+  // write master
+  output logic                            blk_valid,
+  output logic [BLOCK_W-1:0]              blk_data,
+  output logic [TAG_W-1:0]                blk_tag,
+  input  logic                            blk_take,
+  output logic                            idle
+);
+
+  localparam int ROWS  = 2;
+  localparam int DEPTH = 64;
+
+  // ROW BUSES
+  // Each row is a chain of two stages: the west channel picks between its
+  // two banks, the east channel between the west stage and its own two
+  // banks. Banks 0, 1 (4, 5) sit in the west channel of their row.
+  logic [ROWS-1:0]                a_valid;
+  logic [ROWS-1:0]                b_valid;
+  logic [ROWS-1:0][BLOCK_W-1:0]   b_block;
+  logic [ROWS-1:0][INDEX_W-1:0]   b_index;
+  logic [ROWS-1:0]                b_take;
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    localparam int W0 = 4 * r;             // west channel banks
+    localparam int W1 = 4 * r + 1;
+    localparam int E0 = 4 * r + 2;         // east channel banks
+    localparam int E1 = 4 * r + 3;
+
+    // WEST STAGE
+    logic       a_free;
+    logic       a_move;
+    logic       a_last;                    // bank granted last
+    logic       a_pick;
+    logic       a_load;
+    logic       a_clk;
+
+    assign a_free = ~a_valid[r] | a_move;
+    assign a_pick = (flush_valid[W0] & flush_valid[W1]) ? ~a_last : flush_valid[W1];
+    assign a_load = a_free & (flush_valid[W0] | flush_valid[W1]);
+
+    assign flush_ready[W0] = a_load & ~a_pick;
+    assign flush_ready[W1] = a_load & a_pick;
+
+    nqb_clock_gate u_a_gate (
+      .clk         (clk),
+      .enable      (a_load),
+      .reset       (rst),
+      .test_enable (test_enable),
+      .gated_clk   (a_clk)
+    );
+
+    logic [BLOCK_W-1:0] a_data;
+    logic [INDEX_W-1:0] a_tag;
+
+    always_ff @(posedge a_clk) begin
+      a_data <= a_pick ? flush_block[W1] : flush_block[W0];
+      a_tag  <= a_pick ? flush_index[W1] : flush_index[W0];
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        a_valid[r] <= 1'b0;
+        a_last     <= 1'b0;
+      end else begin
+        a_valid[r] <= a_load | (a_valid[r] & ~a_move);
+        if (a_load) begin
+          a_last <= a_pick;
+        end
+      end
+    end
+
+    // EAST STAGE
+    logic [2:0] b_request;                 // {bank E1, bank E0, west stage}
+    logic [1:0] b_last;
+    logic [2:0] b_grant;
+    logic       b_free;
+    logic       b_load;
+    logic       b_clk;
+
+    assign b_request = {flush_valid[E1], flush_valid[E0], a_valid[r]};
+    assign b_free    = ~b_valid[r] | b_take[r];
+
+    // Round robin over three sources, starting after the last grant.
+    always_comb begin
+      b_grant = '0;
+      case (b_last)
+        2'd0:    b_grant = b_request[1] ? 3'b010 : (b_request[2] ? 3'b100 : {2'b00, b_request[0]});
+        2'd1:    b_grant = b_request[2] ? 3'b100 : (b_request[0] ? 3'b001 : {1'b0, b_request[1], 1'b0});
+        default: b_grant = b_request[0] ? 3'b001 : (b_request[1] ? 3'b010 : {b_request[2], 2'b00});
+      endcase
+    end
+
+    assign b_load = b_free & (|b_request);
+    assign a_move = b_free & b_grant[0];
+
+    assign flush_ready[E0] = b_free & b_grant[1];
+    assign flush_ready[E1] = b_free & b_grant[2];
+
+    nqb_clock_gate u_b_gate (
+      .clk         (clk),
+      .enable      (b_load),
+      .reset       (rst),
+      .test_enable (test_enable),
+      .gated_clk   (b_clk)
+    );
+
+    logic [BLOCK_W-1:0] b_data;
+    logic [INDEX_W-1:0] b_tag;
+
+    always_ff @(posedge b_clk) begin
+      b_data <= b_grant[2] ? flush_block[E1] : (b_grant[1] ? flush_block[E0] : a_data);
+      b_tag  <= b_grant[2] ? flush_index[E1] : (b_grant[1] ? flush_index[E0] : a_tag);
+    end
+
+    assign b_block[r] = b_data;
+    assign b_index[r] = b_tag;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        b_valid[r] <= 1'b0;
+        b_last     <= 2'd2;
+      end else begin
+        b_valid[r] <= b_load | (b_valid[r] & ~b_take[r]);
+        if (b_load) begin
+          b_last <= b_grant[2] ? 2'd2 : (b_grant[1] ? 2'd1 : 2'd0);
+        end
+      end
+    end
+  end
+
+  // NEW BLOCK
+  // Every decision below comes from flops, so the write master's ready
+  // inputs reach no further back than the staging pointers.
+  logic               row_last;
+  logic               new_valid;
+  logic               new_row;               // row chosen when both have a block
+  logic               new_is_head;
+  logic [BLOCK_W-1:0] new_block;
+  logic [TAG_W-1:0]   new_tag;
+
+  assign new_row     = (b_valid[0] & b_valid[1]) ? ~row_last : b_valid[1];
+  assign new_is_head = ~b_valid[0] & ~b_valid[1];
+  assign new_valid   = b_valid[0] | b_valid[1] | head_valid;
+  assign new_block   = new_is_head ? head_block : b_block[new_row];
+  assign new_tag     = new_is_head ? {1'b1, 23'd0, head_number} : {1'b0, b_index[new_row]};
+
+  // QUEUE CONTROL
+  logic [1:0] stage_count;
+  logic       stage_write;                 // entry written next
+  logic       stage_read;                  // entry offered to the master
+  logic       read_pending;                // SRAM output holds an unstaged block
+  logic [5:0] queue_write;
+  logic [5:0] queue_read;
+  logic [6:0] queue_count;
+  logic       room;
+  logic       stage_from_sram;
+  logic       stage_from_new;
+  logic       sram_write;
+  logic       sram_read;
+  logic       take_new;
+
+  assign room            = (stage_count != 2'd2);
+  assign stage_from_sram = read_pending & room;
+  assign stage_from_new  = new_valid & room & ~read_pending;
+  assign sram_write      = new_valid & ~stage_from_new & (queue_count != 7'(DEPTH));
+  assign take_new        = stage_from_new | sram_write;
+  assign sram_read       = ~new_valid & (queue_count != '0) & (~read_pending | stage_from_sram);
+
+  assign b_take[0]  = take_new & ~new_is_head & ~new_row;
+  assign b_take[1]  = take_new & ~new_is_head & new_row;
+  assign head_ready = take_new & new_is_head;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_last     <= 1'b0;
+      stage_count  <= '0;
+      stage_write  <= 1'b0;
+      stage_read   <= 1'b0;
+      read_pending <= 1'b0;
+      queue_write  <= '0;
+      queue_read   <= '0;
+      queue_count  <= '0;
+    end else begin
+      if (take_new && !new_is_head) begin
+        row_last <= new_row;
+      end
+      stage_count  <= stage_count + 2'(stage_from_sram | stage_from_new) - 2'(blk_take);
+      stage_write  <= stage_write ^ (stage_from_sram | stage_from_new);
+      stage_read   <= stage_read ^ blk_take;
+      read_pending <= sram_read | (read_pending & ~stage_from_sram);
+      queue_write  <= queue_write + 6'(sram_write);
+      queue_read   <= queue_read + 6'(sram_read);
+      queue_count  <= queue_count + 7'(sram_write) - 7'(sram_read);
+    end
+  end
+
+  // QUEUE MEMORY
+  logic [BLOCK_W-1:0] sram_data;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    nqb_sram_64x256 u_sram (
+      .clk   (clk),
+      .ce    (sram_write | sram_read),
+      .we    (sram_write),
+      .addr  (sram_write ? queue_write : queue_read),
+      .wdata (new_block[256*h +: 256]),
+      .rdata (sram_data[256*h +: 256])
+    );
+  end
+
+  // Tags stay in flops because the block fills both macros.
+  logic [DEPTH-1:0][TAG_W-1:0] tag_memory;
+  logic [TAG_W-1:0]            tag_pending;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (sram_write && queue_write == 6'(i)) begin
+        tag_memory[i] <= new_tag;
+      end
+    end
+    if (sram_read) begin
+      tag_pending <= tag_memory[queue_read];
+    end
+  end
+
+  // STAGING
+  logic [1:0][BLOCK_W-1:0] stage_block;
+  logic [1:0][TAG_W-1:0]   stage_tag;
+
+  for (genvar s = 0; s < 2; s++) begin : g_stage
+    logic load;
+    logic stage_clk;
+
+    assign load = (stage_from_sram | stage_from_new) & (stage_write == 1'(s));
+
+    nqb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .reset       (rst),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clk)
+    );
+
+    logic [BLOCK_W-1:0] data;
+
+    always_ff @(posedge stage_clk) begin
+      data <= stage_from_sram ? sram_data : new_block;
+    end
+
+    assign stage_block[s] = data;
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        stage_tag[s] <= stage_from_sram ? tag_pending : new_tag;
+      end
+    end
+  end
+
+  assign blk_valid = (stage_count != '0);
+  assign blk_data  = stage_block[stage_read];
+  assign blk_tag   = stage_tag[stage_read];
+
+  assign idle = ~|a_valid & ~|b_valid & ~blk_valid & ~read_pending & (queue_count == '0);
+
+endmodule
