@@ -1,7 +1,7 @@
 const
   -- Stage 1 also compares with the line leaving the merge register and the
-  -- line waiting in the out register for write-back. Set it false to get the
-  -- compare set of the first plan, which loses entries.
+  -- line waiting in the out register for write-back. Set it false to compare
+  -- with the merge-stage line alone, which loses entries.
   EXTENDED_COMPARE: true;
 
   -- Three lines, because with two the merge and out registers hold both and
@@ -435,6 +435,16 @@ begin
       index := blocks[index].link;
     end;
   end;
+  -- dropped entries of a list all follow its written ones
+  for seq: seq_t do
+    if seq < arrived then
+      if entry_line[seq] = line & dropped[seq] & have_previous then
+        if seq < previous then
+          return false;
+        end;
+      end;
+    end;
+  end;
   return seen = expected;
 end;
 
@@ -547,7 +557,7 @@ invariant "no entry lost or duplicated"
             seq < arrived -> (written_entry[seq] != dropped[seq])
           endforall;
 
-invariant "each list in arrival order, linked, ending in one last block"
+invariant "each list in arrival order, linked, ending in one last block, a prefix of its entries"
   done -> forall line: line_t do list_ok(line) endforall;
 
 invariant "every written block is in a list"

@@ -1,7 +1,7 @@
 const
   -- An empty bank pool takes an index from another bank's pool once the
-  -- allocator is empty. Set it false to get the pools of the first plan,
-  -- which raise OVERFLOW with an index left in a pool.
+  -- allocator is empty. Set it false to keep each pool to its own bank,
+  -- which raises OVERFLOW with an index left in a pool.
   POOL_RECLAIM: true;
 
   -- The core leaves reset only after the register side has seen the reset.
