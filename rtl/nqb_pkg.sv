@@ -76,4 +76,51 @@ package nqb_pkg;
     logic [31:0]        prims_discarded;
   } core_status_t;
 
+  // FRONT END
+  // Setup hands the walker each edge scaled by 2**(11-s), so that the
+  // reduced value R >>> 4 sits at a fixed bit of every sum.
+  localparam int WALK_U_W   = 49;            // scaled edge value at a window origin
+  localparam int WALK_H_W   = 24;            // scaled value >>> 11, clamped
+  localparam int WALK_OFF_W = 33;            // scaled offsets of the window positions
+  localparam int SCALED_W   = 23;            // A and B scaled by 2**(11-s)
+  localparam int COARSE_R_W = 17;            // R >>> 4
+  localparam int COARSE_T_W = 16;            // X/16 and Y/16
+  localparam int WINDOWS    = 8;             // macro-tiles in a 4x2 window
+
+  typedef struct packed {
+    logic [WALK_U_W-1:0]        u0;          // row 0 of the first window
+    logic [WALK_U_W-1:0]        u1;          // row 1 of the first window
+    logic [WALK_H_W-1:0]        h0;
+    logic [WALK_H_W-1:0]        h1;
+    logic [SCALED_W-1:0]        au;
+    logic [SCALED_W-1:0]        bu;
+    logic                       shifted;     // s > 0
+    logic [3:0][WALK_OFF_W-1:0] test_offset; // first-level corner, by column
+    logic [3:1][WALK_OFF_W-1:0] value_offset;
+  } walk_edge_t;
+
+  typedef struct packed {
+    logic                 eof;
+    logic [PRIM_ID_W-1:0] prim_id;
+    logic [2:0]           wx_lo;
+    logic [2:0]           wx_hi;
+    logic [2:0]           wy_lo;
+    logic [2:0]           wy_hi;
+    logic [1:0]           mx_lo;             // column inside the first window
+    logic [1:0]           mx_hi;             // column inside the last window
+    logic                 my_lo;
+    logic                 my_hi;
+    logic                 single_window;
+    walk_edge_t [2:0]     edges;
+  } walk_prim_t;
+
+  // Scaled value >>> 11 clamped to WALK_H_W bits; the offsets added to it stay
+  // below 2**21, so a clamped value gives the same test and saturated R.
+  function automatic logic [WALK_H_W-1:0] walk_clamp(input logic [WALK_U_W-12:0] high);
+    if (high[WALK_U_W-12:WALK_H_W-1] == '0 || high[WALK_U_W-12:WALK_H_W-1] == '1) begin
+      return high[WALK_H_W-1:0];
+    end
+    return {high[WALK_U_W-12], {(WALK_H_W-1){~high[WALK_U_W-12]}}};
+  endfunction
+
 endpackage
