@@ -19,11 +19,11 @@ SKIPPED = ("openlane", "ram", "fakeram.cfg", "constraints.sdc", "README.md")
 
 # The kit's DRC deck checks shapes on every layer, the removed ones too, so it is linked unchanged.
 # The extraction rules index metals by level, not by name; levels 8 to 10 go unused with seven routing layers.
-NAMES_REMOVED_LAYERS_BY_DESIGN = ("drc/asap7.lydrc", "rcx_patterns.rules")
+KEPT_WITH_LAYER_NAMES = ("drc/asap7.lydrc", "rcx_patterns.rules")
 
 OWNED = ".derived"
 
-REMOVED_WORD = re.compile(r"(?<![\w.])(%s)(?![\w])" % "|".join(REMOVED_LAYERS))
+REMOVED_WORD = re.compile(r"(?<!\w)(%s)(?!\w)" % "|".join(REMOVED_LAYERS))
 
 
 class DeriveError(Exception):
@@ -295,7 +295,7 @@ def derive(kit, out_dir):
         for file in files:
             path = os.path.join(root, file)
             relative = os.path.relpath(path, out_dir)
-            if not os.path.islink(path) or relative in NAMES_REMOVED_LAYERS_BY_DESIGN:
+            if not os.path.islink(path) or relative in KEPT_WITH_LAYER_NAMES:
                 continue
             if file.endswith((".tcl", ".mk", ".cfg", ".sdc")):
                 check_clean(relative, open(path).read())
