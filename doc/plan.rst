@@ -153,8 +153,11 @@ Tile test
 ---------
 
 Each of the three edges gives a 64-bit mask. The three masks are ANDed.
-The tests are conservative: a tile that the triangle touches is never left
-out of the mask. A tile near an edge that the triangle misses can be set.
+A tile owns the half-open square [16I, 16I+16) x [16J, 16J+16) of pixels,
+and a triangle touches the tile when the closed triangle and that square
+share a point. The tests are conservative: a tile that the triangle
+touches is never left out of the mask. A tile near an edge that the
+triangle misses can be set.
 
 Edge setup
 ~~~~~~~~~~
@@ -167,7 +170,7 @@ Raw coordinates are in units of 1/256 pixel. Edge ``e`` runs from vertex
    A_e = y_a - y_b                       23-bit signed
    B_e = x_b - x_a                       23-bit signed
    C_e = -(A_e * x_a + B_e * y_a)        45-bit signed
-   D   = A_0 * x_0 + B_0 * y_0 + C_0     signed area, doubled
+   D   = A_0 * x_0 + B_0 * y_0 + C_0     46-bit signed, twice the area
 
 If ``D = 0`` the primitive is discarded. If ``D < 0``, ``A``, ``B`` and
 ``C`` of all three edges are negated, so that the inside of every edge is
@@ -241,16 +244,18 @@ For each macro-tile that passes the first level, the reduced edge value is
 
 ::
 
-   R_e = (M_e >>> s_e) + (256 if s_e > 0 else 0)
+   R_e = min((M_e >>> s_e) + (256 if s_e > 0 else 0), 2**20 - 1)
 
-saturated to [-2**20, 2**20 - 1] (21-bit signed). Tile ``(i, j)`` passes
-edge ``e`` when
+which is 21-bit signed. A macro-tile that passes the first level has
+``M_e >= -128 * (max(A_e, 0) + max(B_e, 0))``, so ``R_e`` is never below
+``-2**19`` and needs no lower bound. Tile ``(i, j)`` passes edge ``e``
+when
 
 ::
 
    R_e + Y_e[j] + X_e[i] >= 0
 
-evaluated without overflow (23 bits). The mask of the macro-tile has bit
+evaluated without overflow (22 bits suffice). The mask of the macro-tile has bit
 ``8j + i`` set when the tile passes all three edges. A macro-tile whose
 mask is zero makes no entry.
 
@@ -266,14 +271,17 @@ both in 0..128,
 
 so ``F_e >= 0`` implies ``A'_e u + B'_e v + (M_e >>> s) + 256 >= 0`` when
 ``s > 0``, and the test is exact when ``s = 0``. Saturation does not change
-a result, because ``|A'_e u + B'_e v|`` is below ``2**19``. The extra
+a result, because ``|A'_e u + B'_e v|`` is at most ``2**19``. The extra
 margin is at most 256 reduced units, about a quarter pixel, since
 ``max(|A'|, |B'|) >= 1024`` whenever ``s > 0``.
 
 The walker's first level is exact and the second level is a superset of
 the exact tile test, so the AND of both never rejects a tile that an exact
 test accepts. The exact tile test accepts every tile that the closed
-triangle overlaps.
+triangle touches. The bounding box takes ``xmin >>> 15``, so a triangle
+whose left edge lies exactly on a macro-tile boundary gives no entry to
+the macro-tile on its left. That is consistent with the half-open squares,
+because the triangle covers no point that macro-tile owns.
 
 Pipeline and throughput
 -----------------------

@@ -11,7 +11,6 @@ package nqb_ref_pkg;
   localparam int     MT_COLUMNS  = 32;
   localparam int     MT_ROWS     = 16;
   localparam int     SHIFT_MAX   = 11;
-  localparam longint REDUCED_MIN = -64'sd1048576;  // -2**20
   localparam longint REDUCED_MAX = 64'sd1048575;   // 2**20 - 1
 
   // SETUP RESULT
@@ -157,14 +156,14 @@ package nqb_ref_pkg;
   // SECOND LEVEL
   function automatic longint reduced_value(input ref_edge_t edge_setup, input longint origin);
     longint value = (origin >>> edge_setup.shift) + ((edge_setup.shift > 0) ? 256 : 0);
-    return fit(max2(REDUCED_MIN, min2(REDUCED_MAX, value)), 21, "R");
+    return fit(min2(REDUCED_MAX, value), 21, "R");
   endfunction
 
   function automatic logic [63:0] edge_mask(input ref_edge_t edge_setup, input longint reduced);
     logic [63:0] mask = '0;
     for (int j = 0; j < 8; j++)
       for (int i = 0; i < 8; i++)
-        mask[8 * j + i] = fit(reduced + edge_setup.y_term[j] + edge_setup.x_term[i], 23, "tile sum") >= 0;
+        mask[8 * j + i] = fit(reduced + edge_setup.y_term[j] + edge_setup.x_term[i], 22, "tile sum") >= 0;
     return mask;
   endfunction
 

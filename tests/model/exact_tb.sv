@@ -45,7 +45,7 @@ module exact_tb;
   longint kind_count[KINDS];
   longint shift_count[12];
   longint saturated_high;
-  longint saturated_low;
+  longint lowest_reduced = 0;
   longint first_level_rejects;
   longint empty_masks;
 
@@ -473,14 +473,14 @@ module exact_tb;
         logic [63:0] mask = '1;
         for (int e = 0; e < 3; e++) begin
           longint origin = origin_value(setup.edges[e], mx, my);
-          longint reduced = reduced_value(setup.edges[e], origin);
           longint unclipped = (origin >>> setup.edges[e].shift) + ((setup.edges[e].shift > 0) ? 256 : 0);
           if (!macro_tile_passes(setup.edges[e], origin)) begin
             first_level_rejects++;
             mask = '0;
           end else begin
+            longint reduced = reduced_value(setup.edges[e], origin);
             saturated_high += (unclipped > reduced) ? 1 : 0;
-            saturated_low += (unclipped < reduced) ? 1 : 0;
+            lowest_reduced = (unclipped < lowest_reduced) ? unclipped : lowest_reduced;
             mask &= edge_mask(setup.edges[e], reduced);
           end
         end
@@ -639,8 +639,8 @@ module exact_tb;
     $display("edges by shift 0..11: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", shift_count[0],
              shift_count[1], shift_count[2], shift_count[3], shift_count[4], shift_count[5], shift_count[6],
              shift_count[7], shift_count[8], shift_count[9], shift_count[10], shift_count[11]);
-    $display("edge tests: first level failed %0d, R saturated high %0d and low %0d; macro-tiles with empty mask %0d",
-             first_level_rejects, saturated_high, saturated_low, empty_masks);
+    $display("edge tests: first level failed %0d, R saturated high %0d, lowest R %0d; macro-tiles with empty mask %0d",
+             first_level_rejects, saturated_high, lowest_reduced, empty_masks);
     $display("tiles touched and checked %0d, set tiles bounded %0d, hand checks %0d", tiles_touched,
              tiles_set, hand_checks);
     if (strict_bbox)
