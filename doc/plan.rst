@@ -343,6 +343,55 @@ Macro-tile ``(mx, my)`` belongs to bank ``{my[0], mx[1:0]}`` and is line
 eight different banks, so the entries issued in one cycle never meet in a
 bank. Banks 0 to 3 form row 0 and banks 4 to 7 row 1.
 
+Merge bank
+~~~~~~~~~~
+
+Each bank takes one entry a cycle in two stages. Its tail cache is two
+fakeram7_64x256 macros (low and high half of a line), its valid and
+closed bits are flops, one for each line, and its heads are one
+fakeram7_64x28 macro. These rules were settled by model checking (see the
+note Protocol models):
+
+* Stage 1 compares the entry's line with three lines: the line that the
+  merge register holds after this cycle, the line leaving the merge
+  register in this cycle, and a partial line in the out register that
+  waits for write-back. On a match with either of the last two, that line
+  is forwarded into stage 2 and no SRAM read is made. A full block in the
+  out register is never compared, because its list has moved on to a new
+  tail line.
+* On a miss, stage 1 reads the line from the SRAM if its valid bit is
+  set, and builds an empty line otherwise.
+* Stage 2 selects the SRAM data, the merge register or the forwarded line,
+  inserts the entry into the slot that the count gives, and registers the
+  line. A line that leaves the merge register goes to the out register.
+* The out register is loaded only if it was empty at the start of the
+  cycle. Stage 2 stalls only when it must load a busy out register, and
+  then keeps its line while stage 1 holds and makes no read. When a full
+  block and an eviction both need the out register, the eviction goes
+  first.
+* A stage-1 read has priority on the SRAM port, and a write-back takes the
+  first free cycle. Reads stop when stage 1 is empty or stalled, so the
+  write-back cannot wait for ever.
+* A new list takes its index in stage 1 and a full block takes its link in
+  stage 2, so a bank can need two indices in one cycle.
+* A line's closed bit is set when its full block finds no index. Entries
+  of a closed list are dropped in stage 1, and in stage 2 when the list
+  closed behind them.
+* The end-of-frame token moves the merge register to the out register for
+  write-back. The sweep starts once the merge register is empty, and reads
+  each valid line only when the out register is empty. It sends empty tails
+  as well.
+
+Allocation
+~~~~~~~~~~
+
+Indices are handed out from 0 up to ``LIST_LIMIT - 1``. Small pools of
+prefetched indices can sit beside the banks, but no index may be stranded
+in a pool: when the counter is exhausted, a bank that needs an index takes
+one from another bank's pool. Overflow is raised only when the counter and
+every pool are empty. Pools are refilled only during a frame, and are
+emptied at frame start and core reset.
+
 Throughput workload
 ~~~~~~~~~~~~~~~~~~~
 
@@ -525,6 +574,29 @@ A ``START`` that the register side has accepted but the core has not yet
 taken is cleared when the register side sees the core in reset, and that
 frame is reported as aborted. A core reset during a frame also reports the
 frame as aborted.
+
+Frame handshake
+~~~~~~~~~~~~~~~
+
+The register side and the core exchange levels only:
+
+* The register side raises ``start_req`` for an accepted ``START`` and
+  holds the frame parameters stable with it. It accepts ``START`` only
+  when it sees the core idle and out of reset, has no ``START`` pending,
+  and sees ``start_ack`` low.
+* The core takes the frame when it is idle, out of reset and its own
+  ``start_ack`` is low. It then copies the parameters, raises
+  ``start_ack`` and ``busy``, and starts the frame.
+* The register side drops ``start_req`` when it sees ``start_ack``, and
+  the core drops ``start_ack`` when it sees ``start_req`` low.
+* ``busy`` falls when the frame is complete and stays low until the next
+  frame is taken. The register side raises ``DONE`` on the falling edge
+  that it sees while the core is out of reset. Because ``busy`` is a level
+  and the next ``START`` needs it low, no completion can be missed or
+  counted twice.
+* The register side clears a pending ``start_req`` when it sees the core
+  in reset. The minimum length of ``core_rst_n`` makes sure it does so
+  before the core leaves reset.
 
 Modes
 ~~~~~
