@@ -9,7 +9,7 @@ module nqb_edge_setup
   input  logic [4:0]            frame_mth,
   input  logic                  in_valid,
   input  logic [PRIM_EOF_BIT:0] in_data,
-  input  logic                  advance,        // every stage moves; also the input ready
+  input  logic                  advance,        // every stage moves; also the input ready and the output taken
   output logic                  prim_discard,
   output logic                  out_valid,
   output walk_prim_t            out_prim
@@ -400,8 +400,12 @@ module nqb_edge_setup
     end
   end
 
-  // STAGE 6: WINDOW OFFSETS
+  // WINDOW OFFSETS
+  // The walker registers these beside its window state.
   walk_prim_t walk;
+
+  assign out_valid = s5_valid;
+
   logic [2:0][24:0] corner;
 
   always_comb begin
@@ -435,19 +439,7 @@ module nqb_edge_setup
     end
   end
 
-  logic s6_clk;
-
-  nqb_clock_gate u_s6_gate (
-    .clk         (clk),
-    .enable      (advance & s5_valid),
-    .reset       (rst),
-    .test_enable (test_enable),
-    .gated_clk   (s6_clk)
-  );
-
-  always_ff @(posedge s6_clk) begin
-    out_prim <= walk;
-  end
+  assign out_prim = walk;
 
   // STAGE VALIDS
   always_ff @(posedge clk) begin
@@ -457,14 +449,12 @@ module nqb_edge_setup
       s3_valid  <= 1'b0;
       s4_valid  <= 1'b0;
       s5_valid  <= 1'b0;
-      out_valid <= 1'b0;
     end else if (advance) begin
       s1_valid  <= in_valid;
       s2_valid  <= s1_valid;
       s3_valid  <= s2_valid;
       s4_valid  <= s3_valid;
       s5_valid  <= s4_valid & keep;
-      out_valid <= s5_valid;
     end
   end
 

@@ -5,8 +5,8 @@ module nqb_mt_walk
   input  logic                                  clk,
   input  logic                                  rst,
   input  logic                                  test_enable,
-  input  logic                                  prim_valid,
-  input  walk_prim_t                            prim,
+  input  logic                                  setup_valid,
+  input  walk_prim_t                            setup_prim,
   output logic                                  prim_take,           // setup moves
   output logic                                  lane_advance,
   output logic [LANES-1:0]                      lane_valid,
@@ -33,145 +33,154 @@ module nqb_mt_walk
     return {value[SUM_W-16], {(COARSE_R_W-1){~value[SUM_W-16]}}};
   endfunction
 
-  // Tile terms k * a for k = i or i + 1, by the sign of a: the trivial-reject corner.
-  function automatic logic [7:0][COARSE_T_W-1:0] tile_terms(input logic [A_RED_W-1:0] a);
+  // Odd multiples of a reduced coefficient, registered in place of its eight
+  // tile terms; the terms are picked from them after the register.
+  typedef struct packed {
+    logic                  positive;
+    logic [COARSE_T_W-1:0] one;
+    logic [COARSE_T_W-1:0] three;
+    logic [COARSE_T_W-1:0] five;
+    logic [COARSE_T_W-1:0] seven;
+  } multiples_t;
+
+  function automatic multiples_t multiples_of(input logic [A_RED_W-1:0] a);
+    multiples_t m;
+    m.positive = ~a[A_RED_W-1];
+    m.one      = COARSE_T_W'($signed(a));
+    m.three    = COARSE_T_W'($signed({a, 1'b0})) + COARSE_T_W'($signed(a));
+    m.five     = COARSE_T_W'($signed({a, 2'b0})) + COARSE_T_W'($signed(a));
+    m.seven    = COARSE_T_W'($signed({a, 3'b0})) - COARSE_T_W'($signed(a));
+    return m;
+  endfunction
+
+  // Term i is a * (i + 1) when a is not negative (the trivial-reject corner), else a * i.
+  function automatic logic [7:0][COARSE_T_W-1:0] tile_terms(input multiples_t m);
     logic [8:0][COARSE_T_W-1:0] multiple;
     logic [7:0][COARSE_T_W-1:0] terms;
     multiple[0] = '0;
-    multiple[1] = COARSE_T_W'($signed(a));
-    multiple[2] = COARSE_T_W'($signed({a, 1'b0}));
-    multiple[3] = COARSE_T_W'($signed({a, 1'b0})) + COARSE_T_W'($signed(a));
-    multiple[4] = COARSE_T_W'($signed({a, 2'b0}));
-    multiple[5] = COARSE_T_W'($signed({a, 2'b0})) + COARSE_T_W'($signed(a));
-    multiple[6] = COARSE_T_W'($signed({a, 2'b0})) + COARSE_T_W'($signed({a, 1'b0}));
-    multiple[7] = COARSE_T_W'($signed({a, 3'b0})) - COARSE_T_W'($signed(a));
-    multiple[8] = COARSE_T_W'($signed({a, 3'b0}));
+    multiple[1] = m.one;
+    multiple[2] = {m.one[COARSE_T_W-2:0], 1'b0};
+    multiple[3] = m.three;
+    multiple[4] = {m.one[COARSE_T_W-3:0], 2'b0};
+    multiple[5] = m.five;
+    multiple[6] = {m.three[COARSE_T_W-2:0], 1'b0};
+    multiple[7] = m.seven;
+    multiple[8] = {m.one[COARSE_T_W-4:0], 3'b0};
     for (int i = 0; i < 8; i++) begin
-      terms[i] = a[A_RED_W-1] ? multiple[i] : multiple[i+1];
+      terms[i] = m.positive ? multiple[i+1] : multiple[i];
     end
     return terms;
   endfunction
 
   // PIPELINE CONTROL
   // The group output has a skid register, so every enable below starts from flops.
-  logic advance;
-  logic upstream_advance;
-  logic w2_more;
-  logic skid_valid;
-  logic first;
-  logic last_window;
-  logic last_q;
-  logic busy;
-  logic step;
+  logic       advance;
+  logic       upstream_advance;
+  logic       w2_more;
+  logic       skid_valid;
+  logic       prim_valid;
+  walk_prim_t prim;
+  logic       last_window;
+  logic       busy;
+  logic       step;
 
   assign advance          = ~skid_valid;
   assign upstream_advance = advance & ~w2_more;
-  assign last_window      = first ? prim.single_window : last_q;
   assign busy             = prim_valid & ~last_window;
   assign prim_take        = upstream_advance & ~busy;
   assign step             = upstream_advance & busy;
   assign lane_advance     = advance;
 
   // WINDOW POSITION
+  // Position, row end and last window are loaded with each primitive, so the
+  // step logic starts from flops.
   logic [2:0] wx;
   logic [2:0] wy;
-  logic [2:0] current_wx;
-  logic [2:0] current_wy;
+  logic       row_end;
   logic [2:0] next_wx;
   logic [2:0] next_wy;
-  logic       row_end;
 
-  assign current_wx = first ? prim.wx_lo : wx;
-  assign current_wy = first ? prim.wy_lo : wy;
-  assign row_end    = current_wx == prim.wx_hi;
-  assign next_wx    = row_end ? prim.wx_lo : current_wx + 3'd1;
-  assign next_wy    = row_end ? current_wy + 3'd1 : current_wy;
+  assign next_wx = row_end ? prim.wx_lo : wx + 3'd1;
+  assign next_wy = row_end ? wy + 3'd1 : wy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      first <= 1'b1;
+      prim_valid <= 1'b0;
     end else if (prim_take) begin
-      first <= 1'b1;
-    end else if (step) begin
-      first <= 1'b0;
+      prim_valid <= setup_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step) begin
-      wx     <= next_wx;
-      wy     <= next_wy;
-      last_q <= next_wx == prim.wx_hi && next_wy == prim.wy_hi;
+    if (prim_take) begin
+      wx          <= setup_prim.wx_lo;
+      wy          <= setup_prim.wy_lo;
+      row_end     <= setup_prim.wx_lo == setup_prim.wx_hi;
+      last_window <= setup_prim.single_window;
+    end else if (step) begin
+      wx          <= next_wx;
+      wy          <= next_wy;
+      row_end     <= next_wx == prim.wx_hi;
+      last_window <= next_wx == prim.wx_hi && next_wy == prim.wy_hi;
     end
   end
 
-  // WINDOW EDGE VALUES
-  logic [2:0][WALK_U_W-1:0] window_u0;
-  logic [2:0][WALK_U_W-1:0] window_u1;
-  logic [2:0][WALK_H_W-1:0] window_h0;
-  logic [2:0][WALK_H_W-1:0] window_h1;
+  // PRIMITIVE AND WINDOW EDGE VALUES
+  // The edge values of the primitive register follow the current window, and
+  // the row registers keep the first window of the current row.
+  walk_prim_t               prim_next;
   logic [2:0][WALK_U_W-1:0] row_u0;
   logic [2:0][WALK_U_W-1:0] row_u1;
-  logic [2:0][WALK_U_W-1:0] current_u0;
-  logic [2:0][WALK_U_W-1:0] current_u1;
-  logic [2:0][WALK_H_W-1:0] current_h0;
-  logic [2:0][WALK_H_W-1:0] current_h1;
-  logic [2:0][WALK_U_W-1:0] start_u0;
-  logic [2:0][WALK_U_W-1:0] start_u1;
   logic [2:0][WALK_U_W-1:0] next_u0;
   logic [2:0][WALK_U_W-1:0] next_u1;
-  logic [2:0][WALK_H_W-1:0] next_h0;
-  logic [2:0][WALK_H_W-1:0] next_h1;
 
   always_comb begin
+    prim_next = prim_take ? setup_prim : prim;
     for (int e = 0; e < 3; e++) begin
-      current_u0[e] = first ? prim.edges[e].u0 : window_u0[e];
-      current_u1[e] = first ? prim.edges[e].u1 : window_u1[e];
-      current_h0[e] = first ? prim.edges[e].h0 : window_h0[e];
-      current_h1[e] = first ? prim.edges[e].h1 : window_h1[e];
-      start_u0[e]   = first ? prim.edges[e].u0 : row_u0[e];
-      start_u1[e]   = first ? prim.edges[e].u1 : row_u1[e];
       if (row_end) begin
-        next_u0[e] = start_u0[e] + WALK_U_W'($signed({prim.edges[e].bu, 8'd0}));
-        next_u1[e] = start_u1[e] + WALK_U_W'($signed({prim.edges[e].bu, 8'd0}));
+        next_u0[e] = row_u0[e] + WALK_U_W'($signed({prim.edges[e].bu, 8'd0}));
+        next_u1[e] = row_u1[e] + WALK_U_W'($signed({prim.edges[e].bu, 8'd0}));
       end else begin
-        next_u0[e] = current_u0[e] + WALK_U_W'($signed({prim.edges[e].au, 9'd0}));
-        next_u1[e] = current_u1[e] + WALK_U_W'($signed({prim.edges[e].au, 9'd0}));
+        next_u0[e] = prim.edges[e].u0 + WALK_U_W'($signed({prim.edges[e].au, 9'd0}));
+        next_u1[e] = prim.edges[e].u1 + WALK_U_W'($signed({prim.edges[e].au, 9'd0}));
       end
-      next_h0[e] = walk_clamp(next_u0[e][WALK_U_W-1:11]);
-      next_h1[e] = walk_clamp(next_u1[e][WALK_U_W-1:11]);
+      if (!prim_take) begin
+        prim_next.edges[e].u0 = next_u0[e];
+        prim_next.edges[e].u1 = next_u1[e];
+        prim_next.edges[e].h0 = walk_clamp(next_u0[e][WALK_U_W-1:11]);
+        prim_next.edges[e].h1 = walk_clamp(next_u1[e][WALK_U_W-1:11]);
+      end
     end
   end
 
-  logic window_clk;
+  logic prim_clk;
   logic row_clk;
 
-  nqb_clock_gate u_window_gate (
+  nqb_clock_gate u_prim_gate (
     .clk         (clk),
-    .enable      (step),
+    .enable      (prim_take & setup_valid | step),
     .reset       (rst),
     .test_enable (test_enable),
-    .gated_clk   (window_clk)
+    .gated_clk   (prim_clk)
   );
 
   nqb_clock_gate u_row_gate (
     .clk         (clk),
-    .enable      (step & (first | row_end)),
+    .enable      (prim_take & setup_valid | step & row_end),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (row_clk)
   );
 
-  always_ff @(posedge window_clk) begin
-    window_u0 <= next_u0;
-    window_u1 <= next_u1;
-    window_h0 <= next_h0;
-    window_h1 <= next_h1;
+  always_ff @(posedge prim_clk) begin
+    prim <= prim_next;
   end
 
   always_ff @(posedge row_clk) begin
-    row_u0 <= row_end ? next_u0 : start_u0;
-    row_u1 <= row_end ? next_u1 : start_u1;
+    for (int e = 0; e < 3; e++) begin
+      row_u0[e] <= prim_take ? setup_prim.edges[e].u0 : next_u0[e];
+      row_u1[e] <= prim_take ? setup_prim.edges[e].u1 : next_u1[e];
+    end
   end
 
   // FIRST-LEVEL TEST
@@ -190,10 +199,10 @@ module nqb_mt_walk
 
   always_comb begin
     for (int dx = 0; dx < 4; dx++) begin
-      inside_x[dx] = (current_wx != prim.wx_lo || 2'(dx) >= prim.mx_lo) && (current_wx != prim.wx_hi || 2'(dx) <= prim.mx_hi);
+      inside_x[dx] = (wx != prim.wx_lo || 2'(dx) >= prim.mx_lo) && (wx != prim.wx_hi || 2'(dx) <= prim.mx_hi);
     end
     for (int dy = 0; dy < 2; dy++) begin
-      inside_y[dy] = (current_wy != prim.wy_lo || 1'(dy) >= prim.my_lo) && (current_wy != prim.wy_hi || 1'(dy) <= prim.my_hi);
+      inside_y[dy] = (wy != prim.wy_lo || 1'(dy) >= prim.my_lo) && (wy != prim.wy_hi || 1'(dy) <= prim.my_hi);
     end
     scaled       = '0;
     value_offset = '0;
@@ -203,9 +212,9 @@ module nqb_mt_walk
       pass[p] = inside_x[p%4] & inside_y[p/4] & ~prim.eof;
       for (int e = 0; e < 3; e++) begin
         if (p / 4 == 0) begin
-          scaled = {current_h0[e], current_u0[e][10:0]};
+          scaled = {prim.edges[e].h0, prim.edges[e].u0[10:0]};
         end else begin
-          scaled = {current_h1[e], current_u1[e][10:0]};
+          scaled = {prim.edges[e].h1, prim.edges[e].u1[10:0]};
         end
         if (p % 4 == 0) begin
           value_offset = WALK_OFF_W'({prim.edges[e].shifted, 19'd0});
@@ -250,8 +259,8 @@ module nqb_mt_walk
   always_ff @(posedge w2_clk) begin
     w2_eof     <= prim.eof;
     w2_id      <= prim.prim_id;
-    w2_wx      <= current_wx;
-    w2_wy      <= current_wy;
+    w2_wx      <= wx;
+    w2_wy      <= wy;
     w2_reduced <= reduced;
     for (int e = 0; e < 3; e++) begin
       w2_a[e] <= prim.edges[e].au[SCALED_W-1:SCALED_W-A_RED_W];
@@ -318,6 +327,8 @@ module nqb_mt_walk
   logic                    in_eof;
   logic [PRIM_ID_W-1:0]    in_id;
   logic [2:0][A_RED_W-1:0] in_a;
+  multiples_t [2:0]        row_multiples;
+  multiples_t [2:0]        column_multiples;
   logic                    in_clk;
 
   nqb_clock_gate u_in_gate (
@@ -335,7 +346,7 @@ module nqb_mt_walk
     lane_mt      <= issue_mt;
     lane_reduced <= issue_reduced;
     for (int e = 0; e < 3; e++) begin
-      row_terms[e] <= tile_terms(w2_b[e]);
+      row_multiples[e] <= multiples_of(w2_b[e]);
     end
   end
 
@@ -366,7 +377,7 @@ module nqb_mt_walk
     sum_eof      <= in_eof;
     lane_prim_id <= in_id;
     for (int e = 0; e < 3; e++) begin
-      column_terms[e] <= tile_terms(in_a[e]);
+      column_multiples[e] <= multiples_of(in_a[e]);
     end
   end
 
@@ -375,6 +386,13 @@ module nqb_mt_walk
       sum_valid <= 1'b0;
     end else if (advance) begin
       sum_valid <= in_valid;
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 3; e++) begin
+      row_terms[e]    = tile_terms(row_multiples[e]);
+      column_terms[e] = tile_terms(column_multiples[e]);
     end
   end
 
