@@ -1,0 +1,33 @@
+# Tools of each step: synthesis by gatesyn, layout by laypnr on the
+# OpenROAD-flow-scripts makefile, pictures by openroad.
+GATESYN  ?= gatesyn
+LAYPNR   ?= $(shell command -v laypnr)
+OPENROAD ?= openroad
+POPPY    ?= poppy
+EQCHECK  ?= eqcheck
+
+# SYNTHESIS
+# SYNTH_* names the inputs of one run; see tools/synth.tcl.
+SYNTH_EFFORT ?= medium
+SYNTH_RUN = env NUM_CORES=$(NUM_CORES) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_TOP='$(SYNTH_TOP)' SYNTH_NETLIST='$(SYNTH_NETLIST)' SYNTH_REPORTS='$(SYNTH_REPORTS)' \
+	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_TECH_LEF='$(SYNTH_TECH_LEF)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_INCLUDE='$(SYNTH_INCLUDE)' SYNTH_RTL='$(SYNTH_RTL)' \
+	SYNTH_SDC='$(SYNTH_SDC)' SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' \
+	SYNTH_PERIOD='$(SYNTH_PERIOD)' SYNTH_CLOCK_PORT='$(SYNTH_CLOCK_PORT)' \
+	$(GATESYN) tools/synth.tcl
+
+# LAYOUT
+# Each stage is one call of the flow's do- targets, which skip the flow's
+# own date checks; the project's stamps decide what runs.
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(abspath $(SDC_FILE)) \
+	SYNTH_NETLIST_FILES=$(SYNTH_DIR)/newquay_bin.v \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES)
+
+# A database for openroad and sign-off is DEF, written from the stage's own.
+WRITE_DEF = env DEF_FROM='$(1)' DEF_TO='$(2)' $(LAYPNR) -no_splash -exit scripts/write_def.tcl
+
+# PICTURES AND CHECKS
+OPENROAD_RUN = env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
