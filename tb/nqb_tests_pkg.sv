@@ -1,0 +1,1067 @@
+// Tests of the Newquay-BIN testbench, each selected by +test=NAME.
+package nqb_tests_pkg;
+  import nqb_ref_pkg::*;
+  import nqb_tb_pkg::*;
+  import nqb_bus_pkg::*;
+
+  class bench;
+    virtual nqb_tb_if bus;
+    prim_source       prim;
+    memory_model      memory;
+    register_master   regs;
+    random_source     random;
+    real              period_ns;
+    int               lanes = 4;
+    int               region = 1;            // next free address region
+    logic [3:0]       irq_enable = 0;        // last value written to IRQ_ENABLE
+    int               frame_mark = 0;        // first log entry of the running frame
+    longint           prim_mark = 0;         // primitives accepted before the running frame
+    int               done_mark = 0;         // log size when DONE was seen
+
+    function new(virtual nqb_tb_if tb_bus, input int unsigned seed, input real period);
+      bus = tb_bus;
+      period_ns = period;
+      random = new(seed);
+      prim = new(bus, seed * 7 + 3);
+      memory = new(bus, seed * 3 + 1);
+      regs = new(bus, seed * 5 + 2);
+    endfunction
+
+    // INTERRUPT AND COMPLETION
+    // With only DONE enabled, irq rises exactly at completion, so every write
+    // must have had its response by then.
+    task watch_irq();
+      logic last = 0;
+      forever begin
+        @(posedge bus.reg_clk);
+        if (bus.reg_rst_n && regs.settled() && bus.core_rst_n && memory.settled()) begin
+          if ($isunknown(bus.irq))
+            fail("irq unknown");
+          if (bus.irq && !last && irq_enable == 4'b0001 && !memory.idle())
+            fail($sformatf("DONE raised with %0d writes outstanding", memory.outstanding));
+        end
+        last = bus.irq;
+      end
+    endtask
+
+    // REGISTER ACCESS
+    task reg_write(input logic [11:0] addr, input logic [31:0] data,
+                             input logic [1:0] expected = RESP_OKAY);
+      logic [1:0] resp;
+      regs.write(addr, data, resp);
+      if (regs.write_aborted)
+        fail($sformatf("register write %h stopped by a reset", addr));
+      else if (resp !== expected)
+        fail($sformatf("register write %h = %h: response %b, expected %b", addr, data, resp, expected));
+      if (addr == REG_IRQ_ENABLE && resp === RESP_OKAY)
+        irq_enable = data[3:0];
+    endtask
+
+    task reg_read(input logic [11:0] addr, output logic [31:0] data,
+                            input logic [1:0] expected = RESP_OKAY);
+      logic [1:0] resp;
+      regs.read(addr, data, resp);
+      if (regs.read_aborted)
+        fail($sformatf("register read %h stopped by a reset", addr));
+      else if (resp !== expected)
+        fail($sformatf("register read %h: response %b, expected %b", addr, resp, expected));
+      else if ($isunknown(data))
+        fail($sformatf("register read %h returned %h", addr, data));
+    endtask
+
+    task reg_expect(input logic [11:0] addr, input logic [31:0] expected, input string what);
+      logic [31:0] data;
+      reg_read(addr, data);
+      if (data !== expected)
+        fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, expected));
+    endtask
+
+    task read_results(output results_t results);
+      reg_read(REG_STATUS, results.status);
+      reg_read(REG_IRQ_STATUS, results.irq_status);
+      reg_read(REG_BLOCKS_USED, results.blocks_used);
+      reg_read(REG_ENTRIES_DROPPED, results.entries_dropped);
+      reg_read(REG_PRIMS_DISCARDED, results.prims_discarded);
+      reg_read(REG_ERROR_ADDR_LO, results.error_addr_lo);
+      reg_read(REG_ERROR_ADDR_HI, results.error_addr_hi);
+      results.valid = 1;
+    endtask
+
+    // RESETS
+    task reset_both(input int core_cycles, input int reg_cycles);
+      @(posedge bus.reg_clk);
+      bus.core_rst_n <= 0;
+      bus.reg_rst_n <= 0;
+      prim.withdraw();
+      fork
+        begin
+          repeat (core_cycles) @(posedge bus.core_clk);
+          bus.core_rst_n <= 1;
+        end
+        begin
+          repeat (reg_cycles) @(posedge bus.reg_clk);
+          bus.reg_rst_n <= 1;
+        end
+      join
+      irq_enable = 0;
+      repeat (4) @(posedge bus.reg_clk);
+      prim.resume();
+    endtask
+
+    // Asserted at the next core edge, for exactly the given number of cycles
+    task core_reset(input int cycles, input bit offer_at_release = 1);
+      @(posedge bus.core_clk);
+      bus.core_rst_n <= 0;
+      prim.withdraw();
+      repeat (cycles) @(posedge bus.core_clk);
+      bus.core_rst_n <= 1;
+      if (offer_at_release)
+        prim.resume();
+    endtask
+
+    task reg_reset(input int cycles);
+      @(posedge bus.reg_clk);
+      bus.reg_rst_n <= 0;
+      repeat (cycles) @(posedge bus.reg_clk);
+      bus.reg_rst_n <= 1;
+      irq_enable = 0;
+    endtask
+
+    // FRAMES
+    function frame new_frame(input string name);
+      frame f = new(name);
+      logic [39:0] base = 40'(region) << 33;
+      region = (region % 120) + 1;
+      f.list_base = base + (40'(random.below(1 << 16)) << 6);
+      f.head_base = base + 40'h1_0000_0000 + (40'(random.below(1 << 16)) << 6);
+      return f;
+    endfunction
+
+    task configure(input frame f);
+      reg_write(REG_LIST_BASE_LO, f.list_base[31:0]);
+      reg_write(REG_LIST_BASE_HI, 32'(f.list_base[39:32]));
+      reg_write(REG_LIST_LIMIT, f.list_limit);
+      reg_write(REG_HEAD_BASE_LO, f.head_base[31:0]);
+      reg_write(REG_HEAD_BASE_HI, 32'(f.head_base[39:32]));
+      reg_write(REG_SCREEN, {3'd0, f.height[12:0], 3'd0, f.width[12:0]});
+    endtask
+
+    task push_frame(input frame f);
+      foreach (f.prims[p])
+        prim.push(f.prims[p]);
+      prim.push(make_eof());
+    endtask
+
+    task start_frame(input frame f);
+      frame_mark = memory.log.size();
+      reg_write(REG_CTRL, 32'h1);
+    endtask
+
+    // Waits for DONE through irq; other events are masked once seen.
+    task wait_done(input string name, input longint timeout_cycles);
+      logic [31:0] status;
+      logic [3:0]  enable = irq_enable;
+      longint      start = bus.core_cycle;
+
+      if (enable[IRQ_DONE] == 0)
+        reg_write(REG_IRQ_ENABLE, {28'd0, enable | 4'b0001});
+      forever begin
+        while (bus.irq !== 1'b1 && bus.core_cycle - start < timeout_cycles)
+          @(posedge bus.reg_clk);
+        if (bus.irq !== 1'b1) begin
+          fail($sformatf("%s: no DONE within %0d core cycles; %0d primitives accepted, %0d waiting, %0d writes, %0d outstanding",
+                         name, timeout_cycles, prim.accepted, prim.items.size(), memory.log.size(),
+                         memory.outstanding));
+          break;
+        end
+        reg_read(REG_IRQ_STATUS, status);
+        if ((status[3:0] & irq_enable) == 0)
+          fail($sformatf("%s: irq high with IRQ_STATUS %h and IRQ_ENABLE %h", name, status, irq_enable));
+        if (status[IRQ_DONE])
+          break;
+        reg_write(REG_IRQ_ENABLE, {28'd0, irq_enable & ~status[3:0] | 4'b0001});
+      end
+      done_mark = memory.log.size();
+      if (!memory.idle())
+        fail($sformatf("%s: DONE with %0d writes outstanding", name, memory.outstanding));
+      if (irq_enable != enable)
+        reg_write(REG_IRQ_ENABLE, {28'd0, enable});
+    endtask
+
+    // Checks the frame whose writes lie between frame_mark and done_mark.
+    task check_frame(input frame f, input bit clear = 1, input bit registers = 1);
+      results_t results;
+      logic [31:0] status;
+
+      f.expect_error = 0;
+      for (int w = frame_mark; w < done_mark; w++)
+        if (memory.log[w].resp != RESP_OKAY) begin
+          f.expect_error = 1;
+          f.error_addr = memory.log[w].addr;
+          f.error_resp = memory.log[w].resp;
+          break;
+        end
+      if (registers)
+        read_results(results);
+      else
+        results = '{valid: 0, default: 0};
+      void'(f.check(memory.log, frame_mark, done_mark, results));
+
+      if (clear) begin
+        reg_write(REG_IRQ_STATUS, 32'hF);
+        repeat (3) @(posedge bus.reg_clk);
+        reg_read(REG_IRQ_STATUS, status);
+        if (status != 0)
+          fail($sformatf("%s: IRQ_STATUS %h after clearing", f.name, status));
+        if (bus.irq !== 1'b0)
+          fail($sformatf("%s: irq %b after IRQ_STATUS was cleared", f.name, bus.irq));
+      end
+    endtask
+
+    task run_frame(input frame f, input longint timeout_cycles = 200000);
+      f.predict();
+      configure(f);
+      start_frame(f);
+      push_frame(f);
+      wait_done(f.name, timeout_cycles);
+      check_frame(f);
+    endtask
+
+    // STIMULUS
+    function int raw(input int pixels);
+      return pixels * 256 + int'(random.below(256));
+    endfunction
+
+    // A triangle that covers exactly the workload footprint at (mx, my)
+    function logic [255:0] footprint_prim(input int id, input int mx, input int my);
+      int x = 128 * mx;
+      int y = 128 * my;
+      int jx = int'(random.below(12 * 256));
+      int jy = int'(random.below(12 * 256));
+      int v[6];
+
+      case (lanes)
+        2: v = '{(x + 68) * 256 - jx, (y + 20) * 256 + jy, (x + 188) * 256, (y + 30) * 256,
+                 (x + 123) * 256, (y + 100) * 256 + jx};
+        3: v = '{(x + 68) * 256 + jx, (y + 68) * 256 + jy, (x + 178) * 256, (y + 77) * 256,
+                 (x + 77) * 256, (y + 178) * 256};
+        4: v = '{(x + 68) * 256 + jx, (y + 78) * 256 + jy, (x + 183) * 256 - jy, (y + 108) * 256,
+                 (x + 118) * 256, (y + 188) * 256 - jx};
+        default: v = '{(x + 20) * 256 + jx, (y + 20) * 256 + jy, (x + 360) * 256 - jx, (y + 20) * 256,
+                       (x + 20) * 256, (y + 236) * 256 - jy};
+      endcase
+      if (id % 2 == 1)
+        return make_prim(id, v[0], v[1], v[4], v[5], v[2], v[3]);
+      return make_prim(id, v[0], v[1], v[2], v[3], v[4], v[5]);
+    endfunction
+
+    // Footprint origins in raster order over the whole screen
+    function void footprint_origin(input int number, output int mx, output int my);
+      int step_x = (lanes == 5) ? 4 : 2;
+      int step_y = (lanes == 2) ? 1 : 2;
+      int across = 32 / step_x;
+      int down = 16 / step_y;
+      int k = number % (across * down);
+      mx = (k % across) * step_x;
+      my = (k / across) * step_y;
+    endfunction
+
+    function void add_workload(input frame f, input int count, input int first_id);
+      for (int p = 0; p < count; p++) begin
+        int mx;
+        int my;
+        footprint_origin(p / 32, mx, my);
+        f.add(footprint_prim(first_id + p, mx, my));
+      end
+    endfunction
+
+    // A small triangle inside macro-tile (mx, my)
+    function logic [255:0] tile_prim(input int id, input int mx, input int my);
+      int x = 128 * mx + 8 + int'(random.below(60));
+      int y = 128 * my + 8 + int'(random.below(60));
+      return make_prim(id, raw(x), raw(y), raw(x + 10 + int'(random.below(48))), raw(y + int'(random.below(20))),
+                       raw(x + int'(random.below(20))), raw(y + 12 + int'(random.below(46))));
+    endfunction
+
+    // Mixed sizes, off-screen, degenerate, out-of-range and full-screen triangles
+    function logic [255:0] random_prim(input int id, input int width, input int height);
+      int kind = int'(random.below(100));
+      int cx = random.range(-100, width + 100);
+      int cy = random.range(-100, height + 100);
+      int size;
+      int v[6];
+
+      if (kind < 40)
+        size = random.range(2, 70);
+      else if (kind < 62)
+        size = random.range(70, 500);
+      else if (kind < 66)
+        size = random.range(500, 5000);
+      else
+        size = random.range(4, 200);
+      for (int k = 0; k < 3; k++) begin
+        v[2 * k] = raw(cx + random.range(-size, size));
+        v[2 * k + 1] = raw(cy + random.range(-size, size));
+      end
+      if (kind >= 66 && kind < 69) begin
+        // Covers the whole screen
+        v = '{-7000 * 256, -7000 * 256, 8000 * 256, -6000 * 256, -6000 * 256, 8100 * 256};
+      end
+      else if (kind >= 69 && kind < 76) begin
+        // Off the screen on one side
+        case (random.below(4))
+          0: for (int k = 0; k < 3; k++) v[2 * k] = raw(random.range(-3000, -2));
+          1: for (int k = 0; k < 3; k++) v[2 * k + 1] = raw(random.range(-3000, -2));
+          2: for (int k = 0; k < 3; k++) v[2 * k] = raw(random.range(4100, 8000));
+          default: for (int k = 0; k < 3; k++) v[2 * k + 1] = raw(random.range(2050, 8000));
+        endcase
+      end
+      else if (kind >= 76 && kind < 83) begin
+        // Zero area: a repeated vertex or three points on a line
+        if (random.chance(50)) begin
+          v[4] = v[0];
+          v[5] = v[1];
+        end
+        else begin
+          v[4] = 2 * v[2] - v[0];
+          v[5] = 2 * v[3] - v[1];
+        end
+      end
+      else if (kind >= 83 && kind < 89) begin
+        // One coordinate outside the accepted range
+        int which = int'(random.below(6));
+        v[which] = random.chance(50) ? random.range(2097152, 8388607) : random.range(-8388608, -2097153);
+      end
+      return make_prim(id, v[0], v[1], v[2], v[3], v[4], v[5]);
+    endfunction
+
+    // THROUGHPUT
+    // Entries are counted from the count fields of the list blocks whose W beat
+    // falls in the window. Entries held in tail lines are written only when a
+    // block fills, so the change in tail occupancy across the window, taken from
+    // the model, is added back; otherwise a window that starts and ends at
+    // different fill levels biases the rate by up to 6%.
+    function longint tail_occupancy(input frame f, input longint last_cycle);
+      int unsigned received[MACRO_TILES];
+      longint total = 0;
+      ref_hit_t hits[$];
+      bit discard;
+
+      foreach (received[mt])
+        received[mt] = 0;
+      for (int p = 0; p < f.prims.size(); p++) begin
+        if (prim.accepted_cycles[prim_mark + p] > last_cycle)
+          break;
+        bin_primitive(f.prims[p], f.width, f.height, discard, hits);
+        foreach (hits[h])
+          received[hits[h].mt]++;
+      end
+      foreach (received[mt])
+        total += received[mt] % 5;
+      return total;
+    endfunction
+
+    task measure(input frame f, input longint from_cycle, input longint to_cycle, input bit figures,
+                           output real prims_rate, output real entries_rate);
+      longint prims = 0;
+      longint entries = 0;
+      longint correction;
+      longint span = to_cycle - from_cycle;
+
+      for (int p = 0; p < f.prims.size(); p++) begin
+        longint when = prim.accepted_cycles[prim_mark + p];
+        if (when >= from_cycle && when < to_cycle)
+          prims++;
+      end
+      for (int w = frame_mark; w < done_mark; w++)
+        if (f.in_list_region(memory.log[w].addr) && memory.log[w].w_cycle >= from_cycle &&
+            memory.log[w].w_cycle < to_cycle)
+          entries += memory.log[w].data[510:508];
+      correction = tail_occupancy(f, to_cycle) - tail_occupancy(f, from_cycle);
+      prims_rate = 1000.0 * prims / span;
+      entries_rate = 1000.0 * (entries + correction) / span;
+      $display("[%0t] window of %0d core cycles (%0d to %0d): %0d primitives, %0d entries in written blocks, tail change %0d",
+               $time, span, from_cycle, to_cycle, prims, entries, correction);
+      if (figures) begin
+        $display("FIGURE prims_per_kcycle %0.1f", prims_rate);
+        $display("FIGURE entries_per_kcycle %0.1f", entries_rate);
+        $display("FIGURE lanes %0d", lanes);
+      end
+    endtask
+
+    // START AND ID
+    task read_id();
+      logic [31:0] id;
+      reg_read(REG_ID, id);
+      if (id[31:8] !== 24'h4E5101)
+        fail($sformatf("ID reads %h", id));
+      lanes = id[7:0];
+      if (lanes < 2 || lanes > 5) begin
+        fail($sformatf("ID gives %0d lanes", lanes));
+        lanes = 4;
+      end
+    endtask
+
+    task open_run(input int core_cycles = 24, input int reg_cycles = 12);
+      reset_both(core_cycles, reg_cycles);
+      read_id();
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+    endtask
+
+    // TEST: WORKLOAD
+    task test_workload();
+      frame f;
+      real prims_rate;
+      real entries_rate;
+      longint first;
+      longint last;
+      longint started;
+
+      open_run();
+      f = new_frame("workload");
+      f.list_limit = 1 << 20;
+      add_workload(f, 14336, 1);
+      f.predict();
+      foreach (f.hit_count[p])
+        if (f.hit_count[p] != lanes) begin
+          fail($sformatf("workload primitive %0d touches %0d macro-tiles, not %0d", p, f.hit_count[p], lanes));
+          break;
+        end
+      configure(f);
+      prim_mark = prim.accepted;
+      started = bus.core_cycle;
+      start_frame(f);
+      push_frame(f);
+      wait_done(f.name, 200000);
+      $display("FIGURE cycles %0d", bus.core_cycle - started);
+      check_frame(f);
+
+      first = prim.accepted_cycles[prim_mark];
+      last = prim.accepted_cycles[prim_mark + f.prims.size()];
+      $display("FIGURE window_start_ns %0.1f", (first + 1024) * period_ns);
+      $display("FIGURE window_end_ns %0.1f", (last - 1024) * period_ns);
+      if (last - first - 2048 < 8192)
+        fail($sformatf("workload stream lasted %0d cycles, too short for the window", last - first));
+      measure(f, first + 1024, last - 1024, 1, prims_rate, entries_rate);
+    endtask
+
+    // TEST: RANDOM FRAMES
+    task test_random();
+      frame frames[$];
+      int count = 5;
+
+      open_run();
+      memory.set_pressure(random.range(40, 90), random.range(40, 90), 0, random.range(5, 40));
+      regs.gap_percent = 30;
+      prim.gap_percent = 30;
+      prim.gap_max = 4;
+
+      for (int k = 0; k < count; k++) begin
+        frame f = new_frame($sformatf("random frame %0d", k));
+        int prims = random.range(60, 260);
+        int mode = int'(random.below(10));
+        f.width = (mode == 0) ? random.range(1, 8191) : random.range(1, 4096);
+        f.height = (mode == 1) ? random.range(1, 8191) : random.range(1, 2048);
+        for (int p = 0; p < prims; p++)
+          f.add(random_prim(k * 100000 + p, f.width, f.height));
+        f.predict();
+        f.list_limit = (k == count - 2) ? int'(f.blocks_needed * 2 / 3) + 1 : int'(f.blocks_needed) + random.range(0, 200);
+        frames.push_back(f);
+      end
+
+      // Each frame's registers are written while the previous one runs, and its
+      // primitives wait on the stream behind the previous end-of-frame token.
+      configure(frames[0]);
+      prim_mark = prim.accepted;
+      start_frame(frames[0]);
+      push_frame(frames[0]);
+      for (int k = 0; k < count; k++) begin
+        if (k + 1 < count) begin
+          configure(frames[k + 1]);
+          push_frame(frames[k + 1]);
+        end
+        wait_done(frames[k].name, 200000);
+        check_frame(frames[k]);
+        if (k + 1 < count)
+          start_frame(frames[k + 1]);
+      end
+    endtask
+
+    // TEST: BACK-PRESSURE RECOVERY
+    task test_recovery();
+      frame f;
+      real prims_rate;
+      real entries_rate;
+      longint released;
+      longint last;
+
+      open_run();
+      f = new_frame("recovery");
+      add_workload(f, 9216, 1);
+      f.predict();
+      configure(f);
+      memory.set_pressure(12, 15, 0, 8);
+      prim_mark = prim.accepted;
+      start_frame(f);
+      push_frame(f);
+      repeat (3000) @(posedge bus.core_clk);
+      memory.set_pressure(100, 100, 0, 0);
+      released = bus.core_cycle;
+      if (prim.accepted - prim_mark > f.prims.size() / 2)
+        fail("back-pressure let more than half the stream through");
+      wait_done(f.name, 200000);
+      check_frame(f);
+      last = prim.accepted_cycles[prim_mark + f.prims.size()];
+      measure(f, released + 1024, last - 1024, 0, prims_rate, entries_rate);
+      if (last - released - 2048 < 4096)
+        fail($sformatf("recovery window of %0d cycles is too short", last - released - 2048));
+      if (prims_rate < 950.0 || entries_rate < 950.0 * lanes)
+        fail($sformatf("after back-pressure the rate is %0.1f primitives and %0.1f entries a kcycle",
+                       prims_rate, entries_rate));
+    endtask
+
+    // TEST: LIMITS OF ONE FRAME
+    task test_limits();
+      frame f;
+      frame next;
+      int mx;
+      int my;
+      int lengths[2] = '{30, 32};
+      int pattern[12] = '{0, 2, 0, 0, 2, 2, 0, 2, 0, 2, 2, 0};
+
+      open_run();
+
+      // End of frame after 30 and after 32 primitives on one footprint
+      foreach (lengths[k]) begin
+        f = new_frame($sformatf("%0d on one footprint", lengths[k]));
+        footprint_origin(int'(random.below(64)), mx, my);
+        for (int p = 0; p < lengths[k]; p++)
+          f.add(footprint_prim(p, mx, my));
+        run_frame(f);
+      end
+
+      // Consecutive primitives on one macro-tile, and the bank 0 hazard of
+      // lines 0 and 8: macro-tiles (0,0) and (0,2) alternate in every pattern
+      f = new_frame("one macro-tile and bank 0 lines 0 and 8");
+      for (int p = 0; p < 13; p++)
+        f.add(tile_prim(p, 5, 3));
+      for (int p = 0; p < 60; p++) begin
+        int pick = int'(random.below(8));
+        f.add(tile_prim(100 + p, 0, (pick < 4) ? 0 : (pick < 7) ? 2 : 4));
+      end
+      foreach (pattern[k])
+        f.add(tile_prim(200 + k, 0, pattern[k]));
+      run_frame(f);
+
+      // START in each phase of the end-of-frame sweep, refused until DONE.
+      // A START that meets the end of the sweep may be taken; the frame it
+      // starts runs on the same registers and is finished as an empty one.
+      for (int phase = 0; phase < 6; phase++) begin
+        logic [1:0]  resp;
+        logic [31:0] status;
+        int          refused = 0;
+        bit          raced = 0;
+        frame        empty;
+
+        f = new_frame($sformatf("START during sweep, phase %0d", phase));
+        for (int p = 0; p < 120; p++)
+          f.add(random_prim(p, 4096, 2048));
+        f.predict();
+        configure(f);
+        prim_mark = prim.accepted;
+        start_frame(f);
+        push_frame(f);
+        while (prim.accepted < prim_mark + f.prims.size() + 1)
+          @(posedge bus.core_clk);
+        repeat (phase) @(posedge bus.reg_clk);
+        forever begin
+          reg_read(REG_IRQ_STATUS, status);
+          if (status[IRQ_DONE])
+            break;
+          regs.write(REG_CTRL, 32'h1, resp);
+          if (resp === RESP_OKAY) begin
+            reg_read(REG_IRQ_STATUS, status);
+            if (!status[IRQ_DONE])
+              fail($sformatf("%s: START accepted before DONE", f.name));
+            raced = 1;
+            break;
+          end
+          if (resp !== RESP_SLVERR)
+            fail($sformatf("%s: START during the sweep answered %b", f.name, resp));
+          refused++;
+        end
+        done_mark = memory.log.size();
+        if (!memory.idle())
+          fail($sformatf("%s: DONE with writes outstanding", f.name));
+        $display("[%0t] %s: %0d START writes refused%s", $time, f.name, refused,
+                 raced ? ", the next was taken at DONE" : "");
+        check_frame(f, 1, !raced);
+        if (raced) begin
+          empty = new($sformatf("empty frame after phase %0d", phase));
+          empty.list_base = f.list_base;
+          empty.list_limit = f.list_limit;
+          empty.head_base = f.head_base;
+          empty.predict();
+          frame_mark = done_mark;
+          prim.push(make_eof());
+          wait_done(empty.name, 20000);
+          check_frame(empty);
+        end
+      end
+
+      // Primitives behind the token wait for the next frame
+      f = new_frame("before the waiting frame");
+      next = new_frame("waiting frame");
+      for (int p = 0; p < 40; p++)
+        f.add(random_prim(p, 4096, 2048));
+      for (int p = 0; p < 40; p++)
+        next.add(random_prim(1000 + p, 4096, 2048));
+      f.predict();
+      next.predict();
+      configure(f);
+      start_frame(f);
+      push_frame(f);
+      push_frame(next);
+      wait_done(f.name, 100000);
+      check_frame(f);
+      repeat (200) @(posedge bus.core_clk);
+      if (memory.log.size() != done_mark)
+        fail("writes after DONE before the next START");
+      configure(next);
+      start_frame(next);
+      wait_done(next.name, 100000);
+      check_frame(next);
+    endtask
+
+    // TEST: OVERFLOW
+    task test_overflow();
+      frame f;
+
+      open_run();
+      reg_write(REG_IRQ_ENABLE, 32'hF);
+
+      // Lists closed when full
+      f = new_frame("overflow, small region");
+      for (int p = 0; p < 700; p++)
+        f.add(random_prim(p, 4096, 2048));
+      f.predict();
+      f.list_limit = 300;
+      if (!f.overflows())
+        fail($sformatf("overflow frame needs only %0d blocks", f.blocks_needed));
+      run_frame(f);
+
+      // First entries without a block, under back-pressure
+      memory.set_pressure(50, 60, 0, 20);
+      f = new_frame("overflow, tiny region");
+      for (int p = 0; p < 300; p++)
+        f.add(random_prim(p, 4096, 2048));
+      f.list_limit = 7;
+      run_frame(f);
+
+      // The next frame hands out every index again
+      memory.set_pressure(100, 100, 0, 3);
+      f = new_frame("after overflow");
+      for (int p = 0; p < 200; p++)
+        f.add(random_prim(p, 4096, 2048));
+      f.predict();
+      f.list_limit = int'(f.blocks_needed);
+      run_frame(f);
+    endtask
+
+    // TEST: WRITE ERRORS AND REGISTERS
+    task test_errors();
+      frame f;
+      frame next;
+      logic [31:0] data;
+      logic [31:0] values[int];
+      logic [1:0]  resp;
+      logic [1:0]  read_resp;
+      int          same_cycle = 0;
+      int          gap;
+      logic [11:0] read_only[7] = '{REG_ID, REG_STATUS, REG_BLOCKS_USED, REG_ENTRIES_DROPPED,
+                                    REG_PRIMS_DISCARDED, REG_ERROR_ADDR_LO, REG_ERROR_ADDR_HI};
+      logic [31:0] kept[7];
+
+      open_run();
+      reg_write(REG_IRQ_ENABLE, 32'hF);
+
+      // Error responses on list blocks and on a head block
+      f = new_frame("write errors");
+      for (int p = 0; p < 150; p++)
+        f.add(random_prim(p, 4096, 2048));
+      memory.error_percent = 4;
+      memory.error_addresses.push_back(f.head_base + 64 * 7);
+      memory.set_pressure(70, 70, 0, 12);
+      run_frame(f);
+      memory.error_percent = 0;
+      memory.error_addresses.delete();
+      if (!f.expect_error)
+        fail("no error response was given in the error frame");
+
+      // The next frame starts clean; its registers were written during the last one
+      f = new_frame("after errors");
+      next = new_frame("registers written during a frame");
+      for (int p = 0; p < 100; p++)
+        f.add(random_prim(p, 4096, 2048));
+      for (int p = 0; p < 100; p++)
+        next.add(random_prim(p, 2000, 1000));
+      next.width = 2000;
+      next.height = 1000;
+      f.predict();
+      next.predict();
+      configure(f);
+      start_frame(f);
+      configure(next);
+      push_frame(f);
+      wait_done(f.name, 100000);
+      check_frame(f);
+      reg_expect(REG_ERROR_ADDR_LO, 0, "ERROR_ADDR_LO after a clean frame");
+      reg_expect(REG_ERROR_ADDR_HI, 0, "ERROR_ADDR_HI after a clean frame");
+      start_frame(next);
+      push_frame(next);
+      wait_done(next.name, 100000);
+      check_frame(next);
+
+      // Register file: masks, unmapped addresses and read-only registers
+      values[REG_IRQ_ENABLE] = 32'h0000000F;
+      values[REG_LIST_BASE_LO] = 32'hFFFFFFC0;
+      values[REG_LIST_BASE_HI] = 32'h000000FF;
+      values[REG_LIST_LIMIT] = 32'h0FFFFFFF;
+      values[REG_HEAD_BASE_LO] = 32'hFFFFFFC0;
+      values[REG_HEAD_BASE_HI] = 32'h000000FF;
+      values[REG_SCREEN] = 32'h1FFF1FFF;
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+      foreach (values[addr])
+        if (addr != REG_IRQ_ENABLE)
+          reg_write(12'(addr), 32'hFFFFFFFF);
+      foreach (values[addr])
+        if (addr != REG_IRQ_ENABLE)
+          reg_expect(12'(addr), values[addr], "register of ones");
+      reg_write(REG_IRQ_ENABLE, 32'hFFFFFFFF);
+      reg_expect(REG_IRQ_ENABLE, 32'hF, "IRQ_ENABLE of ones");
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+      reg_expect(REG_CTRL, 0, "CTRL");
+      reg_write(REG_CTRL, 32'hFFFFFFFE);
+      reg_expect(REG_STATUS, 0, "STATUS after CTRL without START");
+      for (int k = 0; k < 12; k++) begin
+        logic [11:0] addr = (k < 4) ? 12'h040 + 12'(4 * k) : 12'(random.range(16, 1023) * 4 + random.below(4));
+        reg_read(addr, data, RESP_SLVERR);
+        reg_write(addr, 32'hFFFFFFFF, RESP_SLVERR);
+      end
+      foreach (read_only[k])
+        reg_read(read_only[k], kept[k]);
+      foreach (read_only[k])
+        reg_write(read_only[k], 32'h5A5A5A5A, RESP_SLVERR);
+      foreach (read_only[k])
+        reg_expect(read_only[k], kept[k], "read-only register after a refused write");
+      reg_read(12'h003, data);
+      if (data[31:8] !== 24'h4E5101)
+        fail($sformatf("address 0x003 reads %h, not ID", data));
+      foreach (values[addr])
+        if (addr != REG_IRQ_ENABLE)
+          reg_expect(12'(addr), values[addr], "register after refused writes");
+
+      // Read and write of one register in one cycle: the read returns the old value
+      for (int k = 0; k < 6; k++) begin
+        logic [31:0] old_value = 32'(random.below(16));
+        logic [31:0] new_value = old_value ^ 32'hF;
+        logic [11:0] addr = (k % 2) ? REG_IRQ_ENABLE : REG_LIST_LIMIT;
+        logic [31:0] mask = (k % 2) ? 32'hF : 32'h0FFFFFFF;
+        logic [31:0] seen;
+
+        if (k % 2 == 0) begin
+          old_value = {4'd0, 28'(random.next())};
+          new_value = {4'd0, 28'(random.next())};
+        end
+        reg_write(addr, old_value);
+        @(posedge bus.reg_clk);
+        gap = regs.gap_percent;
+        regs.gap_percent = 0;
+        fork
+          regs.write(addr, new_value, resp);
+          regs.read(addr, seen, read_resp);
+        join
+        regs.gap_percent = gap;
+        if (regs.write_cycle == regs.read_cycle)
+          same_cycle++;
+        if (seen !== (old_value & mask))
+          fail($sformatf("read presented with a write to %h returned %h, expected the old %h", addr, seen,
+                         old_value & mask));
+        reg_expect(addr, new_value & mask, "register after a simultaneous read");
+      end
+      $display("[%0t] read and write presented together six times, %0d handshakes in one cycle", $time,
+               same_cycle);
+      irq_enable = 0;
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+    endtask
+
+    // TEST: CORE RESET
+    task test_core_reset();
+      frame f;
+      frame next;
+      logic [31:0] data;
+      logic [1:0]  resp;
+
+      open_run(16, 8);
+      reg_write(REG_IRQ_ENABLE, 32'hF);
+      memory.set_pressure(80, 80, 2, 20);
+      prim.gap_percent = 10;
+
+      // Core reset alone in mid-frame, at its minimum length, with the next
+      // frame's first primitive offered in the first cycle after it
+      f = new_frame("aborted frame");
+      next = new_frame("frame after core reset");
+      for (int p = 0; p < 600; p++)
+        f.add(random_prim(p, 4096, 2048));
+      for (int p = 0; p < 80; p++)
+        next.add(random_prim(5000 + p, 4096, 2048));
+      f.predict();
+      next.predict();
+      configure(f);
+      start_frame(f);
+      push_frame(f);
+      while (prim.accepted < 200)
+        @(posedge bus.core_clk);
+      fork
+        core_reset(16, 0);
+        begin
+          repeat (3) @(posedge bus.reg_clk);
+          reg_read(REG_STATUS, data);
+          if (!data[STATUS_CORE_RESET])
+            fail($sformatf("STATUS %h during core reset", data));
+          reg_write(REG_CTRL, 32'h1, RESP_SLVERR);
+        end
+      join
+      prim.flush();
+      foreach (next.prims[p])
+        prim.push(next.prims[p]);
+      prim.resume();
+      frame_mark = memory.log.size();
+      prim_mark = prim.accepted;
+      repeat (8) @(posedge bus.reg_clk);
+      reg_read(REG_STATUS, data);
+      if (data[3:0] !== 4'b0000)
+        fail($sformatf("STATUS %h after an aborted frame", data));
+      reg_read(REG_IRQ_STATUS, data);
+      if (data[3:0] !== 4'b1000)
+        fail($sformatf("IRQ_STATUS %h after an aborted frame, expected ABORTED", data));
+      if (bus.irq !== 1'b1)
+        fail("irq low after ABORTED");
+      reg_expect(REG_LIST_BASE_LO, {f.list_base[31:6], 6'd0}, "LIST_BASE_LO kept through core reset");
+      reg_expect(REG_SCREEN, {3'd0, f.height[12:0], 3'd0, f.width[12:0]}, "SCREEN kept through core reset");
+      reg_expect(REG_BLOCKS_USED, 0, "BLOCKS_USED after core reset");
+      reg_expect(REG_ENTRIES_DROPPED, 0, "ENTRIES_DROPPED after core reset");
+      reg_expect(REG_PRIMS_DISCARDED, 0, "PRIMS_DISCARDED after core reset");
+      reg_write(REG_IRQ_STATUS, 32'hF);
+      repeat (100) @(posedge bus.core_clk);
+      if (memory.log.size() != frame_mark)
+        fail("writes after a core reset before START");
+      configure(next);
+      start_frame(next);
+      prim.push(make_eof());
+      wait_done(next.name, 100000);
+      check_frame(next);
+
+      // START at each core-cycle offset around a core reset: the handshake
+      // moves from before the reset to after its release
+      memory.set_pressure(100, 100, 0, 2);
+      prim.gap_percent = 0;
+      for (int offset = -8; offset < 27; offset++) begin
+        realtime start_time;
+        realtime reset_time;
+        realtime release_time;
+        int      length = 16 + ((offset + 8) % 3);
+        bit      accepted;
+        bit      running;
+
+        f = new_frame($sformatf("frame after START at reset offset %0d", offset));
+        f.predict();
+        configure(f);
+        frame_mark = memory.log.size();
+        @(posedge bus.reg_clk);
+        fork
+          begin
+            repeat (30) @(posedge bus.core_clk);
+            regs.write(REG_CTRL, 32'h1, resp);
+          end
+          begin
+            repeat (30 - offset) @(posedge bus.core_clk);
+            reset_time = $realtime + 2 * period_ns;
+            release_time = reset_time + length * period_ns;
+            core_reset(length, 1);
+          end
+        join
+        start_time = regs.write_time;
+        accepted = (resp === RESP_OKAY);
+        if (resp !== RESP_OKAY && resp !== RESP_SLVERR)
+          fail($sformatf("START around a core reset answered %b", resp));
+        if (!accepted && (start_time < reset_time - period_ns / 4 || start_time > release_time + 12 * period_ns))
+          fail($sformatf("START refused %0.1f core cycles from a core reset of %0d cycles, core idle",
+                         (start_time - reset_time) / period_ns, length));
+        if (accepted && start_time >= reset_time + 8 * period_ns && start_time < release_time)
+          fail($sformatf("START accepted %0.1f core cycles into a core reset",
+                         (start_time - reset_time) / period_ns));
+        while ($realtime < release_time + 16 * period_ns)
+          @(posedge bus.reg_clk);
+        reg_read(REG_STATUS, data);
+        running = data[STATUS_BUSY];
+        if (data[STATUS_CORE_RESET])
+          fail($sformatf("STATUS %h well after a core reset", data));
+        reg_read(REG_IRQ_STATUS, data);
+        if (data[IRQ_DONE])
+          fail($sformatf("IRQ_STATUS %h: DONE without an end-of-frame token", data));
+        if (accepted && start_time < release_time - period_ns / 4) begin
+          if (!data[IRQ_ABORTED] || running)
+            fail($sformatf("START accepted %0.1f core cycles from a core reset of %0d cycles: STATUS BUSY %b, IRQ_STATUS %h, expected aborted",
+                           (start_time - reset_time) / period_ns, length, running, data));
+        end
+        else if (accepted) begin
+          if (data[IRQ_ABORTED] || !running)
+            fail($sformatf("START accepted %0.1f core cycles after a core reset ended: STATUS BUSY %b, IRQ_STATUS %h",
+                           (start_time - release_time) / period_ns, running, data));
+        end
+        else if (data[IRQ_ABORTED] || running)
+          fail($sformatf("START refused: STATUS BUSY %b, IRQ_STATUS %h", running, data));
+        reg_write(REG_IRQ_STATUS, 32'hF);
+
+        // The aborted or refused START leaves the core idle for a fresh one
+        if (memory.log.size() != frame_mark)
+          fail("writes from a frame that had no end-of-frame token");
+        if (!running)
+          start_frame(f);
+        push_frame(f);
+        wait_done(f.name, 20000);
+        check_frame(f);
+      end
+    endtask
+
+    // TEST: REGISTER RESET AND BOTH RESETS
+    task test_reg_reset();
+      frame f;
+      logic [31:0] data;
+      logic [1:0]  resp;
+      logic [11:0] cleared[14] = '{REG_STATUS, REG_BLOCKS_USED, REG_ENTRIES_DROPPED, REG_IRQ_STATUS,
+                                   REG_IRQ_ENABLE, REG_LIST_BASE_LO, REG_LIST_BASE_HI, REG_LIST_LIMIT,
+                                   REG_HEAD_BASE_LO, REG_HEAD_BASE_HI, REG_SCREEN, REG_PRIMS_DISCARDED,
+                                   REG_ERROR_ADDR_LO, REG_ERROR_ADDR_HI};
+
+      open_run(16, 8);
+      memory.set_pressure(90, 90, 0, 10);
+
+      // Register reset alone in mid-frame, with a read in the first cycle after it
+      f = new_frame("frame through a register reset");
+      for (int p = 0; p < 300; p++)
+        f.add(random_prim(p, 4096, 2048));
+      f.predict();
+      configure(f);
+      reg_write(REG_IRQ_ENABLE, 32'hF);
+      start_frame(f);
+      foreach (f.prims[p])
+        prim.push(f.prims[p]);
+      repeat (150) @(posedge bus.core_clk);
+      reg_reset(8);
+      reg_read(REG_ID, data);
+      if (data[31:8] !== 24'h4E5101)
+        fail($sformatf("ID read in the first cycle after a register reset returned %h", data));
+      if (bus.irq !== 1'b0)
+        fail("irq high after a register reset");
+      for (int k = 3; k < 11; k++)
+        reg_expect(cleared[k], 0, "register after register reset");
+      reg_read(REG_STATUS, data);
+      if (data[STATUS_BUSY] !== 1'b1)
+        fail($sformatf("STATUS %h: the running frame is not busy after a register reset", data));
+      reg_write(REG_CTRL, 32'h1, RESP_SLVERR);
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      prim.push(make_eof());
+      wait_done(f.name, 100000);
+      check_frame(f);
+
+      // Register reset at each reg cycle around a START
+      for (int offset = 0; offset < 8; offset++) begin
+        frame g = new_frame($sformatf("START and register reset, offset %0d", offset));
+        g.predict();
+        configure(g);
+        prim_mark = prim.accepted;
+        frame_mark = memory.log.size();
+        @(posedge bus.reg_clk);
+        fork
+          regs.write(REG_CTRL, 32'h1, resp);
+          begin
+            repeat (offset) @(posedge bus.reg_clk);
+            reg_reset(8);
+          end
+        join
+        repeat (4) @(posedge bus.reg_clk);
+        reg_read(REG_STATUS, data);
+        push_frame(g);
+        if (!data[STATUS_BUSY]) begin
+          // Not taken: the token must wait, and a new START runs the frame
+          repeat (300) @(posedge bus.core_clk);
+          if (memory.log.size() != frame_mark)
+            fail($sformatf("%s: writes while STATUS shows idle", g.name));
+          configure(g);
+          start_frame(g);
+        end
+        // A frame that was taken runs on the parameters written before the reset
+        reg_write(REG_IRQ_ENABLE, 32'h1);
+        wait_done(g.name, 20000);
+        check_frame(g);
+      end
+
+      // Both resets together at their minimum lengths, in mid-frame, in both phases
+      for (int phase = 0; phase < 2; phase++) begin
+        f = new_frame($sformatf("both resets, phase %0d", phase));
+        for (int p = 0; p < 200; p++)
+          f.add(random_prim(p, 4096, 2048));
+        configure(f);
+        reg_write(REG_IRQ_ENABLE, 32'hF);
+        start_frame(f);
+        push_frame(f);
+        repeat (100 + phase) @(posedge bus.core_clk);
+        fork
+          core_reset(16, 0);
+          begin
+            if (phase == 1)
+              @(posedge bus.core_clk);
+            reg_reset(8);
+          end
+        join
+        prim.flush();
+        repeat (4) @(posedge bus.reg_clk);
+        foreach (cleared[k])
+          reg_expect(cleared[k], 0, "register after both resets");
+        if (bus.irq !== 1'b0)
+          fail("irq high after both resets");
+        prim.resume();
+        f = new_frame($sformatf("frame after both resets, phase %0d", phase));
+        for (int p = 0; p < 100; p++)
+          f.add(random_prim(p, 4096, 2048));
+        run_frame(f);
+      end
+    endtask
+
+    // SEQUENCE
+    task run(input string test_name);
+      bus.core_rst_n <= 0;
+      bus.reg_rst_n <= 0;
+      fork
+        prim.run();
+        memory.run();
+        regs.run();
+        watch_irq();
+      join_none
+      case (test_name)
+        "workload":   test_workload();
+        "random":     test_random();
+        "recovery":   test_recovery();
+        "limits":     test_limits();
+        "overflow":   test_overflow();
+        "errors":     test_errors();
+        "core_reset": test_core_reset();
+        "reg_reset":  test_reg_reset();
+        default:      fail($sformatf("unknown test %s", test_name));
+      endcase
+    endtask
+  endclass
+
+endpackage
