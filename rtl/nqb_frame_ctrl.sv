@@ -17,7 +17,7 @@ module nqb_frame_ctrl
   output logic [ADDR_W-7:0]             head_base,
   // events
   input  logic                          prim_discard,
-  input  logic [BANKS-1:0]              bank_drop,
+  input  logic [BANKS-1:0][1:0]         bank_drop,     // {stage 2, stage 1}
   input  logic [BANKS-1:0]              bank_overflow,
   input  logic [INDEX_W:0]              blocks_used,
   input  logic                          axi_error,
@@ -183,9 +183,9 @@ module nqb_frame_ctrl
   end
 
   // COUNTERS
-  logic [BANKS-1:0] drop_q;
-  logic             discard_q;
-  logic [3:0]       drop_sum;
+  logic [BANKS-1:0][1:0] drop_q;
+  logic                  discard_q;
+  logic [4:0]            drop_sum;
   logic             overflow;
   logic [31:0]      entries_dropped;
   logic [31:0]      prims_discarded;
@@ -193,7 +193,7 @@ module nqb_frame_ctrl
   always_comb begin
     drop_sum = '0;
     for (int b = 0; b < BANKS; b++) begin
-      drop_sum = drop_sum + 4'(drop_q[b]);
+      drop_sum = drop_sum + 5'(drop_q[b][0]) + 5'(drop_q[b][1]);
     end
   end
 
