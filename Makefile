@@ -1,0 +1,175 @@
+NUM_CORES ?= 4
+export NUM_CORES
+
+BUILD     := $(CURDIR)/build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR  := $(BUILD)/flow
+STAMP     := scripts/stamp.sh
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include platform/platform.mk
+-include model/model.mk
+
+PLATFORM_DIR ?= $(CURDIR)/$(DERIVED_PLATFORM)
+LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
+
+# SOURCES
+RTL_PACKAGE = rtl/nqb_pkg.sv
+RTL_FILES   = $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+SDC_FILE    = constraints/func.sdc
+SDC_FILES   = $(sort $(wildcard constraints/*.sdc))
+
+# SYNTHESIS SETTINGS
+# LVT throughout with SLVT where timing needs it, both at the slow corner.
+# DFFHQx4 has no scan twin, and scan flops come in only at the floorplan.
+SYNTH_VTS      = LVT SLVT
+SYNTH_LIBS     = $(foreach vt,$(SYNTH_VTS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+                 $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram7_64x28.lib
+SYNTH_TECH_LEF = $(wildcard $(PLATFORM_DIR)/lef/*tech*.lef)
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
+SYNTH_INCLUDE  = rtl
+SYNTH_SDC_DIR  = /opt/signoff
+CORE_PERIOD    = 689.655
+
+.PHONY: all synth floorplan place cts route final ci-flow picture
+all: final picture check-floorplan
+
+# SYNTHESIS
+synth: SYNTH_TOP     = newquay_bin
+synth: SYNTH_NETLIST = $(SYNTH_DIR)/newquay_bin.v
+synth: SYNTH_REPORTS = $(SYNTH_DIR)/reports
+synth: SYNTH_RTL     = $(RTL_FILES)
+synth: SYNTH_SDC     = $(SDC_FILE)
+synth: platform
+	@mkdir -p $(SYNTH_DIR)
+	@if $(STAMP) check $(SYNTH_DIR)/synth.stamp $(SYNTH_RTL) $(SDC_FILES) $(SYNTH_LIBS) $(SYNTH_TECH_LEF) \
+	      tools/synth.tcl "dont_use=$(SYNTH_DONT_USE)" "effort=$(SYNTH_EFFORT)"; then \
+	  echo "synth: up to date"; \
+	else \
+	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	  grep -E '^(cells|registers|area|worst slack|total negative slack|cpu)' $(SYNTH_DIR)/synth.log; \
+	  $(STAMP) write $(SYNTH_DIR)/synth.stamp $(SYNTH_RTL) $(SDC_FILES) $(SYNTH_LIBS) $(SYNTH_TECH_LEF) \
+	      tools/synth.tcl "dont_use=$(SYNTH_DONT_USE)" "effort=$(SYNTH_EFFORT)"; \
+	fi
+
+# One unit alone at the full clock, for its cell count and slack:
+# make synth-unit UNIT=nqb_lane CLOCK_PORT=clk
+.PHONY: synth-unit
+synth-unit: SYNTH_TOP     = $(UNIT)
+synth-unit: SYNTH_NETLIST = $(SYNTH_DIR)/units/$(UNIT).v
+synth-unit: SYNTH_REPORTS = $(SYNTH_DIR)/units/$(UNIT)
+synth-unit: SYNTH_RTL     = $(RTL_FILES)
+synth-unit: SYNTH_SDC     =
+synth-unit: SYNTH_PERIOD  = $(CORE_PERIOD)
+synth-unit: SYNTH_CLOCK_PORT = $(CLOCK_PORT)
+synth-unit: platform
+	@mkdir -p $(SYNTH_DIR)/units
+	$(SYNTH_RUN) > $(SYNTH_DIR)/units/$(UNIT).log 2>&1 || { tail -20 $(SYNTH_DIR)/units/$(UNIT).log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack|total negative slack)|FLOW-04[0-2]' $(SYNTH_DIR)/units/$(UNIT).log
+
+# The whole block at each accepted lane count, from a copy of the RTL with
+# the package's LANES changed: make synth-lanes
+LANE_COUNTS = 2 3 4 5
+.PHONY: synth-lanes
+synth-lanes: SYNTH_TOP = newquay_bin
+synth-lanes: SYNTH_SDC = $(SDC_FILE)
+synth-lanes: platform
+	@for lanes in $(LANE_COUNTS); do \
+	  copy=$(SYNTH_DIR)/lanes/$$lanes; mkdir -p $$copy/rtl; cp rtl/*.sv $$copy/rtl/; \
+	  sed -i -E 's/(localparam int LANES = )[0-9]+/\1'$$lanes'/' $$copy/rtl/$(notdir $(RTL_PACKAGE)); \
+	  $(MAKE) --no-print-directory synth-copy COPY=$$copy > $$copy/synth.log 2>&1 || { tail $$copy/synth.log; exit 1; }; \
+	  echo "LANES=$$lanes: $$(grep -E 'FLOW-040' $$copy/synth.log)"; \
+	done
+
+.PHONY: synth-copy
+synth-copy: SYNTH_TOP     = newquay_bin
+synth-copy: SYNTH_NETLIST = $(COPY)/newquay_bin.v
+synth-copy: SYNTH_REPORTS = $(COPY)/reports
+synth-copy: SYNTH_RTL     = $(COPY)/$(RTL_PACKAGE) $(filter-out $(COPY)/$(RTL_PACKAGE),$(sort $(wildcard $(COPY)/rtl/*.sv)))
+synth-copy: SYNTH_INCLUDE = $(COPY)/rtl
+synth-copy: SYNTH_SDC     = $(SDC_FILE)
+synth-copy:
+	$(SYNTH_RUN)
+
+# LAYOUT
+RESULTS     = $(FLOW_DIR)/results/asap7/newquay_bin/base
+FLOW_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
+PLATFORM_FILES = $(wildcard $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/lef/*.lef $(PLATFORM_DIR)/*.tcl \
+                   $(PLATFORM_DIR)/openRoad/*.tcl)
+LAYOUT_SETTINGS = "cores=$(NUM_CORES)"
+
+# layout_stage NAME, inputs, flow targets, database
+define layout_stage
+	@mkdir -p $(RESULTS) $(FLOW_DIR)
+	@if $(STAMP) check $(FLOW_DIR)/$(1).stamp $(2); then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f $(FLOW_DIR)/$(1).stamp; \
+	  start=$$(date +%s); \
+	  $(LAYOUT_MAKE) $(3) > $(FLOW_DIR)/$(1).log 2>&1 || { tail -30 $(FLOW_DIR)/$(1).log; exit 1; }; \
+	  $(call WRITE_DEF,$(RESULTS)/$(4).odb,$(FLOW_DIR)/$(4).def) >> $(FLOW_DIR)/$(1).log 2>&1 || exit 1; \
+	  echo "$(1): $$(( $$(date +%s) - start )) s"; \
+	  $(STAMP) write $(FLOW_DIR)/$(1).stamp $(2); \
+	fi
+endef
+
+floorplan: synth
+	@mkdir -p $(RESULTS)
+	@cp $(SYNTH_DIR)/newquay_bin.v $(RESULTS)/1_2_yosys.v
+	@echo "source $(abspath $(SDC_FILE))" > $(RESULTS)/1_2_yosys.sdc
+	$(call layout_stage,floorplan,$(SYNTH_DIR)/newquay_bin.v $(SDC_FILES) $(FLOW_SCRIPTS) $(PLATFORM_FILES) $(LAYOUT_SETTINGS),do-1_synth do-floorplan,2_floorplan)
+
+place: floorplan
+	$(call layout_stage,place,$(FLOW_DIR)/2_floorplan.def $(FLOW_SCRIPTS) $(LAYOUT_SETTINGS),do-place,3_place)
+
+cts: place
+	$(call layout_stage,cts,$(FLOW_DIR)/3_place.def $(FLOW_SCRIPTS) $(LAYOUT_SETTINGS),do-cts,4_cts)
+
+route: cts
+	$(call layout_stage,route,$(FLOW_DIR)/4_cts.def $(FLOW_SCRIPTS) $(LAYOUT_SETTINGS),do-route,5_route)
+
+final: route
+	$(call layout_stage,final,$(FLOW_DIR)/5_route.def $(FLOW_SCRIPTS) $(LAYOUT_SETTINGS),do-finish,6_final)
+
+# CI runs the full-size flow as far as it reaches for now.
+ci-flow: place check-floorplan
+
+# PICTURE
+LAYOUT_LEFS = $(wildcard $(PLATFORM_DIR)/lef/*tech*.lef) \
+              $(foreach vt,L SL,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_*.lef)) \
+              $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+
+picture: place
+	env LEF_FILES='$(LAYOUT_LEFS)' DEF_FILE=$(FLOW_DIR)/3_place.def IMAGE=$(FLOW_DIR)/layout.png \
+	  $(OPENROAD_RUN) scripts/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail $(FLOW_DIR)/picture.log; exit 1; }
+	@echo "picture: $(FLOW_DIR)/layout.png"
+
+# FLOORPLAN CHECK
+# floorplan_check DEF, log
+floorplan_check = env LEF_FILES='$(LAYOUT_LEFS)' FLOW_CONFIG=flow/config.mk DEF_FILE=$(1) \
+	$(OPENROAD_RUN) scripts/check_floorplan.tcl > $(2) 2>&1
+
+# The floorplan is held to the starting utilization, the placement to the
+# pin sides and to the cells that face each SRAM's pins.
+.PHONY: check-floorplan check-floorplan-test
+check-floorplan: place
+	@$(call floorplan_check,$(FLOW_DIR)/2_floorplan.def,$(FLOW_DIR)/check_floorplan.log) || \
+	  { grep -E '^(FAIL|  )' $(FLOW_DIR)/check_floorplan.log; exit 1; }
+	@$(call floorplan_check,$(FLOW_DIR)/3_place.def,$(FLOW_DIR)/check_place.log) || \
+	  { grep -E '^(FAIL|  )' $(FLOW_DIR)/check_place.log; exit 1; }
+	@grep -hE '^(PASS|INFO)' $(FLOW_DIR)/check_floorplan.log $(FLOW_DIR)/check_place.log
+
+# The check must fail on a placed case with one pin on the wrong edge, and
+# pass on the design.
+check-floorplan-test: platform check-floorplan
+	@mkdir -p $(BUILD)/tests
+	@if $(call floorplan_check,tests/cases/floorplan_pin_side.def,$(BUILD)/tests/floorplan_pin_side.log); then \
+	  echo "check-floorplan-test: the pin on the wrong edge passed"; exit 1; \
+	fi
+	@grep 'FAIL pin_side prim_valid on north, expected west' $(BUILD)/tests/floorplan_pin_side.log
+
+.PHONY: clean
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

@@ -1,0 +1,47 @@
+FLOW_CONFIG_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT    := $(abspath $(FLOW_CONFIG_DIR)/..)
+
+# DESIGN
+export DESIGN_NAME          = newquay_bin
+export DESIGN_NICKNAME      = newquay_bin
+export PLATFORM             = asap7
+export PLATFORM_DIR        ?= $(PROJECT_ROOT)/build/platform/asap7_m7
+export SYNTH_NETLIST_FILES ?= $(PROJECT_ROOT)/build/synth/newquay_bin.v
+export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/newquay_bin.sdc
+
+# LIBRARIES
+# Flops and clock buffers take the first threshold named.
+export ASAP7_USE_VT    = LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# Outline 1.3:1 at 58% starting utilization, derived in the floorplan
+# note from the synthesized area with scan flops and the 26 macros.
+export DIE_AREA            ?= 0 0 299.592 231.120
+export CORE_AREA           ?= 2.106 2.160 297.486 228.960
+export POST_FLOORPLAN_TCL   = $(FLOW_CONFIG_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_CONFIG_DIR)/macros.tcl
+export MACRO_PLACE_HALO     = 3 2
+export MACRO_ROWS_HALO_X    = 3
+export MACRO_ROWS_HALO_Y    = 2
+export PDN_TCL              = $(FLOW_CONFIG_DIR)/pdn.tcl
+
+# PINS
+export PRE_IO_PLACEMENT_TCL = $(FLOW_CONFIG_DIR)/pins.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
