@@ -11,7 +11,9 @@ Ports
 
 Every input is registered at its edge, except ``m_axi_awready`` and
 ``m_axi_wready``, which drive only the enables of their output register
-slices. Every output is driven by a register at its edge.
+slices, and ``s_axil_bready`` and ``s_axil_rready``, which pass one gate
+into their channel's valid flop, so that a valid falls in the cycle after
+its handshake. Every output is driven by a register at its edge.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +406,9 @@ Where requests meet
        ``ABORTED`` is raised; the next ``START`` runs a fresh frame
    * - ``reg_rst_n`` alone in mid-frame
      - registers, interrupt and the AXI4-Lite slave reset; the frame
-       continues on its copied parameters; when it completes, ``BUSY``
-       falls and ``DONE`` is raised
+       continues on its copied parameters; when it completes after the
+       register reset has ended, ``BUSY`` falls and ``DONE`` is raised;
+       a frame that completes while ``reg_rst_n`` is asserted raises no
+       ``DONE``, and ``BUSY`` reads zero afterwards
    * - both resets together
      - the block returns to its reset state
