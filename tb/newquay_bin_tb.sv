@@ -103,11 +103,11 @@ module newquay_bin_tb;
   end
 
   // SEQUENCE
-  initial begin
-    string       test_name = "workload";
-    int unsigned seed = 1;
-    bench        tests;
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  bench        tests;
 
+  initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     #0;

@@ -109,11 +109,21 @@ package nqb_tests_pkg;
     endtask
 
     // Asserted at the next core edge, for exactly the given number of cycles
-    task core_reset(input int cycles, input bit offer_at_release = 1);
+    // The stream is reset with the core: a given frame's primitives replace
+    // the queued ones and are offered in the first cycle after the reset.
+    task core_reset(input int cycles, input bit offer_at_release = 1, input frame next = null);
       @(posedge bus.core_clk);
       bus.core_rst_n <= 0;
       prim.withdraw();
-      repeat (cycles) @(posedge bus.core_clk);
+
+      // The queue changes one edge later, after the last handshake before the reset
+      @(posedge bus.core_clk);
+      if (next != null) begin
+        prim.flush();
+        foreach (next.prims[p])
+          prim.push(next.prims[p]);
+      end
+      repeat (cycles - 1) @(posedge bus.core_clk);
       bus.core_rst_n <= 1;
       if (offer_at_release)
         prim.resume();
@@ -562,6 +572,7 @@ package nqb_tests_pkg;
         int          refused = 0;
         bit          raced = 0;
         frame        empty;
+        string       outcome;
 
         f = new_frame($sformatf("START during sweep, phase %0d", phase));
         for (int p = 0; p < 120; p++)
@@ -593,8 +604,8 @@ package nqb_tests_pkg;
         done_mark = memory.log.size();
         if (!memory.idle())
           fail($sformatf("%s: DONE with writes outstanding", f.name));
-        $display("[%0t] %s: %0d START writes refused%s", $time, f.name, refused,
-                 raced ? ", the next was taken at DONE" : "");
+        outcome = raced ? ", the next was taken at DONE" : "";
+        $display("[%0t] %s: %0d START writes refused%s", $time, f.name, refused, outcome);
         check_frame(f, 1, !raced);
         if (raced) begin
           empty = new($sformatf("empty frame after phase %0d", phase));
@@ -722,6 +733,29 @@ package nqb_tests_pkg;
       wait_done(next.name, 100000);
       check_frame(next);
 
+      // irq follows IRQ_STATUS and IRQ_ENABLE
+      f = new_frame("interrupt levels");
+      f.predict();
+      configure(f);
+      start_frame(f);
+      push_frame(f);
+      wait_done(f.name, 20000);
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+      repeat (3) @(posedge bus.reg_clk);
+      if (bus.irq !== 1'b0)
+        fail("irq high with IRQ_ENABLE zero");
+      reg_write(REG_IRQ_ENABLE, 32'hE);
+      repeat (3) @(posedge bus.reg_clk);
+      if (bus.irq !== 1'b0)
+        fail("irq high with DONE set and only other events enabled");
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      repeat (3) @(posedge bus.reg_clk);
+      if (bus.irq !== 1'b1)
+        fail("irq low with DONE set and enabled");
+      reg_write(REG_IRQ_STATUS, 32'hE);
+      reg_expect(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS after clearing other bits");
+      check_frame(f);
+
       // Register file: masks, unmapped addresses and read-only registers
       values[REG_IRQ_ENABLE] = 32'h0000000F;
       values[REG_LIST_BASE_LO] = 32'hFFFFFFC0;
@@ -823,7 +857,7 @@ package nqb_tests_pkg;
       while (prim.accepted < 200)
         @(posedge bus.core_clk);
       fork
-        core_reset(16, 0);
+        core_reset(16, 1, next);
         begin
           repeat (3) @(posedge bus.reg_clk);
           reg_read(REG_STATUS, data);
@@ -832,12 +866,7 @@ package nqb_tests_pkg;
           reg_write(REG_CTRL, 32'h1, RESP_SLVERR);
         end
       join
-      prim.flush();
-      foreach (next.prims[p])
-        prim.push(next.prims[p]);
-      prim.resume();
       frame_mark = memory.log.size();
-      prim_mark = prim.accepted;
       repeat (8) @(posedge bus.reg_clk);
       reg_read(REG_STATUS, data);
       if (data[3:0] !== 4'b0000)
@@ -873,6 +902,7 @@ package nqb_tests_pkg;
         int      length = 16 + ((offset + 8) % 3);
         bit      accepted;
         bit      running;
+        string   outcome;
 
         f = new_frame($sformatf("frame after START at reset offset %0d", offset));
         f.predict();
@@ -893,6 +923,9 @@ package nqb_tests_pkg;
         join
         start_time = regs.write_time;
         accepted = (resp === RESP_OKAY);
+        outcome = accepted ? "accepted" : "refused";
+        $display("[%0t] START %s %0.1f core cycles from a core reset of %0d cycles", $time, outcome,
+                 (start_time - reset_time) / period_ns, length);
         if (resp !== RESP_OKAY && resp !== RESP_SLVERR)
           fail($sformatf("START around a core reset answered %b", resp));
         if (!accepted && (start_time < reset_time - period_ns / 4 || start_time > release_time + 12 * period_ns))
