@@ -669,6 +669,13 @@ package nqb_tests_pkg;
       f.list_limit = 7;
       run_frame(f);
 
+      // No region at all
+      f = new_frame("overflow, empty region");
+      for (int p = 0; p < 40; p++)
+        f.add(random_prim(p, 4096, 2048));
+      f.list_limit = 0;
+      run_frame(f);
+
       // The next frame hands out every index again
       memory.set_pressure(100, 100, 0, 3);
       f = new_frame("after overflow");
