@@ -99,6 +99,7 @@ module newquay_bin_tb;
     wait (bus.core_cycle >= watchdog_cycles);
     fail($sformatf("watchdog: still running after %0d core cycles", watchdog_cycles));
     $display("BENCH FAIL");
+    $error("watchdog");
     $finish;
   end
 
@@ -121,6 +122,7 @@ module newquay_bin_tb;
     else begin
       $display("[%0t] %0d errors", $time, error_count);
       $display("BENCH FAIL");
+      $error("%0d errors", error_count);
     end
     $finish;
   end

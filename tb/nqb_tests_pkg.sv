@@ -143,7 +143,11 @@ package nqb_tests_pkg;
       logic [39:0] base = 40'(region) << 33;
       region = (region % 120) + 1;
       f.list_base = base + (40'(random.below(1 << 16)) << 6);
-      f.head_base = base + 40'h1_0000_0000 + (40'(random.below(1 << 16)) << 6);
+      f.head_base = base + 40'h1_8000_0000 + (40'(random.below(1 << 16)) << 6);
+
+      // Some list regions cross bit 32 of the address after a few hundred blocks
+      if (random.chance(30))
+        f.list_base = base + 40'h0_FFFF_0000 + (40'(random.below(1 << 8)) << 6);
       return f;
     endfunction
 
@@ -538,6 +542,7 @@ package nqb_tests_pkg;
       int my;
       int lengths[2] = '{30, 32};
       int pattern[12] = '{0, 2, 0, 0, 2, 2, 0, 2, 0, 2, 2, 0};
+      logic [31:0] data;
 
       open_run();
 
@@ -631,6 +636,10 @@ package nqb_tests_pkg;
       next.predict();
       configure(f);
       start_frame(f);
+      reg_write(REG_CTRL, 32'h1, RESP_SLVERR);
+      reg_read(REG_STATUS, data);
+      if (!data[STATUS_BUSY])
+        fail($sformatf("STATUS %h after START, before the end-of-frame token", data));
       push_frame(f);
       push_frame(next);
       wait_done(f.name, 100000);
