@@ -7,7 +7,7 @@ module nqb_block_alloc
   input  logic                                  frame_start,
   input  logic [INDEX_W-1:0]                    list_limit,  // frame copy
   input  logic [BANKS-1:0][1:0]                 take,        // tokens used this cycle, 0 to 2
-  input  logic [BANKS-1:0]                      want,        // bank needs an index
+  input  logic [BANKS-1:0]                      want,        // bank needed an index, registered
   output logic [BANKS-1:0][1:0]                 token,       // tokens held, 0 to 2
   output logic                                  exhausted,
   output logic [BANKS-1:0][1:0][INDEX_W-1:0]    index,       // for last cycle's takes, in order
@@ -19,20 +19,28 @@ module nqb_block_alloc
   // frame are exactly 0 to blocks_used-1 and none is left unused in a pool.
 
   logic [BANKS-1:0][1:0] take_q;
-  logic [BANKS-1:0]      want_q;
+  logic [BANKS-1:0][4:0] offset_q;           // takes of the banks before, last cycle
   logic [INDEX_W-1:0]    base;               // indices handed out
   logic [INDEX_W-1:0]    remaining;          // list_limit - base
   logic                  exhausted_q;
 
   // INDEX VALUES
+  // The prefix count of the takes is registered with them, so that each
+  // index is one addition from flops.
+  logic [BANKS-1:0][4:0] offset;
+
   always_comb begin
     logic [4:0] preceding;
     preceding = '0;
     for (int b = 0; b < BANKS; b++) begin
-      index[b][0] = base + INDEX_W'(preceding);
-      index[b][1] = base + INDEX_W'(preceding) + INDEX_W'(1);
-      preceding   = preceding + 5'(take_q[b]);
+      offset[b] = preceding;
+      preceding = preceding + 5'(take[b]);
     end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_index
+    assign index[b][0] = base + INDEX_W'(offset_q[b]);
+    assign index[b][1] = base + INDEX_W'(offset_q[b]) + INDEX_W'(1);
   end
 
   logic [4:0] taken_count;
@@ -68,8 +76,8 @@ module nqb_block_alloc
     logic [3:0] rank;
     rank = '0;
     for (int b = 0; b < BANKS; b++) begin
-      candidate[b] = (token[b] != 2'd2) & (plenty | want_q[b]);
-      recall[b]    = ~plenty & ~want_q[b];
+      candidate[b] = (token[b] != 2'd2) & (plenty | want[b]);
+      recall[b]    = ~plenty & ~want[b];
       grant[b]     = candidate[b] & (rank < pool);
       rank         = rank + 4'(candidate[b]);
     end
@@ -80,7 +88,7 @@ module nqb_block_alloc
     if (rst || frame_start) begin
       token       <= '0;
       take_q      <= '0;
-      want_q      <= '0;
+      offset_q    <= '0;
       base        <= '0;
       remaining   <= frame_start ? list_limit : '0;
       exhausted_q <= ~frame_start | (list_limit == '0);
@@ -89,7 +97,7 @@ module nqb_block_alloc
         token[b] <= (recall[b] ? 2'd0 : token[b] - take[b]) + 2'(grant[b]);
       end
       take_q      <= take;
-      want_q      <= want;
+      offset_q    <= offset;
       base        <= base + INDEX_W'(taken_count);
       remaining   <= remaining - INDEX_W'(taken_count);
       exhausted_q <= (remaining == INDEX_W'(taken_count));

@@ -6,7 +6,7 @@ module nqb_merge_bank
   input  logic                          rst,
   input  logic                          test_enable,
   input  logic                          frame_start,
-  // entries from the crossbar, driven by its registers (stage 1)
+  // entries from the crossbar
   input  logic                          in_valid,
   input  logic                          in_eof,
   input  logic [5:0]                    in_line,
@@ -17,7 +17,7 @@ module nqb_merge_bank
   input  logic                          alloc_exhausted,
   input  logic [1:0][INDEX_W-1:0]       alloc_index,
   output logic [1:0]                    alloc_take,
-  output logic                          alloc_want,
+  output logic                          alloc_want,  // registered
   // row flush bus
   output logic                          flush_valid,
   output logic [BLOCK_W-1:0]            flush_block,
@@ -28,13 +28,14 @@ module nqb_merge_bank
   input  logic                          head_read,
   input  logic [5:0]                    head_line,
   output logic [31:0]                   head_word,
-  // events
+  // events, registered
   output logic [1:0]                    drop,        // {stage 2, stage 1}
   output logic                          overflow
 );
 
   localparam int NEXT_LSB  = LINK_NEXT_LSB;
   localparam int COUNT_LSB = LINK_COUNT_LSB;
+  localparam int SLOTS_W   = SLOTS * ENTRY_W;
 
   typedef enum logic [1:0] {
     SRC_MERGE,                               // merge register
@@ -53,10 +54,19 @@ module nqb_merge_bank
   logic [LINES-1:0] line_valid;              // tail exists
   logic [LINES-1:0] line_closed;             // full block found no index
 
+  // STAGE 1
+  logic                 s1_valid;
+  logic                 s1_eof;
+  logic [5:0]           s1_line;
+  logic [ENTRY_W-1:0]   s1_entry;
+  logic                 s1_line_valid;       // valid flop of s1_line, kept current
+  logic                 s1_line_closed;
+
   // STAGE 2
   logic                 s2_valid;
   logic                 s2_eof;
   logic [5:0]           s2_line;
+  logic                 s2_closed;           // closed flop of s2_line, kept current
   logic [ENTRY_W-1:0]   s2_entry;
   source_t              s2_source;
   logic                 s2_first;            // first cycle in stage 2
@@ -65,14 +75,22 @@ module nqb_merge_bank
   logic [BLOCK_W-1:0]   data_line;           // stage-2 data register
 
   // MERGE AND OUT REGISTERS
+  // Slots at or above the count of a tail line may hold stale entries;
+  // the sweep clears them, since only a last block leaves with fewer than
+  // five entries.
   logic                 m_valid;
   logic [5:0]           m_line;
-  logic [BLOCK_W-1:0]   m_data;
+  logic [2:0]           m_count;
+  logic [SLOTS_W-1:0]   m_slots;
+  logic [INDEX_W-1:0]   m_next;
   logic                 m_patch;             // link index arrives this cycle
   logic                 o_valid;
   logic                 o_writeback;         // partial line, else a block to flush
   logic [5:0]           o_line;
-  logic [BLOCK_W-1:0]   o_data;
+  logic                 o_last;
+  logic [2:0]           o_count;
+  logic [SLOTS_W-1:0]   o_slots;
+  logic [INDEX_W-1:0]   o_next;
   logic [INDEX_W-1:0]   o_index;             // address of the block
   logic                 o_patch;
 
@@ -87,25 +105,21 @@ module nqb_merge_bank
   // new tail behind it are written one cycle after the insert.
   logic [INDEX_W-1:0] link_index;
   logic [INDEX_W-1:0] new_index;
+  logic [INDEX_W-1:0] m_link;
   logic [BLOCK_W-1:0] m_current;             // merge register with its link
+  logic [BLOCK_W-1:0] o_current;
 
   assign link_index = alloc_index[0];
   assign new_index  = s2_first ? alloc_index[s2_second_index] : fresh_index;
-
-  always_comb begin
-    m_current = m_data;
-    if (m_patch) begin
-      m_current[NEXT_LSB +: INDEX_W] = link_index;
-    end
-  end
+  assign m_link     = m_patch ? link_index : m_next;
+  assign m_current  = {1'b0, m_count, m_link, m_slots};
+  assign o_current  = {o_last, o_count, o_next, o_slots};
 
   // STAGE 2 INSERT
   logic [BLOCK_W-1:0] source_line;
   logic [2:0]         count;
   logic [INDEX_W-1:0] own_index;
-  logic [5*ENTRY_W-1:0] slots;
-  logic [BLOCK_W-1:0] merged_line;
-  logic [BLOCK_W-1:0] empty_tail;
+  logic [SLOTS_W-1:0] slots;
   logic               full;
 
   always_comb begin
@@ -117,7 +131,7 @@ module nqb_merge_bank
     endcase
   end
 
-  assign count     = (s2_source == SRC_NEW) ? 3'd0 : source_line[COUNT_LSB +: 3];
+  assign count     = source_line[COUNT_LSB +: 3];
   assign own_index = (s2_source == SRC_NEW) ? new_index : source_line[NEXT_LSB +: INDEX_W];
   assign full      = (count == 3'd4);
 
@@ -127,114 +141,115 @@ module nqb_merge_bank
     end
   end
 
-  assign merged_line = {1'b0, count + 3'd1, own_index, slots};
-  assign empty_tail  = '0;
-
   // STAGE 2 CONTROL
   // The out register is loaded only when it was empty at the start of the
   // cycle. An insert that needs it twice (eviction and full block) evicts
-  // first and inserts once the out register is free again.
+  // first and inserts once the out register is free again. The eviction
+  // does not wait for the fill to be known, which also evicts ahead of a
+  // full block that finds no index; that costs a cycle only at overflow.
   logic have_token;
   logic live;
-  logic fail;
+  logic s2_drop;
   logic evict_needed;
   logic evict;
+  logic fill;                                // live entry fills its line
+  logic fail;
+  logic done_partial;
+  logic done_full;
   logic s2_done;
   logic s2_take;
-  logic s2_drop;
   logic s2_load_m;
   logic s2_full_out;
+  logic closing;
 
   assign have_token   = (alloc_token != 2'd0);
-  assign live         = s2_valid & ~s2_eof & ~line_closed[s2_line];
-  assign fail         = full & ~have_token & alloc_exhausted;
-  assign evict_needed = m_valid & (s2_eof | ((s2_source != SRC_MERGE) & ~fail));
-  assign evict        = (live | (s2_valid & s2_eof)) & evict_needed & ~o_valid;
-  assign s2_drop      = s2_valid & ~s2_eof & line_closed[s2_line];
+  assign live         = s2_valid & ~s2_eof & ~s2_closed;
+  assign s2_drop      = s2_valid & ~s2_eof & s2_closed;
+  assign evict_needed = m_valid & (s2_eof | (s2_source != SRC_MERGE));
+  assign evict        = s2_valid & ~s2_drop & evict_needed & ~o_valid;
+  assign done_partial = s2_valid & (s2_drop | ~evict_needed | ~o_valid);
+  assign done_full    = ~evict_needed & ~o_valid & (have_token | alloc_exhausted);
+  assign fill         = live & full;
+  assign fail         = fill & ~have_token & alloc_exhausted;
+  assign s2_done      = fill ? done_full : done_partial;
+  assign s2_take      = fill & done_full & have_token;
+  assign s2_full_out  = fill & done_full;
+  assign s2_load_m    = live & s2_done & ~fail;
+  assign closing      = s2_full_out & fail;
 
-  always_comb begin
-    if (!s2_valid) begin
-      s2_done = 1'b0;
-    end else if (s2_eof) begin
-      s2_done = ~m_valid | ~o_valid;
-    end else if (s2_drop) begin
-      s2_done = 1'b1;
-    end else if (full) begin
-      s2_done = ~evict_needed & ~o_valid & (have_token | alloc_exhausted);
-    end else begin
-      s2_done = ~evict_needed | ~o_valid;
-    end
-  end
-
-  assign s2_take     = live & full & s2_done & ~fail;
-  assign s2_full_out = live & full & s2_done;
-  assign s2_load_m   = live & s2_done & ~fail;
-
-  // STAGE 1
+  // STAGE 1 CONTROL
   // Stage 1 compares its line with the line the merge register holds after
   // this cycle, the line leaving it in this cycle and a partial line in the
-  // out register. A full block in the out register is not compared.
-  logic       s2_free;
-  logic       after_valid;
-  logic [5:0] after_line;
-  logic       leaving;
-  logic       hit_after;
-  logic       hit_leaving;
-  logic       hit_out;
-  logic       s1_closed;
-  logic       s1_new;
-  logic       s1_take_ok;
-  logic       s1_drop;
-  logic       s1_move;
-  logic       s1_read;
-  logic       s1_take;
-  source_t    s1_source;
+  // out register. A full block in the out register is not compared. Both
+  // outcomes of the fill in stage 2 are worked out in parallel, because
+  // the fill comes from the count in the SRAM read data.
+  typedef struct packed {
+    logic    move;
+    logic    read;
+    logic    take;
+    logic    drop;
+    logic    fresh;
+    logic    copy;
+    source_t source;
+  } plan_t;
 
-  assign s2_free = ~s2_valid | s2_done;
+  function automatic plan_t stage1_plan(input logic s2_free,
+                                        input logic after_valid,
+                                        input logic leaving,
+                                        input logic tokens_left);
+    plan_t plan;
+    logic  hit_after;
+    logic  hit_leaving;
+    logic  hit_out;
+    logic  running;
 
-  always_comb begin
-    after_valid = m_valid;
-    after_line  = m_line;
-    if (s2_valid && !s2_drop) begin
-      if (s2_eof) begin
-        after_valid = 1'b0;
-      end else if (fail) begin
-        after_valid = m_valid & (s2_source != SRC_MERGE);
-      end else begin
-        after_valid = 1'b1;
-        after_line  = s2_line;
-      end
-    end
-  end
-
-  assign leaving     = evict & s2_done;
-  assign hit_after   = after_valid & (after_line == in_line);
-  assign hit_leaving = leaving & (m_line == in_line);
-  assign hit_out     = o_valid & o_writeback & (o_line == in_line);
-  assign s1_closed   = line_closed[in_line];
-  assign s1_new      = ~in_eof & ~s1_closed & ~hit_after & ~hit_leaving & ~hit_out & ~line_valid[in_line];
-  assign s1_take_ok  = alloc_token > 2'(s2_take);
-  assign s1_drop     = in_valid & (phase == RUN) & ~in_eof & (s1_closed | (s1_new & alloc_exhausted));
-  assign s1_move     = in_valid & (phase == RUN) & ~s1_drop & s2_free & (~s1_new | s1_take_ok);
-  assign s1_read     = s1_move & ~in_eof & ~hit_after & ~hit_leaving & ~hit_out & ~s1_new;
-  assign s1_take     = s1_move & s1_new;
-  assign in_ready    = s1_drop | s1_move;
-
-  always_comb begin
+    running     = s1_valid & (phase == RUN);
+    hit_after   = after_valid & (((s2_valid & ~s2_drop) ? s2_line : m_line) == s1_line);
+    hit_leaving = leaving & (m_line == s1_line);
+    hit_out     = o_valid & o_writeback & (o_line == s1_line);
+    plan.fresh  = ~s1_eof & ~s1_line_closed & ~hit_after & ~hit_leaving & ~hit_out & ~s1_line_valid;
+    plan.drop   = running & ~s1_eof & (s1_line_closed | (plan.fresh & alloc_exhausted));
+    plan.move   = running & ~plan.drop & s2_free & (~plan.fresh | tokens_left);
+    plan.read   = plan.move & ~s1_eof & ~hit_after & ~hit_leaving & ~hit_out & ~plan.fresh;
+    plan.take   = plan.move & plan.fresh;
+    plan.copy   = plan.move & ~hit_after & (hit_leaving | hit_out);
     if (hit_after) begin
-      s1_source = SRC_MERGE;
+      plan.source = SRC_MERGE;
     end else if (hit_leaving || hit_out) begin
-      s1_source = SRC_DATA;
-    end else if (s1_new) begin
-      s1_source = SRC_NEW;
+      plan.source = SRC_DATA;
+    end else if (plan.fresh) begin
+      plan.source = SRC_NEW;
     end else begin
-      s1_source = SRC_SRAM;
+      plan.source = SRC_SRAM;
     end
-  end
+    return plan;
+  endfunction
+
+  logic  after_partial;                      // merge register holds a line after this cycle
+  plan_t plan_partial;
+  plan_t plan_full;
+  plan_t plan;
+  logic  s1_new;
+  logic  s1_drop;
+  logic  s1_move;
+  logic  s1_read;
+  logic  s1_take;
+  logic  hit_out;
+
+  assign after_partial = (s2_valid & ~s2_drop) ? ~s2_eof : m_valid;
+  assign plan_partial  = stage1_plan(done_partial | ~s2_valid, after_partial, evict, alloc_token != 2'd0);
+  assign plan_full     = stage1_plan(done_full, have_token, 1'b0, alloc_token > 2'd1);
+  assign plan          = fill ? plan_full : plan_partial;
+
+  assign s1_new   = plan.fresh;
+  assign s1_drop  = plan.drop;
+  assign s1_move  = plan.move;
+  assign s1_read  = plan.read;
+  assign s1_take  = plan.take;
+  assign hit_out  = o_valid & o_writeback & (o_line == s1_line);
+  assign in_ready = ~s1_valid | s1_drop | s1_move;
 
   assign alloc_take = 2'(s2_take) + 2'(s1_take);
-  assign alloc_want = ~alloc_exhausted
-                    & ((live & full & ~s2_take) | (in_valid & (phase == RUN) & s1_new & ~s1_take));
 
   // SRAM PORT
   // A stage-1 read has priority; a partial line is written back in the
@@ -250,13 +265,72 @@ module nqb_merge_bank
       .clk   (clk),
       .ce    (s1_read | write_back | sweep_read),
       .we    (write_back),
-      .addr  (s1_read ? in_line : (sweep_read ? sweep_line[5:0] : o_line)),
-      .wdata (o_data[256*h +: 256]),
+      .addr  (s1_read ? s1_line : (sweep_read ? sweep_line[5:0] : o_line)),
+      .wdata (o_current[256*h +: 256]),
       .rdata (sram_data[256*h +: 256])
     );
   end
 
+  // STAGE 1 REGISTERS
+  // The valid and closed flops of an entry's line are looked up as it is
+  // loaded, a cycle before they are needed, and follow the two updates that
+  // can reach them meanwhile: a new list in stage 1 and a list closing in
+  // stage 2.
+  logic s1_load;
+  logic s1_clk;
+  logic in_opened;
+  logic in_closing;
+  logic s1_closing;
+
+  assign s1_load    = in_valid & in_ready;
+  assign in_opened  = s1_take & (s1_line == in_line);
+  assign in_closing = closing & (s2_line == in_line);
+  assign s1_closing = closing & (s2_line == s1_line);
+
+  nqb_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (s1_load),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
+    s1_entry <= in_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_start) begin
+      s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= s1_load | (s1_valid & ~in_ready);
+    end
+    if (s1_load) begin
+      s1_eof         <= in_eof;
+      s1_line        <= in_line;
+      s1_line_valid  <= (line_valid[in_line] | in_opened) & ~in_closing;
+      s1_line_closed <= line_closed[in_line] | in_closing;
+    end else if (s1_closing) begin
+      s1_line_valid  <= 1'b0;
+      s1_line_closed <= 1'b1;
+    end
+  end
+
   // STAGE 2 REGISTERS
+  logic s2_clk;
+
+  nqb_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_move),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
+    s2_entry <= s1_entry;
+  end
+
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
       s2_valid <= 1'b0;
@@ -265,14 +339,11 @@ module nqb_merge_bank
       s2_valid <= s1_move | (s2_valid & ~s2_done);
       s2_first <= s1_move;
     end
-  end
-
-  always_ff @(posedge clk) begin
     if (s1_move) begin
-      s2_eof          <= in_eof;
-      s2_line         <= in_line;
-      s2_entry        <= in_entry;
-      s2_source       <= s1_source;
+      s2_eof          <= s1_eof;
+      s2_line         <= s1_line;
+      s2_source       <= plan.source;
+      s2_closed       <= s1_line_closed | s1_closing;
       s2_second_index <= s2_take;
     end
     if (s2_first) begin
@@ -283,7 +354,7 @@ module nqb_merge_bank
   logic data_load;
   logic data_clk;
 
-  assign data_load = s1_move & (hit_leaving | hit_out) & ~hit_after;
+  assign data_load = plan.copy;
 
   nqb_clock_gate u_data_gate (
     .clk         (clk),
@@ -294,7 +365,7 @@ module nqb_merge_bank
   );
 
   always_ff @(posedge data_clk) begin
-    data_line <= hit_leaving ? m_current : o_data;
+    data_line <= hit_out ? o_current : m_current;
   end
 
   // MERGE REGISTER
@@ -302,18 +373,15 @@ module nqb_merge_bank
 
   nqb_clock_gate u_merge_gate (
     .clk         (clk),
-    .enable      (s2_load_m | m_patch),
+    .enable      (s2_load_m),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (m_clk)
   );
 
   always_ff @(posedge m_clk) begin
-    if (s2_load_m) begin
-      m_data <= full ? empty_tail : merged_line;
-    end else begin
-      m_data <= m_current;
-    end
+    m_count <= full ? 3'd0 : count + 3'd1;
+    m_slots <= slots;
   end
 
   always_ff @(posedge clk) begin
@@ -321,25 +389,35 @@ module nqb_merge_bank
       m_valid <= 1'b0;
       m_patch <= 1'b0;
     end else begin
-      m_valid <= s2_load_m | (m_valid & ~evict & ~(s2_full_out & fail & (s2_source == SRC_MERGE)));
-      m_patch <= s2_load_m & full;
+      m_valid <= s2_load_m | (m_valid & ~evict & ~closing);
+      m_patch <= s2_take;
     end
     if (s2_load_m) begin
       m_line <= s2_line;
+      m_next <= own_index;
+    end else if (m_patch) begin
+      m_next <= link_index;
     end
   end
 
   // OUT REGISTER
-  logic o_load;
-  logic o_clk;
-  logic o_leave;
+  logic               o_load;
+  logic               o_clk;
+  logic               o_leave;
+  logic [SLOTS_W-1:0] sweep_slots;
 
   assign o_load  = evict | s2_full_out | sweep_pending;
   assign o_leave = write_back | (flush_valid & flush_ready);
 
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      sweep_slots[k * ENTRY_W +: ENTRY_W] = (3'(k) < sram_data[COUNT_LSB +: 3]) ? sram_data[k * ENTRY_W +: ENTRY_W] : '0;
+    end
+  end
+
   nqb_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (o_load | o_patch),
+    .enable      (o_load),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (o_clk)
@@ -347,13 +425,42 @@ module nqb_merge_bank
 
   always_ff @(posedge o_clk) begin
     if (sweep_pending) begin
-      o_data <= {1'b1, sram_data[BLOCK_W-2:0]};
+      o_last  <= 1'b1;
+      o_count <= sram_data[COUNT_LSB +: 3];
+      o_slots <= sweep_slots;
+      o_index <= sram_data[NEXT_LSB +: INDEX_W];
     end else if (evict) begin
-      o_data <= m_current;
-    end else if (s2_full_out) begin
-      o_data <= {fail, 3'd5, own_index, slots};
+      o_last  <= 1'b0;
+      o_count <= m_count;
+      o_slots <= m_slots;
     end else begin
-      o_data[NEXT_LSB +: INDEX_W] <= link_index;
+      o_last  <= fail;
+      o_count <= 3'd5;
+      o_slots <= slots;
+      o_index <= own_index;
+    end
+  end
+
+  // The link of a full block is written a cycle after the block itself.
+  logic o_next_clk;
+
+  nqb_clock_gate u_out_next_gate (
+    .clk         (clk),
+    .enable      (o_load | o_patch),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (o_next_clk)
+  );
+
+  always_ff @(posedge o_next_clk) begin
+    if (sweep_pending) begin
+      o_next <= sram_data[NEXT_LSB +: INDEX_W];
+    end else if (evict) begin
+      o_next <= m_link;
+    end else if (o_patch) begin
+      o_next <= link_index;
+    end else begin
+      o_next <= own_index;
     end
   end
 
@@ -366,14 +473,13 @@ module nqb_merge_bank
       o_patch <= s2_take;
     end
     if (o_load) begin
-      o_writeback <= evict;
+      o_writeback <= evict & ~sweep_pending;
       o_line      <= m_line;
-      o_index     <= sweep_pending ? sram_data[NEXT_LSB +: INDEX_W] : own_index;
     end
   end
 
   assign flush_valid = o_valid & ~o_writeback & ~o_patch;
-  assign flush_block = o_data;
+  assign flush_block = o_current;
   assign flush_index = o_index;
 
   // LINE STATE
@@ -383,9 +489,9 @@ module nqb_merge_bank
       line_closed <= '0;
     end else begin
       if (s1_take) begin
-        line_valid[in_line] <= 1'b1;
+        line_valid[s1_line] <= 1'b1;
       end
-      if (s2_full_out && fail) begin
+      if (closing) begin
         line_valid[s2_line]  <= 1'b0;
         line_closed[s2_line] <= 1'b1;
       end
@@ -395,19 +501,29 @@ module nqb_merge_bank
   // SWEEP
   // The end-of-frame token leaves stage 2 once the merge register has gone
   // to the out register. Every valid line, an empty one too, then goes out
-  // as a last block, read only when the out register is empty.
+  // as a last block, read only when the out register is empty. The valid
+  // flop of a line is looked up a cycle before it is used.
   logic sweep_end;
+  logic sweep_checked;                       // sweep_hit belongs to sweep_line
+  logic sweep_hit;
+  logic sweep_step;
 
   assign sweep_end  = sweep_line[6];
-  assign sweep_read = (phase == SWEEP) & ~sweep_end & ~sweep_pending & ~o_valid & line_valid[sweep_line[5:0]];
+  assign sweep_step = (phase == SWEEP) & ~sweep_end & ~sweep_pending & sweep_checked & (~sweep_hit | ~o_valid);
+  assign sweep_read = sweep_step & sweep_hit;
 
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
       phase         <= RUN;
       sweep_line    <= '0;
       sweep_pending <= 1'b0;
+      sweep_checked <= 1'b0;
     end else begin
       sweep_pending <= sweep_read;
+      sweep_checked <= (phase == SWEEP) & ~sweep_step;
+      if (sweep_step) begin
+        sweep_line <= sweep_line + 7'd1;
+      end
       unique case (phase)
         RUN: begin
           if (s2_valid && s2_eof && s2_done) begin
@@ -415,9 +531,6 @@ module nqb_merge_bank
           end
         end
         SWEEP: begin
-          if (!sweep_end && !sweep_pending && (!line_valid[sweep_line[5:0]] || !o_valid)) begin
-            sweep_line <= sweep_line + 7'd1;
-          end
           if (sweep_end && !sweep_pending && !o_valid) begin
             phase <= FINISHED;
           end
@@ -425,6 +538,7 @@ module nqb_merge_bank
         default: ;
       endcase
     end
+    sweep_hit <= line_valid[sweep_line[5:0]];
   end
 
   assign done = (phase == FINISHED);
@@ -455,7 +569,17 @@ module nqb_merge_bank
   assign head_word = {head_seen, 3'd0, head_seen ? head_data : {INDEX_W{1'b0}}};
 
   // EVENTS
-  assign drop     = {s2_drop, s1_drop};
-  assign overflow = (s1_drop & s1_new) | (s2_full_out & fail);
+  always_ff @(posedge clk) begin
+    if (rst || frame_start) begin
+      alloc_want <= 1'b0;
+      drop       <= '0;
+      overflow   <= 1'b0;
+    end else begin
+      alloc_want <= ~alloc_exhausted
+                  & ((live & full & ~s2_take) | (s1_valid & (phase == RUN) & s1_new & ~s1_take));
+      drop       <= {s2_drop, s1_drop};
+      overflow   <= (s1_drop & s1_new) | closing;
+    end
+  end
 
 endmodule

@@ -4,6 +4,7 @@ module nqb_xbar
 (
   input  logic                            clk,
   input  logic                            rst,
+  input  logic                            test_enable,
   // lane group
   input  logic                            grp_valid,
   output logic                            grp_ready,
@@ -47,7 +48,9 @@ module nqb_xbar
 
   // BANK BUFFERS
   // The head register drives the bank directly; the spare catches a push
-  // in a cycle in which the bank does not take the head.
+  // in a cycle in which the bank does not take the head. The bank's ready
+  // is late in the cycle, so it reaches the head register only through its
+  // clock gate.
   logic [BANKS-1:0]             head_valid;
   logic [BANKS-1:0][ITEM_W-1:0] head_item;
   logic [BANKS-1:0][ITEM_W-1:0] spare_item;
@@ -55,6 +58,8 @@ module nqb_xbar
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic push;
     logic pop;
+    logic head_load;
+    logic head_clk;
 
     assign push = group_fire & (grp_eof | (|hit[b]));
     assign pop  = head_valid[b] & bank_ready[b];
@@ -69,12 +74,25 @@ module nqb_xbar
       end
     end
 
+    assign head_load = (pop & spare_valid[b]) | (push & (pop | ~head_valid[b]));
+
+    nqb_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_load),
+      .reset       (rst),
+      .test_enable (test_enable),
+      .gated_clk   (head_clk)
+    );
+
+    logic [ITEM_W-1:0] item;
+
+    always_ff @(posedge head_clk) begin
+      item <= spare_valid[b] ? spare_item[b] : routed[b];
+    end
+
+    assign head_item[b] = item;
+
     always_ff @(posedge clk) begin
-      if (pop && spare_valid[b]) begin
-        head_item[b] <= spare_item[b];
-      end else if (push && (pop || !head_valid[b])) begin
-        head_item[b] <= routed[b];
-      end
       if (push) begin
         spare_item[b] <= routed[b];
       end
