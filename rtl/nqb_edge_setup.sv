@@ -419,6 +419,7 @@ module nqb_edge_setup
     walk.mx_hi         = s5_column_hi[1:0];
     walk.my_lo         = s5_row_lo[0];
     walk.my_hi         = s5_row_hi[0];
+    walk.single_column = s5_column_lo[4:2] == s5_column_hi[4:2];
     walk.single_window = s5_eof | (s5_column_lo[4:2] == s5_column_hi[4:2] && s5_row_lo[3:1] == s5_row_hi[3:1]);
     for (int e = 0; e < 3; e++) begin
       corner[e] = 25'($signed(s5_au[e][SCALED_W-1] ? '0 : s5_au[e]) + $signed(s5_bu[e][SCALED_W-1] ? '0 : s5_bu[e]));

@@ -115,7 +115,7 @@ module nqb_mt_walk
     if (prim_take) begin
       wx          <= setup_prim.wx_lo;
       wy          <= setup_prim.wy_lo;
-      row_end     <= setup_prim.wx_lo == setup_prim.wx_hi;
+      row_end     <= setup_prim.single_column;
       last_window <= setup_prim.single_window;
     end else if (step) begin
       wx          <= next_wx;
@@ -126,29 +126,41 @@ module nqb_mt_walk
   end
 
   // PRIMITIVE AND WINDOW EDGE VALUES
-  // The edge values of the primitive register follow the current window, and
-  // the row registers keep the first window of the current row.
-  walk_prim_t               prim_next;
-  logic [2:0][WALK_U_W-1:0] row_u0;
-  logic [2:0][WALK_U_W-1:0] row_u1;
-  logic [2:0][WALK_U_W-1:0] next_u0;
-  logic [2:0][WALK_U_W-1:0] next_u1;
+  // The edge values of the primitive register follow the current window. The
+  // row registers take the first window of the primitive and move down one row
+  // during the first step along it, so that they hold the first window of the
+  // next row by the first row end. A primitive one window wide steps down
+  // with the along adder instead.
+  walk_prim_t                     prim_next;
+  logic [2:0][1:0][WALK_U_W-1:0]  next_row;
+  logic                           row_pending;
+  logic [2:0][WALK_U_W-1:0]       along_step;
+  logic [2:0][1:0][WALK_U_W-1:0]  along_u;
+  logic [2:0][1:0][WALK_H_W-1:0]  along_h;
+  logic [2:0][1:0][WALK_H_W-1:0]  next_row_h;
+  logic                           use_next_row;
+
+  assign use_next_row = row_end & ~prim.single_column;
 
   always_comb begin
     prim_next = prim_take ? setup_prim : prim;
     for (int e = 0; e < 3; e++) begin
-      if (row_end) begin
-        next_u0[e] = row_u0[e] + WALK_U_W'($signed({prim.edges[e].bu, 8'd0}));
-        next_u1[e] = row_u1[e] + WALK_U_W'($signed({prim.edges[e].bu, 8'd0}));
+      if (prim.single_column) begin
+        along_step[e] = WALK_U_W'($signed({prim.edges[e].bu, 8'd0}));
       end else begin
-        next_u0[e] = prim.edges[e].u0 + WALK_U_W'($signed({prim.edges[e].au, 9'd0}));
-        next_u1[e] = prim.edges[e].u1 + WALK_U_W'($signed({prim.edges[e].au, 9'd0}));
+        along_step[e] = WALK_U_W'($signed({prim.edges[e].au, 9'd0}));
+      end
+      along_u[e][0] = prim.edges[e].u0 + along_step[e];
+      along_u[e][1] = prim.edges[e].u1 + along_step[e];
+      for (int dy = 0; dy < 2; dy++) begin
+        along_h[e][dy]    = walk_clamp(along_u[e][dy][WALK_U_W-1:11]);
+        next_row_h[e][dy] = walk_clamp(next_row[e][dy][WALK_U_W-1:11]);
       end
       if (!prim_take) begin
-        prim_next.edges[e].u0 = next_u0[e];
-        prim_next.edges[e].u1 = next_u1[e];
-        prim_next.edges[e].h0 = walk_clamp(next_u0[e][WALK_U_W-1:11]);
-        prim_next.edges[e].h1 = walk_clamp(next_u1[e][WALK_U_W-1:11]);
+        prim_next.edges[e].u0 = use_next_row ? next_row[e][0] : along_u[e][0];
+        prim_next.edges[e].u1 = use_next_row ? next_row[e][1] : along_u[e][1];
+        prim_next.edges[e].h0 = use_next_row ? next_row_h[e][0] : along_h[e][0];
+        prim_next.edges[e].h1 = use_next_row ? next_row_h[e][1] : along_h[e][1];
       end
     end
   end
@@ -166,7 +178,7 @@ module nqb_mt_walk
 
   nqb_clock_gate u_row_gate (
     .clk         (clk),
-    .enable      (prim_take & setup_valid | step & row_end),
+    .enable      (prim_take & setup_valid | step & (row_pending | use_next_row)),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (row_clk)
@@ -178,8 +190,21 @@ module nqb_mt_walk
 
   always_ff @(posedge row_clk) begin
     for (int e = 0; e < 3; e++) begin
-      row_u0[e] <= prim_take ? setup_prim.edges[e].u0 : next_u0[e];
-      row_u1[e] <= prim_take ? setup_prim.edges[e].u1 : next_u1[e];
+      if (prim_take) begin
+        next_row[e][0] <= setup_prim.edges[e].u0;
+        next_row[e][1] <= setup_prim.edges[e].u1;
+      end else begin
+        next_row[e][0] <= next_row[e][0] + WALK_U_W'($signed({prim.edges[e].bu, 8'd0}));
+        next_row[e][1] <= next_row[e][1] + WALK_U_W'($signed({prim.edges[e].bu, 8'd0}));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prim_take) begin
+      row_pending <= 1'b1;
+    end else if (step) begin
+      row_pending <= 1'b0;
     end
   end
 
@@ -196,6 +221,7 @@ module nqb_mt_walk
   logic [SUM_W-1:0]                         value_sum;       // bits 14:0 only carry
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]                               pass_count;
+  logic [WINDOWS-1:0][2:0]                  rank;            // passing positions before p
 
   always_comb begin
     for (int dx = 0; dx < 4; dx++) begin
@@ -229,6 +255,7 @@ module nqb_mt_walk
     end
     pass_count = '0;
     for (int p = 0; p < WINDOWS; p++) begin
+      rank[p]    = pass_count[2:0];
       pass_count = pass_count + 4'(pass[p]);
     end
   end
@@ -240,13 +267,14 @@ module nqb_mt_walk
   logic [2:0]                               w2_wx;
   logic [2:0]                               w2_wy;
   logic [WINDOWS-1:0]                       w2_remaining;
+  logic [WINDOWS-1:0][2:0]                  w2_rank;
   logic [WINDOWS-1:0][2:0][COARSE_R_W-1:0]  w2_reduced;
   logic [2:0][A_RED_W-1:0]                  w2_a;
   logic [2:0][A_RED_W-1:0]                  w2_b;
   logic                                     w2_clk;
   logic [WINDOWS-1:0]                       issued;
   logic [WINDOWS-1:0]                       left;
-  logic [3:0]                               left_count;
+  logic                                     more_left;
 
   nqb_clock_gate u_w2_gate (
     .clk         (clk),
@@ -279,7 +307,18 @@ module nqb_mt_walk
       w2_more      <= prim_valid && pass_count > 4'(LANES);
     end else if (advance) begin
       w2_remaining <= left;
-      w2_more      <= left_count > 4'(LANES);
+      w2_more      <= more_left;
+    end
+  end
+
+  // Ranks move down by LANES with each partial issue.
+  always_ff @(posedge clk) begin
+    if (upstream_advance) begin
+      w2_rank <= rank;
+    end else if (advance) begin
+      for (int p = 0; p < WINDOWS; p++) begin
+        w2_rank[p] <= w2_rank[p] - 3'(LANES);
+      end
     end
   end
 
@@ -289,27 +328,24 @@ module nqb_mt_walk
   logic [LANES-1:0]                         issue_valid;
   logic [LANES-1:0][MT_W-1:0]               issue_mt;
   logic [LANES-1:0][2:0][COARSE_R_W-1:0]    issue_reduced;
-  logic [3:0]                               earlier;
   logic                                     group_valid;
 
   always_comb begin
-    earlier        = '0;
     select        = '0;
     issued        = '0;
     issue_mt      = '0;
     issue_reduced = '0;
+    more_left     = 1'b0;
     for (int p = 0; p < WINDOWS; p++) begin
       for (int l = 0; l < LANES; l++) begin
-        select[l][p] = w2_remaining[p] && earlier == 4'(l);
+        select[l][p] = w2_remaining[p] && w2_rank[p] == 3'(l);
       end
-      issued[p] = w2_remaining[p] && earlier < 4'(LANES);
-      earlier    = earlier + 4'(w2_remaining[p]);
+      issued[p] = w2_remaining[p] && w2_rank[p] < 3'(LANES);
+      if (w2_remaining[p] && 4'(w2_rank[p]) >= 4'(2 * LANES)) begin
+        more_left = 1'b1;
+      end
     end
-    left       = w2_remaining & ~issued;
-    left_count = '0;
-    for (int p = 0; p < WINDOWS; p++) begin
-      left_count = left_count + 4'(left[p]);
-    end
+    left = w2_remaining & ~issued;
     for (int l = 0; l < LANES; l++) begin
       issue_valid[l] = |select[l];
       for (int p = 0; p < WINDOWS; p++) begin

@@ -110,6 +110,7 @@ package nqb_pkg;
     logic [1:0]           mx_hi;             // column inside the last window
     logic                 my_lo;
     logic                 my_hi;
+    logic                 single_column;     // first window ends its row
     logic                 single_window;
     walk_edge_t [2:0]     edges;
   } walk_prim_t;

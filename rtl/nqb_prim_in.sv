@@ -16,38 +16,35 @@ module nqb_prim_in
   input  logic                  out_ready
 );
 
-  // Two entries with a registered ready: after a transfer in every cycle one
-  // entry is held, so the stream still runs at one primitive a cycle.
-  logic [PRIM_EOF_BIT:0]      slot_data [2];
-  logic [1:0]                 count;
-  logic                       write_index;
-  logic                       read_index;
-  logic                       open;
-  logic                       push;
-  logic                       pop;
-  logic [1:0]                 count_next;
+  // Output register and skid register; the ready is registered, and after a
+  // transfer in every cycle the skid register stays empty.
+  logic                  main_valid;
+  logic                  skid_valid;
+  logic [PRIM_EOF_BIT:0] skid_data;
+  logic                  open;
+  logic                  push;
+  logic                  pop;
+  logic                  main_free;
+  logic                  main_clk;
+  logic                  skid_clk;
 
-  assign push       = prim_valid & prim_ready;
-  assign pop        = out_valid & out_ready;
-  assign count_next = count + 2'(push) - 2'(pop);
-  assign out_valid  = open & (count != 2'd0);
-  assign out_data   = slot_data[read_index];
+  assign push      = prim_valid & prim_ready;
+  assign pop       = out_valid & out_ready;
+  assign main_free = ~main_valid | pop;
+  assign out_valid = open & main_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      count       <= 2'd0;
-      write_index <= 1'b0;
-      read_index  <= 1'b0;
-      prim_ready  <= 1'b0;
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      prim_ready <= 1'b0;
+    end else if (main_free) begin
+      main_valid <= skid_valid | push;
+      skid_valid <= 1'b0;
+      prim_ready <= 1'b1;
     end else begin
-      count      <= count_next;
-      prim_ready <= count_next < 2'd2;
-      if (push) begin
-        write_index <= ~write_index;
-      end
-      if (pop) begin
-        read_index <= ~read_index;
-      end
+      skid_valid <= skid_valid | push;
+      prim_ready <= ~(skid_valid | push);
     end
   end
 
@@ -62,24 +59,29 @@ module nqb_prim_in
     end
   end
 
-  // SLOTS
-  for (genvar k = 0; k < 2; k++) begin : g_slot
-    logic                  slot_clk;
-    logic [PRIM_EOF_BIT:0] data;
+  // DATA
+  nqb_clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_free & (skid_valid | push)),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (main_clk)
+  );
 
-    nqb_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (push & (write_index == 1'(k))),
-      .reset       (rst),
-      .test_enable (test_enable),
-      .gated_clk   (slot_clk)
-    );
+  nqb_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (~main_free & push),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
 
-    always_ff @(posedge slot_clk) begin
-      data <= prim_data[PRIM_EOF_BIT:0];
-    end
+  always_ff @(posedge main_clk) begin
+    out_data <= skid_valid ? skid_data : prim_data[PRIM_EOF_BIT:0];
+  end
 
-    assign slot_data[k] = data;
+  always_ff @(posedge skid_clk) begin
+    skid_data <= prim_data[PRIM_EOF_BIT:0];
   end
 
 endmodule
