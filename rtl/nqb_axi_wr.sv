@@ -4,6 +4,7 @@ module nqb_axi_wr
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_enable,
   input  logic                  frame_start,
   input  logic [ADDR_W-7:0]     list_base,           // frame copy, address bits 39:6
   input  logic [ADDR_W-7:0]     head_base,
@@ -38,8 +39,9 @@ module nqb_axi_wr
                                        : (list_base + (ADDR_W-6)'(blk_tag[INDEX_W-1:0]));
 
   // OUTPUT SLICES
-  // AWREADY and WREADY reach only the load of the two slices and the
-  // staging pointers behind blk_take. AW and W are loaded together.
+  // AWREADY and WREADY reach only the clock gate and valid flop of each
+  // slice, the outstanding count and the staging pointers behind blk_take.
+  // AW and W are loaded together.
   logic              aw_valid_q;
   logic [ADDR_W-7:0] aw_addr_q;
   logic              w_valid_q;
@@ -62,11 +64,19 @@ module nqb_axi_wr
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      aw_addr_q <= block_addr;
-      w_data_q  <= blk_data;
-    end
+  logic slice_clk;
+
+  nqb_clock_gate u_slice_gate (
+    .clk         (clk),
+    .enable      (load),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (slice_clk)
+  );
+
+  always_ff @(posedge slice_clk) begin
+    aw_addr_q <= block_addr;
+    w_data_q  <= blk_data;
   end
 
   assign blk_take      = load;
@@ -97,27 +107,32 @@ module nqb_axi_wr
 
   // OUTSTANDING ADDRESSES
   // Responses come back in issue order, so the oldest address names the
-  // write that a response answers.
+  // write that a response answers. An address is recorded from the AW
+  // slice in the cycle after its load, which is before its response can
+  // be registered.
   logic [MAX_OUTSTANDING-1:0][ADDR_W-7:0] pending_addr;
   logic [4:0]                             pending_write;
   logic [4:0]                             pending_read;
+  logic                                   loaded;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       outstanding   <= '0;
       pending_write <= '0;
       pending_read  <= '0;
+      loaded        <= 1'b0;
     end else begin
       outstanding   <= outstanding + 6'(load) - 6'(retire);
-      pending_write <= pending_write + 5'(load);
+      pending_write <= pending_write + 5'(loaded);
       pending_read  <= pending_read + 5'(retire);
+      loaded        <= load;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < MAX_OUTSTANDING; i++) begin
-      if (load && pending_write == 5'(i)) begin
-        pending_addr[i] <= block_addr;
+      if (loaded && pending_write == 5'(i)) begin
+        pending_addr[i] <= aw_addr_q;
       end
     end
   end
