@@ -126,11 +126,13 @@ module nqb_edge_setup
     s1_row_max    <= row_max;
   end
 
-  // STAGE 2: PARTIAL PRODUCTS, SCREEN CLAMP, SHIFTS
-  logic [2:0][34:0] ax_low;
-  logic [2:0][33:0] ax_high;
-  logic [2:0][34:0] by_low;
-  logic [2:0][33:0] by_high;
+  // STAGE 2: PARTIAL PRODUCTS BY BYTE, SCREEN CLAMP, SHIFTS
+  logic [2:0][31:0] ax_low;
+  logic [2:0][31:0] ax_mid;
+  logic [2:0][28:0] ax_high;
+  logic [2:0][31:0] by_low;
+  logic [2:0][31:0] by_mid;
+  logic [2:0][28:0] by_high;
   logic [2:0][3:0]  shift_plus;
   logic [2:0][3:0]  shift_minus;
   logic [6:0]       column_lo;
@@ -141,10 +143,12 @@ module nqb_edge_setup
 
   always_comb begin
     for (int e = 0; e < 3; e++) begin
-      ax_low[e]      = 35'($signed(s1_a[e]) * $signed({1'b0, s1_x[e][10:0]}));
-      ax_high[e]     = 34'($signed(s1_a[e]) * $signed(s1_x[e][21:11]));
-      by_low[e]      = 35'($signed(s1_b[e]) * $signed({1'b0, s1_y[e][10:0]}));
-      by_high[e]     = 34'($signed(s1_b[e]) * $signed(s1_y[e][21:11]));
+      ax_low[e]      = 32'($signed(s1_a[e]) * $signed({1'b0, s1_x[e][7:0]}));
+      ax_mid[e]      = 32'($signed(s1_a[e]) * $signed({1'b0, s1_x[e][15:8]}));
+      ax_high[e]     = 29'($signed(s1_a[e]) * $signed(s1_x[e][21:16]));
+      by_low[e]      = 32'($signed(s1_b[e]) * $signed({1'b0, s1_y[e][7:0]}));
+      by_mid[e]      = 32'($signed(s1_b[e]) * $signed({1'b0, s1_y[e][15:8]}));
+      by_high[e]     = 29'($signed(s1_b[e]) * $signed(s1_y[e][21:16]));
       shift_plus[e]  = shift_of(24'($signed(s1_a[e])), 24'($signed(s1_b[e])));
       shift_minus[e] = shift_of(24'(-$signed(s1_a[e])), 24'(-$signed(s1_b[e])));
     end
@@ -161,10 +165,12 @@ module nqb_edge_setup
   logic                 s2_range_ok;
   logic [2:0][22:0]     s2_a;
   logic [2:0][22:0]     s2_b;
-  logic [2:0][34:0]     s2_ax_low;
-  logic [2:0][33:0]     s2_ax_high;
-  logic [2:0][34:0]     s2_by_low;
-  logic [2:0][33:0]     s2_by_high;
+  logic [2:0][31:0]     s2_ax_low;
+  logic [2:0][31:0]     s2_ax_mid;
+  logic [2:0][28:0]     s2_ax_high;
+  logic [2:0][31:0]     s2_by_low;
+  logic [2:0][31:0]     s2_by_mid;
+  logic [2:0][28:0]     s2_by_high;
   logic [2:0][3:0]      s2_shift_plus;
   logic [2:0][3:0]      s2_shift_minus;
   logic [4:0]           s2_column_lo;
@@ -189,8 +195,10 @@ module nqb_edge_setup
     s2_a           <= s1_a;
     s2_b           <= s1_b;
     s2_ax_low      <= ax_low;
+    s2_ax_mid      <= ax_mid;
     s2_ax_high     <= ax_high;
     s2_by_low      <= by_low;
+    s2_by_mid      <= by_mid;
     s2_by_high     <= by_high;
     s2_shift_plus  <= shift_plus;
     s2_shift_minus <= shift_minus;
@@ -208,8 +216,9 @@ module nqb_edge_setup
 
   always_comb begin
     for (int e = 0; e < 3; e++) begin
-      edge_c[e]   = C_W'(-(C_W'($signed({s2_ax_high[e], 11'd0})) + C_W'($signed(s2_ax_low[e]))
-                          + C_W'($signed({s2_by_high[e], 11'd0})) + C_W'($signed(s2_by_low[e]))));
+      edge_c[e]   = C_W'(-(C_W'($signed({s2_ax_high[e], 16'd0})) + C_W'($signed({s2_ax_mid[e], 8'd0}))
+                          + C_W'($signed(s2_ax_low[e])) + C_W'($signed({s2_by_high[e], 16'd0}))
+                          + C_W'($signed({s2_by_mid[e], 8'd0})) + C_W'($signed(s2_by_low[e]))));
       a_window[e] = 26'($signed(s2_a[e]) * $signed({1'b0, s2_column_lo[4:2]}));
       b_window[e] = 26'($signed(s2_b[e]) * $signed({1'b0, s2_row_lo[3:1]}));
     end
