@@ -6,12 +6,10 @@ module nqb_axi_wr
   input  logic                  rst,
   input  logic                  test_enable,
   input  logic                  frame_start,
-  input  logic [ADDR_W-7:0]     list_base,           // frame copy, address bits 39:6
-  input  logic [ADDR_W-7:0]     head_base,
   // blocks from the queue
   input  logic                  blk_valid,
   input  logic [BLOCK_W-1:0]    blk_data,
-  input  logic [TAG_W-1:0]      blk_tag,
+  input  logic [ADDR_W-7:0]     blk_addr,            // address bits 39:6
   output logic                  blk_take,
   // AXI4 write channels
   output logic [ADDR_W-1:0]     m_axi_awaddr,
@@ -31,12 +29,6 @@ module nqb_axi_wr
 );
 
   localparam int MAX_OUTSTANDING = 32;
-
-  // BLOCK ADDRESS
-  logic [ADDR_W-7:0] block_addr;
-
-  assign block_addr = blk_tag[TAG_W-1] ? (head_base + (ADDR_W-6)'(blk_tag[4:0]))
-                                       : (list_base + (ADDR_W-6)'(blk_tag[INDEX_W-1:0]));
 
   // OUTPUT SLICES
   // AWREADY and WREADY reach only the clock gate and valid flop of each
@@ -75,7 +67,7 @@ module nqb_axi_wr
   );
 
   always_ff @(posedge slice_clk) begin
-    aw_addr_q <= block_addr;
+    aw_addr_q <= blk_addr;
     w_data_q  <= blk_data;
   end
 

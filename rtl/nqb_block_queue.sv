@@ -5,6 +5,8 @@ module nqb_block_queue
   input  logic                            clk,
   input  logic                            rst,
   input  logic                            test_enable,
+  input  logic [ADDR_W-7:0]               list_base,     // frame copy, address bits 39:6
+  input  logic [ADDR_W-7:0]               head_base,
   // banks
   input  logic [BANKS-1:0]                flush_valid,
   input  logic [BANKS-1:0][BLOCK_W-1:0]   flush_block,
@@ -18,7 +20,7 @@ module nqb_block_queue
   // write master
   output logic                            blk_valid,
   output logic [BLOCK_W-1:0]              blk_data,
-  output logic [TAG_W-1:0]                blk_tag,
+  output logic [ADDR_W-7:0]               blk_addr,      // address bits 39:6
   input  logic                            blk_take,
   output logic                            idle
 );
@@ -240,8 +242,16 @@ module nqb_block_queue
   end
 
   // STAGING
+  // The block address is formed as a block is staged, so that the write
+  // master loads its AW slice straight from flops.
+  logic [TAG_W-1:0]        stage_tag_in;
+  logic [ADDR_W-7:0]       stage_addr_in;
   logic [1:0][BLOCK_W-1:0] stage_block;
-  logic [1:0][TAG_W-1:0]   stage_tag;
+  logic [1:0][ADDR_W-7:0]  stage_addr;
+
+  assign stage_tag_in  = stage_from_sram ? tag_pending : new_tag;
+  assign stage_addr_in = stage_tag_in[TAG_W-1] ? (head_base + (ADDR_W-6)'(stage_tag_in[4:0]))
+                                               : (list_base + (ADDR_W-6)'(stage_tag_in[INDEX_W-1:0]));
 
   for (genvar s = 0; s < 2; s++) begin : g_stage
     logic load;
@@ -267,14 +277,14 @@ module nqb_block_queue
 
     always_ff @(posedge clk) begin
       if (load) begin
-        stage_tag[s] <= stage_from_sram ? tag_pending : new_tag;
+        stage_addr[s] <= stage_addr_in;
       end
     end
   end
 
   assign blk_valid = (stage_count != '0);
   assign blk_data  = stage_block[stage_read];
-  assign blk_tag   = stage_tag[stage_read];
+  assign blk_addr  = stage_addr[stage_read];
 
   assign idle = ~|a_valid & ~|b_valid & ~blk_valid & ~read_pending & (queue_count == '0);
 

@@ -59,13 +59,20 @@ module nqb_frame_ctrl
   assign columns = 7'(({1'b0, cmd.params.width} + 14'd127) >> 7);
   assign rows    = 7'(({1'b0, cmd.params.height} + 14'd127) >> 7);
 
+  // The screen size is reset so that the front end never sees an unknown
+  // range; the bases and the limit are used only inside a frame.
   always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_mtw <= '0;
+      frame_mth <= '0;
+    end else if (take) begin
+      frame_mtw <= (columns > 7'd32) ? 6'd32 : columns[5:0];
+      frame_mth <= (rows > 7'd16) ? 5'd16 : rows[4:0];
+    end
     if (take) begin
       list_base  <= cmd.params.list_base;
       list_limit <= cmd.params.list_limit;
       head_base  <= cmd.params.head_base;
-      frame_mtw  <= (columns > 7'd32) ? 6'd32 : columns[5:0];
-      frame_mth  <= (rows > 7'd16) ? 5'd16 : rows[4:0];
     end
   end
 
@@ -183,32 +190,34 @@ module nqb_frame_ctrl
   end
 
   // COUNTERS
-  logic [BANKS-1:0][1:0] drop_q;
-  logic                  discard_q;
-  logic [4:0]            drop_sum;
-  logic             overflow;
-  logic [31:0]      entries_dropped;
-  logic [31:0]      prims_discarded;
+  // The banks register their drops; their sum is registered here before it
+  // is added, so that neither the wires nor the adder share a cycle.
+  logic [4:0]  drop_sum;
+  logic [4:0]  drop_sum_q;
+  logic        discard_q;
+  logic        overflow;
+  logic [31:0] entries_dropped;
+  logic [31:0] prims_discarded;
 
   always_comb begin
     drop_sum = '0;
     for (int b = 0; b < BANKS; b++) begin
-      drop_sum = drop_sum + 5'(drop_q[b][0]) + 5'(drop_q[b][1]);
+      drop_sum = drop_sum + 5'(bank_drop[b][0]) + 5'(bank_drop[b][1]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
-      drop_q          <= '0;
+      drop_sum_q      <= '0;
       discard_q       <= 1'b0;
       overflow        <= 1'b0;
       entries_dropped <= '0;
       prims_discarded <= '0;
     end else begin
-      drop_q          <= bank_drop;
+      drop_sum_q      <= drop_sum;
       discard_q       <= prim_discard;
       overflow        <= overflow | (|bank_overflow);
-      entries_dropped <= entries_dropped + 32'(drop_sum);
+      entries_dropped <= entries_dropped + 32'(drop_sum_q);
       prims_discarded <= prims_discarded + 32'(discard_q);
     end
   end
