@@ -9,6 +9,7 @@ set_clock_uncertainty -setup 40 -from [get_clocks reg_clk] -to [get_clocks core_
 set_clock_uncertainty -hold 8 -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_clock_uncertainty -hold 8 -from [get_clocks reg_clk] -to [get_clocks core_clk]
 
+# PROPAGATED AFTER THE TREE
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -30,6 +31,7 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# BUDGETS FROM THE MEAN CLOCK ARRIVAL
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set reg_outside [at_mean_arrival reg_clk]
