@@ -4,7 +4,6 @@ module nqb_axi_wr
 (
   input  logic                  clk,
   input  logic                  rst,
-  input  logic                  test_enable,
   input  logic                  frame_start,
   // blocks from the queue
   input  logic                  blk_valid,
@@ -31,9 +30,9 @@ module nqb_axi_wr
   localparam int MAX_OUTSTANDING = 32;
 
   // OUTPUT SLICES
-  // AWREADY and WREADY reach only the clock gate and valid flop of each
-  // slice, the outstanding count and the staging pointers behind blk_take.
-  // AW and W are loaded together.
+  // AWREADY and WREADY reach only the enables of the two slices, the
+  // outstanding count and the staging pointers behind blk_take. AW and W
+  // are loaded together.
   logic              aw_valid_q;
   logic [ADDR_W-7:0] aw_addr_q;
   logic              w_valid_q;
@@ -56,19 +55,11 @@ module nqb_axi_wr
     end
   end
 
-  logic slice_clk;
-
-  nqb_clock_gate u_slice_gate (
-    .clk         (clk),
-    .enable      (load),
-    .reset       (rst),
-    .test_enable (test_enable),
-    .gated_clk   (slice_clk)
-  );
-
-  always_ff @(posedge slice_clk) begin
-    aw_addr_q <= blk_addr;
-    w_data_q  <= blk_data;
+  always_ff @(posedge clk) begin
+    if (load) begin
+      aw_addr_q <= blk_addr;
+      w_data_q  <= blk_data;
+    end
   end
 
   assign blk_take      = load;

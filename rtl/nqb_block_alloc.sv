@@ -19,28 +19,27 @@ module nqb_block_alloc
   // frame are exactly 0 to blocks_used-1 and none is left unused in a pool.
 
   logic [BANKS-1:0][1:0] take_q;
-  logic [BANKS-1:0][4:0] offset_q;           // takes of the banks before, last cycle
   logic [INDEX_W-1:0]    base;               // indices handed out
   logic [INDEX_W-1:0]    remaining;          // list_limit - base
   logic                  exhausted_q;
 
   // INDEX VALUES
-  // The prefix count of the takes is registered with them, so that each
-  // index is one addition from flops.
-  logic [BANKS-1:0][4:0] offset;
+  // An index is base plus at most 15, so only the low five bits are added
+  // and the upper bits choose between base and a registered base + 32.
+  logic [INDEX_W-6:0] base_upper_next;       // base[27:5] + 1
 
   always_comb begin
     logic [4:0] preceding;
+    logic [5:0] low_first;
+    logic [5:0] low_second;
     preceding = '0;
     for (int b = 0; b < BANKS; b++) begin
-      offset[b] = preceding;
-      preceding = preceding + 5'(take[b]);
+      low_first   = {1'b0, base[4:0]} + {1'b0, preceding};
+      low_second  = low_first + 6'd1;
+      index[b][0] = {low_first[5] ? base_upper_next : base[INDEX_W-1:5], low_first[4:0]};
+      index[b][1] = {low_second[5] ? base_upper_next : base[INDEX_W-1:5], low_second[4:0]};
+      preceding   = preceding + 5'(take_q[b]);
     end
-  end
-
-  for (genvar b = 0; b < BANKS; b++) begin : g_index
-    assign index[b][0] = base + INDEX_W'(offset_q[b]);
-    assign index[b][1] = base + INDEX_W'(offset_q[b]) + INDEX_W'(1);
   end
 
   logic [4:0] taken_count;
@@ -58,49 +57,51 @@ module nqb_block_alloc
   // POOL
   // Tokens held plus takes not yet counted never exceed remaining, so the
   // pool cannot go negative. With 64 or more left every bank may hold two
-  // tokens. Below that only banks that need an index get one, and tokens of
-  // the others are recalled, so no bank keeps a promise another one needs.
-  logic       plenty;
-  logic [6:0] pool_low;
-  logic [3:0] pool;
-
-  assign plenty   = |remaining[INDEX_W-1:6];
-  assign pool_low = {1'b0, remaining[5:0]} - 7'(taken_count) - 7'(token_count);
-  assign pool     = (plenty || pool_low > 7'(BANKS)) ? 4'(BANKS) : pool_low[3:0];
-
+  // tokens. Below that one token a cycle goes to the first bank that needs
+  // an index, and tokens of the others are recalled, so no bank keeps a
+  // promise another one needs.
+  logic             plenty;
+  logic             pool_left;
   logic [BANKS-1:0] candidate;
+  logic [BANKS-1:0] first;
   logic [BANKS-1:0] grant;
   logic [BANKS-1:0] recall;
 
+  assign plenty    = |remaining[INDEX_W-1:6];
+  assign pool_left = {1'b0, remaining[5:0]} > (7'(taken_count) + 7'(token_count));
+
   always_comb begin
-    logic [3:0] rank;
-    rank = '0;
     for (int b = 0; b < BANKS; b++) begin
       candidate[b] = (token[b] != 2'd2) & (plenty | want[b]);
       recall[b]    = ~plenty & ~want[b];
-      grant[b]     = candidate[b] & (rank < pool);
-      rank         = rank + 4'(candidate[b]);
     end
   end
 
+  assign first = candidate & ~(candidate - BANKS'(1));
+  assign grant = plenty ? candidate : (first & {BANKS{pool_left}});
+
   // STATE
+  logic [INDEX_W-1:0] base_following;
+
+  assign base_following = base + INDEX_W'(taken_count);
+
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
-      token       <= '0;
-      take_q      <= '0;
-      offset_q    <= '0;
-      base        <= '0;
-      remaining   <= frame_start ? list_limit : '0;
-      exhausted_q <= ~frame_start | (list_limit == '0);
+      token           <= '0;
+      take_q          <= '0;
+      base            <= '0;
+      base_upper_next <= (INDEX_W-5)'(1);
+      remaining       <= frame_start ? list_limit : '0;
+      exhausted_q     <= ~frame_start | (list_limit == '0);
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         token[b] <= (recall[b] ? 2'd0 : token[b] - take[b]) + 2'(grant[b]);
       end
-      take_q      <= take;
-      offset_q    <= offset;
-      base        <= base + INDEX_W'(taken_count);
-      remaining   <= remaining - INDEX_W'(taken_count);
-      exhausted_q <= (remaining == INDEX_W'(taken_count));
+      take_q          <= take;
+      base            <= base_following;
+      base_upper_next <= base_following[INDEX_W-1:5] + (INDEX_W-5)'(1);
+      remaining       <= remaining - INDEX_W'(taken_count);
+      exhausted_q     <= (remaining == INDEX_W'(taken_count));
     end
   end
 

@@ -29,118 +29,76 @@ module nqb_block_queue
   localparam int DEPTH = 64;
 
   // ROW BUSES
-  // Each row is a chain of two stages: the west channel picks between its
-  // two banks, the east channel between the west stage and its own two
-  // banks. Banks 0, 1 (4, 5) sit in the west channel of their row.
-  logic [ROWS-1:0]                a_valid;
+  // Each row's four banks drive one AND-OR bus, chained through the west
+  // channel (banks 0, 1 or 4, 5) and the east channel into a row register
+  // at the east edge. The grant comes from flops and a round robin.
   logic [ROWS-1:0]                b_valid;
   logic [ROWS-1:0][BLOCK_W-1:0]   b_block;
   logic [ROWS-1:0][INDEX_W-1:0]   b_index;
   logic [ROWS-1:0]                b_take;
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
-    localparam int W0 = 4 * r;             // west channel banks
-    localparam int W1 = 4 * r + 1;
-    localparam int E0 = 4 * r + 2;         // east channel banks
-    localparam int E1 = 4 * r + 3;
+    logic [3:0]         request;
+    logic [3:0]         grant;
+    logic [1:0]         last;              // bank granted last
+    logic               row_free;
+    logic               row_load;
+    logic               row_clk;
+    logic [BLOCK_W-1:0] west_bus;
+    logic [BLOCK_W-1:0] row_bus;
+    logic [INDEX_W-1:0] west_index;
+    logic [INDEX_W-1:0] row_index;
+    logic [BLOCK_W-1:0] data;
+    logic [INDEX_W-1:0] tag;
 
-    // WEST STAGE
-    logic       a_free;
-    logic       a_move;
-    logic       a_last;                    // bank granted last
-    logic       a_pick;
-    logic       a_load;
-    logic       a_clk;
+    assign request  = flush_valid[4*r +: 4];
+    assign row_free = ~b_valid[r] | b_take[r];
 
-    assign a_free = ~a_valid[r] | a_move;
-    assign a_pick = (flush_valid[W0] & flush_valid[W1]) ? ~a_last : flush_valid[W1];
-    assign a_load = a_free & (flush_valid[W0] | flush_valid[W1]);
-
-    assign flush_ready[W0] = a_load & ~a_pick;
-    assign flush_ready[W1] = a_load & a_pick;
-
-    nqb_clock_gate u_a_gate (
-      .clk         (clk),
-      .enable      (a_load),
-      .reset       (rst),
-      .test_enable (test_enable),
-      .gated_clk   (a_clk)
-    );
-
-    logic [BLOCK_W-1:0] a_data;
-    logic [INDEX_W-1:0] a_tag;
-
-    always_ff @(posedge a_clk) begin
-      a_data <= a_pick ? flush_block[W1] : flush_block[W0];
-      a_tag  <= a_pick ? flush_index[W1] : flush_index[W0];
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        a_valid[r] <= 1'b0;
-        a_last     <= 1'b0;
-      end else begin
-        a_valid[r] <= a_load | (a_valid[r] & ~a_move);
-        if (a_load) begin
-          a_last <= a_pick;
+    // Round robin over the four banks, starting after the last grant.
+    always_comb begin
+      grant = '0;
+      for (int k = 3; k >= 0; k--) begin
+        if (request[2'(last + 2'(k) + 2'd1)]) begin
+          grant = '0;
+          grant[2'(last + 2'(k) + 2'd1)] = 1'b1;
         end
       end
     end
 
-    // EAST STAGE
-    logic [2:0] b_request;                 // {bank E1, bank E0, west stage}
-    logic [1:0] b_last;
-    logic [2:0] b_grant;
-    logic       b_free;
-    logic       b_load;
-    logic       b_clk;
+    assign row_load = row_free & (|request);
+    assign flush_ready[4*r +: 4] = grant & {4{row_free}};
 
-    assign b_request = {flush_valid[E1], flush_valid[E0], a_valid[r]};
-    assign b_free    = ~b_valid[r] | b_take[r];
-
-    // Round robin over three sources, starting after the last grant.
     always_comb begin
-      b_grant = '0;
-      case (b_last)
-        2'd0:    b_grant = b_request[1] ? 3'b010 : (b_request[2] ? 3'b100 : {2'b00, b_request[0]});
-        2'd1:    b_grant = b_request[2] ? 3'b100 : (b_request[0] ? 3'b001 : {1'b0, b_request[1], 1'b0});
-        default: b_grant = b_request[0] ? 3'b001 : (b_request[1] ? 3'b010 : {b_request[2], 2'b00});
-      endcase
+      west_bus   = ({BLOCK_W{grant[0]}} & flush_block[4*r])     | ({BLOCK_W{grant[1]}} & flush_block[4*r + 1]);
+      west_index = ({INDEX_W{grant[0]}} & flush_index[4*r])     | ({INDEX_W{grant[1]}} & flush_index[4*r + 1]);
+      row_bus    = west_bus   | ({BLOCK_W{grant[2]}} & flush_block[4*r + 2]) | ({BLOCK_W{grant[3]}} & flush_block[4*r + 3]);
+      row_index  = west_index | ({INDEX_W{grant[2]}} & flush_index[4*r + 2]) | ({INDEX_W{grant[3]}} & flush_index[4*r + 3]);
     end
 
-    assign b_load = b_free & (|b_request);
-    assign a_move = b_free & b_grant[0];
-
-    assign flush_ready[E0] = b_free & b_grant[1];
-    assign flush_ready[E1] = b_free & b_grant[2];
-
-    nqb_clock_gate u_b_gate (
+    nqb_clock_gate u_row_gate (
       .clk         (clk),
-      .enable      (b_load),
+      .enable      (row_load),
       .reset       (rst),
       .test_enable (test_enable),
-      .gated_clk   (b_clk)
+      .gated_clk   (row_clk)
     );
 
-    logic [BLOCK_W-1:0] b_data;
-    logic [INDEX_W-1:0] b_tag;
-
-    always_ff @(posedge b_clk) begin
-      b_data <= b_grant[2] ? flush_block[E1] : (b_grant[1] ? flush_block[E0] : a_data);
-      b_tag  <= b_grant[2] ? flush_index[E1] : (b_grant[1] ? flush_index[E0] : a_tag);
+    always_ff @(posedge row_clk) begin
+      data <= row_bus;
+      tag  <= row_index;
     end
 
-    assign b_block[r] = b_data;
-    assign b_index[r] = b_tag;
+    assign b_block[r] = data;
+    assign b_index[r] = tag;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         b_valid[r] <= 1'b0;
-        b_last     <= 2'd2;
+        last       <= 2'd3;
       end else begin
-        b_valid[r] <= b_load | (b_valid[r] & ~b_take[r]);
-        if (b_load) begin
-          b_last <= b_grant[2] ? 2'd2 : (b_grant[1] ? 2'd1 : 2'd0);
+        b_valid[r] <= row_load | (b_valid[r] & ~b_take[r]);
+        if (row_load) begin
+          last <= {grant[3] | grant[2], grant[3] | grant[1]};
         end
       end
     end
@@ -286,6 +244,6 @@ module nqb_block_queue
   assign blk_data  = stage_block[stage_read];
   assign blk_addr  = stage_addr[stage_read];
 
-  assign idle = ~|a_valid & ~|b_valid & ~blk_valid & ~read_pending & (queue_count == '0);
+  assign idle = ~|b_valid & ~blk_valid & ~read_pending & (queue_count == '0);
 
 endmodule

@@ -544,19 +544,29 @@ module nqb_merge_bank
   assign done = (phase == FINISHED);
 
   // LIST HEADS
-  // Head valid is a flop pair (valid or closed); the memory holds the index.
+  // Head valid is a flop pair (valid or closed); the memory holds the index,
+  // written a cycle after the new list reaches stage 2 from the registered
+  // copy of its index.
   logic               head_write;
+  logic [5:0]         head_write_line;
   logic               head_seen;
   logic [INDEX_W-1:0] head_data;
 
-  assign head_write = s2_valid & s2_first & (s2_source == SRC_NEW) & ~s2_eof;
+  always_ff @(posedge clk) begin
+    if (rst || frame_start) begin
+      head_write <= 1'b0;
+    end else begin
+      head_write <= s2_valid & s2_first & (s2_source == SRC_NEW) & ~s2_eof;
+    end
+    head_write_line <= s2_line;
+  end
 
   nqb_sram_64x28 u_head (
     .clk   (clk),
     .ce    (head_write | (head_read & done)),
     .we    (head_write),
-    .addr  (head_write ? s2_line : head_line),
-    .wdata (new_index),
+    .addr  (head_write ? head_write_line : head_line),
+    .wdata (fresh_index),
     .rdata (head_data)
   );
 

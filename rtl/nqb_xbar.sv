@@ -60,6 +60,8 @@ module nqb_xbar
     logic pop;
     logic head_load;
     logic head_clk;
+    logic spare_load;
+    logic spare_clk;
 
     assign push = group_fire & (grp_eof | (|hit[b]));
     assign pop  = head_valid[b] & bank_ready[b];
@@ -92,11 +94,25 @@ module nqb_xbar
 
     assign head_item[b] = item;
 
-    always_ff @(posedge clk) begin
-      if (push) begin
-        spare_item[b] <= routed[b];
-      end
+    // The spare loads whenever it is free and the lanes offer this bank an
+    // item, which does not wait for the group's ready.
+    assign spare_load = grp_valid & ~spare_valid[b] & (grp_eof | (|hit[b]));
+
+    nqb_clock_gate u_spare_gate (
+      .clk         (clk),
+      .enable      (spare_load),
+      .reset       (rst),
+      .test_enable (test_enable),
+      .gated_clk   (spare_clk)
+    );
+
+    logic [ITEM_W-1:0] spare;
+
+    always_ff @(posedge spare_clk) begin
+      spare <= routed[b];
     end
+
+    assign spare_item[b] = spare;
 
     assign bank_valid[b] = head_valid[b];
     assign bank_eof[b]   = head_item[b][ITEM_W-1];
