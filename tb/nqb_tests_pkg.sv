@@ -462,7 +462,7 @@ package nqb_tests_pkg;
     // TEST: RANDOM FRAMES
     task test_random();
       frame frames[$];
-      int count = 5;
+      int count = 8;
 
       open_run();
       memory.set_pressure(random.range(40, 90), random.range(40, 90), 0, random.range(5, 40));
@@ -472,14 +472,14 @@ package nqb_tests_pkg;
 
       for (int k = 0; k < count; k++) begin
         frame f = new_frame($sformatf("random frame %0d", k));
-        int prims = random.range(60, 260);
+        int prims = random.range(100, 500);
         int mode = int'(random.below(10));
         f.width = (mode == 0) ? random.range(1, 8191) : random.range(1, 4096);
         f.height = (mode == 1) ? random.range(1, 8191) : random.range(1, 2048);
         for (int p = 0; p < prims; p++)
           f.add(random_prim(k * 100000 + p, f.width, f.height));
         f.predict();
-        f.list_limit = (k == count - 2) ? int'(f.blocks_needed * 2 / 3) + 1 : int'(f.blocks_needed) + random.range(0, 200);
+        f.list_limit = (k == 3 || k == 6) ? int'(f.blocks_needed * 2 / 3) + 1 : int'(f.blocks_needed) + random.range(0, 200);
         frames.push_back(f);
       end
 
@@ -521,6 +521,7 @@ package nqb_tests_pkg;
       repeat (3000) @(posedge bus.core_clk);
       memory.set_pressure(100, 100, 0, 0);
       released = bus.core_cycle;
+      $display("[%0t] %0d primitives accepted in 3000 cycles of back-pressure", $time, prim.accepted - prim_mark);
       if (prim.accepted - prim_mark > f.prims.size() / 2)
         fail("back-pressure let more than half the stream through");
       wait_done(f.name, 200000);
@@ -571,7 +572,7 @@ package nqb_tests_pkg;
       // START in each phase of the end-of-frame sweep, refused until DONE.
       // A START that meets the end of the sweep may be taken; the frame it
       // starts runs on the same registers and is finished as an empty one.
-      for (int phase = 0; phase < 6; phase++) begin
+      for (int phase = 0; phase < 10; phase++) begin
         logic [1:0]  resp;
         logic [31:0] status;
         int          refused = 0;
@@ -857,65 +858,71 @@ package nqb_tests_pkg;
       memory.set_pressure(80, 80, 2, 20);
       prim.gap_percent = 10;
 
-      // Core reset alone in mid-frame, at its minimum length, with the next
-      // frame's first primitive offered in the first cycle after it
-      f = new_frame("aborted frame");
-      next = new_frame("frame after core reset");
-      for (int p = 0; p < 600; p++)
-        f.add(random_prim(p, 4096, 2048));
-      for (int p = 0; p < 80; p++)
-        next.add(random_prim(5000 + p, 4096, 2048));
-      f.predict();
-      next.predict();
-      configure(f);
-      start_frame(f);
-      push_frame(f);
-      while (prim.accepted < 200)
-        @(posedge bus.core_clk);
-      fork
-        core_reset(16, 1, next);
-        begin
-          repeat (3) @(posedge bus.reg_clk);
-          reg_read(REG_STATUS, data);
-          if (!data[STATUS_CORE_RESET])
-            fail($sformatf("STATUS %h during core reset", data));
-          reg_write(REG_CTRL, 32'h1, RESP_SLVERR);
-        end
-      join
-      frame_mark = memory.log.size();
-      repeat (8) @(posedge bus.reg_clk);
-      reg_read(REG_STATUS, data);
-      if (data[3:0] !== 4'b0000)
-        fail($sformatf("STATUS %h after an aborted frame", data));
-      reg_read(REG_IRQ_STATUS, data);
-      if (data[3:0] !== 4'b1000)
-        fail($sformatf("IRQ_STATUS %h after an aborted frame, expected ABORTED", data));
-      if (bus.irq !== 1'b1)
-        fail("irq low after ABORTED");
-      reg_expect(REG_LIST_BASE_LO, {f.list_base[31:6], 6'd0}, "LIST_BASE_LO kept through core reset");
-      reg_expect(REG_SCREEN, {3'd0, f.height[12:0], 3'd0, f.width[12:0]}, "SCREEN kept through core reset");
-      reg_expect(REG_BLOCKS_USED, 0, "BLOCKS_USED after core reset");
-      reg_expect(REG_ENTRIES_DROPPED, 0, "ENTRIES_DROPPED after core reset");
-      reg_expect(REG_PRIMS_DISCARDED, 0, "PRIMS_DISCARDED after core reset");
-      reg_write(REG_IRQ_STATUS, 32'hF);
-      repeat (100) @(posedge bus.core_clk);
-      if (memory.log.size() != frame_mark)
-        fail("writes after a core reset before START");
-      configure(next);
-      start_frame(next);
-      prim.push(make_eof());
-      wait_done(next.name, 100000);
-      check_frame(next);
+      // Core reset alone in mid-frame, with the next frame's first primitive
+      // offered in the first cycle after it: once long enough to read STATUS
+      // and be refused a START inside it, once at its minimum length
+      for (int round = 0; round < 2; round++) begin
+        int length = (round == 0) ? 40 : 16;
+
+        f = new_frame($sformatf("frame aborted by a core reset of %0d cycles", length));
+        next = new_frame($sformatf("frame after a core reset of %0d cycles", length));
+        for (int p = 0; p < 600; p++)
+          f.add(random_prim(p, 4096, 2048));
+        for (int p = 0; p < 80; p++)
+          next.add(random_prim(5000 + p, 4096, 2048));
+        f.predict();
+        next.predict();
+        configure(f);
+        start_frame(f);
+        push_frame(f);
+        while (prim.accepted < prim_mark + 200)
+          @(posedge bus.core_clk);
+        fork
+          core_reset(length, 1, next);
+          if (round == 0) begin
+            repeat (4) @(posedge bus.reg_clk);
+            reg_read(REG_STATUS, data);
+            if (!data[STATUS_CORE_RESET])
+              fail($sformatf("STATUS %h during core reset", data));
+            reg_write(REG_CTRL, 32'h1, RESP_SLVERR);
+          end
+        join
+        frame_mark = memory.log.size();
+        repeat (8) @(posedge bus.reg_clk);
+        reg_read(REG_STATUS, data);
+        if (data[3:0] !== 4'b0000)
+          fail($sformatf("STATUS %h after an aborted frame", data));
+        reg_read(REG_IRQ_STATUS, data);
+        if (data[3:0] !== 4'b1000)
+          fail($sformatf("IRQ_STATUS %h after an aborted frame, expected ABORTED", data));
+        if (bus.irq !== 1'b1)
+          fail("irq low after ABORTED");
+        reg_expect(REG_LIST_BASE_LO, {f.list_base[31:6], 6'd0}, "LIST_BASE_LO kept through core reset");
+        reg_expect(REG_SCREEN, {3'd0, f.height[12:0], 3'd0, f.width[12:0]}, "SCREEN kept through core reset");
+        reg_expect(REG_BLOCKS_USED, 0, "BLOCKS_USED after core reset");
+        reg_expect(REG_ENTRIES_DROPPED, 0, "ENTRIES_DROPPED after core reset");
+        reg_expect(REG_PRIMS_DISCARDED, 0, "PRIMS_DISCARDED after core reset");
+        reg_write(REG_IRQ_STATUS, 32'hF);
+        repeat (100) @(posedge bus.core_clk);
+        if (memory.log.size() != frame_mark)
+          fail("writes after a core reset before START");
+        configure(next);
+        prim_mark = prim.accepted;
+        start_frame(next);
+        prim.push(make_eof());
+        wait_done(next.name, 100000);
+        check_frame(next);
+      end
 
       // START at each core-cycle offset around a core reset: the handshake
       // moves from before the reset to after its release
       memory.set_pressure(100, 100, 0, 2);
       prim.gap_percent = 0;
-      for (int offset = -8; offset < 27; offset++) begin
+      for (int offset = -12; offset < 27; offset++) begin
         realtime start_time;
         realtime reset_time;
         realtime release_time;
-        int      length = 16 + ((offset + 8) % 3);
+        int      length = 16 + ((offset + 12) % 3);
         bit      accepted;
         bit      running;
         string   outcome;
