@@ -12,7 +12,8 @@ module nqb_edge_setup
   input  logic                  advance,        // every stage moves; also the input ready and the output taken
   output logic                  prim_discard,
   output logic                  out_valid,
-  output walk_prim_t            out_prim
+  output walk_prim_t            out_prim,
+  output walk_window_t [2:0]    out_window      // first window
 );
 
   localparam int C_W = 45;
@@ -432,10 +433,10 @@ module nqb_edge_setup
     walk.single_window = s5_eof | (s5_column_lo[4:2] == s5_column_hi[4:2] && s5_row_lo[3:1] == s5_row_hi[3:1]);
     for (int e = 0; e < 3; e++) begin
       corner[e] = 25'($signed(s5_au[e][SCALED_W-1] ? '0 : s5_au[e]) + $signed(s5_bu[e][SCALED_W-1] ? '0 : s5_bu[e]));
-      walk.edges[e].u0      = s5_u0[e];
-      walk.edges[e].u1      = s5_u1[e];
-      walk.edges[e].h0      = walk_clamp(s5_u0[e][WALK_U_W-1:11]);
-      walk.edges[e].h1      = walk_clamp(s5_u1[e][WALK_U_W-1:11]);
+      out_window[e].u0      = s5_u0[e];
+      out_window[e].u1      = s5_u1[e];
+      out_window[e].h0      = walk_clamp(s5_u0[e][WALK_U_W-1:11]);
+      out_window[e].h1      = walk_clamp(s5_u1[e][WALK_U_W-1:11]);
       walk.edges[e].au      = s5_au[e];
       walk.edges[e].bu      = s5_bu[e];
       walk.edges[e].shifted = s5_shifted[e];

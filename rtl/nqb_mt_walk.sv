@@ -7,6 +7,7 @@ module nqb_mt_walk
   input  logic                                  test_enable,
   input  logic                                  setup_valid,
   input  walk_prim_t                            setup_prim,
+  input  walk_window_t [2:0]                    setup_window,
   output logic                                  prim_take,           // setup moves
   output logic                                  lane_advance,
   output logic [LANES-1:0]                      lane_valid,
@@ -79,7 +80,9 @@ module nqb_mt_walk
   logic       w2_more;
   logic       skid_valid;
   logic       prim_valid;
-  walk_prim_t prim;
+  /* verilator lint_off UNUSEDSIGNAL */
+  walk_prim_t prim;                          // single_window is read before the register
+  /* verilator lint_on UNUSEDSIGNAL */
   logic       last_window;
   logic       busy;
   logic       step;
@@ -126,12 +129,12 @@ module nqb_mt_walk
   end
 
   // PRIMITIVE AND WINDOW EDGE VALUES
-  // The edge values of the primitive register follow the current window. The
-  // row registers take the first window of the primitive and move down one row
-  // during the first step along it, so that they hold the first window of the
-  // next row by the first row end. A primitive one window wide steps down
-  // with the along adder instead.
-  walk_prim_t                     prim_next;
+  // The window registers follow the current window. The row registers take
+  // the first window of the primitive and move down one row during the first
+  // step along it, so that they hold the first window of the next row by the
+  // first row end. A primitive one window wide steps down with the along adder.
+  walk_window_t [2:0]             window;
+  walk_window_t [2:0]             window_next;
   logic [2:0][1:0][WALK_U_W-1:0]  next_row;
   logic                           row_pending;
   logic [2:0][WALK_U_W-1:0]       along_step;
@@ -143,37 +146,47 @@ module nqb_mt_walk
   assign use_next_row = row_end & ~prim.single_column;
 
   always_comb begin
-    prim_next = prim_take ? setup_prim : prim;
     for (int e = 0; e < 3; e++) begin
       if (prim.single_column) begin
         along_step[e] = WALK_U_W'($signed({prim.edges[e].bu, 8'd0}));
       end else begin
         along_step[e] = WALK_U_W'($signed({prim.edges[e].au, 9'd0}));
       end
-      along_u[e][0] = prim.edges[e].u0 + along_step[e];
-      along_u[e][1] = prim.edges[e].u1 + along_step[e];
+      along_u[e][0] = window[e].u0 + along_step[e];
+      along_u[e][1] = window[e].u1 + along_step[e];
       for (int dy = 0; dy < 2; dy++) begin
         along_h[e][dy]    = walk_clamp(along_u[e][dy][WALK_U_W-1:11]);
         next_row_h[e][dy] = walk_clamp(next_row[e][dy][WALK_U_W-1:11]);
       end
-      if (!prim_take) begin
-        prim_next.edges[e].u0 = use_next_row ? next_row[e][0] : along_u[e][0];
-        prim_next.edges[e].u1 = use_next_row ? next_row[e][1] : along_u[e][1];
-        prim_next.edges[e].h0 = use_next_row ? next_row_h[e][0] : along_h[e][0];
-        prim_next.edges[e].h1 = use_next_row ? next_row_h[e][1] : along_h[e][1];
+      if (prim_take) begin
+        window_next[e] = setup_window[e];
+      end else begin
+        window_next[e].u0 = use_next_row ? next_row[e][0] : along_u[e][0];
+        window_next[e].u1 = use_next_row ? next_row[e][1] : along_u[e][1];
+        window_next[e].h0 = use_next_row ? next_row_h[e][0] : along_h[e][0];
+        window_next[e].h1 = use_next_row ? next_row_h[e][1] : along_h[e][1];
       end
     end
   end
 
   logic prim_clk;
+  logic window_clk;
   logic row_clk;
 
   nqb_clock_gate u_prim_gate (
     .clk         (clk),
-    .enable      (prim_take & setup_valid | step),
+    .enable      (prim_take & setup_valid),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (prim_clk)
+  );
+
+  nqb_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (prim_take & setup_valid | step),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
   );
 
   nqb_clock_gate u_row_gate (
@@ -185,14 +198,18 @@ module nqb_mt_walk
   );
 
   always_ff @(posedge prim_clk) begin
-    prim <= prim_next;
+    prim <= setup_prim;
+  end
+
+  always_ff @(posedge window_clk) begin
+    window <= window_next;
   end
 
   always_ff @(posedge row_clk) begin
     for (int e = 0; e < 3; e++) begin
       if (prim_take) begin
-        next_row[e][0] <= setup_prim.edges[e].u0;
-        next_row[e][1] <= setup_prim.edges[e].u1;
+        next_row[e][0] <= setup_window[e].u0;
+        next_row[e][1] <= setup_window[e].u1;
       end else begin
         next_row[e][0] <= next_row[e][0] + WALK_U_W'($signed({prim.edges[e].bu, 8'd0}));
         next_row[e][1] <= next_row[e][1] + WALK_U_W'($signed({prim.edges[e].bu, 8'd0}));
@@ -238,9 +255,9 @@ module nqb_mt_walk
       pass[p] = inside_x[p%4] & inside_y[p/4] & ~prim.eof;
       for (int e = 0; e < 3; e++) begin
         if (p / 4 == 0) begin
-          scaled = {prim.edges[e].h0, prim.edges[e].u0[10:0]};
+          scaled = {window[e].h0, window[e].u0[10:0]};
         end else begin
-          scaled = {prim.edges[e].h1, prim.edges[e].u1[10:0]};
+          scaled = {window[e].h1, window[e].u1[10:0]};
         end
         if (p % 4 == 0) begin
           value_offset = WALK_OFF_W'({prim.edges[e].shifted, 19'd0});

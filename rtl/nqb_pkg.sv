@@ -88,10 +88,13 @@ package nqb_pkg;
   localparam int WINDOWS    = 8;             // macro-tiles in a 4x2 window
 
   typedef struct packed {
-    logic [WALK_U_W-1:0]        u0;          // row 0 of the first window
-    logic [WALK_U_W-1:0]        u1;          // row 1 of the first window
+    logic [WALK_U_W-1:0]        u0;          // row 0 of the window
+    logic [WALK_U_W-1:0]        u1;          // row 1 of the window
     logic [WALK_H_W-1:0]        h0;
     logic [WALK_H_W-1:0]        h1;
+  } walk_window_t;
+
+  typedef struct packed {
     logic [SCALED_W-1:0]        au;
     logic [SCALED_W-1:0]        bu;
     logic                       shifted;     // s > 0
