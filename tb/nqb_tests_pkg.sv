@@ -473,9 +473,9 @@ package nqb_tests_pkg;
       for (int k = 0; k < count; k++) begin
         frame f = new_frame($sformatf("random frame %0d", k));
         int prims = random.range(100, 500);
-        int mode = int'(random.below(10));
-        f.width = (mode == 0) ? random.range(1, 8191) : random.range(1, 4096);
-        f.height = (mode == 1) ? random.range(1, 8191) : random.range(1, 2048);
+        int mode = (k == 1) ? 0 : int'(random.below(10));
+        f.width = (mode == 0) ? random.range(4097, 8191) : random.range(1, 4096);
+        f.height = (mode == 0) ? random.range(2049, 8191) : random.range(1, 2048);
         for (int p = 0; p < prims; p++)
           f.add(random_prim(k * 100000 + p, f.width, f.height));
         f.predict();
