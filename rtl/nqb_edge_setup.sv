@@ -274,9 +274,14 @@ module nqb_edge_setup
   logic [2:0][M_W-1:0] origin_row0;
   logic [2:0][M_W-1:0] origin_row1;
   logic [2:0]          c_fraction;
+  logic [2:0][3:0]     shift;
 
+  // The shift follows the orientation, so it is chosen here from the sign of the area.
   always_comb begin
     area = D_W'($signed(s3_c[0])) + D_W'($signed(s3_c[1])) + D_W'($signed(s3_c[2]));
+    for (int e = 0; e < 3; e++) begin
+      shift[e] = area[D_W-1] ? s3_shift_minus[e] : s3_shift_plus[e];
+    end
     for (int e = 0; e < 3; e++) begin
       origin_row0[e] = M_W'($signed({s3_a_window[e], 9'd0})) + M_W'($signed({s3_b_window[e], 8'd0}))
                        + M_W'($signed(s3_c[e][C_W-1:8]));
@@ -297,8 +302,8 @@ module nqb_edge_setup
   logic [2:0][M_W-1:0]  s4_row0;
   logic [2:0][M_W-1:0]  s4_row1;
   logic [2:0]           s4_c_fraction;
-  logic [2:0][3:0]      s4_shift_plus;
-  logic [2:0][3:0]      s4_shift_minus;
+  logic [2:0][3:0]      s4_left_shift;        // 11 - s
+  logic [2:0]           s4_shifted;
   logic [4:0]           s4_column_lo;
   logic [4:0]           s4_column_hi;
   logic [3:0]           s4_row_lo;
@@ -325,8 +330,10 @@ module nqb_edge_setup
     s4_row0        <= origin_row0;
     s4_row1        <= origin_row1;
     s4_c_fraction  <= c_fraction;
-    s4_shift_plus  <= s3_shift_plus;
-    s4_shift_minus <= s3_shift_minus;
+    for (int e = 0; e < 3; e++) begin
+      s4_left_shift[e] <= 4'd11 - shift[e];
+      s4_shifted[e]    <= shift[e] != 4'd0;
+    end
     s4_column_lo   <= s3_column_lo;
     s4_column_hi   <= s3_column_hi;
     s4_row_lo      <= s3_row_lo;
@@ -336,7 +343,6 @@ module nqb_edge_setup
 
   // STAGE 5: ORIENTATION AND SCALING BY 2**(11-s)
   // Negating C moves its floor to a ceiling: (-C) >>> 8 = -((C >>> 8) + (C mod 256 != 0)).
-  logic [2:0][3:0]          shift;
   logic [2:0][22:0]         oriented_a;
   logic [2:0][22:0]         oriented_b;
   logic [2:0][M_W-1:0]      oriented_row0;
@@ -350,15 +356,14 @@ module nqb_edge_setup
 
   always_comb begin
     for (int e = 0; e < 3; e++) begin
-      shift[e]         = s4_negative ? s4_shift_minus[e] : s4_shift_plus[e];
       oriented_a[e]    = s4_negative ? 23'(-$signed(s4_a[e])) : s4_a[e];
       oriented_b[e]    = s4_negative ? 23'(-$signed(s4_b[e])) : s4_b[e];
       oriented_row0[e] = s4_negative ? ~s4_row0[e] + M_W'(!s4_c_fraction[e]) : s4_row0[e];
       oriented_row1[e] = s4_negative ? ~s4_row1[e] + M_W'(!s4_c_fraction[e]) : s4_row1[e];
-      scaled_a[e]      = SCALED_W'(oriented_a[e] << (4'd11 - shift[e]));
-      scaled_b[e]      = SCALED_W'(oriented_b[e] << (4'd11 - shift[e]));
-      scaled_row0[e]   = WALK_U_W'($signed(oriented_row0[e])) << (4'd11 - shift[e]);
-      scaled_row1[e]   = WALK_U_W'($signed(oriented_row1[e])) << (4'd11 - shift[e]);
+      scaled_a[e]      = SCALED_W'(oriented_a[e] << s4_left_shift[e]);
+      scaled_b[e]      = SCALED_W'(oriented_b[e] << s4_left_shift[e]);
+      scaled_row0[e]   = WALK_U_W'($signed(oriented_row0[e])) << s4_left_shift[e];
+      scaled_row1[e]   = WALK_U_W'($signed(oriented_row1[e])) << s4_left_shift[e];
     end
     discard = ~s4_eof & (~s4_range_ok | s4_zero);
     keep    = s4_eof | (~discard & ~s4_off_screen);
@@ -393,9 +398,7 @@ module nqb_edge_setup
     s5_bu        <= scaled_b;
     s5_u0        <= scaled_row0;
     s5_u1        <= scaled_row1;
-    for (int e = 0; e < 3; e++) begin
-      s5_shifted[e] <= shift[e] != 4'd0;
-    end
+    s5_shifted   <= s4_shifted;
     s5_column_lo <= s4_column_lo;
     s5_column_hi <= s4_column_hi;
     s5_row_lo    <= s4_row_lo;
