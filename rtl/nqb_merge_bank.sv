@@ -39,7 +39,7 @@ module nqb_merge_bank
 
   typedef enum logic [1:0] {
     SRC_MERGE,                               // merge register
-    SRC_DATA,                                // stage-2 data register
+    SRC_OUT,                                 // out register
     SRC_SRAM,                                // tail-cache read data
     SRC_NEW                                  // new list, built without a read
   } source_t;
@@ -72,12 +72,11 @@ module nqb_merge_bank
   logic                 s2_first;            // first cycle in stage 2
   logic                 s2_second_index;     // new list took the second index
   logic [INDEX_W-1:0]   fresh_index;
-  logic [BLOCK_W-1:0]   data_line;           // stage-2 data register
 
   // MERGE AND OUT REGISTERS
-  // Slots at or above the count of a tail line may hold stale entries;
-  // the sweep clears them, since only a last block leaves with fewer than
-  // five entries.
+  // Slots at or above the count of a tail line may hold stale entries. The
+  // insert clears them, and the sweep passes its lines through the insert,
+  // since only a last block leaves with fewer than five entries.
   logic                 m_valid;
   logic [5:0]           m_line;
   logic [2:0]           m_count;
@@ -121,11 +120,12 @@ module nqb_merge_bank
   logic [INDEX_W-1:0] own_index;
   logic [SLOTS_W-1:0] slots;
   logic               full;
+  logic               live;                  // entry to insert in stage 2
 
   always_comb begin
     unique case (s2_source)
       SRC_MERGE: source_line = m_current;
-      SRC_DATA:  source_line = data_line;
+      SRC_OUT:   source_line = o_current;
       SRC_SRAM:  source_line = sram_data;
       default:   source_line = '0;
     endcase
@@ -137,7 +137,13 @@ module nqb_merge_bank
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
-      slots[k * ENTRY_W +: ENTRY_W] = (count == 3'(k)) ? s2_entry : source_line[k * ENTRY_W +: ENTRY_W];
+      if (live && count == 3'(k)) begin
+        slots[k * ENTRY_W +: ENTRY_W] = s2_entry;
+      end else if (count > 3'(k)) begin
+        slots[k * ENTRY_W +: ENTRY_W] = source_line[k * ENTRY_W +: ENTRY_W];
+      end else begin
+        slots[k * ENTRY_W +: ENTRY_W] = '0;
+      end
     end
   end
 
@@ -148,7 +154,6 @@ module nqb_merge_bank
   // does not wait for the fill to be known, which also evicts ahead of a
   // full block that finds no index; that costs a cycle only at overflow.
   logic have_token;
-  logic live;
   logic s2_drop;
   logic evict_needed;
   logic evict;
@@ -161,6 +166,7 @@ module nqb_merge_bank
   logic s2_load_m;
   logic s2_full_out;
   logic closing;
+  logic park;
 
   assign have_token   = (alloc_token != 2'd0);
   assign live         = s2_valid & ~s2_eof & ~s2_closed;
@@ -177,6 +183,12 @@ module nqb_merge_bank
   assign s2_load_m    = live & s2_done & ~fail;
   assign closing      = s2_full_out & fail;
 
+  // A line forwarded from the out register is read there in stage 2. When
+  // it fills behind a line that must be evicted first, the eviction takes
+  // the out register, so the line is parked unchanged in the merge register
+  // and the insert follows from there.
+  assign park = live & (s2_source == SRC_OUT) & (o_count == 3'd4) & evict;
+
   // STAGE 1 CONTROL
   // Stage 1 compares its line with the line the merge register holds after
   // this cycle, the line leaving it in this cycle and a partial line in the
@@ -189,7 +201,6 @@ module nqb_merge_bank
     logic    take;
     logic    drop;
     logic    fresh;
-    logic    copy;
     source_t source;
   } plan_t;
 
@@ -212,11 +223,10 @@ module nqb_merge_bank
     plan.move   = running & ~plan.drop & s2_free & (~plan.fresh | tokens_left);
     plan.read   = plan.move & ~s1_eof & ~hit_after & ~hit_leaving & ~hit_out & ~plan.fresh;
     plan.take   = plan.move & plan.fresh;
-    plan.copy   = plan.move & ~hit_after & (hit_leaving | hit_out);
     if (hit_after) begin
       plan.source = SRC_MERGE;
     end else if (hit_leaving || hit_out) begin
-      plan.source = SRC_DATA;
+      plan.source = SRC_OUT;
     end else if (plan.fresh) begin
       plan.source = SRC_NEW;
     end else begin
@@ -234,7 +244,6 @@ module nqb_merge_bank
   logic  s1_move;
   logic  s1_read;
   logic  s1_take;
-  logic  hit_out;
 
   assign after_partial = (s2_valid & ~s2_drop) ? ~s2_eof : m_valid;
   assign plan_partial  = stage1_plan(done_partial | ~s2_valid, after_partial, evict, alloc_token != 2'd0);
@@ -246,7 +255,6 @@ module nqb_merge_bank
   assign s1_move  = plan.move;
   assign s1_read  = plan.read;
   assign s1_take  = plan.take;
-  assign hit_out  = o_valid & o_writeback & (o_line == s1_line);
   assign in_ready = ~s1_valid | s1_drop | s1_move;
 
   assign alloc_take = 2'(s2_take) + 2'(s1_take);
@@ -342,45 +350,35 @@ module nqb_merge_bank
     if (s1_move) begin
       s2_eof          <= s1_eof;
       s2_line         <= s1_line;
-      s2_source       <= plan.source;
       s2_closed       <= s1_line_closed | s1_closing;
       s2_second_index <= s2_take;
+      s2_source       <= plan.source;
+    end else if (park) begin
+      s2_source <= SRC_MERGE;
+    end else if (phase == SWEEP) begin
+      s2_source <= SRC_SRAM;               // sweep reads pass through the insert
     end
     if (s2_first) begin
       fresh_index <= new_index;
     end
   end
 
-  logic data_load;
-  logic data_clk;
-
-  assign data_load = plan.copy;
-
-  nqb_clock_gate u_data_gate (
-    .clk         (clk),
-    .enable      (data_load),
-    .reset       (rst),
-    .test_enable (test_enable),
-    .gated_clk   (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    data_line <= hit_out ? o_current : m_current;
-  end
-
   // MERGE REGISTER
+  logic m_load;
   logic m_clk;
+
+  assign m_load = s2_load_m | park;
 
   nqb_clock_gate u_merge_gate (
     .clk         (clk),
-    .enable      (s2_load_m),
+    .enable      (m_load),
     .reset       (rst),
     .test_enable (test_enable),
     .gated_clk   (m_clk)
   );
 
   always_ff @(posedge m_clk) begin
-    m_count <= full ? 3'd0 : count + 3'd1;
+    m_count <= full ? {park, 2'd0} : count + 3'd1;
     m_slots <= slots;
   end
 
@@ -389,10 +387,10 @@ module nqb_merge_bank
       m_valid <= 1'b0;
       m_patch <= 1'b0;
     end else begin
-      m_valid <= s2_load_m | (m_valid & ~evict & ~closing);
+      m_valid <= m_load | (m_valid & ~evict & ~closing);
       m_patch <= s2_take;
     end
-    if (s2_load_m) begin
+    if (m_load) begin
       m_line <= s2_line;
       m_next <= own_index;
     end else if (m_patch) begin
@@ -404,16 +402,9 @@ module nqb_merge_bank
   logic               o_load;
   logic               o_clk;
   logic               o_leave;
-  logic [SLOTS_W-1:0] sweep_slots;
 
   assign o_load  = evict | s2_full_out | sweep_pending;
   assign o_leave = write_back | (flush_valid & flush_ready);
-
-  always_comb begin
-    for (int k = 0; k < SLOTS; k++) begin
-      sweep_slots[k * ENTRY_W +: ENTRY_W] = (3'(k) < sram_data[COUNT_LSB +: 3]) ? sram_data[k * ENTRY_W +: ENTRY_W] : '0;
-    end
-  end
 
   nqb_clock_gate u_out_gate (
     .clk         (clk),
@@ -426,9 +417,9 @@ module nqb_merge_bank
   always_ff @(posedge o_clk) begin
     if (sweep_pending) begin
       o_last  <= 1'b1;
-      o_count <= sram_data[COUNT_LSB +: 3];
-      o_slots <= sweep_slots;
-      o_index <= sram_data[NEXT_LSB +: INDEX_W];
+      o_count <= count;
+      o_slots <= slots;
+      o_index <= own_index;
     end else if (evict) begin
       o_last  <= 1'b0;
       o_count <= m_count;
@@ -453,9 +444,7 @@ module nqb_merge_bank
   );
 
   always_ff @(posedge o_next_clk) begin
-    if (sweep_pending) begin
-      o_next <= sram_data[NEXT_LSB +: INDEX_W];
-    end else if (evict) begin
+    if (evict) begin
       o_next <= m_link;
     end else if (o_patch) begin
       o_next <= link_index;
