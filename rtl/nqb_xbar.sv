@@ -1,4 +1,4 @@
-// Crossbar from the lanes to the merge banks, with a two-entry buffer per bank.
+// Crossbar from the lanes to the merge banks, with a head register per bank and one spare group.
 module nqb_xbar
   import nqb_pkg::*;
 (
@@ -29,39 +29,76 @@ module nqb_xbar
   assign grp_ready  = ~rst & ~|spare_valid;
   assign group_fire = grp_valid & grp_ready;
 
+  // SPARE GROUP
+  // A bank whose head is busy when the group is taken gets its item from
+  // the spare group later. No group is taken while a bank still waits for
+  // one, so a single copy of the group serves every bank.
+  logic               spare_eof;
+  logic [LANES-1:0]   spare_entry_valid;
+  entry_t [LANES-1:0] spare_entry;
+  logic               spare_clk;
+
+  always_ff @(posedge clk) begin
+    if (group_fire) begin
+      spare_eof         <= grp_eof;
+      spare_entry_valid <= grp_entry_valid;
+    end
+  end
+
+  nqb_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (group_fire),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_entry <= grp_entry;
+  end
+
   // LANE SELECT
+  // The head registers load from the spare group while any bank waits for
+  // it, and from the lanes otherwise. The pushes follow the lanes alone.
+  logic               from_spare;
+  logic               source_eof;
+  logic [LANES-1:0]   source_entry_valid;
+  entry_t [LANES-1:0] source_entry;
   logic [BANKS-1:0][LANES-1:0] hit;
   logic [BANKS-1:0][ITEM_W-1:0] routed;
+
+  assign from_spare         = |spare_valid;
+  assign source_eof         = from_spare ? spare_eof : grp_eof;
+  assign source_entry_valid = from_spare ? spare_entry_valid : grp_entry_valid;
+  assign source_entry       = from_spare ? spare_entry : grp_entry;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       routed[b] = '0;
-      routed[b][ITEM_W-1] = grp_eof;
+      routed[b][ITEM_W-1] = source_eof;
       for (int l = 0; l < LANES; l++) begin
         hit[b][l] = grp_entry_valid[l] & ~grp_eof & (bank_of(grp_entry[l].mt) == 3'(b));
-        if (hit[b][l]) begin
-          routed[b][ITEM_W-2:0] = routed[b][ITEM_W-2:0] | {line_of(grp_entry[l].mt), grp_entry[l].mask, grp_entry[l].prim_id};
+        if (source_entry_valid[l] && !source_eof && bank_of(source_entry[l].mt) == 3'(b)) begin
+          routed[b][ITEM_W-2:0] = routed[b][ITEM_W-2:0]
+                                | {line_of(source_entry[l].mt), source_entry[l].mask, source_entry[l].prim_id};
         end
       end
     end
   end
 
   // BANK BUFFERS
-  // The head register drives the bank directly; the spare catches a push
-  // in a cycle in which the bank does not take the head. The bank's ready
-  // is late in the cycle, so it reaches the head register only through its
-  // clock gate.
+  // The head register drives the bank directly; the spare group holds a
+  // push in a cycle in which the bank does not take the head. The bank's
+  // ready is late in the cycle, so it reaches the head register only
+  // through its clock gate.
   logic [BANKS-1:0]             head_valid;
   logic [BANKS-1:0][ITEM_W-1:0] head_item;
-  logic [BANKS-1:0][ITEM_W-1:0] spare_item;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic push;
     logic pop;
     logic head_load;
     logic head_clk;
-    logic spare_load;
-    logic spare_clk;
 
     assign push = group_fire & (grp_eof | (|hit[b]));
     assign pop  = head_valid[b] & bank_ready[b];
@@ -89,30 +126,10 @@ module nqb_xbar
     logic [ITEM_W-1:0] item;
 
     always_ff @(posedge head_clk) begin
-      item <= spare_valid[b] ? spare_item[b] : routed[b];
+      item <= routed[b];
     end
 
     assign head_item[b] = item;
-
-    // The spare loads whenever it is free and the lanes offer this bank an
-    // item, which does not wait for the group's ready.
-    assign spare_load = grp_valid & ~spare_valid[b] & (grp_eof | (|hit[b]));
-
-    nqb_clock_gate u_spare_gate (
-      .clk         (clk),
-      .enable      (spare_load),
-      .reset       (rst),
-      .test_enable (test_enable),
-      .gated_clk   (spare_clk)
-    );
-
-    logic [ITEM_W-1:0] spare;
-
-    always_ff @(posedge spare_clk) begin
-      spare <= routed[b];
-    end
-
-    assign spare_item[b] = spare;
 
     assign bank_valid[b] = head_valid[b];
     assign bank_eof[b]   = head_item[b][ITEM_W-1];
