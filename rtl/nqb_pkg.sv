@@ -2,7 +2,7 @@
 package nqb_pkg;
 
   // SIZING
-  localparam int LANES = 4;                  // macro-tiles tested per cycle, 2 to 5
+  localparam int LANES = 2;                  // macro-tiles tested per cycle, 2 to 5
   localparam int BANKS = 8;
   localparam int LINES = 64;                 // tail lines per bank
   localparam int SLOTS = 5;                  // entries per list block
