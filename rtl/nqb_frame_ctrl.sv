@@ -103,24 +103,27 @@ module nqb_frame_ctrl
     capture_phase <= phase[1:0];
   end
 
-  logic head_clk;
+  // One gate for each quarter of the block, so the words need no hold mux.
+  for (genvar j = 0; j < 4; j++) begin : g_head_part
+    logic part_clk;
 
-  nqb_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (capture),
-    .reset       (rst),
-    .test_enable (test_enable),
-    .gated_clk   (head_clk)
-  );
+    nqb_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (capture & (capture_phase == 2'(j))),
+      .reset       (rst),
+      .test_enable (test_enable),
+      .gated_clk   (part_clk)
+    );
 
-  always_ff @(posedge head_clk) begin
-    for (int j = 0; j < 4; j++) begin
+    logic [127:0] words;
+
+    always_ff @(posedge part_clk) begin
       for (int w = 0; w < 4; w++) begin
-        if (capture_phase == 2'(j)) begin
-          head_block[(4 * j + w) * 32 +: 32] <= head_word[4 * head_number[1] + w];
-        end
+        words[w * 32 +: 32] <= head_word[4 * head_number[1] + w];
       end
     end
+
+    assign head_block[128 * j +: 128] = words;
   end
 
   assign head_valid = offer;
