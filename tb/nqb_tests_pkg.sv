@@ -202,6 +202,24 @@ package nqb_tests_pkg;
         reg_write(REG_IRQ_ENABLE, {28'd0, enable});
     endtask
 
+    // Counters of a running frame never fall
+    task poll_counters(input int reads);
+      logic [31:0] blocks = 0;
+      logic [31:0] discarded = 0;
+      logic [31:0] value;
+
+      for (int k = 0; k < reads; k++) begin
+        reg_read(REG_BLOCKS_USED, value);
+        if (value < blocks)
+          fail($sformatf("BLOCKS_USED fell from %0d to %0d during a frame", blocks, value));
+        blocks = value;
+        reg_read(REG_PRIMS_DISCARDED, value);
+        if (value < discarded)
+          fail($sformatf("PRIMS_DISCARDED fell from %0d to %0d during a frame", discarded, value));
+        discarded = value;
+      end
+    endtask
+
     // Checks the frame whose writes lie between frame_mark and done_mark.
     task check_frame(input frame f, input bit clear = 1, input bit registers = 1);
       results_t results;
@@ -432,9 +450,11 @@ package nqb_tests_pkg;
       longint started;
 
       open_run();
+      // Five passes over the screen need more than 16,384 blocks, so block
+      // indices reach bit 14
       f = new_frame("workload");
       f.list_limit = 1 << 20;
-      add_workload(f, 14336, 1);
+      add_workload(f, 20480, 1);
       f.predict();
       foreach (f.hit_count[p])
         if (f.hit_count[p] != lanes) begin
@@ -494,6 +514,7 @@ package nqb_tests_pkg;
           configure(frames[k + 1]);
           push_frame(frames[k + 1]);
         end
+        poll_counters(6);
         wait_done(frames[k].name, 200000);
         check_frame(frames[k]);
         if (k + 1 < count)
@@ -657,6 +678,7 @@ package nqb_tests_pkg;
     // TEST: OVERFLOW
     task test_overflow();
       frame f;
+      int   limits[3] = '{97, 450, 1100};
 
       open_run();
       reg_write(REG_IRQ_ENABLE, 32'hF);
@@ -678,6 +700,15 @@ package nqb_tests_pkg;
         f.add(random_prim(p, 4096, 2048));
       f.list_limit = 7;
       run_frame(f);
+
+      // The region runs out under the full-rate stream, with consecutive
+      // primitives on each footprint's macro-tiles in every bank
+      foreach (limits[k]) begin
+        f = new_frame($sformatf("overflow at full rate, %0d blocks", limits[k]));
+        add_workload(f, 1536, 1);
+        f.list_limit = limits[k];
+        run_frame(f);
+      end
 
       // No region at all
       f = new_frame("overflow, empty region");
@@ -721,10 +752,22 @@ package nqb_tests_pkg;
       memory.error_addresses.push_back(f.head_base + 64 * 7);
       memory.set_pressure(70, 70, 0, 12);
       run_frame(f);
-      memory.error_percent = 0;
       memory.error_addresses.delete();
       if (!f.expect_error)
         fail("no error response was given in the error frame");
+
+      // Late responses keep many writes outstanding behind the first failing one
+      for (int k = 0; k < 3; k++) begin
+        f = new_frame($sformatf("write errors with late responses %0d", k));
+        for (int p = 0; p < 120; p++)
+          f.add(random_prim(p, 4096, 2048));
+        memory.error_percent = 2 + k;
+        memory.set_pressure(100, 100, 20, 60);
+        run_frame(f);
+        if (!f.expect_error)
+          fail($sformatf("%s: no error response was given", f.name));
+      end
+      memory.error_percent = 0;
 
       // The next frame starts clean; its registers were written during the last one
       f = new_frame("after errors");
