@@ -117,6 +117,7 @@ package nqb_bus_pkg;
     // State
     write_t       log[$];
     int           outstanding = 0;           // AW accepted, B not yet accepted
+    longint       last_b_cycle = 0;
     int           reset_low = 0;
     int           reset_high = 0;
     logic [39:0]  aw_queue[$];
@@ -243,6 +244,7 @@ package nqb_bus_pkg;
             void'(b_queue.pop_front());
             void'(b_due.pop_front());
             outstanding--;
+            last_b_cycle = bus.core_cycle;
           end
           if (b_queue.size() > 0 && b_due[0] <= bus.core_cycle) begin
             bus.m_axi_bvalid <= 1;

@@ -17,6 +17,7 @@ package nqb_tests_pkg;
     int               frame_mark = 0;        // first log entry of the running frame
     longint           prim_mark = 0;         // primitives accepted before the running frame
     int               done_mark = 0;         // log size when DONE was seen
+    longint           irq_rise_cycle = 0;
 
     function new(virtual nqb_tb_if tb_bus, input int unsigned seed, input real period);
       bus = tb_bus;
@@ -39,6 +40,8 @@ package nqb_tests_pkg;
             fail("irq unknown");
           if (bus.irq && !last && irq_enable == 4'b0001 && !memory.idle())
             fail($sformatf("DONE raised with %0d writes outstanding", memory.outstanding));
+          if (bus.irq && !last)
+            irq_rise_cycle = bus.core_cycle;
         end
         last = bus.irq;
       end
@@ -1039,6 +1042,9 @@ package nqb_tests_pkg;
       frame f;
       logic [31:0] data;
       logic [1:0]  resp;
+      int          sweep;
+      logic [255:0] ending[$];
+      string       outcome;
       logic [11:0] cleared[14] = '{REG_STATUS, REG_BLOCKS_USED, REG_ENTRIES_DROPPED, REG_IRQ_STATUS,
                                    REG_IRQ_ENABLE, REG_LIST_BASE_LO, REG_LIST_BASE_HI, REG_LIST_LIMIT,
                                    REG_HEAD_BASE_LO, REG_HEAD_BASE_HI, REG_SCREEN, REG_PRIMS_DISCARDED,
@@ -1105,6 +1111,75 @@ package nqb_tests_pkg;
         reg_write(REG_IRQ_ENABLE, 32'h1);
         wait_done(g.name, 20000);
         check_frame(g);
+      end
+
+      // Register reset in each reg cycle around the end of a frame. The frame
+      // completes on its own parameters and BUSY falls. DONE is raised for a
+      // completion after the reset has ended and for none while it is
+      // asserted. The last B response stands for the completion, which
+      // follows it by a few cycles, so the bench leaves 4 core cycles before
+      // the release and 10 after it (the reset pipeline and the crossing)
+      // unjudged.
+      // The same primitives and an always-ready memory give every frame the same end
+      memory.set_pressure(100, 100, 0, 0);
+      f = new_frame("frame timing the end of a frame");
+      for (int p = 0; p < 8; p++)
+        f.add(random_prim(p, 4096, 2048));
+      ending = f.prims;
+      f.predict();
+      configure(f);
+      prim_mark = prim.accepted;
+      start_frame(f);
+      push_frame(f);
+      wait_done(f.name, 20000);
+      check_frame(f);
+      sweep = int'((irq_rise_cycle - prim.accepted_cycles[prim_mark + f.prims.size()]) / 2);
+      $display("[%0t] %0d reg cycles from the end-of-frame token to irq", $time, sweep);
+      for (int offset = -24; offset <= 4; offset++) begin
+        results_t results;
+        longint   start;
+        longint   reset_cycle;
+
+        f = new_frame($sformatf("register reset %0d reg cycles from the end of a frame", offset));
+        f.prims = ending;
+        f.predict();
+        configure(f);
+        reg_write(REG_IRQ_ENABLE, 32'h1);
+        prim_mark = prim.accepted;
+        start_frame(f);
+        push_frame(f);
+        while (prim.accepted < prim_mark + f.prims.size() + 1)
+          @(posedge bus.core_clk);
+        repeat (sweep + offset - 1) @(posedge bus.reg_clk);
+        reset_cycle = bus.core_cycle + 4;
+        reg_reset(8);
+        start = bus.core_cycle;
+        forever begin
+          reg_read(REG_STATUS, data);
+          if (!data[STATUS_BUSY] || bus.core_cycle - start > 20000)
+            break;
+        end
+        if (data[STATUS_BUSY])
+          fail($sformatf("%s: still busy", f.name));
+        done_mark = memory.log.size();
+        if (!memory.idle())
+          fail($sformatf("%s: BUSY fell with writes outstanding", f.name));
+        read_results(results);
+        if (results.irq_status & ~32'h1)
+          fail($sformatf("%s: IRQ_STATUS %h", f.name, results.irq_status));
+        outcome = results.irq_status[IRQ_DONE] ? "set" : "clear";
+        $display("[%0t] %s: register reset from core cycle %0d, last B response at %0d, DONE %s", $time,
+                 f.name, reset_cycle, memory.last_b_cycle, outcome);
+        if (memory.last_b_cycle >= reset_cycle + 16 + 10 && !results.irq_status[IRQ_DONE])
+          fail($sformatf("%s: frame completed after the register reset (core cycles %0d to %0d, last B response at %0d), but DONE is clear",
+                         f.name, reset_cycle, reset_cycle + 16, memory.last_b_cycle));
+        if (memory.last_b_cycle >= reset_cycle && memory.last_b_cycle < reset_cycle + 16 - 4 &&
+            results.irq_status[IRQ_DONE])
+          fail($sformatf("%s: frame completed during the register reset (core cycles %0d to %0d, last B response at %0d), but DONE is set",
+                         f.name, reset_cycle, reset_cycle + 16, memory.last_b_cycle));
+        results.irq_status[IRQ_DONE] = 1;
+        void'(f.check(memory.log, frame_mark, done_mark, results));
+        reg_write(REG_IRQ_STATUS, 32'hF);
       end
 
       // Both resets together at their minimum lengths, in mid-frame, in both phases
