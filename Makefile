@@ -95,7 +95,7 @@ synth-copy:
 
 # LAYOUT
 RESULTS     = $(FLOW_DIR)/results/asap7/newquay_bin/base
-FLOW_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
+FLOW_SCRIPTS = flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/place.tcl
 PLATFORM_FILES = $(wildcard $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/lef/*.lef $(PLATFORM_DIR)/*.tcl \
                    $(PLATFORM_DIR)/openRoad/*.tcl)
 LAYOUT_SETTINGS = "cores=$(NUM_CORES)"
@@ -132,6 +132,34 @@ route: cts
 
 final: route
 	$(call layout_stage,final,$(FLOW_DIR)/5_route.def $(FLOW_SCRIPTS) $(LAYOUT_SETTINGS),do-finish,6_final)
+
+# Global route of the placement, for overflow and the congestion map.
+.PHONY: congestion
+congestion: place
+	env ODB_FILE=$(RESULTS)/3_place.odb PLATFORM_DIR=$(PLATFORM_DIR) REPORT_FILE=$(FLOW_DIR)/congestion.rpt \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  $(LAYOUT_RUN) scripts/congestion.tcl > $(FLOW_DIR)/congestion.log 2>&1 || { tail $(FLOW_DIR)/congestion.log; exit 1; }
+	@grep -A14 'Final congestion report' $(FLOW_DIR)/congestion.log
+
+# Worst setup paths of the placement, for the run records.
+SLOW_LIBS = $(SYNTH_LIBS)
+.PHONY: place-paths
+place-paths: place
+	env LIB_FILES='$(SLOW_LIBS)' ODB_FILE=$(RESULTS)/3_place.odb SDC_FILE=$(RESULTS)/3_place.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_RUN) scripts/report_paths.tcl > $(FLOW_DIR)/place_paths.rpt 2>&1 \
+	  || { tail $(FLOW_DIR)/place_paths.rpt; exit 1; }
+	@grep -E '^(worst slack|tns)' $(FLOW_DIR)/place_paths.rpt
+
+# Static drop of the power grid at the typical corner, with the
+# specification's SRAM power, before the sign-off figure exists.
+IR_LIBS = $(foreach vt,$(SYNTH_VTS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))) \
+          $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram7_64x28.lib
+.PHONY: ir-estimate
+ir-estimate: place
+	env LIB_FILES='$(IR_LIBS)' ODB_FILE=$(RESULTS)/3_place.odb SDC_FILE=$(RESULTS)/3_place.sdc \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SUPPLY_VOLTS=0.70 REPORT_DIR=$(FLOW_DIR) \
+	  $(LAYOUT_RUN) scripts/ir_estimate.tcl > $(FLOW_DIR)/ir_estimate.log 2>&1 || { tail $(FLOW_DIR)/ir_estimate.log; exit 1; }
+	@grep -E '^(Net|Total power|Worstcase IR|Percentage)' $(FLOW_DIR)/ir_estimate.log
 
 # CI runs the full-size flow as far as it reaches for now.
 ci-flow: place check-floorplan

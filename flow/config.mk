@@ -21,11 +21,13 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
+# The platform's list, and DFFHQx4, which has no scan twin. The platform
+# sets the list after this file is read, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
 # FLOORPLAN
-# Outline 1.3:1 at 58% starting utilization, derived in the floorplan
-# note from the synthesized area with scan flops and the 26 macros.
-export DIE_AREA            ?= 0 0 299.592 231.120
-export CORE_AREA           ?= 2.106 2.160 297.486 228.960
+# The outline is sized from the netlist in outline.tcl.
+export PRE_FLOORPLAN_TCL    = $(FLOW_CONFIG_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_CONFIG_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_CONFIG_DIR)/macros.tcl
 export MACRO_PLACE_HALO     = 3 2
@@ -44,4 +46,6 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # PLACEMENT
-export PLACE_DENSITY = 0.55
+export POST_RESIZE_TCL = $(FLOW_CONFIG_DIR)/place.tcl
+# Each channel holds two merge slices of about 1,000 um2 in 30 um of rows.
+export PLACE_DENSITY = 0.68

@@ -13,10 +13,9 @@ set core_y0 [expr {double([$core yMin]) / $units}]
 set core_x1 [expr {double([$core xMax]) / $units}]
 set core_y1 [expr {double([$core yMax]) / $units}]
 
-set channel    25.0 ;# between the banks of a pair
+set channel    36.0 ;# two merge slices and two head macros
 set pair_gap    4.0 ;# back to back, between the two pairs of a row
 set row_gap    10.0 ;# between the south and north rows
-set south_band 18.0 ;# registers, clock and reset pins
 set staging    10.0 ;# flush buses into the queue
 set east_band  12.0 ;# write master and output registers
 
@@ -36,22 +35,28 @@ set line_h [expr {double([$line_master getHeight]) / $units}]
 set head_w [expr {double([$head_master getWidth]) / $units}]
 set head_h [expr {double([$head_master getHeight]) / $units}]
 
-# Bank index from the generate loop, half from the wrapper's name. The
-# database keeps the netlist's escapes in front of the brackets.
+# Bank index from the top's generate loop over banks, half from the loop
+# over the two line halves in the bank or queue. The database keeps the
+# netlist's escapes in front of the brackets.
 proc bank_of {inst} {
-  if {[regexp {bank_gen\\?\[([0-9]+)\\?\]} [$inst getName] -> bank]} {
+  if {[regexp {bank[a-z_]*\\?\[([0-9]+)\\?\]} [$inst getName] -> bank]} {
     return $bank
   }
   return -1
 }
 proc is_high_half {inst} {
-  return [regexp {_hi[/.]|_hi$|hi/} [$inst getName]]
+  if {[regexp {half\\?\[([0-9]+)\\?\]} [$inst getName] -> half]} {
+    return [expr {$half == 1}]
+  }
+  return [regexp {_hi[/.]} [$inst getName]]
 }
 
 # ARRAY ORIGIN
+# The array is centred vertically in the core.
 set array_w [expr {4 * $line_w + 2 * $channel + $pair_gap}]
+set array_h [expr {4 * $line_h + $row_gap}]
 set array_x0 [expr {$core_x1 - $east_band - $line_w - $staging - $array_w}]
-set array_y0 [expr {$core_y0 + $south_band}]
+set array_y0 [expr {($core_y0 + $core_y1 - $array_h) / 2.0}]
 set row_pitch [expr {2 * $line_h + $row_gap}]
 set pair_pitch [expr {2 * $line_w + $channel + $pair_gap}]
 

@@ -5,14 +5,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Followpins on M1 and M2 as the platform draws them. M5 and M6 each take
-# about 7% of their tracks and M7 about 12%, so that M6 keeps room for both
-# rows' flush buses over the array. The M7 straps are the block's supply pins.
+# Followpins on M1 and M2 as the platform draws them. The straps take
+# about 7% of the M5 tracks, 10% of M6 and 12% of M7, so that M6 keeps room
+# for each row's flush bus over the array. Narrow M6 straps at the M5 pitch
+# shorten the thin M5 runs, where most of the drop was. The M7 straps are
+# the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 1.0
+add_pdn_stripe -grid core -layer M6 -width 0.16 -spacing 2.54 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -90,6 +90,9 @@ if {$placed} {
   puts "INFO utilization $detail, after placement"
 } else {
   verdict [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization $detail
+  set wanted_area [expr {100.0 * $instance_area / $utilization_target}]
+  puts [format "INFO outline_for_target core %.1f x %.1f um at %.2f:1" \
+    [expr {sqrt($wanted_area * $aspect_target)}] [expr {sqrt($wanted_area / $aspect_target)}] $aspect_target]
 }
 
 # MACRO KEEP-OUTS
@@ -212,10 +215,10 @@ foreach net [$block getNets] {
 verdict [expr {$high_shapes == 0}] supply_stack "$high_shapes supply shapes above $supply_layer"
 
 # MACRO ORIENTATION
-# The signal pins of every SRAM must face at least its keep-out of open
-# space. Once cells are placed, three quarters of the cells that drive its
-# inputs must lie on that side of the macro's centre; the queue's readers
-# sit east of it by design. Wide nets such as the clock are left out.
+# Each SRAM's pins must face open space at least as deep as its keep-out,
+# and the logic that the floorplan gives them: a bank's line halves face the
+# other bank of their pair across the channel, a head faces its own bank's
+# line halves, and the queue faces west towards the array.
 proc pin_edge {macro} {
   set x 0.0
   set y 0.0
@@ -237,6 +240,26 @@ proc pin_edge {macro} {
   }
   return [expr {$dy < 0 ? "south" : "north"}]
 }
+proc bank_of {macro} {
+  if {[regexp {bank[a-z_]*\\?\[([0-9]+)\\?\]} [$macro getName] -> bank]} {
+    return $bank
+  }
+  return -1
+}
+proc centre_x {insts} {
+  set sum 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+  }
+  return [expr {$sum / [llength $insts]}]
+}
+
+foreach macro $macros {
+  if {[[$macro getMaster] getName] eq "fakeram7_64x256" && [bank_of $macro] >= 0} {
+    lappend bank_lines([bank_of $macro]) $macro
+  }
+}
 
 set orientation_faults 0
 foreach macro $macros {
@@ -256,49 +279,60 @@ foreach macro $macros {
       set blocked 1
     }
   }
-  set faulty $blocked
   if {$blocked} {
     puts "  [$macro getName] has its pins on its $edge edge against another macro or the core edge"
   }
 
-  if {$placed} {
-    set middle_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set on_side 0
-    set total 0
-    foreach iterm [$macro getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] > 32} {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set cell [$other getInst]
-        if {![$other isOutputSignal] || [[$cell getMaster] isBlock]} {
-          continue
-        }
-        set location [$cell getBBox]
-        set x [expr {([$location xMin] + [$location xMax]) / 2}]
-        set y [expr {([$location yMin] + [$location yMax]) / 2}]
-        incr total
-        switch $edge {
-          west  { incr on_side [expr {$x < $middle_x}] }
-          east  { incr on_side [expr {$x > $middle_x}] }
-          south { incr on_side [expr {$y < $middle_y}] }
-          north { incr on_side [expr {$y > $middle_y}] }
-        }
-      }
-    }
-    if {$total == 0 || $on_side < 0.75 * $total} {
-      set faulty 1
-      puts "  [$macro getName]: $on_side of $total drivers of its inputs lie on its $edge side"
+  set bank [bank_of $macro]
+  set master [[$macro getMaster] getName]
+  if {$bank < 0} {
+    set target west
+  } else {
+    set facing [expr {$master eq "fakeram7_64x28" ? $bank : ($bank ^ 1)}]
+    if {![info exists bank_lines($facing)]} {
+      set target none
+    } else {
+      set target [expr {[centre_x $bank_lines($facing)] < [centre_x [list $macro]] ? "west" : "east"}]
     }
   }
-  incr orientation_faults $faulty
+  set wrong [expr {$edge ne $target}]
+  if {$wrong} {
+    puts "  [$macro getName] has its pins on its $edge edge, expected $target"
+  }
+  incr orientation_faults [expr {$blocked || $wrong}]
 }
 verdict [expr {$orientation_faults == 0 && [llength $macros] > 0}] macro_orientation \
   "$orientation_faults of [llength $macros] macros face away from their logic"
 
 # SCAN FLOPS
+# Every scan enable must come from scan_en, through the buffers and
+# inverter pairs that repair builds on it.
+proc buffered_from {net source} {
+  set inverted 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {$net eq $source} {
+      return [expr {!$inverted}]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(CK)?INV} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {^(CK)?BUF} $master]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set plain 0
 set scan 0
 set loose_enables 0
@@ -309,7 +343,7 @@ foreach cell $cells {
     incr plain
   } elseif {[regexp {^SDF} $master]} {
     incr scan
-    if {[[$cell findITerm SE] getNet] ne $scan_enable} {
+    if {![buffered_from [[$cell findITerm SE] getNet] $scan_enable]} {
       incr loose_enables
     }
   }

@@ -3,10 +3,9 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Shape Types/Pins/*" visible true
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M7" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -width 1200 $::env(IMAGE)
+# Cells and macros only, without the supply grid and routing layers.
+set options {}
+foreach {control value} {Nets/Power false Nets/Ground false Tracks/* false} {
+  lappend options -display_option [list $control $value]
+}
+save_image -width 1200 {*}$options $::env(IMAGE)
