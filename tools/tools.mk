@@ -31,3 +31,6 @@ WRITE_DEF = env DEF_FROM='$(1)' DEF_TO='$(2)' $(LAYPNR) -no_splash -exit scripts
 
 # PICTURES AND CHECKS
 OPENROAD_RUN = env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
+
+# A script on a saved database, outside the flow's stages.
+LAYOUT_RUN = $(LAYPNR) -no_splash -threads $(NUM_CORES) -exit
