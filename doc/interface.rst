@@ -217,6 +217,54 @@ The AXI4 fields that are not ports are tied at integration: ``AWLEN`` 0,
 ``WLAST`` 1, and no IDs. ``AWPROT`` and ``ARPROT`` of the AXI4-Lite slave
 are not ports.
 
+Timing at the ports
+-------------------
+
+Port budgets count from the mean arrival of the port's clock at the
+registers behind it. Each input is driven by a BUFx4 cell of the LVT
+library, standing for a neighbouring block's port buffer, and each output
+drives 5 fF, a neighbour's input register and a short wire across the
+boundary. Every minimum delay is zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget in ``func``
+     - budget in ``shift``
+   * - ``prim_*``
+     - core_clk
+     - 280 ps in and out
+     - as in ``func``
+   * - ``m_axi_*``
+     - core_clk
+     - 345 ps in and out
+     - as in ``func``
+   * - ``s_axil_*``, ``irq``
+     - reg_clk
+     - 620 ps in and out
+     - as in ``func``
+   * - ``core_rst_n``
+     - core_clk
+     - 345 ps
+     - as in ``func``
+   * - ``reg_rst_n``
+     - reg_clk
+     - 690 ps
+     - as in ``func``
+   * - ``scan_in``, ``scan_out``
+     - the chain's own clock
+     - half its period
+     - 3 ns on the 10 ns test clock
+   * - ``scan_en``
+     - core_clk
+     - held at 0
+     - 3 ns on the 10 ns test clock
+
+In ``shift`` both clock ports carry the 100 MHz tester clock. Of its 10 ns
+period, 3 ns are kept for the chip's pads and test wiring on each side.
+
 Primitive stream
 ----------------
 

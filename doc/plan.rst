@@ -565,10 +565,17 @@ released.
 
 Both clocks must run during either reset. The minimum length of
 ``core_rst_n`` covers its pipeline and the register side's view of the
-core's reset, which needs up to two ``reg_clk`` cycles. While a reset is
-asserted and until its pipeline has cleared, no port behind it accepts a
-transfer: ``prim_ready``, the AXI4-Lite ready outputs and ``m_axi_bready``
-are low and no valid output is raised.
+core's reset, which needs up to two ``reg_clk`` cycles.
+
+The logic behind a reset port is in reset from the third rising edge of
+its clock after the port is first sampled low, up to the third rising
+edge after it is first sampled high. No port accepts a transfer in that
+time: the ready outputs behind it (``prim_ready``, ``m_axi_bready``,
+``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``) are low in
+every cycle in which that logic is in reset, and its valid outputs fall
+at the start of it. The ready flops therefore take the reset one stage
+early from the reset pipeline, and rise again no earlier than the first
+cycle after the logic has left reset.
 
 A ``START`` that the register side has accepted but the core has not yet
 taken is cleared when the register side sees the core in reset, and that
