@@ -570,12 +570,13 @@ core's reset, which needs up to two ``reg_clk`` cycles.
 The logic behind a reset port is in reset from the third rising edge of
 its clock after the port is first sampled low, up to the third rising
 edge after it is first sampled high. No port accepts a transfer in that
-time: the ready outputs behind it (``prim_ready``, ``m_axi_bready``,
-``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``) are low in
-every cycle in which that logic is in reset, and its valid outputs fall
-at the start of it. The ready flops therefore take the reset one stage
-early from the reset pipeline, and rise again no earlier than the first
-cycle after the logic has left reset.
+time: the ready and valid outputs behind it (``prim_ready``,
+``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_bready``, ``s_axil_awready``,
+``s_axil_wready``, ``s_axil_bvalid``, ``s_axil_arready``,
+``s_axil_rvalid``) are low in every cycle in which that logic is in
+reset. Their flops therefore take the reset one stage early from the
+reset pipeline, and rise again no earlier than the first cycle after the
+logic has left reset.
 
 A ``START`` that the register side has accepted but the core has not yet
 taken is cleared when the register side sees the core in reset, and that
