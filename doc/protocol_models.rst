@@ -218,6 +218,12 @@ Bank pipeline:
 * On a match with the leaving line or the out register, stage 1 loads that
   line into the stage-2 data register and makes no SRAM read. Stage 2
   selects the merge register, that data register or the SRAM read data.
+  The RTL keeps no separate copy: a line forwarded from the out register
+  is read there in place by stage 2, since nothing but stage 2 itself can
+  overwrite it before then. The model still has the copy and was not run
+  again on the in-place form. A lockstep simulation of the bank with and
+  without the copy (3,500 random frames, 1.5 million entries, hazard-prone
+  line sets) showed no difference at any port.
 * Stage 2 keeps its line data while it stalls, because stage 1 makes no
   further read until stage 2 moves.
 * The out register is loaded only when it was empty at the start of the
