@@ -1,0 +1,124 @@
+set insertion_limits {core_clk 380 reg_clk 450}
+set macro_cells fakeram7_*
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set failures 0
+
+# CLOCK-PATH SLEW LIMITS OF THE SDC
+# Any set_max_transition -clock_path that the mode's SDC runs, directly or
+# through a sourced file, is noted here before it reaches the timer.
+set clock_slew_limits {}
+rename set_max_transition sdc_set_max_transition
+proc set_max_transition {args} {
+  if {"-clock_path" in $args} {
+    foreach word $args {
+      if {[string is double -strict $word]} {
+        lappend ::clock_slew_limits $word
+        break
+      }
+    }
+  }
+  uplevel 1 [list sdc_set_max_transition {*}$args]
+}
+
+# DESIGN
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN_TOP)
+read_spef $::env(SPEF_FILE)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+set_cmd_units -time ps
+
+# INSERTION DELAY
+# Latency of the rising edge at every register and macro clock pin that the
+# clock's rising edge triggers, late arrival with the SDC's derates.
+foreach {name limit} $insertion_limits {
+  set clock [get_clocks -quiet $name]
+  if {$clock eq ""} {
+    puts "FAIL insertion $name $mode $corner: no such clock"
+    incr failures
+    continue
+  }
+  set edge [sta::time_sta_ui [lindex [$clock waveform] 0]]
+  set sinks [dict create]
+  foreach pin [all_registers -rise_clock $name -clock_pins] {
+    dict set sinks [get_full_name $pin] $pin
+  }
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ $macro_cells"]] {
+    if {[sta::is_clock $pin] && [get_property $pin direction] eq "input"
+        && $name in [lmap clock [get_property $pin clocks] {get_full_name $clock}]} {
+      dict set sinks [get_full_name $pin] $pin
+    }
+  }
+  set latencies {}
+  set missing 0
+  foreach pin [dict values $sinks] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend latencies [expr {$arrival - $edge}]
+    } else {
+      incr missing
+    }
+  }
+  set count [llength $latencies]
+  if {$count == 0} {
+    puts "FAIL insertion $name $mode $corner: no clock pin reached"
+    incr failures
+    continue
+  }
+  set latest [tcl::mathfunc::max {*}$latencies]
+  set detail [format "%s %s %s max %.1f ps (limit %d), min %.1f, mean %.1f over %d pins" $name $mode $corner \
+    $latest $limit [tcl::mathfunc::min {*}$latencies] [expr {[tcl::mathop::+ {*}$latencies] / $count}] $count]
+  if {$missing} {
+    puts "FAIL insertion $detail, $missing pins without arrival"
+    incr failures
+  } elseif {$latest > $limit} {
+    puts "FAIL insertion $detail"
+    incr failures
+  } else {
+    puts "PASS insertion $detail"
+  }
+}
+
+# CLOCK-PATH SLEW
+if {[llength $clock_slew_limits] == 0} {
+  puts "INFO clock_slew $mode $corner: the SDC sets no clock-path transition limit, so none was measured"
+} else {
+  set slew_limit [tcl::mathfunc::min {*}$clock_slew_limits]
+  set pins 0
+  set over 0
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [concat [get_pins -hierarchical *] [lmap port [get_ports *] {sta::get_port_pin $port}]] {
+    if {![sta::is_clock $pin]} {
+      continue
+    }
+    incr pins
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew > $slew_limit} {
+      if {[incr over] <= 20} {
+        puts [format "  %s %.1f ps" [get_full_name $pin] $slew]
+      }
+    }
+  }
+  set detail [format "%s %s worst %.1f ps at %s (limit %s), %d of %d clock pins over" $mode $corner \
+    $worst $worst_pin $slew_limit $over $pins]
+  if {$over || $pins == 0} {
+    puts "FAIL clock_slew $detail"
+    incr failures
+  } else {
+    puts "PASS clock_slew $detail"
+  }
+}
+
+if {$failures} {
+  exit 1
+}

@@ -1,0 +1,7 @@
+set_units -time ps -capacitance fF
+create_clock -name core_clk -period 689.655 [get_ports core_clk]
+create_clock -name reg_clk -period 1379.31 [get_ports reg_clk]
+set_max_transition 5 -clock_path [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
