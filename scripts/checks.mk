@@ -1,0 +1,106 @@
+# PROJECT CHECKS
+# The targets that sign-off does not measure: the stack, the layers of
+# signals and supply pins, the SLVT share and the clock insertion delay, all
+# on the final layout. check-xstate stands in tools/checks.mk.
+CHECKS_DIR   ?= $(CURDIR)/build/checks
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECK_OPENROAD ?= openroad -no_splash -exit
+CHECK_STA    ?= sta -no_splash -exit
+
+FINAL_DEF     ?= build/flow/results/final.def
+FINAL_GDS     ?= build/flow/results/final.gds
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+FINAL_SPEF    ?= $(RESULTS)/6_final.spef
+
+CHECK_LEF_DIR  = $(PLATFORM_DIR)/lef
+CHECK_TECH_LEF = $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef
+CHECK_LEFS     = $(CHECK_TECH_LEF) $(foreach vt,L SL R,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(CHECK_LEF_DIR)/fakeram7_64x256.lef $(CHECK_LEF_DIR)/fakeram7_64x28.lef
+
+# check_run LOG, command: prints the verdict lines and keeps the exit status
+check_run = $(2) > $(1) 2>&1; status=$$?; grep -E '^(PASS|FAIL|INFO|  )' $(1) || tail -5 $(1); exit $$status
+
+.PHONY: check-stack check-layers check-vt check-insertion check-selftest
+
+# STACK
+check-stack: platform
+	@mkdir -p $(CHECKS_DIR)
+	@$(call check_run,$(CHECKS_DIR)/stack.log,$(CHECK_PYTHON) scripts/check_stack.py --gds $(FINAL_GDS) \
+	  --def $(FINAL_DEF) --lef $(CHECK_TECH_LEF))
+
+# LAYERS
+check-layers: platform
+	@mkdir -p $(CHECKS_DIR)
+	@$(call check_run,$(CHECKS_DIR)/layers.log,env LEF_FILES='$(CHECK_LEFS)' DEF_FILE=$(FINAL_DEF) \
+	  $(CHECK_OPENROAD) scripts/check_layers.tcl)
+
+# THRESHOLD MIX
+check-vt: platform
+	@mkdir -p $(CHECKS_DIR)
+	@$(call check_run,$(CHECKS_DIR)/vt.log,env LEF_FILES='$(CHECK_LEFS)' DEF_FILE=$(FINAL_DEF) \
+	  $(CHECK_OPENROAD) scripts/check_vt.tcl)
+
+# INSERTION DELAY
+# One timer session for each mode and corner. ASAP7 has one set of
+# extraction rules, so every corner reads the same SPEF.
+INSERTION_MODES   = func shift
+INSERTION_CORNERS = slow fast typical
+INSERTION_VTS     = LVT SLVT
+insertion_libs    = $(foreach vt,$(INSERTION_VTS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
+                    $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram7_64x28.lib
+INSERTION_LIBS_slow    = $(call insertion_libs,SS)
+INSERTION_LIBS_fast    = $(call insertion_libs,FF)
+INSERTION_LIBS_typical = $(call insertion_libs,TT)
+INSERTION_RUNS = $(foreach mode,$(INSERTION_MODES),$(foreach corner,$(INSERTION_CORNERS),$(mode)-$(corner)))
+
+# insertion_run LOG, mode, corner, libraries, netlist, top, SPEF, SDC
+insertion_run = $(call check_run,$(1),env MODE=$(2) CORNER=$(3) LIB_FILES='$(4)' NETLIST=$(5) DESIGN_TOP=$(6) \
+	SPEF_FILE=$(7) SDC_FILE=$(8) $(CHECK_STA) scripts/check_insertion.tcl)
+
+check-insertion: $(addprefix check-insertion-,$(INSERTION_RUNS))
+
+check-insertion-%: platform
+	@mkdir -p $(CHECKS_DIR)
+	@$(call insertion_run,$(CHECKS_DIR)/insertion_$*.log,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),$(INSERTION_LIBS_$(lastword $(subst -, ,$*))),$(FINAL_NETLIST),newquay_bin,$(FINAL_SPEF),constraints/$(firstword $(subst -, ,$*)).sdc)
+
+# SELF-TEST
+# Each check must fail on its bad case with the expected line, and pass on
+# a good case of the same kind. The four-state check's part is
+# check-xstate-selftest in tools/checks.mk.
+SELFTEST_DIR = $(CHECKS_DIR)/selftest
+CASES        = tests/cases
+KIT_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+CASE_LEFS    = $(CHECK_TECH_LEF) $(foreach vt,L SL,$(CHECK_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# selftest_pass NAME, command
+selftest_pass = $(2) > $(SELFTEST_DIR)/$(1).log 2>&1 && echo "selftest $(1): passes on its good case" || \
+	{ echo "selftest $(1): failed on its good case"; tail -5 $(SELFTEST_DIR)/$(1).log; exit 1; }
+# selftest_fail NAME, expected line, command
+selftest_fail = if $(3) > $(SELFTEST_DIR)/$(1).log 2>&1; then echo "selftest $(1): passed on its bad case"; exit 1; fi; \
+	grep -q '$(2)' $(SELFTEST_DIR)/$(1).log && echo "selftest $(1): fails as it should ($(2))" || \
+	{ echo "selftest $(1): failed without '$(2)'"; tail -5 $(SELFTEST_DIR)/$(1).log; exit 1; }
+
+stack_case  = $(CHECK_PYTHON) scripts/check_stack.py --gds $(SELFTEST_DIR)/$(1).gds --def $(CASES)/stack/$(2).def \
+	--lef $(CHECK_TECH_LEF)
+layers_case = env LEF_FILES='$(1) $(wordlist 2,3,$(CASE_LEFS))' DEF_FILE=$(CASES)/layers/$(2).def \
+	$(CHECK_OPENROAD) scripts/check_layers.tcl
+vt_case     = env LEF_FILES='$(CASE_LEFS)' DEF_FILE=$(CASES)/vt/$(1).def $(CHECK_OPENROAD) scripts/check_vt.tcl
+insertion_case = env MODE=case CORNER=slow LIB_FILES='$(INSERTION_LIBS_slow)' NETLIST=$(CASES)/insertion/clock_tree.v \
+	DESIGN_TOP=clock_case SPEF_FILE=$(CASES)/insertion/$(1).spef SDC_FILE=$(CASES)/insertion/$(2).sdc \
+	$(CHECK_STA) scripts/check_insertion.tcl
+
+check-selftest: platform check-xstate-selftest
+	@mkdir -p $(SELFTEST_DIR)
+	@$(CHECK_PYTHON) $(CASES)/stack/make_gds.py $(SELFTEST_DIR)
+	@$(call selftest_pass,stack,$(call stack_case,m7_strap,supply_grid))
+	@$(call selftest_fail,stack_m8,FAIL removed_layers shapes on M8,$(call stack_case,m8_strap,supply_grid))
+	@$(call selftest_fail,stack_wide_strap,FAIL power_share_M7,$(call stack_case,m7_strap,wide_strap))
+	@$(call selftest_pass,layers,$(call layers_case,$(CHECK_TECH_LEF),routed_ok))
+	@$(call selftest_fail,layers_m1,wire on M1 outside a pin,$(call layers_case,$(CHECK_TECH_LEF),signal_m1))
+	@$(call selftest_fail,layers_m8,wire on M8,$(call layers_case,$(KIT_TECH_LEF),signal_m8))
+	@$(call selftest_fail,layers_supply_pin,supply pin VDD on M6,$(call layers_case,$(CHECK_TECH_LEF),supply_pin_m6))
+	@$(call selftest_pass,vt,$(call vt_case,lvt_mostly))
+	@$(call selftest_fail,vt_slvt,FAIL slvt_share,$(call vt_case,slvt_heavy))
+	@$(call selftest_pass,insertion,$(call insertion_case,light,clocks))
+	@$(call selftest_fail,insertion_long,FAIL insertion core_clk,$(call insertion_case,heavy,clocks))
+	@$(call selftest_fail,insertion_slew,FAIL clock_slew,$(call insertion_case,light,clock_slew_limit))
