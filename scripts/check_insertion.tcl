@@ -1,5 +1,4 @@
 set insertion_limits {core_clk 380 reg_clk 450}
-set macro_cells fakeram7_*
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set failures 0
@@ -35,7 +34,9 @@ set_cmd_units -time ps
 
 # INSERTION DELAY
 # Latency of the rising edge at every register and macro clock pin that the
-# clock's rising edge triggers, late arrival with the SDC's derates.
+# clock's rising edge triggers, late arrival with the SDC's derates. The
+# SRAMs count as registers here, because their Liberty has setup checks on
+# clk, while clock gates do not.
 foreach {name limit} $insertion_limits {
   set clock [get_clocks -quiet $name]
   if {$clock eq ""} {
@@ -44,19 +45,9 @@ foreach {name limit} $insertion_limits {
     continue
   }
   set edge [sta::time_sta_ui [lindex [$clock waveform] 0]]
-  set sinks [dict create]
-  foreach pin [all_registers -rise_clock $name -clock_pins] {
-    dict set sinks [get_full_name $pin] $pin
-  }
-  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ $macro_cells"]] {
-    if {[sta::is_clock $pin] && [get_property $pin direction] eq "input"
-        && $name in [lmap clock [get_property $pin clocks] {get_full_name $clock}]} {
-      dict set sinks [get_full_name $pin] $pin
-    }
-  }
   set latencies {}
   set missing 0
-  foreach pin [dict values $sinks] {
+  foreach pin [all_registers -rise_clock $name -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {[string is double -strict $arrival]} {
       lappend latencies [expr {$arrival - $edge}]
