@@ -1,0 +1,87 @@
+Integration notes
+=================
+
+Newquay-BIN is one hardened block with its own clock tree and power grid.
+The GPU places two copies, one behind each geometry front end. These
+notes list what the chip must provide and what it receives. Ports,
+registers and port budgets are in the interface specification.
+
+Clocks and resets
+-----------------
+
+* ``core_clk`` (1.45 GHz) and ``reg_clk`` (725 MHz) come from the GPU's
+  clock controller, which divides ``reg_clk`` from ``core_clk``. Both must
+  arrive with rising edges aligned at the block's pins, since paths
+  between them are timed in one core period with no synchronizer.
+* The block's trees are built to at most 380 ps of insertion on
+  ``core_clk`` and 450 ps on ``reg_clk``, to match the neighbours'
+  balanced trees. The measured figures are in the README.
+* ``core_rst_n`` and ``reg_rst_n`` are synchronous and active low, each
+  timed on its own clock. ``core_rst_n`` must be held for at least 16
+  ``core_clk`` cycles and ``reg_rst_n`` for at least 8 ``reg_clk``
+  cycles, with both clocks running.
+* ``core_rst_n`` is also ARESETn of the AXI4 write interface, so the
+  interconnect must be reset with it. ``reg_rst_n`` is ARESETn of the
+  AXI4-Lite interface.
+
+Tied fields
+-----------
+
+The AXI4 write master issues single 64-byte beats and has no ports for
+the fixed fields. The integration ties them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - value
+   * - ``AWLEN``
+     - 0
+   * - ``AWSIZE``
+     - 3'b110
+   * - ``AWBURST``
+     - 2'b01 (INCR)
+   * - ``WSTRB``
+     - all ones
+   * - ``WLAST``
+     - 1
+   * - ``AWID``, ``BID``
+     - one fixed ID; responses must return in order
+   * - ``AWPROT``, ``ARPROT`` (AXI4-Lite)
+     - as the system requires; the block does not read them
+
+Software sequence
+-----------------
+
+#. Reserve the list region (``LIST_LIMIT`` blocks of 64 bytes at
+   ``LIST_BASE``) and the 2 KiB head table at ``HEAD_BASE``, both 64-byte
+   aligned.
+#. Write ``LIST_BASE``, ``LIST_LIMIT``, ``HEAD_BASE`` and ``SCREEN``,
+   then ``START``. A ``START`` that gets SLVERR was refused, because the
+   block was busy or the core was in reset.
+#. Send the frame's primitives and then the end-of-frame token on the
+   stream.
+#. Wait for ``DONE`` (interrupt or ``STATUS.BUSY``). Then read
+   ``BLOCKS_USED``, ``ENTRIES_DROPPED``, ``PRIMS_DISCARDED`` and, if
+   ``ERROR`` is set, ``ERROR_ADDR``.
+
+The next frame's parameters can be written while a frame runs. They take
+effect at the next ``START``.
+
+Scan
+----
+
+Thirty-two chains run between ``scan_in`` and ``scan_out`` on the north
+edge. Each chain holds flops of one clock only. ``scan_en`` must be held
+at 0 in functional mode. In shift mode both clock ports carry the test
+clock, at most 100 MHz.
+
+Physical views
+--------------
+
+``make`` builds the hand-off views under ``build/``: the routed GDS, the
+netlist, the abstract LEF with M7 as its top layer and supply pins on M7,
+the Liberty views of the slow, typical and fast corners, the SPEF and the
+SDC of each mode. The block uses no layer above M7, so the chip's M8 and
+M9 are free over it, and the cost-reduced derivative that drops them
+needs no change.
