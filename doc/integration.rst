@@ -79,9 +79,9 @@ clock, at most 100 MHz.
 Physical views
 --------------
 
-``make`` builds the hand-off views under ``build/``: the routed GDS, the
-netlist, the abstract LEF with M7 as its top layer and supply pins on M7,
-the Liberty views of the slow, typical and fast corners, the SPEF and the
-SDC of each mode. The block uses no layer above M7, so the chip's M8 and
-M9 are free over it, and the cost-reduced derivative that drops them
-needs no change.
+The hand-off views are the routed GDS, the netlist, the abstract LEF
+with M7 as its top layer and supply pins on M7, the Liberty views of the
+slow, typical and fast corners, the SPEF and the SDC of each mode. They
+are built under ``build/`` by ``make`` from a routed layout. The README
+says which of them the current flow reaches. The block uses no layer
+above M7, as the derivative without M8 and M9 requires.
