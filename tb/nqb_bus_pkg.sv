@@ -113,6 +113,7 @@ package nqb_bus_pkg;
     int           b_delay_max = 0;
     int           error_percent = 0;
     logic [39:0]  error_addresses[$];        // answered with SLVERR
+    int           error_index = -1;          // log entry answered with DECERR
 
     // State
     write_t       log[$];
@@ -163,6 +164,8 @@ package nqb_bus_pkg;
         foreach (error_addresses[k])
           if (error_addresses[k] == entry.addr)
             entry.resp = RESP_SLVERR;
+        if (log.size() == error_index)
+          entry.resp = RESP_DECERR;
         if (entry.resp == RESP_OKAY && error_percent > 0 && random.chance(error_percent))
           entry.resp = random.chance(50) ? RESP_SLVERR : RESP_DECERR;
         log.push_back(entry);

@@ -681,7 +681,6 @@ package nqb_tests_pkg;
     // TEST: OVERFLOW
     task test_overflow();
       frame f;
-      int   limits[3] = '{97, 450, 1100};
 
       open_run();
       reg_write(REG_IRQ_ENABLE, 32'hF);
@@ -706,10 +705,17 @@ package nqb_tests_pkg;
 
       // The region runs out under the full-rate stream, with consecutive
       // primitives on each footprint's macro-tiles in every bank
-      foreach (limits[k]) begin
-        f = new_frame($sformatf("overflow at full rate, %0d blocks", limits[k]));
+      for (int k = 1; k < 10; k++) begin
+        f = new_frame($sformatf("overflow at full rate, part %0d", k));
         add_workload(f, 1536, 1);
-        f.list_limit = limits[k];
+        f.predict();
+        f.list_limit = int'(f.blocks_needed * k / 10) + random.range(0, 13);
+
+        // Every third frame meets back-pressure, so the banks stall as lists close
+        if (k % 3 == 0)
+          memory.set_pressure(30, 35, 0, 10);
+        else
+          memory.set_pressure(100, 100, 0, 0);
         run_frame(f);
       end
 
@@ -771,6 +777,21 @@ package nqb_tests_pkg;
           fail($sformatf("%s: no error response was given", f.name));
       end
       memory.error_percent = 0;
+
+      // An empty frame writes exactly the 32 head blocks, so moving the failing
+      // write through them puts it in every slot of the 32 outstanding writes
+      memory.set_pressure(100, 100, 40, 40);
+      for (int k = 0; k < 32; k++) begin
+        f = new_frame($sformatf("write error on head block write %0d", k));
+        f.predict();
+        configure(f);
+        memory.error_index = memory.log.size() + k;
+        start_frame(f);
+        push_frame(f);
+        wait_done(f.name, 20000);
+        check_frame(f);
+      end
+      memory.error_index = -1;
 
       // The next frame starts clean; its registers were written during the last one
       f = new_frame("after errors");
