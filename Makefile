@@ -10,7 +10,7 @@ STAMP     := scripts/stamp.sh
 
 include tools/tools.mk
 include platform/platform.mk
--include model/model.mk
+include model/model.mk
 
 PLATFORM_DIR ?= $(CURDIR)/$(DERIVED_PLATFORM)
 LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
@@ -156,7 +156,7 @@ IR_LIBS = $(foreach vt,$(SYNTH_VTS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$
           $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram7_64x28.lib
 .PHONY: ir-estimate
 ir-estimate: place
-	env LIB_FILES='$(IR_LIBS)' ODB_FILE=$(RESULTS)/3_place.odb SDC_FILE=$(RESULTS)/3_place.sdc \
+	env LIB_FILES='$(IR_LIBS)' ODB_FILE=$(RESULTS)/3_place.odb SDC_FILE=$(abspath $(SDC_FILE)) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SUPPLY_VOLTS=0.70 REPORT_DIR=$(FLOW_DIR) \
 	  $(LAYOUT_RUN) scripts/ir_estimate.tcl > $(FLOW_DIR)/ir_estimate.log 2>&1 || { tail $(FLOW_DIR)/ir_estimate.log; exit 1; }
 	@grep -E '^(Net|Total power|Worstcase IR|Percentage)' $(FLOW_DIR)/ir_estimate.log

@@ -325,7 +325,7 @@ proc buffered_from {net source} {
     set master [[$driver getMaster] getName]
     if {[regexp {^(CK)?INV} $master]} {
       set inverted [expr {!$inverted}]
-    } elseif {![regexp {^(CK)?BUF} $master]} {
+    } elseif {![regexp {^((CK)?BUF|HB[0-9])} $master]} {
       return 0
     }
     set net [[$driver findITerm A] getNet]
