@@ -56,18 +56,22 @@ module newquay_bin
 
   // RESETS
   logic core_rst;
+  logic core_port_rst;                       // for the ready and valid flops at the ports
   logic reg_rst;
+  logic reg_port_rst;
 
   nqb_reset_pipe u_core_rst (
-    .clk   (core_clk),
-    .rst_n (core_rst_n),
-    .rst   (core_rst)
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .port_rst (core_port_rst),
+    .rst      (core_rst)
   );
 
   nqb_reset_pipe u_reg_rst (
-    .clk   (reg_clk),
-    .rst_n (reg_rst_n),
-    .rst   (reg_rst)
+    .clk      (reg_clk),
+    .rst_n    (reg_rst_n),
+    .port_rst (reg_port_rst),
+    .rst      (reg_rst)
   );
 
   // FRAME CONTROL SIGNALS
@@ -92,6 +96,7 @@ module newquay_bin
   nqb_prim_in u_prim_in (
     .clk         (core_clk),
     .rst         (core_rst),
+    .port_rst    (core_port_rst),
     .test_enable (scan_en),
     .prim_valid  (prim_valid),
     .prim_ready  (prim_ready),
@@ -300,6 +305,7 @@ module newquay_bin
   nqb_axi_wr u_axi (
     .clk           (core_clk),
     .rst           (core_rst),
+    .port_rst      (core_port_rst),
     .frame_start   (frame_start),
     .blk_valid     (blk_valid),
     .blk_data      (blk_data),
@@ -356,6 +362,7 @@ module newquay_bin
   nqb_reg_axil u_regs (
     .clk            (reg_clk),
     .rst            (reg_rst),
+    .port_rst       (reg_port_rst),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),

@@ -4,6 +4,7 @@ module nqb_axi_wr
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  port_rst,            // one cycle ahead of rst
   input  logic                  frame_start,
   // blocks from the queue
   input  logic                  blk_valid,
@@ -45,8 +46,10 @@ module nqb_axi_wr
               & (~w_valid_q | m_axi_wready)
               & (outstanding != 6'(MAX_OUTSTANDING));
 
+  // The valid and ready flops at the port also take port_rst, so that none
+  // is high in the first cycle of the reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst || rst) begin
       aw_valid_q <= 1'b0;
       w_valid_q  <= 1'b0;
     end else begin
@@ -75,12 +78,15 @@ module nqb_axi_wr
   logic       retire;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst || rst) begin
       b_ready_q <= 1'b0;
-      b_fire_q  <= 1'b0;
     end else begin
       b_ready_q <= 1'b1;
-      b_fire_q  <= m_axi_bvalid & b_ready_q;
+    end
+    if (rst) begin
+      b_fire_q <= 1'b0;
+    end else begin
+      b_fire_q <= m_axi_bvalid & b_ready_q;
     end
     b_resp_q <= m_axi_bresp;
   end

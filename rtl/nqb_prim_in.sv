@@ -4,6 +4,7 @@ module nqb_prim_in
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  port_rst,        // one cycle ahead of rst
   input  logic                  test_enable,
   input  logic                  prim_valid,
   output logic                  prim_ready,
@@ -37,14 +38,21 @@ module nqb_prim_in
     if (rst) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
-      prim_ready <= 1'b0;
     end else if (main_free) begin
       main_valid <= skid_valid | push;
       skid_valid <= 1'b0;
-      prim_ready <= 1'b1;
     end else begin
       skid_valid <= skid_valid | push;
-      prim_ready <= ~(skid_valid | push);
+    end
+  end
+
+  // The ready falls a cycle before the buffer is reset, so that no
+  // primitive is taken in a cycle whose edge resets the buffer.
+  always_ff @(posedge clk) begin
+    if (port_rst || rst) begin
+      prim_ready <= 1'b0;
+    end else begin
+      prim_ready <= main_free | ~(skid_valid | push);
     end
   end
 

@@ -4,6 +4,7 @@ module nqb_reg_axil
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_rst,           // one cycle ahead of rst
 
   // AXI4-LITE SLAVE
   input  logic [11:0]  s_axil_awaddr,
@@ -102,6 +103,8 @@ module nqb_reg_axil
   // valids are seen in the input registers. The handshake is confirmed a
   // cycle later from the valids registered at the ready cycle, which keeps a
   // master that drops valid in its own reset from writing anything.
+  // Every ready and valid flop of the slave also takes port_rst, so that
+  // none is high in the first cycle of the reset.
   logic write_ready;
   logic write_check;
   logic write_idle;
@@ -111,11 +114,14 @@ module nqb_reg_axil
   assign write_taken = write_check & aw_valid & w_valid;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst || rst) begin
       write_ready <= 1'b0;
-      write_check <= 1'b0;
     end else begin
       write_ready <= write_idle & aw_valid & w_valid;
+    end
+    if (rst) begin
+      write_check <= 1'b0;
+    end else begin
       write_check <= write_ready;
     end
   end
@@ -135,11 +141,14 @@ module nqb_reg_axil
   assign read_taken = read_check & ar_valid;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst || rst) begin
       read_ready <= 1'b0;
-      read_check <= 1'b0;
     end else begin
       read_ready <= read_idle & ar_valid;
+    end
+    if (rst) begin
+      read_check <= 1'b0;
+    end else begin
       read_check <= read_ready;
     end
   end
@@ -277,7 +286,7 @@ module nqb_reg_axil
   // bready and rready feed only the valid flop of their channel, because a
   // registered valid must fall in the cycle after its handshake.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst || rst) begin
       s_axil_bvalid <= 1'b0;
       s_axil_bresp  <= OKAY;
     end else if (write_taken) begin
@@ -328,7 +337,7 @@ module nqb_reg_axil
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst || rst) begin
       s_axil_rvalid <= 1'b0;
       s_axil_rresp  <= OKAY;
     end else if (read_taken) begin

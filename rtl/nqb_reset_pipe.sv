@@ -2,6 +2,7 @@
 module nqb_reset_pipe (
   input  logic clk,
   input  logic rst_n,
+  output logic port_rst,                     // one cycle ahead of rst
   output logic rst
 );
 
@@ -13,6 +14,9 @@ module nqb_reset_pipe (
     pipeline   <= {pipeline[0], port_reset};
   end
 
-  assign rst = pipeline[1];
+  // The ready and valid flops at the ports take the middle stage, so that
+  // they are already low in the first cycle in which rst is high.
+  assign port_rst = pipeline[0];
+  assign rst      = pipeline[1];
 
 endmodule
