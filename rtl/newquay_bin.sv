@@ -306,6 +306,7 @@ module newquay_bin
     .clk           (core_clk),
     .rst           (core_rst),
     .port_rst      (core_port_rst),
+    .test_enable   (scan_en),
     .frame_start   (frame_start),
     .blk_valid     (blk_valid),
     .blk_data      (blk_data),

@@ -5,6 +5,7 @@ module nqb_axi_wr
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  port_rst,            // one cycle ahead of rst
+  input  logic                  test_enable,
   input  logic                  frame_start,
   // blocks from the queue
   input  logic                  blk_valid,
@@ -30,21 +31,55 @@ module nqb_axi_wr
 
   localparam int MAX_OUTSTANDING = 32;
 
-  // OUTPUT SLICES
-  // AWREADY and WREADY reach only the enables of the two slices, the
-  // outstanding count and the staging pointers behind blk_take. AW and W
-  // are loaded together.
-  logic              aw_valid_q;
-  logic [ADDR_W-7:0] aw_addr_q;
-  logic              w_valid_q;
-  logic [BLOCK_W-1:0] w_data_q;
-  logic [5:0]        outstanding;
-  logic              load;
+  // BLOCK TAKE
+  // A block is taken on flops alone, so that the ready inputs never reach
+  // the queue. Writes are counted from the take, which keeps the count of
+  // writes issued on AW and not yet answered at or below the limit.
+  logic [5:0] outstanding;
+  logic       aw_full;
+  logic       w_full;
+  logic       take;
 
-  assign load = blk_valid
-              & (~aw_valid_q | m_axi_awready)
-              & (~w_valid_q | m_axi_wready)
-              & (outstanding != 6'(MAX_OUTSTANDING));
+  assign take     = blk_valid & ~aw_full & ~w_full & (outstanding != 6'(MAX_OUTSTANDING));
+  assign blk_take = take;
+
+  // OUTPUT SLICES
+  // Each channel holds up to two blocks, the output register and a skid
+  // register for a block taken while the output register is stalled. Its
+  // ready input drives only the clock-gate enables of the two registers,
+  // the valid flop and one handshake flop. The count of blocks held takes
+  // each handshake a cycle late, so a block whose handshake was in the last
+  // cycle is still counted in aw_held and w_held.
+  logic               aw_valid_q;
+  logic [ADDR_W-7:0]  aw_addr_q;
+  logic [ADDR_W-7:0]  aw_skid;
+  logic               aw_fire_q;               // handshake in the last cycle
+  logic [1:0]         aw_held;                 // blocks held, with aw_fire_q's
+  logic               aw_enable;
+  logic               aw_load;
+  logic               aw_skid_load;
+  logic               aw_clk;
+  logic               aw_skid_clk;
+  logic               w_valid_q;
+  logic [BLOCK_W-1:0] w_data_q;
+  logic [BLOCK_W-1:0] w_skid;
+  logic               w_fire_q;
+  logic [1:0]         w_held;
+  logic               w_enable;
+  logic               w_load;
+  logic               w_skid_load;
+  logic               w_clk;
+  logic               w_skid_clk;
+
+  assign aw_full      = (aw_held == 2'd2) & ~aw_fire_q;
+  assign aw_enable    = ~aw_valid_q | m_axi_awready;
+  assign aw_load      = aw_enable & (aw_full | take);
+  assign aw_skid_load = take & aw_valid_q & ~m_axi_awready;
+
+  assign w_full       = (w_held == 2'd2) & ~w_fire_q;
+  assign w_enable     = ~w_valid_q | m_axi_wready;
+  assign w_load       = w_enable & (w_full | take);
+  assign w_skid_load  = take & w_valid_q & ~m_axi_wready;
 
   // The valid and ready flops at the port also take port_rst, so that none
   // is high in the first cycle of the reset.
@@ -53,19 +88,78 @@ module nqb_axi_wr
       aw_valid_q <= 1'b0;
       w_valid_q  <= 1'b0;
     end else begin
-      aw_valid_q <= load | (aw_valid_q & ~m_axi_awready);
-      w_valid_q  <= load | (w_valid_q & ~m_axi_wready);
+      if (aw_enable) begin
+        aw_valid_q <= aw_full | take;
+      end
+      if (w_enable) begin
+        w_valid_q <= w_full | take;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      aw_addr_q <= blk_addr;
-      w_data_q  <= blk_data;
+    if (rst) begin
+      aw_fire_q <= 1'b0;
+      aw_held   <= '0;
+      w_fire_q  <= 1'b0;
+      w_held    <= '0;
+    end else begin
+      aw_fire_q <= aw_valid_q & m_axi_awready;
+      aw_held   <= aw_held - 2'(aw_fire_q) + 2'(take);
+      w_fire_q  <= w_valid_q & m_axi_wready;
+      w_held    <= w_held - 2'(w_fire_q) + 2'(take);
     end
   end
 
-  assign blk_take      = load;
+  // SLICE REGISTERS
+  nqb_clock_gate u_aw_gate (
+    .clk         (clk),
+    .enable      (aw_load),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (aw_clk)
+  );
+
+  nqb_clock_gate u_aw_skid_gate (
+    .clk         (clk),
+    .enable      (aw_skid_load),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (aw_skid_clk)
+  );
+
+  nqb_clock_gate u_w_gate (
+    .clk         (clk),
+    .enable      (w_load),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (w_clk)
+  );
+
+  nqb_clock_gate u_w_skid_gate (
+    .clk         (clk),
+    .enable      (w_skid_load),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (w_skid_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    aw_addr_q <= aw_full ? aw_skid : blk_addr;
+  end
+
+  always_ff @(posedge aw_skid_clk) begin
+    aw_skid <= blk_addr;
+  end
+
+  always_ff @(posedge w_clk) begin
+    w_data_q <= w_full ? w_skid : blk_data;
+  end
+
+  always_ff @(posedge w_skid_clk) begin
+    w_skid <= blk_data;
+  end
+
   assign m_axi_awvalid = aw_valid_q;
   assign m_axi_awaddr  = {aw_addr_q, 6'd0};
   assign m_axi_wvalid  = w_valid_q;
@@ -95,33 +189,28 @@ module nqb_axi_wr
   assign retire       = b_fire_q & (outstanding != '0);
 
   // OUTSTANDING ADDRESSES
-  // Responses come back in issue order, so the oldest address names the
-  // write that a response answers. An address is recorded from the AW
-  // slice in the cycle after its load, which is before its response can
-  // be registered.
+  // Responses come back in issue order, which is the order of the takes,
+  // so the oldest address names the write that a response answers.
   logic [MAX_OUTSTANDING-1:0][ADDR_W-7:0] pending_addr;
   logic [4:0]                             pending_write;
   logic [4:0]                             pending_read;
-  logic                                   loaded;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       outstanding   <= '0;
       pending_write <= '0;
       pending_read  <= '0;
-      loaded        <= 1'b0;
     end else begin
-      outstanding   <= outstanding + 6'(load) - 6'(retire);
-      pending_write <= pending_write + 5'(loaded);
+      outstanding   <= outstanding + 6'(take) - 6'(retire);
+      pending_write <= pending_write + 5'(take);
       pending_read  <= pending_read + 5'(retire);
-      loaded        <= load;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < MAX_OUTSTANDING; i++) begin
-      if (loaded && pending_write == 5'(i)) begin
-        pending_addr[i] <= aw_addr_q;
+      if (take && pending_write == 5'(i)) begin
+        pending_addr[i] <= blk_addr;
       end
     end
   end
