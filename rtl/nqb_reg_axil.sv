@@ -170,7 +170,9 @@ module nqb_reg_axil
   assign write_in_range  = aw_addr[11:6] == '0;
   assign status_busy     = start_req | core.busy;
   assign start_write     = write_word == REG_CTRL && w_data[0];
-  assign start_refused   = start_write & (status_busy | core.in_reset);
+  // START also waits for start_ack to fall, so that the core never sees a
+  // new request before it has finished the handshake of the last one.
+  assign start_refused   = start_write & (status_busy | core.in_reset | core.start_ack);
   assign write_error     = ~write_in_range | write_read_only | start_refused;
   assign write_apply     = write_taken & ~write_error;
 
