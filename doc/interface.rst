@@ -273,8 +273,9 @@ A transfer takes place in a cycle in which ``prim_valid`` and
 bit 176 set, the end-of-frame token. The block takes primitives into the
 core only between frame start and the end-of-frame token. A small input
 buffer can accept a few transfers at other times, then ``prim_ready``
-falls until the next frame starts. ``prim_ready`` is low during a core
-reset and for three cycles after it.
+falls until the next frame starts. ``prim_ready`` is low in every cycle
+in which the core logic is in reset, as the specification's section
+Resets defines it.
 
 AXI4 write master
 -----------------
