@@ -3,9 +3,14 @@
 # placement, and the detailed placer then fits in what it changed. Repaired
 # before legalisation, the gains were lost in the crowded channels, where
 # cells moved up to 40 um. Hold is left to the clock tree, which taps the
-# SRAM clocks early for their 50 ps of hold. This step reads no list of
-# barred cells itself.
-set_dont_use $::env(DONT_USE_CELLS)
+# SRAM clocks early for their 50 ps of hold.
+#
+# The platform bars the small xp cells to ease congestion, but in the deep
+# compare and setup logic their light inputs are what meets the clock, and
+# the global route showed no more overflow with them. Repair alone may use
+# them here.
+unset_dont_use {*xp*_ASAP7*}
+set_dont_use {*x1p*_ASAP7* SDF* ICG* DFFHQx4*}
 estimate_parasitics -placement
 repair_timing -setup -hold_margin -100 -repair_tns 100 -verbose
 detailed_placement

@@ -107,3 +107,42 @@ Hold is not judged before the clock tree. The repair inside the setup pass
 still put 714 to 894 buffers on the SRAM data inputs for their 50 ps of
 hold, which the early SRAM clock taps of the clock tree should make
 unnecessary; they are to be removed at the clock-tree stage.
+
+Small cells in repair
+---------------------
+
+With the platform's list of barred cells (p08), repair stopped at -110 ps
+on ``u_lane_gen[0].u_lane.entry_valid`` (21 to 25 stages) and left 221
+setup endpoints at up to -68 ps. The p07 repair had reached -14 ps because
+it could use the small xp cells, whose light inputs suit deep compare
+logic. From p09 on, the post-placement repair alone may use them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells for repair
+     - WNS (ps)
+     - TNS (ns)
+     - overflow
+   * - p07
+     - xp allowed (by omission)
+     - -13.9
+     - -0.21
+     - 1,412
+   * - p08
+     - platform list
+     - -100.0
+     - -15.1
+     - not run
+   * - p09
+     - xp allowed
+     - +17.5
+     - 0
+     - 3,119
+
+The RTL was changing under these runs (120,018 to 120,372 cells), and the
+overflow of p09 was measured on a later netlist of 120,200 cells, so the
+overflow column does not compare one setting alone. Whether the xp cells
+cost routing is open until the RTL settles and one netlist is routed with
+and without them.

@@ -1,0 +1,11 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+s01_units,2026-12-23,6fb7359,synth (units alone),-48,,,,,,
+s02_lanes,2026-12-23,6fb7359,synth (LANES 2 to 5; 4 shown),-4,,,,,50132,155647
+p01_first_place,2026-12-23,6fb7359,place,-271,-115836,15,,,55061,185685
+p02_density,2026-12-23,6fb7359,place,-139,-47890,11,,,,
+p04_lanes2_repair,2026-12-23,8e08ac3,place,-79,-13091,12,,,49362,
+p05_outline,2026-12-23,8e08ac3,place,-94,-4372,11,3871,,49496,
+p06_row_gap,2026-12-23,8e08ac3,place,-130,-50472,11,2260,,,144112
+p07_repair_legal,2026-12-23,8e08ac3,place,-14,-207,12,1412,,49299,142646
+p08_dont_use,2026-12-23,eb58adc,place,-100,-15143,11,,,49305,
+p09_repair_xp,2026-12-24,eb58adc,place,17,0,11,3119,,49192,
