@@ -719,6 +719,19 @@ package nqb_tests_pkg;
         run_frame(f);
       end
 
+      // Under heavy back-pressure the banks stall while some of their lines
+      // are closed and others still open, on a few macro-tiles with long lists
+      for (int k = 0; k < 2; k++) begin
+        f = new_frame($sformatf("overflow of long lists under back-pressure %0d", k));
+        for (int p = 0; p < 1200; p++)
+          f.add(tile_prim(p, int'(random.below(8)), int'(random.below(4))));
+        f.predict();
+        f.list_limit = int'(f.blocks_needed * (4 + 2 * k) / 10);
+        memory.set_pressure(20, 25, 0, 6);
+        run_frame(f);
+      end
+      memory.set_pressure(100, 100, 0, 0);
+
       // No region at all
       f = new_frame("overflow, empty region");
       for (int p = 0; p < 40; p++)
