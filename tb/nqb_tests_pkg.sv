@@ -111,7 +111,7 @@ package nqb_tests_pkg;
       prim.resume();
     endtask
 
-    // Asserted at the next core edge, for exactly the given number of cycles
+    // Asserted at the next core edge for exactly the given number of cycles.
     // The stream is reset with the core: a given frame's primitives replace
     // the queued ones and are offered in the first cycle after the reset.
     task core_reset(input int cycles, input bit offer_at_release = 1, input frame next = null);
@@ -453,8 +453,8 @@ package nqb_tests_pkg;
       longint started;
 
       open_run();
-      // Five passes over the screen need more than 16,384 blocks, so block
-      // indices reach bit 14
+      // At four lanes these are five passes over the screen, which need more
+      // than 16,384 blocks, so block indices reach bit 14
       f = new_frame("workload");
       f.list_limit = 1 << 20;
       add_workload(f, 20480, 1);
