@@ -54,7 +54,7 @@ package nqb_bus_pkg;
       if (!rst_n) begin
         reset_high = 0;
         reset_low++;
-        if (reset_low > 5 && ready !== 1'b0)
+        if (reset_low > 4 && ready !== 1'b0)
           fail("prim_ready high during core reset");
       end
       else begin
@@ -198,8 +198,10 @@ package nqb_bus_pkg;
         w_wait = 0;
         bus.m_axi_bvalid <= 0;
         bus.m_axi_bresp <= RESP_OKAY;
-        // The master is idle once its reset pipeline has acted
-        if (reset_low > 5 && (awvalid !== 1'b0 || wvalid !== 1'b0 || bready !== 1'b0))
+        // The reset takes three stages to reach the logic and one more to
+        // reach the output registers, so outputs are judged from the fifth
+        // cycle of a reset
+        if (reset_low > 4 && (awvalid !== 1'b0 || wvalid !== 1'b0 || bready !== 1'b0))
           fail($sformatf("AXI write master active during core reset: awvalid %b wvalid %b bready %b",
                          awvalid, wvalid, bready));
       end
@@ -214,7 +216,7 @@ package nqb_bus_pkg;
         end
         else begin
           // Protocol
-          if (reset_high > 6 && bready !== 1'b1)
+          if (reset_high > 4 && bready !== 1'b1)
             fail("m_axi_bready low outside core reset");
           if ($isunknown(awvalid) || $isunknown(wvalid))
             fail("m_axi_awvalid or m_axi_wvalid unknown");
@@ -402,7 +404,7 @@ package nqb_bus_pkg;
         r_count = 0;
         b_wait = 0;
         r_wait = 0;
-        if (reset_low > 5 && (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0 || bvalid !== 1'b0 ||
+        if (reset_low > 4 && (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0 || bvalid !== 1'b0 ||
                               rvalid !== 1'b0))
           fail($sformatf("AXI4-Lite slave active during register reset: ready %b%b%b valid %b%b", awready,
                          wready, arready, bvalid, rvalid));
