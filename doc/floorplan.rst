@@ -45,6 +45,11 @@ freeze the figures of that run are written into ``flow/config.mk`` as
      - 329.022 x 252.990
      - 333.234 x 257.310
      - 58.0% (59.5% once placed)
+   * - ``LANES = 2``, 120,200 cells
+     - 48,486
+     - 329.616 x 253.530
+     - 333.828 x 257.850
+     - 58.02% (58.9% once placed)
 
 Bank array
 ----------
@@ -64,10 +69,11 @@ row of four banks shares one flush bus. In each row, banks ``2p`` and
 * the rows are 20 um apart, which leaves the crossbar and the flush buses a
   way east on M2 to M4 between the macros.
 
-The channel is 36 um wide, not the 25 um first planned, because the merge
-slices came out near 1,000 um2 each rather than 340: with the 3 um
-keep-outs that leaves 30 um of rows, and the two slices fill them at about
-the placement density of 0.68.
+The channel is 44 um wide, not the 25 um first planned, because the merge
+slices came out at 800 to 1,000 um2 each rather than 340. With the 3 um
+keep-outs that leaves 38 um of rows, about 3,100 um2 once the head macros
+are taken out, which the two slices fill to about 60%. At 36 um the slices
+spilled into the margins above and below the array.
 
 The queue's two macros stand in a column east of the array, centred on the
 gap between the rows where both flush buses arrive, with their pins facing

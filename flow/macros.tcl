@@ -13,7 +13,7 @@ set core_y0 [expr {double([$core yMin]) / $units}]
 set core_x1 [expr {double([$core xMax]) / $units}]
 set core_y1 [expr {double([$core yMax]) / $units}]
 
-set channel    36.0 ;# two merge slices and two head macros
+set channel    44.0 ;# two merge slices and two head macros
 set pair_gap    4.0 ;# back to back, between the two pairs of a row
 set row_gap    20.0 ;# horizontal routes between the rows, off the macros
 set staging    10.0 ;# flush buses into the queue

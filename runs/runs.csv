@@ -9,3 +9,4 @@ p06_row_gap,2026-12-23,8e08ac3,place,-130,-50472,11,2260,,,144112
 p07_repair_legal,2026-12-23,8e08ac3,place,-14,-207,12,1412,,49299,142646
 p08_dont_use,2026-12-23,eb58adc,place,-100,-15143,11,,,49305,
 p09_repair_xp,2026-12-24,eb58adc,place,17,0,11,3119,,49192,
+p10_channel44,2026-12-24,4ffffbc,place,10,0,12,2142,,49216,143080
