@@ -124,9 +124,10 @@ Routing layers and M6 budget
 
 Signals route on M2 to M7. The SRAMs block M1 to M4, so over the array M5
 and M7 are the vertical layers and M6 is the only horizontal one. A row of
-banks is 93.6 um tall, which is 1,462 M6 tracks. The M6 straps take 9.5% of
-them (139 tracks), which leaves 1,323. Each row's flush bus of 512 bits
-takes 39% of those on its way east over the row's two east bank columns.
+banks is 93.6 um tall, which is 1,462 M6 tracks. Over the macros the M6
+straps take 2.4% of them (35 tracks), which leaves about 1,425. Each row's
+flush bus of 512 bits takes 36% of those on its way east over the row's
+two east bank columns.
 The rest carries the crossbar's entries to the far pair and the
 allocation and head traffic, and the row gap carries what M6 cannot.
 
@@ -135,7 +136,9 @@ Power grid
 
 The supply pins are the M7 straps. M1 and M2 carry the rows' followpins,
 M5 straps cross the macros to reach their M4 supply rails, and M6 straps at
-the M5 pitch shorten the thin M5 runs.
+the M5 pitch shorten the thin M5 runs. Over the macros only one M6 strap in
+four is kept (21.6 um apart), which leaves M6 about 2.4% of its tracks
+there for the routes across the array.
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +155,8 @@ the M5 pitch shorten the thin M5 runs.
      - 15%
    * - M6
      - 0.16
-     - 5.4
-     - 9.5%
+     - 5.4 (21.6 over the macros)
+     - 9.5% (2.4% over the macros)
      - 15%
    * - M7
      - 0.544
@@ -184,3 +187,6 @@ estimates; sign-off measures the drop at the workload's activity.
    * - 5.4 / 5.4 (0.16 wide) / 10.8
      - 2.7% (VSS 2.5%), 284 mW
      - ``LANES = 2``, run p05
+   * - as above, M6 at 21.6 over the macros
+     - 2.5% (VSS 3.0%), 266 mW
+     - ``LANES = 2``, run p12

@@ -34,6 +34,7 @@ export MACRO_PLACE_HALO     = 3 2
 export MACRO_ROWS_HALO_X    = 3
 export MACRO_ROWS_HALO_Y    = 2
 export PDN_TCL              = $(FLOW_CONFIG_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_CONFIG_DIR)/pdn_array.tcl
 
 # PINS
 export PRE_IO_PLACEMENT_TCL = $(FLOW_CONFIG_DIR)/pins.tcl
