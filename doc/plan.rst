@@ -328,6 +328,77 @@ Units
    * - ``nqb_reg_axil``
      - AXI4-Lite slave, registers and interrupt on ``reg_clk``
 
+Size
+~~~~
+
+The block was planned at about 80,000 cells, with the lane count chosen to
+come nearest that figure. Synthesis of the whole design at the full clock
+(LVT and SLVT at the slow corner, before scan and layout) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - cells
+     - flops
+     - area with macros (um2)
+   * - 2
+     - 120,711
+     - 27,424
+     - 45,413
+   * - 3
+     - 127,249
+     - 28,245
+     - 46,386
+   * - 4
+     - 136,428
+     - 29,066
+     - 47,546
+   * - 5
+     - 149,578
+     - 29,887
+     - 48,994
+
+``LANES`` is 2, the value nearest the planned size, and the planned size
+of the block is corrected to about 121,000 synthesized cells. The lanes
+came out smaller than estimated and the rest larger:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells, each unit synthesized alone
+     - planned
+   * - ``nqb_lane``
+     - 7,600
+     - 13,000
+   * - ``nqb_edge_setup``
+     - 22,000
+     - 12,000
+   * - ``nqb_mt_walk``
+     - 13,500
+     - 5,000
+   * - ``nqb_merge_bank``
+     - 5,700
+     - 2,600
+   * - ``nqb_block_queue``
+     - 14,500
+     - 5,000
+   * - ``nqb_xbar`` (two lanes)
+     - 3,300
+     - 2,000
+   * - ``nqb_axi_wr``
+     - 6,900
+     - 2,000
+
+Most of the difference is in wide registers that the plan did not count.
+Each bank keeps a 512-bit merge register and a 540-bit out register, the
+queue keeps 64 tags of 29 bits in flops and two 512-bit staging registers,
+and the write master keeps 32 outstanding addresses and a register and
+skid register on each channel. Setup carries six 23 x 22-bit products
+over its stages, and the walker tests eight macro-tiles a cycle at the
+exact first level.
+
 Windows and banks
 ~~~~~~~~~~~~~~~~~
 
