@@ -1,6 +1,9 @@
 NUM_CORES ?= 4
 export NUM_CORES
 
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 BUILD     := $(CURDIR)/build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR  := $(BUILD)/flow
