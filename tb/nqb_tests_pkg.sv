@@ -730,6 +730,18 @@ package nqb_tests_pkg;
         memory.set_pressure(20, 25, 0, 6);
         run_frame(f);
       end
+      // Every entry of a frame goes to one bank, on eight of its lines in
+      // random order, so stage 1 often holds an entry while the next one is
+      // for another line, some lines closed and some open
+      for (int bank = 0; bank < 8; bank++) begin
+        f = new_frame($sformatf("overflow in bank %0d under back-pressure", bank));
+        for (int p = 0; p < 400; p++)
+          f.add(tile_prim(p, (bank & 3) + 4 * int'(random.below(4)), (bank >> 2) + 2 * int'(random.below(2))));
+        f.predict();
+        f.list_limit = int'(f.blocks_needed / 2) + random.range(0, 3);
+        memory.set_pressure(25, 30, 0, 6);
+        run_frame(f);
+      end
       memory.set_pressure(100, 100, 0, 0);
 
       // No region at all
