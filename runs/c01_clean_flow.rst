@@ -35,5 +35,17 @@ congestion``) takes about 45 s, the path report (``make place-paths``)
 about 100 s, the drop estimate (``make ir-estimate``) about 30 s and the
 picture about 20 s.
 
-Not run here: the early sign-off on the placed DEF, which continuous
-integration adds, and everything after placement.
+The early sign-off on the placed DEF of run p12, which continuous
+integration adds, passed lock, placement (taps, judged on all 133,555
+cells), exceptions, constrained and sdc in both modes, with 148,210 timed
+endpoints. It took 4 min 55 s on four cores, so with it the placement part
+of continuous integration takes about 7.5 minutes.
+
+::
+
+    PASS  placement    2 of 2 items passed, 21 s
+    PASS  exceptions   3 of 3 items passed, 292 s
+    PASS  constrained  19 of 19 items passed, 293 s
+    PASS  sdc          21 of 21 items passed, 294 s
+
+Nothing after placement was run.
