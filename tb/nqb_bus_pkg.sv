@@ -54,14 +54,14 @@ package nqb_bus_pkg;
       if (!rst_n) begin
         reset_high = 0;
         reset_low++;
-        if (reset_low > 4 && ready !== 1'b0)
+        if (reset_low > 3 && ready !== 1'b0)
           fail("prim_ready high during core reset");
       end
       else begin
         reset_low = 0;
         if (reset_high < 1000)
           reset_high++;
-        if (reset_high <= 3 && ready !== 1'b0)
+        if (reset_high <= 4 && ready !== 1'b0)
           fail($sformatf("prim_ready high %0d cycles after core reset", reset_high));
         if (reset_high > 3 && $isunknown(ready))
           fail("prim_ready unknown");
@@ -198,10 +198,10 @@ package nqb_bus_pkg;
         w_wait = 0;
         bus.m_axi_bvalid <= 0;
         bus.m_axi_bresp <= RESP_OKAY;
-        // The reset takes three stages to reach the logic and one more to
-        // reach the output registers, so outputs are judged from the fifth
-        // cycle of a reset
-        if (reset_low > 4 && (awvalid !== 1'b0 || wvalid !== 1'b0 || bready !== 1'b0))
+        // The logic is in reset from the third edge after the port is first
+        // sampled low to the third edge after it is first sampled high, and
+        // the port flops take the reset one stage earlier
+        if (reset_low > 3 && (awvalid !== 1'b0 || wvalid !== 1'b0 || bready !== 1'b0))
           fail($sformatf("AXI write master active during core reset: awvalid %b wvalid %b bready %b",
                          awvalid, wvalid, bready));
       end
@@ -209,7 +209,7 @@ package nqb_bus_pkg;
         reset_low = 0;
         if (reset_high < 1000)
           reset_high++;
-        if (reset_high <= 3) begin
+        if (reset_high <= 4) begin
           if (awvalid !== 1'b0 || wvalid !== 1'b0 || bready !== 1'b0)
             fail($sformatf("AXI write master active %0d cycles after core reset: awvalid %b wvalid %b bready %b",
                            reset_high, awvalid, wvalid, bready));
@@ -404,7 +404,7 @@ package nqb_bus_pkg;
         r_count = 0;
         b_wait = 0;
         r_wait = 0;
-        if (reset_low > 4 && (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0 || bvalid !== 1'b0 ||
+        if (reset_low > 3 && (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0 || bvalid !== 1'b0 ||
                               rvalid !== 1'b0))
           fail($sformatf("AXI4-Lite slave active during register reset: ready %b%b%b valid %b%b", awready,
                          wready, arready, bvalid, rvalid));
@@ -413,7 +413,7 @@ package nqb_bus_pkg;
       reset_low = 0;
       if (reset_high < 1000)
         reset_high++;
-      if (reset_high <= 3) begin
+      if (reset_high <= 4) begin
         if (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0 || bvalid !== 1'b0 || rvalid !== 1'b0)
           fail($sformatf("AXI4-Lite slave active %0d cycles after register reset", reset_high));
         return;
