@@ -60,6 +60,8 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
       "+test=recovery",
       "+test=limits",
       "+test=overflow",
