@@ -1,0 +1,214 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work,
+by reviewers who had no part in it, and a second set of cases was worked
+through the plan later. Each row below is a fault that was shown with a
+concrete case. The fix is in the specification. The last column names the
+test or run that covers the row, and says where that test does not pass
+yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A full block that waits in the SRAM queue under W back-pressure has
+       lost its own address, because its link word now holds the next
+       index and the block fills both queue macros.
+     - function
+     - Every queue entry carries a 29-bit tag (kind, index) in flops
+       beside the SRAM.
+     - ``random`` and ``recovery`` runs: every written address and block
+       is checked against the model under AW and W back-pressure.
+       Passing.
+   * - R2
+     - A single-port queue passes at most half a block a cycle once it is
+       used, and the four lists of one footprint fill in the same cycle
+       every five primitives, so the banks stall to 62 to 83% of the rate.
+     - throughput
+     - Out register in each bank, one flush bus for each row of four
+       banks, new blocks bypass the queue to the write master, and the
+       queue is read only in cycles without a new block.
+     - ``workload`` run (989.5 primitives and 989.5 entries a lane per
+       thousand cycles) and ``recovery`` run. Passing.
+   * - R3
+     - One pass over the screen in 2x2 footprints is about 4,100
+       primitives, too few for a steady window of 8,192 cycles, and three
+       and five lanes had no footprint.
+     - target not measurable
+     - At least 14,000 triangles, 32 on each footprint, a footprint for
+       each lane count, and a window that leaves out start, end and sweep.
+     - ``workload`` run: 20,480 triangles, a window of 18,688 cycles,
+       FIGURE lines. Passing.
+   * - R4
+     - The head table was sized as 16 KiB in 256 blocks, but 512 words of
+       32 bits are 2 KiB in 32 blocks, so the sweep waited for responses
+       that never came.
+     - function
+     - 2 KiB in 32 blocks at ``HEAD_BASE``, block k holding macro-tiles
+       16k to 16k+15.
+     - Every run checks the 32 head blocks and waits for every B
+       response; ``errors`` checks an empty frame's 32 head
+       writes. Passing.
+   * - R5
+     - At 11,500 cells a lane only ripple comparators fit, which take
+       about 1.1 ns at SS for 34 bits, while log-depth ones at full width
+       give 140,000 to 160,000 cells, beyond one sign-off run. The SRAM
+       inputs' 50 ps of hold would cost about 15,000 delay cells.
+     - sign-off
+     - Per-axis tile terms, a conservative tile test at reduced width
+       (21 to 23 bits), log-depth compares, the lane and setup synthesized
+       alone first, and SRAM clock pins tapped early.
+     - Synthesis records in runs/ (lane and setup alone, then the whole
+       design at two to five lanes). The hold buffer count after
+       the clock tree is not measured yet, because no tree is
+       built.
+   * - R6
+     - With M8 gone, M6 is the only horizontal layer over the bank array,
+       and eight 512-bit flush buses need 165% of its tracks over the east
+       column.
+     - sign-off
+     - One flush bus for each row of four banks, chained through the
+       channels, with an M6 budget for each row in the floorplan.
+     - Global route of the placed runs (runs/ p05 to p12). Overflow is
+       down from 3,871 to 1,357 but not zero, so this row is still
+       open.
+   * - R7
+     - Broadcasting 3 x 64 tile offsets of 34 bits to the lanes is 6,528
+       wires, over twice the vertical tracks of the west strip.
+     - sign-off
+     - Setup broadcasts 16 terms of 20 bits for each edge (960 wires) and
+       the lanes form the sums.
+     - Global route of the placed runs shows no overflow in the west
+       strip (runs/ p05). Routing itself has not run yet.
+   * - R8
+     - With ``AWREADY`` and ``WREADY`` registered, the master sends a beat
+       only every other cycle, below the 0.76 a cycle that four lanes
+       need.
+     - throughput
+     - The ready inputs drive only the enables of their output register
+       slices.
+     - ``workload`` and ``recovery`` rates. The paths from the ready
+       inputs meet at the slow corner in the placed runs; timing
+       of a routed layout has not run yet.
+   * - R9
+     - At the end of a frame the newest tail line of a bank is still in
+       its merge register, so the sweep would write a stale SRAM line. A
+       tail left empty after a full block was never written. A ``START``
+       during the sweep cleared the valid flops.
+     - function
+     - The end-of-frame token passes through every bank, which writes
+       back its merge register; every valid tail is written, empty ones
+       too; ``START`` is taken only when idle.
+     - ``limits`` run: end of frame after 30 and after 32 primitives on
+       one footprint, ``START`` in ten phases of the sweep; bank
+       pipeline model. Passing.
+   * - R10
+     - When the list region runs out, the stall backs up behind the
+       end-of-frame token and the block deadlocks. Indices left in bank
+       pools after a frame are handed out twice in the next.
+     - function
+     - ``LIST_LIMIT``; on exhaustion the list is closed, later entries are
+       dropped and counted, ``OVERFLOW`` is raised and the frame drains.
+       Allocation state is emptied at frame start and core reset.
+     - ``overflow`` run: regions of 300, 7 and 0 blocks, full-rate
+       overflow frames, and a clean frame afterwards that hands
+       out every index again; ``random`` runs check that no index
+       is handed out twice in a frame. Passing.
+   * - R11
+     - A ``START`` written while ``core_rst_n`` is low, or at its release,
+       is lost after an OKAY response. ``reg_rst_n`` alone in mid-frame
+       sets ``LIST_BASE`` to 0 under a running frame.
+     - function
+     - Frame parameters are copied at frame start, commands are held as
+       levels until acknowledged, the core's reset is visible to the
+       register side, each reset alone has a defined scope, and the
+       minimum lengths include the handshake.
+     - ``core_reset`` run (``START`` swept around a core reset) and
+       ``reg_reset`` run (each reset alone in mid-frame, both
+       together). Passing.
+   * - R12
+     - A synchronous reset does not reach a register behind a closed clock
+       gate, so from a random start a merge register keeps a valid tag and
+       count and corrupts the first list.
+     - function, gate level
+     - Clock gates are held open while their reset is asserted, and
+       valid, tag and count flops are not gated.
+     - Gate-level runs of the sign-off command from three random starts
+       and from all ones passed on a synthesized netlist; the
+       project's four-state check passes on the RTL and the
+       synthesized netlist. The final netlist has not been
+       simulated yet.
+   * - R13
+     - ``scan_in`` to the scan inputs and ``scan_out`` are timed in
+       ``func`` but had delays only in ``shift``, and ``scan_en`` held
+       constant in both modes is timed in neither.
+     - sign-off
+     - ``scan_en`` is held at 0 in ``func`` and free with a delay in
+       ``shift``, and the scan ports have delays in both modes.
+     - Early sign-off of the placed layout in both modes (sdc,
+       constrained, exceptions). Passing.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Bank 0 holds macro-tiles (0,0) and (0,2) as lines 0 and 8. Entries
+       on line 0, line 8 and line 0 arrive in consecutive cycles. The
+       first line 0 moves to the out register while the line 8 entry is
+       merged, and the second line 0 entry misses, reads the stale SRAM
+       copy and loses the first entry.
+     - function
+     - Each entry is compared also with the line leaving the merge
+       register and the line in the out register, and forwarded from it.
+       The end-of-frame sweep waits likewise.
+     - ``limits`` run: macro-tiles (0,0) and (0,2) in consecutive cycles;
+       bank pipeline model, counterexample 1. Passing.
+   * - S2
+     - A ``START`` accepted just before a core reset stays pending through
+       the reset, and the core then runs a frame on parameters that
+       software is rewriting.
+     - function
+     - The register side clears a pending ``START`` when it sees the core
+       in reset and reports ``ABORTED``; the minimum core reset covers
+       that clear.
+     - ``core_reset`` run: ``START`` in every cycle from 8 before to 30
+       after a core reset; frame messages model, counterexample 5.
+       Passing.
+   * - S3
+     - Primitives sent right after the end-of-frame token enter setup
+       under the old screen size and are lost, or keep the core busy so
+       that ``START`` is refused for ever.
+     - function
+     - After the token the input unit passes nothing until the next frame
+       start, and primitives held there do not count against idle.
+     - ``limits`` run: primitives sent right behind the token wait and
+       are binned in the next frame. Passing.
+   * - S4
+     - With indices held in bank pools, one bank overflows while other
+       pools hold unused indices, so the same frame passes or loses
+       entries depending on back-pressure.
+     - function
+     - No index is stranded: overflow happens only when every index of
+       the region has been handed out.
+     - ``overflow`` run: one macro-tile's list runs the region out while
+       other banks hold no index; frame messages model,
+       counterexample 4. Passing.
