@@ -453,12 +453,14 @@ package nqb_tests_pkg;
       longint started;
 
       open_run();
-      // At four lanes these are five passes over the screen, which need more
-      // than 16,384 blocks, so block indices reach bit 14
+      // About 90,000 entries at any lane count need some 18,000 blocks, so
+      // block indices pass bit 14 in every bank
       f = new_frame("workload");
       f.list_limit = 1 << 20;
-      add_workload(f, 20480, 1);
+      add_workload(f, 90112 / lanes, 1);
       f.predict();
+      if (f.blocks_needed < 17408)
+        fail($sformatf("workload needs only %0d blocks", f.blocks_needed));
       foreach (f.hit_count[p])
         if (f.hit_count[p] != lanes) begin
           fail($sformatf("workload primitive %0d touches %0d macro-tiles, not %0d", p, f.hit_count[p], lanes));
