@@ -1,0 +1,55 @@
+# Equivalence by eqcheck, of the last netlist of the flow against the RTL.
+# Include after the Makefile has set BUILD, SYNTH_DIR, RESULTS and SYNTH_*.
+
+EQUIV_DIR    = $(BUILD)/equiv
+EQUIV_STAGES = $(EQUIV_DIR)/stages
+
+# CHECK SETTINGS
+EQUIV_CONSTANTS     = scan_en 0
+EQUIV_REMOVED_PORTS = scan_out
+EQUIV_PHYSICAL_CELLS = TAPCELL* FILLER*
+EQUIV_LAYOUTS       = $(addprefix $(RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)
+EQUIV_THREADS      ?= 4
+EQUIV_WALL         ?= 300
+EQUIV_MUTATE_AT     = u_regs.s_axil_rdata D
+
+EQUIV_RUN = env EQUIV_DIR='$(EQUIV_DIR)' EQUIV_LIBS='$(SYNTH_LIBS)' \
+	EQUIV_SYNTH_NETLIST='$(SYNTH_DIR)/newquay_bin.v' EQUIV_LAYOUTS='$(EQUIV_LAYOUTS)' \
+	EQUIV_CONSTANTS='$(EQUIV_CONSTANTS)' \
+	EQUIV_REMOVED_PORTS='$(EQUIV_REMOVED_PORTS)' EQUIV_PHYSICAL_CELLS='$(EQUIV_PHYSICAL_CELLS)' \
+	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) \
+	EQUIV_MUTATE_AT='$(EQUIV_MUTATE_AT)' GATESYN='$(GATESYN)' LAYPNR='$(LAYPNR)' EQCHECK='$(EQCHECK)' \
+	tclsh tools/equiv.tcl
+
+# SYNTHESIS STAGES
+# The block's synthesis again, with its inner stages written as hints for
+# the search. Its netlist should match the one of make synth. The hints are
+# not believed, so a mismatch only slows the search.
+EQUIV_STAGES_INPUTS = $(SYNTH_DIR)/newquay_bin.v tools/synth.tcl tools/equiv_stages.tcl
+
+.PHONY: equiv equiv-selftest equiv-stages
+equiv-stages: SYNTH_TOP     = newquay_bin
+equiv-stages: SYNTH_NETLIST = $(EQUIV_STAGES)/newquay_bin.v
+equiv-stages: SYNTH_REPORTS = $(EQUIV_STAGES)/reports
+equiv-stages: SYNTH_RTL     = $(RTL_FILES)
+equiv-stages: SYNTH_SDC     = $(SDC_FILE)
+equiv-stages: synth
+	@mkdir -p $(EQUIV_STAGES)
+	@if $(STAMP) check $(EQUIV_STAGES)/stages.stamp $(EQUIV_STAGES_INPUTS); then \
+	  echo "equiv-stages: up to date"; \
+	else \
+	  rm -rf $(EQUIV_STAGES)/st; \
+	  env EQUIV_STAGES=$(EQUIV_STAGES)/st $(subst tools/synth.tcl,tools/equiv_stages.tcl,$(SYNTH_RUN)) \
+	    > $(EQUIV_STAGES)/synth.log 2>&1 || { tail -20 $(EQUIV_STAGES)/synth.log; exit 1; }; \
+	  cmp -s $(EQUIV_STAGES)/newquay_bin.v $(SYNTH_DIR)/newquay_bin.v || \
+	    echo "equiv-stages: note: the stages come from another netlist than $(SYNTH_DIR)/newquay_bin.v"; \
+	  $(STAMP) write $(EQUIV_STAGES)/stages.stamp $(EQUIV_STAGES_INPUTS); \
+	fi
+
+# CHECKS
+equiv: equiv-stages
+	@$(EQUIV_RUN) check
+
+# The netlist must prove and a copy with one gate changed must fail.
+equiv-selftest: equiv-stages
+	@$(EQUIV_RUN) selftest
