@@ -867,6 +867,77 @@ package nqb_tests_pkg;
       reg_expect(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS after clearing other bits");
       check_frame(f);
 
+      // DONE and a write that clears it in one cycle: the event wins. An
+      // empty frame with an always-ready memory ends at the same time after
+      // its token each time, so the clearing write is swept across its end.
+      // A write before the event or in its cycle leaves DONE set. A later
+      // one clears it, but only after irq has been high, so DONE is never
+      // lost.
+      memory.set_pressure(100, 100, 0, 0);
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      f = new_frame("frame timing DONE");
+      f.predict();
+      configure(f);
+      prim_mark = prim.accepted;
+      start_frame(f);
+      push_frame(f);
+      wait_done(f.name, 20000);
+      check_frame(f);
+      begin
+        int kept = 0;
+        int cleared = 0;
+        int sweep = int'((irq_rise_cycle - prim.accepted_cycles[prim_mark]) / 2);
+        results_t results;
+
+        for (int offset = -8; offset <= 6; offset++) begin
+          bit irq_seen = 0;
+          bit writing = 1;
+
+          f = new_frame($sformatf("DONE cleared %0d reg cycles from its event", offset));
+          f.predict();
+          configure(f);
+          prim_mark = prim.accepted;
+          start_frame(f);
+          push_frame(f);
+          while (prim.accepted < prim_mark + 1)
+            @(posedge bus.core_clk);
+          fork
+            begin
+              repeat (sweep + offset - 2) @(posedge bus.reg_clk);
+              regs.write(REG_IRQ_STATUS, 32'h1, resp);
+              writing = 0;
+            end
+            while (writing) begin
+              @(posedge bus.reg_clk);
+              if (bus.irq === 1'b1)
+                irq_seen = 1;
+            end
+          join
+          if (resp !== RESP_OKAY)
+            fail($sformatf("%s: clearing write answered %b", f.name, resp));
+          while (!memory.idle())
+            @(posedge bus.core_clk);
+          repeat (40) @(posedge bus.reg_clk);
+          reg_read(REG_IRQ_STATUS, data);
+          if (data[IRQ_DONE])
+            kept++;
+          else
+            cleared++;
+          if (!data[IRQ_DONE] && !irq_seen)
+            fail($sformatf("%s: DONE lost, irq never rose and IRQ_STATUS reads %h", f.name, data));
+          if (data[IRQ_DONE] && bus.irq !== 1'b1)
+            fail($sformatf("%s: DONE set and enabled, irq low", f.name));
+          done_mark = memory.log.size();
+          read_results(results);
+          results.irq_status[IRQ_DONE] = 1;
+          void'(f.check(memory.log, frame_mark, done_mark, results));
+          reg_write(REG_IRQ_STATUS, 32'hF);
+        end
+        $display("[%0t] clearing write swept across DONE: %0d times kept, %0d times cleared", $time, kept, cleared);
+        if (kept == 0 || cleared == 0)
+          fail("the clearing write did not fall both before and after DONE");
+      end
+
       // Register file: masks, unmapped addresses and read-only registers
       values[REG_IRQ_ENABLE] = 32'h0000000F;
       values[REG_LIST_BASE_LO] = 32'hFFFFFFC0;
