@@ -561,6 +561,27 @@ package nqb_tests_pkg;
                        prims_rate, entries_rate));
     endtask
 
+    // The input buffer takes a few transfers outside a frame, then
+    // prim_ready stays low until the next frame starts
+    task expect_held(input string name, input longint first, input int offered);
+      longint taken;
+
+      repeat (100) @(posedge bus.core_clk);
+      taken = prim.accepted - first;
+      if (taken >= offered)
+        fail($sformatf("%s: all %0d offered transfers taken outside a frame", name, offered));
+      for (int k = 0; k < 100; k++) begin
+        @(posedge bus.core_clk);
+        if (bus.prim_ready !== 1'b0) begin
+          fail($sformatf("%s: prim_ready %b outside a frame after %0d transfers", name, bus.prim_ready, taken));
+          break;
+        end
+      end
+      if (prim.accepted - first != taken)
+        fail($sformatf("%s: %0d more transfers taken while prim_ready was low", name, prim.accepted - first - taken));
+      $display("[%0t] %s: %0d of %0d transfers taken outside a frame", $time, name, taken, offered);
+    endtask
+
     // TEST: LIMITS OF ONE FRAME
     task test_limits();
       frame f;
@@ -572,6 +593,20 @@ package nqb_tests_pkg;
       logic [31:0] data;
 
       open_run();
+
+      // Primitives and the token offered before START wait in the input
+      // buffer and on the stream, and all belong to the frame
+      f = new_frame("primitives offered before START");
+      for (int p = 0; p < 40; p++)
+        f.add(random_prim(p, 4096, 2048));
+      f.predict();
+      configure(f);
+      prim_mark = prim.accepted;
+      push_frame(f);
+      expect_held(f.name, prim_mark, f.prims.size() + 1);
+      start_frame(f);
+      wait_done(f.name, 100000);
+      check_frame(f);
 
       // End of frame after 30 and after 32 primitives on one footprint
       foreach (lengths[k]) begin
@@ -667,11 +702,12 @@ package nqb_tests_pkg;
       reg_read(REG_STATUS, data);
       if (!data[STATUS_BUSY])
         fail($sformatf("STATUS %h after START, before the end-of-frame token", data));
+      prim_mark = prim.accepted;
       push_frame(f);
       push_frame(next);
       wait_done(f.name, 100000);
       check_frame(f);
-      repeat (200) @(posedge bus.core_clk);
+      expect_held(next.name, prim_mark + f.prims.size() + 1, next.prims.size() + 1);
       if (memory.log.size() != done_mark)
         fail("writes after DONE before the next START");
       configure(next);
