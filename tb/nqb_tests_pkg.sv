@@ -782,6 +782,45 @@ package nqb_tests_pkg;
       end
       memory.set_pressure(100, 100, 0, 0);
 
+      // A core reset at its minimum length while entries are being dropped,
+      // then a frame that overflows and one that does not, each with its
+      // drop count checked exactly
+      begin
+        frame next;
+        logic [31:0] dropped = 0;
+
+        reg_write(REG_IRQ_ENABLE, 32'h1);
+        f = new_frame("overflow aborted by a core reset");
+        next = new_frame("overflow after a core reset");
+        for (int p = 0; p < 1500; p++)
+          f.add(tile_prim(p, int'(random.below(32)), int'(random.below(16))));
+        for (int p = 0; p < 600; p++)
+          next.add(tile_prim(p, int'(random.below(32)), int'(random.below(16))));
+        f.list_limit = 4;
+        next.predict();
+        next.list_limit = int'(next.blocks_needed / 3);
+        configure(f);
+        start_frame(f);
+        push_frame(f);
+        while (dropped < 200)
+          reg_read(REG_ENTRIES_DROPPED, dropped);
+        core_reset(16, 1, next);
+        repeat (8) @(posedge bus.reg_clk);
+        reg_expect(REG_ENTRIES_DROPPED, 0, "ENTRIES_DROPPED after a core reset");
+        reg_write(REG_IRQ_STATUS, 32'hF);
+        configure(next);
+        prim_mark = prim.accepted;
+        start_frame(next);
+        prim.push(make_eof());
+        wait_done(next.name, 100000);
+        check_frame(next);
+        f = new_frame("no overflow after a core reset");
+        for (int p = 0; p < 200; p++)
+          f.add(random_prim(p, 4096, 2048));
+        run_frame(f);
+        reg_write(REG_IRQ_ENABLE, 32'hF);
+      end
+
       // No region at all
       f = new_frame("overflow, empty region");
       for (int p = 0; p < 40; p++)
