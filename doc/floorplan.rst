@@ -70,9 +70,9 @@ row of four banks shares one flush bus. In each row, banks ``2p`` and
   way east on M2 to M4 between the macros.
 
 The channel is 44 um wide, not the 25 um first planned, because the merge
-slices came out at 800 to 1,000 um2 each rather than 340. With the 3 um
-keep-outs that leaves 38 um of rows, about 3,100 um2 once the head macros
-are taken out, which the two slices fill to about 60%. At 36 um the slices
+slices came out at 800 to 1,000 um2 each rather than 340. With the 5 um
+keep-outs that leaves 34 um of rows, about 2,800 um2 once the head macros
+are taken out, which the two slices fill to about 65%. At 36 um the slices
 spilled into the margins above and below the array.
 
 The queue's two macros stand in a column east of the array, centred on the
@@ -84,8 +84,11 @@ its output registers at the east pins.
 Keep-outs
 ---------
 
-* Every macro has a keep-out of 3 um on its sides and 2 um on its top and
+* Every macro has a keep-out of 5 um on its sides and 2 um on its top and
   bottom, in which no row is made, so no cell lands in the pin escape.
+  Each line macro brings 521 pins out on M4 along 46.8 um, and at 3 um the
+  escape at the inner banks' pin edges was the worst congestion of the
+  block.
 * Both ends of each channel are covered by soft placement blockages 5 um
   deep, which keep the slices from packing the channel mouths where their
   wires leave.
@@ -136,9 +139,10 @@ Power grid
 
 The supply pins are the M7 straps. M1 and M2 carry the rows' followpins,
 M5 straps cross the macros to reach their M4 supply rails, and M6 straps at
-the M5 pitch shorten the thin M5 runs. Over the macros only one M6 strap in
-four is kept (21.6 um apart), which leaves M6 about 2.4% of its tracks
-there for the routes across the array.
+the M5 pitch shorten the thin M5 runs. Over the line macros only one M6
+strap in four is kept (21.6 um apart), which leaves M6 about 2.4% of its
+tracks there for the routes across the array. The small head macros keep
+all their straps.
 
 .. list-table::
    :header-rows: 1

@@ -1,9 +1,10 @@
-# M6 THINNED OVER THE MACROS
-# Over the SRAMs M6 is the only horizontal routing layer, so three M6
-# straps in four, with their vias, are cut back to the macros' edges. Every
-# fourth strap stays, so that the M5 straps feeding the SRAMs' M4 rails meet
-# M6 and M7 every 21.6 um. Cut back entirely, they ran up to 47 um of thin
-# M5 and the SRAMs saw 15% of drop.
+# M6 THINNED OVER THE LINE MACROS
+# Over the 64x256 SRAMs M6 is the only horizontal routing layer, so three
+# M6 straps in four, with their vias, are cut back to the macros' edges.
+# Every fourth strap stays, so that the M5 straps feeding the SRAMs' M4
+# rails meet M6 and M7 every 21.6 um. Cut back entirely, they ran up to
+# 47 um of thin M5 and the SRAMs saw 15% of drop. The small head macros
+# keep all their straps: thinned, they had the worst drop of the block.
 set block [ord::get_db_block]
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set m6 [[ord::get_db_tech] findLayer M6]
@@ -12,7 +13,7 @@ set strap_pitch [expr {round(5.4 * $units)}]
 
 set macro_boxes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
     set box [$inst getBBox]
     lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }

@@ -13,3 +13,5 @@ p10_channel44,2026-12-24,4ffffbc,place,10,0,12,2142,,49216,143080
 p11_m6_off_macros,2026-12-24,f899b57,place,13,0,13,1185,,,
 p12_m6_thinned,2026-12-24,f899b57,place,-2,-5,12,1357,,49505,143824
 t01_stock_cts,2026-12-24,8344574,cts,-207,-105935,,,,50726,
+p13_keepout5,2026-12-24,f986e28,place,10,0,15,566,,,
+p14_head_straps,2026-12-24,f986e28,place,0,0,15,531,,49634,144003
