@@ -14,6 +14,7 @@ STAMP     := scripts/stamp.sh
 include tools/tools.mk
 include platform/platform.mk
 include model/model.mk
+include tests/model/model_test.mk
 
 PLATFORM_DIR ?= $(CURDIR)/$(DERIVED_PLATFORM)
 LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
@@ -204,3 +205,20 @@ check-floorplan-test: platform check-floorplan
 .PHONY: clean
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+# PROJECT CHECKS AND EQUIVALENCE
+include scripts/checks.mk
+include tools/checks.mk
+include tools/equiv.mk
+
+# CONTINUOUS INTEGRATION
+# The test command of the README: function, layout through placement,
+# early sign-off, equivalence and the project's own checks.
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# The README's picture: the placed layout, scaled down to a small palette image.
+.PHONY: doc-picture
+doc-picture: picture
+	convert $(FLOW_DIR)/layout.png -resize 800x -colors 32 doc/layout.png

@@ -8,10 +8,10 @@ p05_outline,2026-12-23,8e08ac3,place,-94,-4372,11,3871,,49496,
 p06_row_gap,2026-12-23,8e08ac3,place,-130,-50472,11,2260,,,144112
 p07_repair_legal,2026-12-23,8e08ac3,place,-14,-207,12,1412,,49299,142646
 p08_dont_use,2026-12-23,eb58adc,place,-100,-15143,11,,,49305,
-p09_repair_xp,2026-12-24,eb58adc,place,17,0,11,3119,,49192,
-p10_channel44,2026-12-24,4ffffbc,place,10,0,12,2142,,49216,143080
-p11_m6_off_macros,2026-12-24,f899b57,place,13,0,13,1185,,,
-p12_m6_thinned,2026-12-24,f899b57,place,-2,-5,12,1357,,49505,143824
-t01_stock_cts,2026-12-24,8344574,cts,-207,-105935,,,,50726,
-p13_keepout5,2026-12-24,f986e28,place,10,0,15,566,,,
-p14_head_straps,2026-12-24,f986e28,place,0,0,15,531,,49634,144003
+p09_repair_xp,2026-12-23,eb58adc,place,17,0,11,3119,,49192,
+p10_channel44,2026-12-23,4ffffbc,place,10,0,12,2142,,49216,143080
+p11_m6_off_macros,2026-12-23,f899b57,place,13,0,13,1185,,,
+p12_m6_thinned,2026-12-23,f899b57,place,-2,-5,12,1357,,49505,143824
+t01_stock_cts,2026-12-23,8344574,cts,-207,-105935,,,,50726,
+p13_keepout5,2026-12-23,f986e28,place,10,0,15,566,,,
+p14_head_straps,2026-12-23,f986e28,place,0,0,15,531,,49634,144003

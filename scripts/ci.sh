@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# Every check of a landing, one line each, then the count of passes and failures.
+set -u
+cd "$(dirname "$0")/.."
+
+cores=${NUM_CORES:-8}
+out=build/ci
+mkdir -p "$out"
+rm -f "$out"/*.status
+
+# check NAME, command: runs in the background, records the exit status
+check() {
+  local name=$1
+  shift
+  (
+    start=$(date +%s)
+    "$@" > "$out/$name.log" 2>&1
+    status=$?
+    echo "$status $(( $(date +%s) - start ))" > "$out/$name.status"
+  ) &
+}
+
+# FUNCTION
+# The testbench, coverage and mutants need only the sources, so they run
+# beside the layout.
+make --no-print-directory platform > "$out/platform.log" 2>&1 || { tail -20 "$out/platform.log"; exit 1; }
+check function signoff run signoff/newquay_bin.toml --only lock,design,bench,coverage,mutants --out "$out/function"
+check model make --no-print-directory test-model
+check xstate make --no-print-directory check-xstate
+
+# LAYOUT
+# Synthesis, floorplan and placement at full size, then what holds the
+# placed design to its targets.
+check flow make --no-print-directory ci-flow NUM_CORES="$cores"
+wait
+
+if [ "$(cut -d' ' -f1 "$out/flow.status")" = 0 ]; then
+  check early signoff run signoff/newquay_bin.toml --early build/flow/3_place.def --out "$out/early"
+  check equiv make --no-print-directory equiv
+  check placed-checks make --no-print-directory check-vt check-layers FINAL_DEF=build/flow/3_place.def
+fi
+
+# SELF-TESTS
+# Each of the project's own checks must fail on its bad input.
+check selftest make --no-print-directory check-selftest check-floorplan-test
+wait
+check equiv-selftest make --no-print-directory equiv-selftest
+wait
+
+# SUMMARY
+passed=0
+failed=0
+for name in function model xstate flow early equiv placed-checks selftest equiv-selftest; do
+  if [ ! -f "$out/$name.status" ]; then
+    echo "FAIL $name (not run)"
+    failed=$((failed + 1))
+    continue
+  fi
+  read -r status seconds < "$out/$name.status"
+  if [ "$status" = 0 ]; then
+    echo "PASS $name ($seconds s)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name ($seconds s), last lines of $out/$name.log:"
+    tail -25 "$out/$name.log" | sed 's/^/    /'
+    failed=$((failed + 1))
+  fi
+done
+grep -hE '^(PASS|FAIL|SIGNOFF) ' "$out/function.log" "$out/early.log" 2>/dev/null | sed 's/^/  signoff: /'
+
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]
