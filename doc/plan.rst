@@ -292,6 +292,18 @@ and writes ``LANES`` macro-tile entries a cycle, when each primitive
 touches at most ``LANES`` macro-tiles inside one window and the entries of
 a cycle fall in different banks.
 
+Two things lower that rate, and the throughput claim leaves them out:
+
+* A bank that moves to another line must evict its merge register through
+  the out register, which costs cycles when lines change often in the
+  same banks. The workload keeps 32 primitives on each footprint, as
+  geometry does. A stream that moves to new lines of the same banks every
+  five primitives was measured at about 660 primitives a thousand cycles,
+  and every ten at about 790.
+* The walker spends one cycle on each window of the clamped bounding box,
+  so a primitive with a vertex far off the screen can take more than one
+  cycle although its covered macro-tiles lie in one window.
+
 Units
 ~~~~~
 
