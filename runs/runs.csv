@@ -15,3 +15,4 @@ p12_m6_thinned,2026-12-23,f899b57,place,-2,-5,12,1357,,49505,143824
 t01_stock_cts,2026-12-23,8344574,cts,-207,-105935,,,,50726,
 p13_keepout5,2026-12-23,f986e28,place,10,0,15,566,,,
 p14_head_straps,2026-12-23,f986e28,place,0,0,15,531,,49634,144003
+s03_lanes,2026-12-23,8bd32bf,synth (LANES 2 to 5 after the back-end trim; 2 shown),,,,,,45413,120711
