@@ -194,7 +194,7 @@ package nqb_ref_pkg;
       end
   endfunction
 
-  // TEST HELPERS
+  // STIMULUS BUILDERS
   // Coordinates are raw signed 16.8 values and keep their low 24 bits.
   function automatic logic [255:0] make_prim(input logic [31:0] id, input int x0, input int y0,
                                              input int x1, input int y1, input int x2, input int y2);

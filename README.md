@@ -103,7 +103,7 @@ elsewhere; CI starts with an empty one.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `platform/` | the script that derives the M7 technology from the kit |
 | `flow/` | floorplan, macro, pin, power grid, scan and placement scripts |
-| `scripts/` | the project's own checks, CI and helper scripts |
+| `scripts/` | the project's own checks, the CI script and netlist utilities |
 | `tools/` | the tools' make include, synthesis script and notes |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, floorplan, technology, review, integration notes |
