@@ -702,3 +702,47 @@ timing. Each chain holds flops of one clock only, and the chains are
 shared between the two clocks in proportion to their flops, so that the
 lengths are balanced. Every chain starts and ends on an ungated flop near
 the north pins.
+
+Physical plan
+-------------
+
+The floorplan, the outline's derivation from the synthesized netlist, the
+M6 budget of each row and the power grid are in the note Newquay-BIN
+floorplan. The derived technology without M8, M9, V7 and V8 is in the
+note Derived technology. In short:
+
+* The outline is a rectangle 1.3 times wider than tall, sized so that
+  standard cells (scan flops counted), taps and macros take 58% of the
+  core at the start, as the floorplan tool computes utilization.
+* The eight banks stand in two rows of four in the middle, pin edges
+  facing their merge slices in the channels, with the front end to the
+  west, the queue and write master to the east and the register block in
+  the south band.
+* Supply pins are M7 straps. Straps take at most 25% of the M7 tracks and
+  15% of the M5 and M6 tracks, and M5 straps cross the macros to their M4
+  rails. The static drop must stay within 3% per rail with each 64x256
+  macro at 4 mW and each 64x28 at 0.8 mW.
+
+Clock plan
+~~~~~~~~~~
+
+* Each clock has one root at the south pins, a trunk on M6 and M7 with the
+  clock wire resistance set for those layers, and clock gates near the
+  root of each gated group (setup stages, lane pipelines, merge registers,
+  queue and write-master staging, head capture).
+* Insertion delay is at most 380 ps on ``core_clk`` and 450 ps on
+  ``reg_clk``, measured at every corner and mode on the final layout.
+* The SRAMs need 50 ps of hold on about 5,000 input pins. Their clock
+  pins are tapped about 30 ps ahead of the flops that drive them, which
+  the read path can spare, instead of meeting that hold with delay cells.
+* A clock gate is held open while its domain's reset is asserted, and
+  valid, tag and count flops are never gated, so every register is reset
+  from any start state.
+
+Vt plan
+~~~~~~~
+
+LVT cells are used throughout, flops and clock buffers included. SLVT
+cells are allowed only where timing needs them, and must stay at or below
+28% of the cells. Synthesis maps with both and lets repair choose. The
+placed design has 18% SLVT cells.
