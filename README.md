@@ -71,8 +71,8 @@ It runs the testbench, coverage and mutants through the sign-off command,
 the model's exactness test, the four-state check, synthesis, floorplan and
 placement at full size, early sign-off of the placed layout in both modes,
 the equivalence check, and the project's own checks with their self-tests,
-and ends with a count of passes and failures. It takes about 15 minutes on
-15 cores.
+and ends with a count of passes and failures. It took 12.5 minutes on a clean
+checkout with 15 cores.
 
 Other targets: `make synth`, `make place`, `make picture`, `make
 check-floorplan`, `make model` (the protocol models, outside CI; needs
