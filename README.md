@@ -33,7 +33,7 @@ sign-off run have not been done yet. The figures below come from commit
 | size | about 80,000 cells planned | 120,200 synthesized cells (planned size corrected to 121,000) | `make synth` |
 | outline | 1.3:1, 58% starting utilization | 333.8 x 257.9 um die, 1.300:1, 58.00% (58.9% placed) | run p14, `make check-floorplan` |
 | SLVT share | at most 28% of cells | 17.2% at placement | run p14 |
-| power straps | M7 25%, M5 and M6 15% of tracks | M5 8.7%, M6 12.0%, M7 13.0% (on run p12's grid) | `check-stack` on the placed DEF |
+| power straps | M7 25%, M5 and M6 15% of tracks | M5 8.6%, M6 9.0%, M7 12.9% | share part of `scripts/check_stack.py` on run p14's placed DEF |
 | static IR drop | at most 3% per rail | 2.46% VDD, 2.16% VSS, an estimate at activity 0.1 | `make ir-estimate`, run p14 |
 | insertion delay | 380 ps core, 450 ps register | not measured; an exploratory stock tree gave 306 to 374 ps and 386 ps | run t01 |
 | global route overflow | none | 531 | run p14 |
