@@ -99,7 +99,7 @@ synth-copy:
 
 # LAYOUT
 RESULTS     = $(FLOW_DIR)/results/asap7/newquay_bin/base
-FLOW_SCRIPTS = flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_array.tcl flow/place.tcl
+FLOW_SCRIPTS = flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_array.tcl flow/scan_chains.tcl flow/place.tcl
 PLATFORM_FILES = $(wildcard $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/lef/*.lef $(PLATFORM_DIR)/*.tcl \
                    $(PLATFORM_DIR)/openRoad/*.tcl)
 LAYOUT_SETTINGS = "cores=$(NUM_CORES)"

@@ -69,7 +69,7 @@ set_input_delay {*}$reg_outside -max 690 [get_ports reg_rst_n]
 set_input_delay {*}$reg_outside -min 0 [get_ports reg_rst_n]
 
 # SCAN CHAINS BY CLOCK
-set core_chains 24
+set core_chains 31
 set core_scan_in {}
 set core_scan_out {}
 set reg_scan_in {}

@@ -76,6 +76,36 @@ edge. Each chain holds flops of one clock only. ``scan_en`` must be held
 at 0 in functional mode. In shift mode both clock ports carry the test
 clock, at most 100 MHz.
 
+The chains are shared between the clocks in proportion to their flops.
+They are stitched by location on the global placement, and their ports
+are placed above the chain ends. In the current netlist they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops in each
+     - ``scan_out``
+   * - 0 to 18
+     - ``core_clk``
+     - 869
+     - inverted
+   * - 19 to 30
+     - ``core_clk``
+     - 868
+     - true
+   * - 31
+     - ``reg_clk``
+     - 497
+     - inverted
+
+Every scan flop drives the next one from its inverting output, so a chain
+of odd length shifts out the complement of what was shifted in. A bit
+applied to ``scan_in`` before shift clock k is seen at ``scan_out`` before
+shift clock k + L, where L is the chain's length. Chains start and end on
+ungated flops, so their ports are timed on the clock port itself.
+
 Physical views
 --------------
 

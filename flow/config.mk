@@ -47,6 +47,7 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # PLACEMENT
+export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/place.tcl
 # Each channel holds two merge slices of about 1,000 um2 in 30 um of rows.
 export PLACE_DENSITY = 0.68

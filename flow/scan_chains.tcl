@@ -1,0 +1,251 @@
+# SCAN CHAIN STITCHING
+# Runs on the global placement, before repair and legalisation, which
+# buffer and fit in the new nets. Each clock's flops are cut by x into
+# strips of equal count, one strip a chain. A chain runs south down the
+# west half of its strip and back north up the east half, in bands that
+# alternate their direction, and its scan ports are then placed above its
+# ends. SDFH has QN only, so every flop inverts and a chain of odd length
+# returns the complement of what was shifted in.
+set block [ord::get_db_block]
+set chain_count 32
+set north_edge [[$block getDieArea] yMax]
+set units [$block getDefUnits]
+set pin_layer $::env(IO_PLACER_V)
+set band_height [expr {5 * $units}]
+set clock_ports {core_clk reg_clk}
+
+# CLOCK OF EACH FLOP
+# Traced back from the CLK pin through buffers and clock gates to the port,
+# noting whether a gate lies on the way.
+proc clock_source {net} {
+  global clock_cache
+  set name [$net getName]
+  if {[info exists clock_cache($name)]} {
+    return $clock_cache($name)
+  }
+  set source {none 0}
+  foreach bterm [$net getBTerms] {
+    set source [list [$bterm getName] 0]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set upstream [clock_source [[$driver findITerm CLK] getNet]]
+      set source [list [lindex $upstream 0] 1]
+    } else {
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set source [clock_source [$input getNet]]
+          break
+        }
+      }
+    }
+  }
+  set clock_cache($name) $source
+  return $source
+}
+
+foreach clock $clock_ports {
+  set flops($clock) {}
+}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [clock_source [[$inst findITerm CLK] getNet]] clock gated
+  if {$clock ni $clock_ports} {
+    error "scan flop [$inst getName] has no clock from a clock port"
+  }
+
+  # Chains start and end on ungated flops. The reset input registers take
+  # a port directly, so no chain ends on one, nor on a flop that drives a
+  # port already.
+  set port_driver [llength [[[$inst findITerm QN] getNet] getBTerms]]
+  set end_allowed [expr {!$gated && !$port_driver && ![regexp {^u_(core|reg)_rst\.} [$inst getName]]}]
+
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend flops($clock) [list $inst $x $y $end_allowed]
+}
+
+# remove_drivers NET: the buffers, inverters and tie cells that drive NET,
+# and those that drive them and are then left without a load
+proc remove_drivers {net} {
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {![$iterm isOutputSignal] || ![regexp {^(BUF|HB|INV|CKINV|TIE)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set inputs {}
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend inputs [$input getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    foreach input_net $inputs {
+      set loads 0
+      foreach load [$input_net getITerms] {
+        incr loads [$load isInputSignal]
+      }
+      if {$loads == 0 && [llength [$input_net getBTerms]] == 0} {
+        remove_unloaded $input_net
+      }
+    }
+  }
+}
+
+# remove_unloaded NET: NET and its buffers, once nothing reads it
+proc remove_unloaded {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal] && ![regexp {^(BUF|HB|INV|CKINV|TIE)} [[[$iterm getInst] getMaster] getName]]} {
+      return
+    }
+  }
+  remove_drivers $net
+  odb::dbNet_destroy $net
+}
+
+# CHAINS OF EACH CLOCK
+# In proportion to the flops, at least one a clock. Chains 0 to 30 shift on
+# core_clk and 31 on reg_clk, as the constraints time their ports.
+set reg_chains [expr {max(1, round($chain_count * double([llength $flops(reg_clk)]) \
+  / ([llength $flops(core_clk)] + [llength $flops(reg_clk)])))}]
+set chains_of_clock [list core_clk [expr {$chain_count - $reg_chains}] reg_clk $reg_chains]
+
+# ORDER INSIDE A STRIP
+# Bands of band_height, taken north to south or south to north, with x
+# alternating from band to band.
+proc serpentine {flops band_height southward} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set band [expr {$y / $band_height}]
+    if {$southward} {
+      set band [expr {-$band}]
+    }
+    set along [expr {$band % 2 ? -$x : $x}]
+    lappend keyed [list $band $along $flop]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+# strips FLOPS, COUNT: the flops cut by x into COUNT lists whose lengths
+# differ by one at most
+proc strips {flops count} {
+  set by_x [lsort -integer -index 1 $flops]
+  set total [llength $by_x]
+  set first 0
+  set result {}
+  for {set strip 0} {$strip < $count} {incr strip} {
+    set length [expr {$total / $count + ($strip < $total % $count)}]
+    lappend result [lrange $by_x $first [expr {$first + $length - 1}]]
+    incr first $length
+  }
+  return $result
+}
+
+# The flop nearest to a point that a chain may end on and is not used.
+proc nearest_end {flops used x y} {
+  set best ""
+  set best_distance inf
+  foreach flop $flops {
+    lassign $flop inst flop_x flop_y end_allowed
+    if {!$end_allowed || [dict exists $used $inst]} {
+      continue
+    }
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no ungated flop left to end a scan chain"
+  }
+  return $best
+}
+
+set chain 0
+foreach clock $clock_ports {
+  set strip_count [dict get $chains_of_clock $clock]
+
+  # Chain ends first: for each strip, the ungated flops nearest to the
+  # north edge above its west and east quarters. Gated flops can fill the
+  # west strips, so an end may come from a neighbouring strip.
+  set ends {}
+  set used {}
+  foreach strip [strips $flops($clock) $strip_count] {
+    set west_x [lindex $strip 0 1]
+    set east_x [lindex $strip end 1]
+    set head [nearest_end $flops($clock) $used [expr {(3 * $west_x + $east_x) / 4}] $north_edge]
+    dict set used [lindex $head 0] 1
+    set tail [nearest_end $flops($clock) $used [expr {($west_x + 3 * $east_x) / 4}] $north_edge]
+    dict set used [lindex $tail 0] 1
+    lappend ends [list $head $tail]
+  }
+  set body {}
+  foreach flop $flops($clock) {
+    if {![dict exists $used [lindex $flop 0]]} {
+      lappend body $flop
+    }
+  }
+
+  foreach strip [strips $body $strip_count] chain_ends $ends {
+    lassign $chain_ends head tail
+    set half [expr {([llength $strip] + 1) / 2}]
+    set west [serpentine [lrange $strip 0 [expr {$half - 1}]] $band_height 1]
+    set east [serpentine [lrange $strip $half end] $band_height 0]
+    set order [concat [list $head] $west $east [list $tail]]
+
+    # LINKS
+    set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    # A buffer that repair put before an SI goes with the old link.
+    foreach flop $order {
+      set scan_input [[lindex $flop 0] findITerm SI]
+      set old_net [$scan_input getNet]
+      $scan_input disconnect
+      if {[llength [$old_net getBTerms]] == 0} {
+        remove_unloaded $old_net
+      }
+      $scan_input connect $previous_net
+      set previous_net [[[lindex $flop 0] findITerm QN] getNet]
+    }
+
+    # SCAN OUTPUT
+    # The netlist drives a constant onto the port through buffers. They go,
+    # with the tie cell, and the last QN net takes the port and its name.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [$port getNet]
+    remove_drivers $port_net
+    $port disconnect
+    odb::dbNet_destroy $port_net
+    $previous_net rename "scan_out\[$chain\]"
+    $port connect $previous_net
+
+    # PORTS ABOVE THE ENDS
+    foreach {name flop} [list "scan_in\[$chain\]" [lindex $order 0] "scan_out\[$chain\]" [lindex $order end]] {
+      set box [[$block findBTerm $name] getBBox]
+      set size [list [expr {[$box dx] / $units}] [expr {[$box dy] / $units}]]
+      set location [list [expr {[lindex $flop 1] / $units}] [expr {$north_edge / $units}]]
+      place_pin -pin_name $name -layer $pin_layer -location $location -pin_size $size \
+        -force_to_die_boundary -placed_status
+    }
+
+    set length [llength $order]
+    puts [format "scan chain %2d: %s, %d flops, scan_out %s" $chain $clock $length \
+      [expr {$length % 2 ? "inverted" : "true"}]]
+    incr chain
+  }
+}
+if {$chain != $chain_count} {
+  error "$chain scan chains stitched, expected $chain_count"
+}
