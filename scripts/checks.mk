@@ -104,3 +104,28 @@ check-selftest: platform check-xstate-selftest
 	@$(call selftest_pass,insertion,$(call insertion_case,light,clocks))
 	@$(call selftest_fail,insertion_long,FAIL insertion core_clk,$(call insertion_case,heavy,clocks))
 	@$(call selftest_fail,insertion_slew,FAIL clock_slew,$(call insertion_case,light,clock_slew_limit))
+
+# SCAN SHIFT
+# The netlist of the placed layout, or of SCAN_LAYOUT once the flow goes
+# further, shifts a pattern through every chain. The self-test breaks one
+# link of chain 5 in its own copy, since CI runs it beside the check, and
+# needs that chain to fail.
+SCAN_LAYOUT  ?= $(RESULTS)/3_place.odb
+SCAN_DIR      = $(CHECKS_DIR)/scan
+SCAN_THREADS ?= 4
+SCAN_RUN      = $(CHECK_PYTHON) scripts/check_scan.py --threads $(SCAN_THREADS)
+
+# scan_netlist FILE: the layout's netlist without physical cells
+scan_netlist = mkdir -p $(dir $(1)) && env NETLIST_FROM=$(SCAN_LAYOUT) NETLIST_TO=$(1) \
+	NETLIST_REMOVE_CELLS='TAPCELL* FILLER*' $(LAYOUT_RUN) scripts/write_netlist.tcl > $(1).log 2>&1 || \
+	{ tail -5 $(1).log; exit 1; }
+
+.PHONY: check-scan check-scan-selftest
+check-scan: platform
+	@$(call scan_netlist,$(SCAN_DIR)/netlist.v)
+	@$(call check_run,$(SCAN_DIR)/scan.log,$(SCAN_RUN) --netlist $(SCAN_DIR)/netlist.v --out $(SCAN_DIR)/run)
+
+check-scan-selftest: platform
+	@$(call scan_netlist,$(SELFTEST_DIR)/scan/netlist.v)
+	@$(CHECK_PYTHON) scripts/netlist_break_scan.py $(SELFTEST_DIR)/scan/netlist.v $(SELFTEST_DIR)/scan/broken.v 5
+	@$(call selftest_fail,scan_link,FAIL scan chain 5: [0-9]* flops traced,$(SCAN_RUN) --netlist $(SELFTEST_DIR)/scan/broken.v --out $(SELFTEST_DIR)/scan/run)

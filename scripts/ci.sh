@@ -38,11 +38,12 @@ if [ "$(cut -d' ' -f1 "$out/flow.status")" = 0 ]; then
   check early signoff run signoff/newquay_bin.toml --early build/flow/3_place.def --out "$out/early"
   check equiv make --no-print-directory equiv
   check placed-checks make --no-print-directory check-vt check-layers FINAL_DEF=build/flow/3_place.def
+  check scan make --no-print-directory check-scan
 fi
 
 # SELF-TESTS
 # Each of the project's own checks must fail on its bad input.
-check selftest make --no-print-directory check-selftest check-floorplan-test
+check selftest make --no-print-directory check-selftest check-floorplan-test check-scan-selftest
 wait
 check equiv-selftest make --no-print-directory equiv-selftest
 wait
@@ -50,7 +51,7 @@ wait
 # SUMMARY
 passed=0
 failed=0
-for name in function model xstate flow early equiv placed-checks selftest equiv-selftest; do
+for name in function model xstate flow early equiv placed-checks scan selftest equiv-selftest; do
   if [ ! -f "$out/$name.status" ]; then
     echo "FAIL $name (not run)"
     failed=$((failed + 1))
