@@ -16,3 +16,4 @@ t01_stock_cts,2026-12-23,8344574,cts,-207,-105935,,,,50726,
 p13_keepout5,2026-12-23,f986e28,place,10,0,15,566,,,
 p14_head_straps,2026-12-23,f986e28,place,0,0,15,531,,49634,144003
 s03_lanes,2026-12-23,8bd32bf,synth (LANES 2 to 5 after the back-end trim; 2 shown),,,,,,45413,120711
+p15_scan_chains,2026-12-24,7be82a6,place,-0.3,-0.3,,553,,49628,144778
