@@ -9,34 +9,37 @@ eight-bank tail cache and a 512-bit AXI4 write master. Software runs frames
 over an AXI4-Lite slave at half the core clock. The block is built on ASAP7
 with the metal stack cut to M7, at 1.45 GHz, with 26 SRAM macros.
 
-![Placed layout, run p14](doc/layout.png)
+![Placed layout, run p15](doc/layout.png)
 
-The picture is the placed layout of run p14 (`make doc-picture`): the eight
+The picture is the placed layout of run p15 (`make doc-picture`): the eight
 tail-cache banks in two rows with their merge slices and head macros in
 the channels, the front end to the west, the block queue and write master
-to the east.
+to the east, and the scan ports spread along the north edge above the chain ends.
 
 ## Status
 
-The design is **not signed off**. It is synthesized and placed at full size
-with setup met at placement. The clock tree, routing, GDS and the full
-sign-off run have not been done yet. The figures below come from commit
-`5deaa0a` (layout) and the runs named in each row.
+The design is **not signed off**. It is synthesized and placed at full size,
+with its 32 scan chains stitched and setup met at placement. The clock
+tree, routing, GDS and the full sign-off run have not been done yet. The
+layout figures come from commit `9c0fdb9` (run p15) unless a row names
+another run.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock | 1.45 GHz | placed WNS +0.1 ps, TNS 0 at SS with 5% OCV and the SDC's uncertainty | run p14 (runs/) |
-| register clock | 725 MHz | met at placement (included in p14) | run p14 |
+| core clock | 1.45 GHz | placed WNS -0.3 ps, TNS -0.3 ps at SS with 5% OCV and the SDC's uncertainty (target at placement: -35 ps or better) | run p15 (runs/) |
+| register clock | 725 MHz | met at placement (included in the WNS above) | run p15 |
+| hold | met | -10.7 ps at placement with ideal clocks, to be repaired after the clock tree | run p15, `make place-paths` |
 | primitives per 1,000 cycles | 950 | 982.5 | testbench `workload` run |
 | entries per lane per 1,000 cycles | 950 | 982.5 (1,964.9 at two lanes) | testbench `workload` run |
 | lane count | 2 to 5, nearest 80,000 cells | 2 | runs s02, specification section Size |
 | size | about 80,000 cells planned | 120,200 synthesized cells (planned size corrected to 121,000) | `make synth` |
-| outline | 1.3:1, 58% starting utilization | 333.8 x 257.9 um die, 1.300:1, 58.00% (58.9% placed) | run p14, `make check-floorplan` |
-| SLVT share | at most 28% of cells | 17.2% at placement | run p14 |
+| outline | 1.3:1, 58% starting utilization | 333.8 x 257.9 um die, 1.300:1 core, 58.00% (58.9% placed) | `make check-floorplan` |
+| SLVT share | at most 28% of cells | 18.1% of placed cells | `make check-vt` on the placed DEF in CI |
 | power straps | M7 25%, M5 and M6 15% of tracks | M5 8.6%, M6 9.0%, M7 12.9% | share part of `scripts/check_stack.py` on run p14's placed DEF |
 | static IR drop | at most 3% per rail | 2.46% VDD, 2.16% VSS, an estimate at activity 0.1 | `make ir-estimate`, run p14 |
 | insertion delay | 380 ps core, 450 ps register | not measured; an exploratory stock tree gave 306 to 374 ps and 386 ps | run t01 |
-| global route overflow | none | 531 | run p14 |
+| global route overflow | none | 553 | run p15 |
+| scan | 32 balanced chains, one clock each | 31 chains of 868 or 869 flops on core_clk, one of 497 on reg_clk; every chain shifts in simulation | `make check-scan`, run p15 |
 | routing, DRC, LVS, GDS, stack checks on GDS | pass | not run | |
 | testbench | BENCH PASS | 10 of 10 runs pass | `signoff run --only design,bench` |
 | coverage | 90% lines and branches | pass | `signoff run --only coverage` |
@@ -52,9 +55,10 @@ views, so they are estimates.
 - The block is 50% over its planned size, which is close to what one
   sign-off run fits on the machine. The specification, section Size, says
   where the cells go.
-- Global route still overflows by 531 tracks at bank 1's pin edge, so
+- Global route still overflows by 553 tracks at bank 1's pin edge, so
   routing has not been tried.
-- Scan flops are swapped in, but the 32 chains are not stitched yet.
+- Hold in shift mode is not repaired yet, since the flow uses the
+  functional constraints only.
 - The clock tree, with SRAM clock pins tapped early for their hold, is not
   built, and placement repair still adds hold buffers at the SRAM inputs.
 - Four placed paths pass only with repair's small cells: the flush bus into
@@ -70,9 +74,9 @@ The test command, which CI runs:
 It runs the testbench, coverage and mutants through the sign-off command,
 the model's exactness test, the four-state check, synthesis, floorplan and
 placement at full size, early sign-off of the placed layout in both modes,
-the equivalence check, and the project's own checks with their self-tests,
-and ends with a count of passes and failures. It took 12.5 minutes on a clean
-checkout with 15 cores.
+the equivalence check, the scan shift simulation, and the project's own
+checks with their self-tests, and ends with a count of passes and failures.
+It took 23 minutes on a clean checkout with 15 cores.
 
 Other targets: `make synth`, `make place`, `make picture`, `make
 check-floorplan`, `make model` (the protocol models, outside CI; needs
