@@ -84,7 +84,7 @@ var
   resets_left: 0..1;
   done_owed: boolean;               -- completion raised, DONE not yet registered
 
--- COUNTING FUNCTIONS
+-- FUNCTIONS
 
 function status_of(state: core_t): status_t;
 begin
