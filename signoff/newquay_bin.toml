@@ -1,13 +1,16 @@
 include = "signoff/newquay_bin.limits.toml"
 design = "design.json"
 
+# Time-outs are doubled, since about 130,000 cells are judged on two cores.
+patience = 2
+
 # Set by the clock controller of the GPU, which divides reg_clk from core_clk with rising edges aligned.
 related_clocks = [["core_clk", "reg_clk"]]
 
 [files]
 synth = "build/synth/newquay_bin.v"
-def = "build/flow/results/final.def"
-gds = "build/flow/results/final.gds"
+def = "build/flow/6_final.def"
+gds = "build/flow/results/asap7/newquay_bin/base/6_final.gds"
 
 # MODES
 [[mode]]
