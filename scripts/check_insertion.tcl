@@ -32,6 +32,29 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 set_cmd_units -time ps
 
+# CLOCK NET PARASITICS
+# A clock net that the SPEF misses would time as an ideal wire and hide
+# insertion delay, so every cell that drives a clock net must be annotated.
+# The nets from the clock ports are left to sign-off's own parasitics check.
+sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [lindex [get_pins -quiet $name] 0]
+  if {$pin ne "" && [sta::is_clock $pin]} {
+    if {[incr unannotated] <= 20} {
+      puts "  $name"
+    }
+  }
+}
+if {$unannotated} {
+  puts "FAIL clock_parasitics $mode $corner: $unannotated clock drivers without parasitics in $::env(SPEF_FILE)"
+  incr failures
+}
+
 # INSERTION DELAY
 # Latency of the rising edge at every register and macro clock pin that the
 # clock's rising edge triggers, late arrival with the SDC's derates. The

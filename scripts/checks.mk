@@ -1,14 +1,17 @@
 # PROJECT CHECKS
 # The targets that sign-off does not measure: the stack, the layers of
 # signals and supply pins, the SLVT share and the clock insertion delay, all
-# on the final layout. check-xstate stands in tools/checks.mk.
+# on the final layout, and the hand-off views. check-xstate stands in
+# tools/checks.mk.
 CHECKS_DIR   ?= $(CURDIR)/build/checks
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_OPENROAD ?= openroad -no_splash -exit
 CHECK_STA    ?= sta -no_splash -exit
 
-FINAL_DEF     ?= build/flow/results/final.def
-FINAL_GDS     ?= build/flow/results/final.gds
+# The final stage's own outputs, and its DEF as the Makefile writes it.
+FINAL_ODB     ?= $(RESULTS)/6_final.odb
+FINAL_DEF     ?= $(FLOW_DIR)/6_final.def
+FINAL_GDS     ?= $(RESULTS)/6_final.gds
 FINAL_NETLIST ?= $(RESULTS)/6_final.v
 FINAL_SPEF    ?= $(RESULTS)/6_final.spef
 
@@ -40,18 +43,28 @@ check-vt: platform
 	@$(call check_run,$(CHECKS_DIR)/vt.log,env LEF_FILES='$(CHECK_LEFS)' DEF_FILE=$(FINAL_DEF) \
 	  $(CHECK_OPENROAD) scripts/check_vt.tcl)
 
+# CORNERS
+CORNER_VTS         = LVT SLVT
+CORNER_KIT_slow    = SS
+CORNER_KIT_fast    = FF
+CORNER_KIT_typical = TT
+corner_libs = $(foreach vt,$(CORNER_VTS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
+              $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram7_64x28.lib
+CORNER_LIBS_slow    = $(call corner_libs,SS)
+CORNER_LIBS_fast    = $(call corner_libs,FF)
+CORNER_LIBS_typical = $(call corner_libs,TT)
+
 # INSERTION DELAY
 # One timer session for each mode and corner. ASAP7 has one set of
-# extraction rules, so every corner reads the same SPEF.
+# extraction rules, so every corner reads the same SPEF unless
+# INSERTION_SPEF_<corner> names its own; make signoff gives each corner the
+# parasitics that the sign-off run extracted for it.
 INSERTION_MODES   = func shift
 INSERTION_CORNERS = slow fast typical
-INSERTION_VTS     = LVT SLVT
-insertion_libs    = $(foreach vt,$(INSERTION_VTS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
-                    $(LIB_DIR)/fakeram7_64x256.lib $(LIB_DIR)/fakeram7_64x28.lib
-INSERTION_LIBS_slow    = $(call insertion_libs,SS)
-INSERTION_LIBS_fast    = $(call insertion_libs,FF)
-INSERTION_LIBS_typical = $(call insertion_libs,TT)
 INSERTION_RUNS = $(foreach mode,$(INSERTION_MODES),$(foreach corner,$(INSERTION_CORNERS),$(mode)-$(corner)))
+INSERTION_SPEF_slow    ?= $(FINAL_SPEF)
+INSERTION_SPEF_fast    ?= $(FINAL_SPEF)
+INSERTION_SPEF_typical ?= $(FINAL_SPEF)
 
 # insertion_run LOG, mode, corner, libraries, netlist, top, SPEF, SDC
 insertion_run = $(call check_run,$(1),env MODE=$(2) CORNER=$(3) LIB_FILES='$(4)' NETLIST=$(5) DESIGN_TOP=$(6) \
@@ -59,9 +72,29 @@ insertion_run = $(call check_run,$(1),env MODE=$(2) CORNER=$(3) LIB_FILES='$(4)'
 
 check-insertion: $(addprefix check-insertion-,$(INSERTION_RUNS))
 
+check-insertion-%: MODE_NAME = $(firstword $(subst -, ,$*))
+check-insertion-%: CORNER_NAME = $(lastword $(subst -, ,$*))
 check-insertion-%: platform
 	@mkdir -p $(CHECKS_DIR)
-	@$(call insertion_run,$(CHECKS_DIR)/insertion_$*.log,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),$(INSERTION_LIBS_$(lastword $(subst -, ,$*))),$(FINAL_NETLIST),newquay_bin,$(FINAL_SPEF),constraints/$(firstword $(subst -, ,$*)).sdc)
+	@$(call insertion_run,$(CHECKS_DIR)/insertion_$*.log,$(MODE_NAME),$(CORNER_NAME),$(CORNER_LIBS_$(CORNER_NAME)),$(FINAL_NETLIST),newquay_bin,$(INSERTION_SPEF_$(CORNER_NAME)),constraints/$(MODE_NAME).sdc)
+
+# HAND-OFF VIEWS
+# The abstract must end at M7 with its supply pins there, and each timing
+# view must have the netlist's ports and its own corner's operating point.
+VIEWS_DIR   ?= $(BUILD)/views
+VIEW_TOP     = newquay_bin
+VIEW_CORNERS = slow typical fast
+VIEW_MODES   = func shift
+view_kit_lib = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(CORNER_KIT_$(1))_nldm_220123.lib
+
+.PHONY: check-views
+check-views: platform
+	@mkdir -p $(CHECKS_DIR)
+	@$(call check_run,$(CHECKS_DIR)/views.log,$(CHECK_PYTHON) scripts/check_views.py \
+	  --netlist $(VIEWS_DIR)/$(VIEW_TOP).v --def $(FINAL_DEF) --tech-lef $(CHECK_TECH_LEF) \
+	  --lef $(VIEWS_DIR)/$(VIEW_TOP).lef --gds $(VIEWS_DIR)/$(VIEW_TOP).gds --spef $(VIEWS_DIR)/$(VIEW_TOP).spef \
+	  $(foreach corner,$(VIEW_CORNERS),--liberty $(corner):$(VIEWS_DIR)/$(VIEW_TOP)_$(corner).lib:$(call view_kit_lib,$(corner))) \
+	  $(foreach mode,$(VIEW_MODES),--sdc $(mode):$(VIEWS_DIR)/$(VIEW_TOP)_$(mode).sdc))
 
 # SELF-TEST
 # Each check must fail on its bad case with the expected line, and pass on
@@ -85,7 +118,9 @@ stack_case  = $(CHECK_PYTHON) scripts/check_stack.py --gds $(SELFTEST_DIR)/$(1).
 layers_case = env LEF_FILES='$(1) $(wordlist 2,3,$(CASE_LEFS))' DEF_FILE=$(CASES)/layers/$(2).def \
 	$(CHECK_OPENROAD) scripts/check_layers.tcl
 vt_case     = env LEF_FILES='$(CASE_LEFS)' DEF_FILE=$(CASES)/vt/$(1).def $(CHECK_OPENROAD) scripts/check_vt.tcl
-insertion_case = env MODE=case CORNER=slow LIB_FILES='$(INSERTION_LIBS_slow)' NETLIST=$(CASES)/insertion/clock_tree.v \
+views_case = $(CHECK_PYTHON) scripts/check_views.py --netlist $(CASES)/views/ports.v --tech-lef $(CHECK_TECH_LEF) \
+	--lef $(CASES)/views/$(1) --liberty slow:$(CASES)/views/$(2):$(call view_kit_lib,slow)
+insertion_case = env MODE=case CORNER=slow LIB_FILES='$(CORNER_LIBS_slow)' NETLIST=$(CASES)/insertion/clock_tree.v \
 	DESIGN_TOP=clock_case SPEF_FILE=$(CASES)/insertion/$(1).spef SDC_FILE=$(CASES)/insertion/$(2).sdc \
 	$(CHECK_STA) scripts/check_insertion.tcl
 
@@ -104,6 +139,10 @@ check-selftest: platform check-xstate-selftest
 	@$(call selftest_pass,insertion,$(call insertion_case,light,clocks))
 	@$(call selftest_fail,insertion_long,FAIL insertion core_clk,$(call insertion_case,heavy,clocks))
 	@$(call selftest_fail,insertion_slew,FAIL clock_slew,$(call insertion_case,light,clock_slew_limit))
+	@$(call selftest_fail,insertion_parasitics,FAIL clock_parasitics,$(call insertion_case,clock_unannotated,clocks))
+	@$(call selftest_pass,views,$(call views_case,block.lef,timing_slow.lib))
+	@$(call selftest_fail,views_m8,FAIL views lef.*layers above M7,$(call views_case,top_m8.lef,timing_slow.lib))
+	@$(call selftest_fail,views_corner,FAIL views liberty_slow.*nom_voltage,$(call views_case,block.lef,timing_wrong_corner.lib))
 
 # SCAN SHIFT
 # The netlist of the placed layout, or of SCAN_LAYOUT once the flow goes
