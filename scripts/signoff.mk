@@ -1,0 +1,109 @@
+# HAND-OFF VIEWS
+# The final stage's GDS, netlist and parasitics as they are, an abstract
+# that ends at M7, one timing view a corner and the constraints of each
+# mode, in build/views.
+VIEWS_WORK   = $(BUILD)/views_work
+VIEW_SDC_DIR = $(VIEWS_WORK)/sdc
+VIEW_FILES   = $(addprefix $(VIEWS_DIR)/$(VIEW_TOP),.gds .v .spef .lef \
+               $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+
+# view_run LOG, command
+view_run = mkdir -p $(VIEWS_DIR) $(VIEWS_WORK) && $(2) > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+
+.PHONY: views
+views: $(VIEW_FILES)
+	@for file in $(VIEW_FILES); do echo "INFO view $$file $$(du -h $$file | cut -f1)"; done
+
+$(VIEWS_DIR)/$(VIEW_TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(VIEW_TOP).v: $(FINAL_NETLIST)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(VIEW_TOP).spef: $(FINAL_SPEF)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(VIEW_TOP).lef: $(FINAL_ODB) scripts/write_abstract.tcl
+	@$(call view_run,$(VIEWS_WORK)/lef.log,env ODB_FILE=$(FINAL_ODB) LEF_OUT=$@ \
+	  $(LAYOUT_RUN) scripts/write_abstract.tcl)
+
+# The timing views are read from an SDC without set_driving_cell, because
+# the model would count the assumed port buffer into every arc and the top
+# adds its own. One session a corner, since with several corners loaded the
+# fast view takes the slow clock-to-output.
+$(VIEW_SDC_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEW_SDC_DIR)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	@! grep -n set_driving_cell $@
+
+$(VIEWS_DIR)/$(VIEW_TOP)_%.lib: $(FINAL_ODB) $(FINAL_SPEF) $(addprefix $(VIEW_SDC_DIR)/,func.sdc newquay_bin.sdc) \
+                                scripts/write_timing_view.tcl
+	@$(call view_run,$(VIEWS_WORK)/liberty_$*.log,env LIB_FILES='$(CORNER_LIBS_$*)' ODB_FILE=$(FINAL_ODB) \
+	  SPEF_FILE=$(FINAL_SPEF) SDC_FILE=$(VIEW_SDC_DIR)/func.sdc LIBERTY_OUT=$@ LIBRARY_NAME=$(VIEW_TOP)_$* \
+	  DESIGN_TOP=$(VIEW_TOP) $(LAYOUT_RUN) scripts/write_timing_view.tcl)
+
+# Each mode's constraints as the timer reads them on the final layout at the
+# slow corner, with the port delays' reference pins resolved.
+$(VIEWS_DIR)/$(VIEW_TOP)_%.sdc: $(FINAL_ODB) $(FINAL_SPEF) constraints/%.sdc constraints/newquay_bin.sdc \
+                                scripts/write_timing_view.tcl
+	@$(call view_run,$(VIEWS_WORK)/sdc_$*.log,env LIB_FILES='$(CORNER_LIBS_slow)' ODB_FILE=$(FINAL_ODB) \
+	  SPEF_FILE=$(FINAL_SPEF) SDC_FILE=constraints/$*.sdc SDC_OUT=$@ DESIGN_TOP=$(VIEW_TOP) \
+	  $(LAYOUT_RUN) scripts/write_timing_view.tcl)
+
+# SIGN-OFF
+# The sign-off command on the final layout, then the project's own checks.
+# Every step runs, each gives one PASS or FAIL line with its own verdict
+# lines below it, and the target fails at the end if any step failed. Only
+# SIGNOFF PASS counts as a pass of the command.
+SIGNOFF_CONFIG  = signoff/newquay_bin.toml
+SIGNOFF_OUT     = build/signoff
+SIGNOFF_LOG_DIR = $(CHECKS_DIR)/signoff
+
+# About 130,000 cells of ASAP7 fill the machine's memory when the command
+# runs four tools side by side, so it gets two cores.
+SIGNOFF_JOBS ?= 2
+
+# The insertion delay is measured on the parasitics that the sign-off run
+# extracts for each corner, the same that its own timing reads.
+SIGNOFF_SPEF_slow    = $(SIGNOFF_OUT)/parasitics/SS.spef
+SIGNOFF_SPEF_typical = $(SIGNOFF_OUT)/parasitics/TT.spef
+SIGNOFF_SPEF_fast    = $(SIGNOFF_OUT)/parasitics/FF.spef
+
+SIGNOFF_STEPS = views signoff-run check-views check-stack check-layers check-vt \
+                $(addprefix check-insertion-,$(INSERTION_RUNS)) check-scan check-xstate \
+                check-floorplan check-floorplan-final check-selftest check-scan-selftest check-floorplan-test
+SIGNOFF_CHECK_VARS = SCAN_LAYOUT=$(FINAL_ODB) XSTATE_NETLIST=$(FINAL_NETLIST) \
+                     $(foreach corner,$(INSERTION_CORNERS),INSERTION_SPEF_$(corner)=$(SIGNOFF_SPEF_$(corner)))
+
+.PHONY: signoff signoff-run check-floorplan-final
+signoff: final
+	@mkdir -p $(SIGNOFF_LOG_DIR)
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  log=$(SIGNOFF_LOG_DIR)/$$step.log; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_CHECK_VARS) > $$log 2>&1; then verdict=PASS; \
+	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
+	  grep -hE '^(PASS|FAIL|INFO|SIGNOFF|selftest) ' $$log | sed 's/^/    /' | head -40; \
+	  [ $$verdict = PASS ] || tail -5 $$log | sed 's/^/    | /'; \
+	done; \
+	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed; logs in $(SIGNOFF_LOG_DIR)"; \
+	[ $$failed = 0 ]
+
+signoff-run:
+	@mkdir -p $(CHECKS_DIR)
+	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(CHECKS_DIR)/signoff_run.log 2>&1; \
+	  status=$$?; cat $(CHECKS_DIR)/signoff_run.log; echo "exit $$status"; \
+	  [ $$status = 0 ] && grep -q '^SIGNOFF PASS' $(CHECKS_DIR)/signoff_run.log
+
+# The floorplan rules on the final layout, which check-floorplan applies to
+# the floorplan and the placement.
+check-floorplan-final: platform
+	@mkdir -p $(CHECKS_DIR)
+	@$(call floorplan_check,$(FINAL_DEF),$(CHECKS_DIR)/check_final.log) || \
+	  { grep -E '^(FAIL|  )' $(CHECKS_DIR)/check_final.log; exit 1; }
+	@grep -hE '^(PASS|INFO)' $(CHECKS_DIR)/check_final.log
