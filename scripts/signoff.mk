@@ -96,7 +96,8 @@ signoff: final
 
 signoff-run:
 	@mkdir -p $(CHECKS_DIR)
-	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) > $(CHECKS_DIR)/signoff_run.log 2>&1; \
+	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_DIR)) \
+	  > $(CHECKS_DIR)/signoff_run.log 2>&1; \
 	  status=$$?; cat $(CHECKS_DIR)/signoff_run.log; echo "exit $$status"; \
 	  [ $$status = 0 ] && grep -q '^SIGNOFF PASS' $(CHECKS_DIR)/signoff_run.log
 

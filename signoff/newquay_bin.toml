@@ -7,10 +7,14 @@ patience = 2
 # Set by the clock controller of the GPU, which divides reg_clk from core_clk with rising edges aligned.
 related_clocks = [["core_clk", "reg_clk"]]
 
+# The layout's folder, which make signoff gives as the Makefile's FLOW_DIR.
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/newquay_bin.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/results/asap7/newquay_bin/base/6_final.gds"
+def = "$flow/6_final.def"
+gds = "$flow/results/asap7/newquay_bin/base/6_final.gds"
 
 # MODES
 [[mode]]
