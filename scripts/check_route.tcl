@@ -95,6 +95,7 @@ if {$routed_nets > 0} {
     foreach corner {slow fast} {
       read_spef -corner $corner $spef
     }
+    file delete $spef
     set parasitics "extracted with [file tail $::env(RCX_RULES)]"
   }
 }
@@ -427,8 +428,8 @@ if {![file readable $drc_report]} {
 
 # PENDING MISSES
 # A row whose key has no colon is the project's own. Slack rows read
-# route/CHECK/CORNER/ENDPOINT, where only * is a wildcard, and give the
-# figure in their reason.
+# route/MODE/CHECK/CORNER/ENDPOINT, where only * is a wildcard and the mode
+# is the name of the constraints file, and give the figure in their reason.
 set pending {}
 if {[info exists ::env(PENDING_FILE)] && [file readable $::env(PENDING_FILE)]} {
   set channel [open $::env(PENDING_FILE)]
@@ -459,6 +460,7 @@ proc listed {key} {
 
 # SLACK
 # Worst slack and every failing endpoint, for setup and hold at each corner.
+set mode [file rootname [file tail $sdc_file]]
 foreach corner {slow fast} {
   foreach {check delay} {setup max hold min} {
     set key slack_${check}_$corner
@@ -489,7 +491,7 @@ foreach corner {slow fast} {
     set unlisted {}
     set listed_count 0
     foreach {endpoint slack} [lsort -stride 2 -index 1 -real $failing] {
-      if {[listed route/$check/$corner/$endpoint]} {
+      if {[listed route/$mode/$check/$corner/$endpoint]} {
         incr listed_count
       } else {
         lappend unlisted [format "%s %.1f ps" $endpoint $slack]

@@ -6,7 +6,7 @@
 ROUTE_CHECK_DIR   = $(BUILD)/route_checks
 ROUTE_DB         ?= $(RESULTS)/5_route.odb
 ROUTE_DRC_REPORT ?= $(FLOW_DIR)/reports/asap7/newquay_bin/base/5_route_drc.rpt
-ROUTE_SDC        ?= constraints/func.sdc
+ROUTE_MODES      ?= func
 ROUTE_PENDING    ?= signoff/pending
 ROUTE_THREADS    ?= 4
 
@@ -18,15 +18,17 @@ ROUTE_CHECK_ENV = RC_FILE=$(PLATFORM_DIR)/setRC.tcl RCX_RULES=$(PLATFORM_DIR)/rc
 ROUTE_CHECK_RUN = $(LAYOUT_RUN) scripts/check_route.tcl
 
 .PHONY: check-route check-route-selftest
-check-route check-route-selftest: NUM_CORES = $(ROUTE_THREADS)
+check-route: $(addprefix check-route-,$(ROUTE_MODES))
 
-check-route: platform
-	@mkdir -p $(ROUTE_CHECK_DIR)
+# One session for each mode, named by its constraints file.
+check-route-% check-route-selftest: NUM_CORES = $(ROUTE_THREADS)
+check-route-%: platform
+	@mkdir -p $(ROUTE_CHECK_DIR)/$*
 	@test -f $(ROUTE_DB) || { echo "FAIL route database $(ROUTE_DB) is missing"; exit 1; }
-	@$(call check_run,$(ROUTE_CHECK_DIR)/route.log,env $(ROUTE_CHECK_ENV) ROUTE_DB=$(ROUTE_DB) \
+	@$(call check_run,$(ROUTE_CHECK_DIR)/$*/route.log,env $(ROUTE_CHECK_ENV) ROUTE_DB=$(ROUTE_DB) \
 	  SLOW_LIB_FILES='$(call route_libs,SS) $(ROUTE_MACRO_LIBS)' FAST_LIB_FILES='$(call route_libs,FF) $(ROUTE_MACRO_LIBS)' \
-	  SDC_FILE=$(ROUTE_SDC) DRC_REPORT=$(ROUTE_DRC_REPORT) PENDING_FILE=$(ROUTE_PENDING) \
-	  ROUTE_CHECK_DIR=$(ROUTE_CHECK_DIR) $(ROUTE_CHECK_RUN))
+	  SDC_FILE=constraints/$*.sdc DRC_REPORT=$(ROUTE_DRC_REPORT) PENDING_FILE=$(ROUTE_PENDING) \
+	  ROUTE_CHECK_DIR=$(ROUTE_CHECK_DIR)/$* $(ROUTE_CHECK_RUN))
 
 # SELF-TEST
 # A small routed case with two flops and one SRAM passes, and each bad copy
