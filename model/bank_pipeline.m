@@ -4,6 +4,11 @@ const
   -- with the merge-stage line alone, which loses entries.
   EXTENDED_COMPARE: true;
 
+  -- A line read in place from the out register that fills behind an
+  -- eviction is parked in the merge register. Set it false to let the
+  -- eviction overwrite the out register under stage 2.
+  PARK_FROM_OUT: true;
+
   -- Three lines, because with two the merge and out registers hold both and
   -- a write-back never meets a read on the SRAM port.
   LINES: 3;
@@ -19,9 +24,12 @@ type
   arrived_t: 0..ENTRIES;
   index_t: 0..INDICES-1;
   allocated_t: 0..INDICES;
+  token_t: 0..2;
   sweep_t: 0..LINES;
   choice_t: 0..LINES+1;             -- 0 idle, 1..LINES entry for line-1, LINES+1 end token
 
+  -- In the out register the own field is the block's next field: the own
+  -- index of a partial line, the link of a full block.
   tail_t: record
     line: line_t;
     own: index_t;
@@ -30,8 +38,9 @@ type
   end;
 
   stage_t: enum { STAGE_EMPTY, STAGE_ENTRY, STAGE_END };
-  source_t: enum { FROM_MERGE, FROM_DATA };
-  out_t: enum { OUT_EMPTY, OUT_FULL, OUT_WRITEBACK, OUT_LAST };
+  source_t: enum { FROM_MERGE, FROM_OUT, FROM_SRAM, FROM_NEW };
+  phase_t: enum { PHASE_RUN, PHASE_SWEEP, PHASE_FINISHED };
+  supply_t: enum { SUPPLY_HOLD, SUPPLY_GRANT, SUPPLY_RECALL };
 
   block_t: record
     written: boolean;
@@ -48,82 +57,84 @@ var
   end_sent: boolean;
   entry_line: array [seq_t] of line_t;
 
-  -- STAGE 1
-  s1_kind: stage_t;
-  s1_seq: seq_t;
-  s1_line: line_t;
+  -- ALLOCATOR SIDE
+  tokens: token_t;
+  exhausted: boolean;
+  allocated: allocated_t;
+  want: boolean;                    -- registered alloc_want
 
-  -- STAGE 2
-  s2_kind: stage_t;
-  s2_seq: seq_t;
-  s2_line: line_t;
-  s2_source: source_t;
-  s2_data: tail_t;
-  s2_stale: boolean;                -- data read from a line never written this frame
-
-  -- MERGE AND OUT REGISTERS
-  merge_valid: boolean;
-  merge: tail_t;
-  out_kind: out_t;
-  out: tail_t;
-  out_last: boolean;
-  out_link: index_t;
-
-  -- TAIL CACHE AND LINE FLOPS
-  sram: array [line_t] of tail_t;
-  sram_stale: array [line_t] of boolean;
+  -- LINE FLOPS
   valid: array [line_t] of boolean;
   closed: array [line_t] of boolean;
   head: array [line_t] of index_t;
   head_set: array [line_t] of boolean;
 
-  -- INDEX SOURCE
-  allocated: allocated_t;
-  exhausted: boolean;
+  -- STAGE 1
+  s1_kind: stage_t;
+  s1_seq: seq_t;
+  s1_line: line_t;
+  s1_line_valid: boolean;           -- looked up on load, kept current
+  s1_line_closed: boolean;
 
-  -- END OF FRAME
-  sweeping: boolean;
-  sweep: sweep_t;
-  done: boolean;
+  -- STAGE 2
+  s2_kind: stage_t;
+  s2_seq: seq_t;
+  s2_line: line_t;
+  s2_closed: boolean;
+  s2_source: source_t;
+  s2_fresh: index_t;                -- index of a new list
+
+  -- MERGE REGISTER
+  m_valid: boolean;
+  merge: tail_t;
+
+  -- OUT REGISTER
+  -- The contents stay after o_valid falls, because stage 2 may still read
+  -- them in place.
+  o_valid: boolean;
+  o_writeback: boolean;
+  o_last: boolean;
+  o_patch: boolean;                 -- link arrives this cycle, flush held
+  o_index: index_t;
+  out: tail_t;
+
+  -- TAIL CACHE
+  sram: array [line_t] of tail_t;
+  sram_stale: array [line_t] of boolean;
+  read_data: tail_t;
+  read_stale: boolean;
+
+  -- SWEEP
+  phase: phase_t;
+  sweep_line: sweep_t;
+  sweep_pending: boolean;
+  sweep_checked: boolean;
+  sweep_hit: boolean;
 
   -- SCOREBOARD
   written_entry: array [seq_t] of boolean;
   dropped: array [seq_t] of boolean;
   blocks: array [index_t] of block_t;
 
--- INDEX SOURCE
-
-procedure allocate(var got: boolean; var index: index_t);
-begin
-  if exhausted | allocated = INDICES then
-    got := false;
-    undefine index;
-  else
-    got := true;
-    index := allocated;
-    allocated := allocated + 1;
-  end;
-end;
-
 procedure drop(seq: seq_t);
 begin
-  assert (exhausted | allocated = INDICES) "entry dropped while indices remain";
+  assert exhausted "entry dropped while indices remain";
   assert !dropped[seq] "entry dropped twice";
   dropped[seq] := true;
 end;
 
 -- BLOCK WRITE ON THE FLUSH BUS
 
-procedure write_block(block: tail_t; last: boolean; link: index_t);
+procedure write_block(block: tail_t; index: index_t; last: boolean);
 begin
-  assert !blocks[block.own].written "block index written twice";
-  blocks[block.own].written := true;
-  blocks[block.own].line := block.line;
-  blocks[block.own].count := block.count;
-  blocks[block.own].last := last;
+  assert !blocks[index].written "block index written twice";
+  blocks[index].written := true;
+  blocks[index].line := block.line;
+  blocks[index].count := block.count;
+  blocks[index].last := last;
   if !last then
     assert block.count = SLOTS "partial block written without last flag";
-    blocks[block.own].link := link;
+    blocks[index].link := block.own;
   end;
   for slot: slot_t do
     if slot < block.count then
@@ -131,255 +142,443 @@ begin
       assert !dropped[block.entry[slot]] "dropped entry written";
       assert entry_line[block.entry[slot]] = block.line "entry written to another list";
       written_entry[block.entry[slot]] := true;
-      blocks[block.own].entry[slot] := block.entry[slot];
+      blocks[index].entry[slot] := block.entry[slot];
     end;
   end;
 end;
 
 -- ONE CLOCK CYCLE
+-- Every signal is worked out from the registers first, as in the RTL, and
+-- the registers are loaded after.
 
-procedure cycle(choice: choice_t; grant: boolean);
+procedure cycle(choice: choice_t; grant: boolean; supply: supply_t; run_out: boolean);
 var
-  old_out_kind: out_t;
-  old_out: tail_t;
-  old_merge_valid: boolean;
-  old_merge: tail_t;
-  old_valid: array [line_t] of boolean;
-  old_closed: array [line_t] of boolean;
-  s2_drops: boolean;
-  s2_free: boolean;
-  s1_free: boolean;
-  port_busy: boolean;
-  next_line_valid: boolean;
-  next_line: line_t;
-  leaving_valid: boolean;
-  evict: boolean;
-  full: boolean;
-  uses: 0..2;
+  s2_live: boolean;
+  s2_drop: boolean;
   base: tail_t;
-  got: boolean;
-  fresh: index_t;
+  inserted: tail_t;
+  full: boolean;
+  have_token: boolean;
+  evict_needed: boolean;
+  evict: boolean;
+  done_partial: boolean;
+  done_full: boolean;
+  fill: boolean;
+  fail: boolean;
+  s2_done: boolean;
+  s2_take: boolean;
+  s2_full_out: boolean;
+  s2_load_m: boolean;
+  closing: boolean;
+  park: boolean;
+  eof_leaves: boolean;
+  finishing: boolean;
+  s1_closing: boolean;
+
+  stage2_free: boolean;
+  after_valid: boolean;
+  after_line: line_t;
+  leaving: boolean;
+  tokens_left: boolean;
+  running: boolean;
+  hit_after: boolean;
+  hit_leaving: boolean;
+  hit_out: boolean;
+  fresh: boolean;
+  s1_drop: boolean;
+  s1_move: boolean;
+  s1_read: boolean;
+  s1_take: boolean;
+  source: source_t;
+  in_ready: boolean;
+
+  write_back: boolean;
+  sweep_step: boolean;
+  sweep_read: boolean;
+  flush: boolean;
+
+  link: index_t;
+  new_index: index_t;
+  spare: token_t;
+  old_merge: tail_t;
+  old_out: tail_t;
+  old_sweep_line: sweep_t;
+  old_phase: phase_t;
 begin
-  old_out_kind := out_kind;
-  old_out := out;
-  old_merge_valid := merge_valid;
-  old_merge := merge;
-  old_valid := valid;
-  old_closed := closed;
-  port_busy := false;
-
-  -- Line that the merge register holds after this cycle, and the line
-  -- leaving it.
-  s2_drops := s2_kind = STAGE_ENTRY & closed[s2_line];
-  leaving_valid := s2_kind = STAGE_ENTRY & s2_source = FROM_DATA & merge_valid;
-  if s2_kind = STAGE_ENTRY then
-    next_line_valid := true;
-    next_line := s2_line;
-  elsif merge_valid then
-    next_line_valid := true;
-    next_line := merge.line;
-  else
-    next_line_valid := false;
-    undefine next_line;
-  end;
-
-  -- STAGE 2
-  s2_free := s2_kind = STAGE_EMPTY;
-  if s2_kind = STAGE_ENTRY then
-    if s2_drops then
-      cover "stage 2 drops an entry of a list closed behind it" true;
-      drop(s2_seq);
-      s2_free := true;
-    else
-      if s2_source = FROM_MERGE then
-        assert merge_valid & merge.line = s2_line "stage 2 forwards from a merge register holding another line";
+  -- STAGE 2 SOURCE
+  s2_live := s2_kind = STAGE_ENTRY & !s2_closed;
+  s2_drop := s2_kind = STAGE_ENTRY & s2_closed;
+  full := false;
+  undefine base;
+  undefine inserted;
+  if s2_live then
+    switch s2_source
+      case FROM_MERGE:
+        assert m_valid & merge.line = s2_line "stage 2 forwards from a merge register holding another line";
         base := merge;
-        evict := false;
-      else
-        assert !s2_stale "stage 2 uses a tail line that was never written to the SRAM";
-        assert !(merge_valid & merge.line = s2_line) "two copies of one tail line meet in stage 2";
-        base := s2_data;
-        evict := merge_valid;
-      end;
-      assert base.line = s2_line "stage 2 data belongs to another line";
-      assert base.count < SLOTS "insert into a full line";
-      base.entry[base.count] := s2_seq;
-      base.count := base.count + 1;
-      full := base.count = SLOTS;
-      uses := (evict ? 1 : 0) + (full ? 1 : 0);
-
-      if uses > 0 & old_out_kind != OUT_EMPTY then
-        cover "stage 2 stalls on a busy out register" true;
-      elsif uses = 2 then
-        cover "out register needed twice" true;
-        -- Evict alone and keep the entry, because the out register is
-        -- needed twice. The insert follows once the out register is free.
-        out_kind := OUT_WRITEBACK;
-        out := merge;
-        merge_valid := false;
-        undefine merge;
-      else
-        if evict then
-          out_kind := OUT_WRITEBACK;
-          out := merge;
-        end;
-        if full then
-          allocate(got, fresh);
-          out_kind := OUT_FULL;
-          out := base;
-          if got then
-            out_last := false;
-            out_link := fresh;
-            merge_valid := true;
-            merge.line := s2_line;
-            merge.own := fresh;
-            merge.count := 0;
-            undefine merge.entry;
-          else
-            -- list closed by overflow
-            cover "full block closes its list" true;
-            out_last := true;
-            undefine out_link;
-            merge_valid := false;
-            undefine merge;
-            valid[s2_line] := false;
-            closed[s2_line] := true;
-          end;
-        else
-          merge_valid := true;
-          merge := base;
-        end;
-        s2_free := true;
-      end;
+      case FROM_OUT:
+        assert o_writeback & out.line = s2_line "stage 2 reads an out register holding another line";
+        base := out;
+      case FROM_SRAM:
+        assert !read_stale "stage 2 uses a tail line that was never written to the SRAM";
+        assert read_data.line = s2_line "stage 2 data belongs to another line";
+        base := read_data;
+      case FROM_NEW:
+        base.line := s2_line;
+        base.own := s2_fresh;
+        base.count := 0;
+    endswitch;
+    if s2_source != FROM_MERGE then
+      assert !(m_valid & merge.line = s2_line) "two copies of one tail line meet in stage 2";
     end;
-  elsif s2_kind = STAGE_END then
-    if merge_valid then
-      if old_out_kind = OUT_EMPTY then
-        out_kind := OUT_WRITEBACK;
-        out := merge;
-        merge_valid := false;
-        undefine merge;
-      end;
+    assert base.count < SLOTS "insert into a full line";
+    full := base.count = SLOTS - 1;
+    inserted := base;
+    inserted.entry[base.count] := s2_seq;
+    inserted.count := base.count + 1;
+  end;
+
+  -- STAGE 2 CONTROL
+  have_token := tokens != 0;
+  evict_needed := m_valid & (s2_kind = STAGE_END | (s2_kind = STAGE_ENTRY & s2_source != FROM_MERGE));
+  evict := s2_kind != STAGE_EMPTY & !s2_drop & evict_needed & !o_valid;
+  done_partial := s2_kind != STAGE_EMPTY & (s2_drop | !evict_needed | !o_valid);
+  done_full := !evict_needed & !o_valid & (have_token | exhausted);
+  fill := s2_live & full;
+  fail := fill & !have_token & exhausted;
+  s2_done := fill ? done_full : done_partial;
+  s2_take := fill & done_full & have_token;
+  s2_full_out := fill & done_full;
+  s2_load_m := s2_live & s2_done & !fail;
+  closing := s2_full_out & fail;
+  park := PARK_FROM_OUT & s2_live & s2_source = FROM_OUT & out.count = SLOTS - 1 & evict;
+  eof_leaves := s2_kind = STAGE_END & s2_done;
+  finishing := phase = PHASE_SWEEP & sweep_line = LINES & !sweep_pending & !o_valid;
+
+  if s2_kind != STAGE_EMPTY & !s2_done then
+    if o_valid & (evict_needed | fill) then
+      cover "stage 2 stalls on a busy out register" true;
+    end;
+    if fill & evict then
+      cover "out register needed twice" true;
+    end;
+    if fill & !evict_needed & !o_valid then
+      cover "full block waits for a token" true;
+    end;
+  end;
+  if park then
+    cover "stage 2 parks a line read in place from the out register" true;
+  end;
+
+  -- STAGE 1 CONTROL
+  -- Both outcomes of a fill are planned in parallel in the RTL, and the
+  -- fill picks one. Only the chosen plan is formed here.
+  if fill then
+    stage2_free := done_full;
+    after_valid := have_token;
+    leaving := false;
+    tokens_left := tokens > 1;
+  else
+    stage2_free := done_partial | s2_kind = STAGE_EMPTY;
+    if s2_kind != STAGE_EMPTY & !s2_drop then
+      after_valid := s2_kind = STAGE_ENTRY;
     else
-      s2_free := true;
-      sweeping := true;
-      sweep := 0;
+      after_valid := m_valid;
     end;
+    leaving := evict;
+    tokens_left := tokens != 0;
   end;
-  if s2_free then
-    s2_kind := STAGE_EMPTY;
-    undefine s2_seq;
-    undefine s2_line;
-    undefine s2_source;
-    undefine s2_data;
-    s2_stale := false;
+  if after_valid then
+    if s2_kind = STAGE_ENTRY & !s2_drop then
+      after_line := s2_line;
+    else
+      after_line := merge.line;
+    end;
+  else
+    undefine after_line;
   end;
 
-  -- STAGE 1
-  s1_free := s1_kind = STAGE_EMPTY;
-  if s1_kind = STAGE_END & s2_free then
-    s2_kind := STAGE_END;
-    s1_free := true;
-  elsif s1_kind = STAGE_ENTRY & s2_free then
-    s1_free := true;
-    if old_closed[s1_line] then
+  running := s1_kind != STAGE_EMPTY & phase = PHASE_RUN;
+  hit_after := false;
+  hit_leaving := false;
+  hit_out := false;
+  fresh := false;
+  s1_drop := false;
+  s1_move := false;
+  s1_read := false;
+  s1_take := false;
+  undefine source;
+  if s1_kind = STAGE_ENTRY then
+    assert s1_line_valid = valid[s1_line] & s1_line_closed = closed[s1_line]
+      "stage 1 lookup of its line flops is out of date";
+    hit_after := after_valid & after_line = s1_line;
+    hit_leaving := EXTENDED_COMPARE & leaving & merge.line = s1_line;
+    hit_out := EXTENDED_COMPARE & o_valid & o_writeback & out.line = s1_line;
+    fresh := !s1_line_closed & !hit_after & !hit_leaving & !hit_out & !s1_line_valid;
+    s1_drop := running & (s1_line_closed | (fresh & exhausted));
+    s1_move := running & !s1_drop & stage2_free & (!fresh | tokens_left);
+    s1_read := s1_move & !hit_after & !hit_leaving & !hit_out & !fresh;
+    s1_take := s1_move & fresh;
+    if hit_after then
+      source := FROM_MERGE;
+    elsif hit_leaving | hit_out then
+      source := FROM_OUT;
+    elsif fresh then
+      source := FROM_NEW;
+    else
+      source := FROM_SRAM;
+    end;
+    if s1_move & hit_leaving then
+      cover "forward from the leaving line" true;
+    end;
+    if s1_move & hit_out then
+      cover "forward from the out register" true;
+    end;
+    if running & fresh & !s1_drop & stage2_free & !tokens_left then
+      cover "new list waits for a token" true;
+    end;
+    if s1_drop & !s1_line_closed then
+      cover "first entry of a list dropped" true;
+    end;
+    if s1_drop & s1_line_closed then
       cover "entry of a closed list dropped" true;
-      drop(s1_seq);
-    else
-      s2_kind := STAGE_ENTRY;
-      s2_seq := s1_seq;
-      s2_line := s1_line;
-      if next_line_valid & next_line = s1_line then
-        s2_source := FROM_MERGE;
-      elsif EXTENDED_COMPARE & leaving_valid & old_merge.line = s1_line then
-        cover "forward from the leaving line" true;
-        s2_source := FROM_DATA;
-        s2_data := old_merge;
-      elsif EXTENDED_COMPARE & old_out_kind = OUT_WRITEBACK & old_out.line = s1_line then
-        cover "forward from the out register" true;
-        s2_source := FROM_DATA;
-        s2_data := old_out;
-      elsif old_valid[s1_line] then
-        s2_source := FROM_DATA;
-        port_busy := true;
-        if sram_stale[s1_line] then
-          s2_stale := true;
-          s2_data.line := s1_line;
-        else
-          s2_data := sram[s1_line];
-        end;
-      else
-        allocate(got, fresh);
-        if got then
-          valid[s1_line] := true;
-          head[s1_line] := fresh;
-          head_set[s1_line] := true;
-          s2_source := FROM_DATA;
-          s2_data.line := s1_line;
-          s2_data.own := fresh;
-          s2_data.count := 0;
-        else
-          cover "first entry of a list dropped" true;
-          drop(s1_seq);
-          s2_kind := STAGE_EMPTY;
-          undefine s2_seq;
-          undefine s2_line;
-        end;
-      end;
     end;
+  elsif s1_kind = STAGE_END then
+    s1_move := running & stage2_free;
   end;
-  if s1_free then
-    s1_kind := STAGE_EMPTY;
-    undefine s1_seq;
-    undefine s1_line;
-  end;
+  in_ready := s1_kind = STAGE_EMPTY | s1_drop | s1_move;
+  s1_closing := s1_kind = STAGE_ENTRY & closing & s2_line = s1_line;
 
-  -- END-OF-FRAME SWEEP
-  if sweeping & sweep < LINES & old_out_kind = OUT_EMPTY then
-    if valid[sweep] then
-      assert !sram_stale[sweep] "sweep reads a tail line that was never written back";
-      if sram[sweep].count = 0 then
-        cover "sweep sends an empty tail" true;
+  -- SRAM PORT AND SWEEP
+  write_back := o_valid & o_writeback & !s1_read;
+  if o_valid & o_writeback & s1_read then
+    cover "write-back waits for the SRAM port" true;
+  end;
+  if write_back & s2_live & s2_source = FROM_SRAM & !s2_done then
+    cover "write-back under a stalled stage 2 that holds read data" true;
+  end;
+  sweep_step := phase = PHASE_SWEEP & sweep_line < LINES & !sweep_pending & sweep_checked
+                & (!sweep_hit | !o_valid);
+  sweep_read := sweep_step & sweep_hit;
+  flush := grant & o_valid & !o_writeback & !o_patch;
+
+  -- EVENTS
+  if s2_drop then
+    cover "stage 2 drops an entry of a list closed behind it" true;
+    drop(s2_seq);
+  end;
+  if s1_drop then
+    drop(s1_seq);
+  end;
+  want := !exhausted & ((fill & !s2_take) | (s1_kind = STAGE_ENTRY & running & fresh & !s1_take));
+
+  -- INDICES
+  -- The RTL gets the values a cycle after the take, in this order, and
+  -- patches the link then. The model gives them at the take.
+  undefine link;
+  undefine new_index;
+  if s2_take then
+    link := allocated;
+    allocated := allocated + 1;
+  end;
+  if s1_take then
+    new_index := allocated;
+    allocated := allocated + 1;
+  end;
+  spare := tokens - (s2_take ? 1 : 0) - (s1_take ? 1 : 0);
+  switch supply
+    case SUPPLY_GRANT:
+      if allocated + spare < INDICES then
+        spare := spare + 1;
       end;
-      port_busy := true;
-      out_kind := OUT_LAST;
-      out := sram[sweep];
-      out_last := true;
-      undefine out_link;
-    end;
-    sweep := sweep + 1;
-  elsif sweeping & sweep = LINES & old_out_kind = OUT_EMPTY then
-    sweeping := false;
-    done := true;
+    case SUPPLY_RECALL:
+      cover "token recalled" spare != 0;
+      spare := 0;
+  endswitch;
+  tokens := spare;
+  if run_out & tokens = 0 then
+    exhausted := true;
   end;
 
   -- OUT REGISTER
-  if old_out_kind = OUT_WRITEBACK & port_busy then
-    cover "write-back waits for the SRAM port" true;
+  old_merge := merge;
+  old_out := out;
+  if sweep_pending | evict | s2_full_out then
+    assert !o_valid "out register loaded while full";
+    o_valid := true;
   end;
-  if old_out_kind = OUT_WRITEBACK & !port_busy then
+  if sweep_pending then
+    assert !read_stale "sweep reads a tail line that was never written back";
+    if read_data.count = 0 then
+      cover "sweep sends an empty tail" true;
+    end;
+    out := read_data;
+    o_index := read_data.own;
+    o_last := true;
+    o_writeback := false;
+  elsif evict then
+    out := old_merge;
+    undefine o_index;
+    o_last := false;
+    o_writeback := true;
+  elsif s2_full_out then
+    out := inserted;
+    o_index := base.own;
+    o_writeback := false;
+    o_last := fail;
+    if fail then
+      cover "full block closes its list" true;
+      undefine out.own;
+    else
+      out.own := link;
+    end;
+  elsif write_back then
     sram[old_out.line] := old_out;
     sram_stale[old_out.line] := false;
-    out_kind := OUT_EMPTY;
-    undefine out;
-  elsif (old_out_kind = OUT_FULL | old_out_kind = OUT_LAST) & grant then
-    write_block(old_out, out_last, out_link);
-    out_kind := OUT_EMPTY;
-    undefine out;
-    undefine out_last;
-    undefine out_link;
+    o_valid := false;
+  elsif flush then
+    write_block(old_out, o_index, o_last);
+    o_valid := false;
+  end;
+  o_patch := s2_take;
+
+  -- MERGE REGISTER
+  if park then
+    merge := base;
+    m_valid := true;
+  elsif s2_load_m then
+    if full then
+      merge.line := s2_line;
+      merge.own := link;
+      merge.count := 0;
+      undefine merge.entry;
+    else
+      merge := inserted;
+    end;
+    m_valid := true;
+  elsif evict | closing then
+    m_valid := false;
   end;
 
-  -- INPUT
-  if s1_free & choice >= 1 & choice <= LINES then
+  -- READ DATA
+  if s1_read then
+    read_data.line := s1_line;
+    read_stale := sram_stale[s1_line];
+    if read_stale then
+      undefine read_data.own;
+      undefine read_data.count;
+      undefine read_data.entry;
+    else
+      read_data := sram[s1_line];
+    end;
+  elsif sweep_read then
+    read_stale := sram_stale[sweep_line];
+    read_data := sram[sweep_line];
+    read_data.line := sweep_line;
+  end;
+
+  -- LINE FLOPS
+  if s1_take then
+    valid[s1_line] := true;
+    head[s1_line] := new_index;
+    head_set[s1_line] := true;
+  end;
+  if closing then
+    valid[s2_line] := false;
+    closed[s2_line] := true;
+  end;
+
+  -- STAGE 2 REGISTERS
+  if s1_move then
+    s2_kind := s1_kind;
+    if s1_kind = STAGE_ENTRY then
+      s2_seq := s1_seq;
+      s2_line := s1_line;
+      s2_closed := s1_line_closed | s1_closing;
+      s2_source := source;
+      if s1_take then
+        s2_fresh := new_index;
+      end;
+    end;
+  elsif s2_kind != STAGE_EMPTY & s2_done then
+    s2_kind := STAGE_EMPTY;
+  elsif park then
+    s2_source := FROM_MERGE;
+  end;
+
+  -- STAGE 1 REGISTERS
+  if in_ready & choice >= 1 & choice <= LINES then
     s1_kind := STAGE_ENTRY;
     s1_seq := arrived;
     s1_line := choice - 1;
+    s1_line_valid := valid[choice - 1];
+    s1_line_closed := closed[choice - 1];
     entry_line[arrived] := choice - 1;
     arrived := arrived + 1;
-  elsif s1_free & choice = LINES + 1 then
+  elsif in_ready & choice = LINES + 1 then
     s1_kind := STAGE_END;
     end_sent := true;
+  elsif in_ready then
+    s1_kind := STAGE_EMPTY;
+  elsif s1_closing then
+    s1_line_valid := false;
+    s1_line_closed := true;
+  end;
+
+  -- SWEEP AND PHASE
+  old_sweep_line := sweep_line;
+  old_phase := phase;
+  sweep_pending := sweep_read;
+  sweep_checked := old_phase = PHASE_SWEEP & !sweep_step;
+  if sweep_step then
+    sweep_line := sweep_line + 1;
+  end;
+  if old_phase = PHASE_RUN & eof_leaves then
+    phase := PHASE_SWEEP;
+  end;
+  if finishing then
+    phase := PHASE_FINISHED;
+  end;
+  if sweep_checked & old_sweep_line < LINES then
+    sweep_hit := valid[old_sweep_line];
+  else
+    undefine sweep_hit;
+  end;
+end;
+
+-- IDLE FIELDS
+-- Registers that nothing reads are made undefined, so that they add no
+-- states. A field that the RTL still reads is kept.
+
+procedure clear_idle();
+begin
+  if s1_kind != STAGE_ENTRY then
+    undefine s1_seq;
+    undefine s1_line;
+    undefine s1_line_valid;
+    undefine s1_line_closed;
+  end;
+  if s2_kind != STAGE_ENTRY then
+    undefine s2_seq;
+    undefine s2_line;
+    undefine s2_closed;
+    undefine s2_source;
+  end;
+  if !(s2_kind = STAGE_ENTRY & s2_source = FROM_NEW) then
+    undefine s2_fresh;
+  end;
+  if !m_valid then
+    undefine merge;
+  end;
+  if !o_valid & !(s2_kind = STAGE_ENTRY & s2_source = FROM_OUT) then
+    undefine out;
+    undefine o_index;
+    undefine o_last;
+    undefine o_writeback;
+  end;
+  if !sweep_pending & !(s2_kind = STAGE_ENTRY & s2_source = FROM_SRAM) then
+    undefine read_data;
+    read_stale := false;
   end;
 end;
 
@@ -484,19 +683,19 @@ end;
 
 -- RULES
 
-ruleset choice: choice_t; grant: boolean; run_out: boolean do
+ruleset choice: choice_t; grant: boolean; supply: supply_t; run_out: boolean do
   rule "cycle"
-    !done
+    phase != PHASE_FINISHED
     & (choice = 0 | choice = LINES + 1 | arrived < ENTRIES)
     & !(choice > 0 & end_sent)
-    & !(grant & out_kind != OUT_FULL & out_kind != OUT_LAST)
+    & !(grant & !(o_valid & !o_writeback & !o_patch))
+    & !(supply = SUPPLY_GRANT & (tokens = 2 | exhausted))
+    & !(supply = SUPPLY_RECALL & (want | tokens = 0))
     & !(run_out & exhausted)
   ==>
   begin
-    if run_out then
-      exhausted := true;
-    end;
-    cycle(choice, grant);
+    cycle(choice, grant, supply, run_out);
+    clear_idle();
   end;
 endruleset;
 
@@ -505,37 +704,37 @@ begin
   arrived := 0;
   end_sent := false;
   undefine entry_line;
-  s1_kind := STAGE_EMPTY;
-  undefine s1_seq;
-  undefine s1_line;
-  s2_kind := STAGE_EMPTY;
-  undefine s2_seq;
-  undefine s2_line;
-  undefine s2_source;
-  undefine s2_data;
-  s2_stale := false;
-  merge_valid := false;
-  undefine merge;
-  out_kind := OUT_EMPTY;
-  undefine out;
-  undefine out_last;
-  undefine out_link;
 
-  -- SRAM keeps lines of an earlier frame
-  undefine sram;
+  tokens := 0;
+  exhausted := false;
+  allocated := 0;
+  want := false;
+
   for line: line_t do
-    sram_stale[line] := true;
     valid[line] := false;
     closed[line] := false;
     head_set[line] := false;
   end;
   undefine head;
 
-  allocated := 0;
-  exhausted := false;
-  sweeping := false;
-  sweep := 0;
-  done := false;
+  s1_kind := STAGE_EMPTY;
+  s2_kind := STAGE_EMPTY;
+  m_valid := false;
+  o_valid := false;
+  o_patch := false;
+
+  -- SRAM keeps lines of an earlier frame
+  undefine sram;
+  for line: line_t do
+    sram_stale[line] := true;
+  end;
+
+  phase := PHASE_RUN;
+  sweep_line := 0;
+  sweep_pending := false;
+  sweep_checked := false;
+  undefine sweep_hit;
+
   for seq: seq_t do
     written_entry[seq] := false;
     dropped[seq] := false;
@@ -548,23 +747,27 @@ begin
     undefine blocks[i].last;
     undefine blocks[i].link;
   end;
+  clear_idle();
 end;
 
 -- PROPERTIES
 
 invariant "no entry lost or duplicated"
-  done -> forall seq: seq_t do
+  phase = PHASE_FINISHED -> forall seq: seq_t do
             seq < arrived -> (written_entry[seq] != dropped[seq])
           endforall;
 
 invariant "each list in arrival order, linked, ending in one last block, a prefix of its entries"
-  done -> forall line: line_t do list_ok(line) endforall;
+  phase = PHASE_FINISHED -> forall line: line_t do list_ok(line) endforall;
 
 invariant "every written block is in a list"
-  done -> blocks_in_lists();
+  phase = PHASE_FINISHED -> blocks_in_lists();
 
 invariant "no index handed out past the limit"
   allocated <= INDICES;
 
+invariant "no token held once the indices have run out"
+  exhausted -> tokens = 0;
+
 liveness "frame drains"
-  done;
+  phase = PHASE_FINISHED;

@@ -5,18 +5,19 @@ MODEL_BUILD   ?= build/model
 RUMUR         ?= rumur
 MODEL_CC      ?= cc
 MODEL_CFLAGS  ?= -O2 -mcx16
-MODEL_THREADS ?= 4
+MODEL_THREADS ?= 2
 MODEL_TIMEOUT ?= 300
 
 # MODELS THAT MUST PASS
 MODEL_PASS := bank_pipeline frame_messages
 
 # VARIANTS THAT MUST FIND THEIR COUNTEREXAMPLE
-MODEL_FAIL := bank_pipeline_first_plan frame_messages_pools frame_messages_reset
+MODEL_FAIL := bank_pipeline_first_plan bank_pipeline_park frame_messages_pools frame_messages_reset
 
 MODEL_NAMES := $(MODEL_PASS) $(MODEL_FAIL)
 
 MODEL_EXPECT_bank_pipeline_first_plan := stage 2 uses a tail line that was never written to the SRAM
+MODEL_EXPECT_bank_pipeline_park       := stage 2 reads an out register holding another line
 MODEL_EXPECT_frame_messages_pools     := OVERFLOW raised while an index of the frame is still unused
 MODEL_EXPECT_frame_messages_reset     := START accepted before a core reset is taken after it
 
@@ -36,6 +37,7 @@ model: $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 	    echo "model $$name: passed, but must find its counterexample"; exit 1; fi; \
 	  case $$name in \
 	    bank_pipeline_first_plan) expect='$(MODEL_EXPECT_bank_pipeline_first_plan)';; \
+	    bank_pipeline_park) expect='$(MODEL_EXPECT_bank_pipeline_park)';; \
 	    frame_messages_pools) expect='$(MODEL_EXPECT_frame_messages_pools)';; \
 	    frame_messages_reset) expect='$(MODEL_EXPECT_frame_messages_reset)';; \
 	  esac; \
@@ -59,6 +61,10 @@ $(MODEL_BUILD)/frame_messages.m: $(MODEL_SOURCE)/frame_messages.m | $(MODEL_BUIL
 $(MODEL_BUILD)/bank_pipeline_first_plan.m: $(MODEL_SOURCE)/bank_pipeline.m | $(MODEL_BUILD)
 	sed 's/^  EXTENDED_COMPARE: true;/  EXTENDED_COMPARE: false;/' $< > $@
 	grep -q '^  EXTENDED_COMPARE: false;' $@
+
+$(MODEL_BUILD)/bank_pipeline_park.m: $(MODEL_SOURCE)/bank_pipeline.m | $(MODEL_BUILD)
+	sed 's/^  PARK_FROM_OUT: true;/  PARK_FROM_OUT: false;/' $< > $@
+	grep -q '^  PARK_FROM_OUT: false;' $@
 
 $(MODEL_BUILD)/frame_messages_pools.m: $(MODEL_SOURCE)/frame_messages.m | $(MODEL_BUILD)
 	sed 's/^  POOL_RECLAIM: true;/  POOL_RECLAIM: false;/' $< > $@
