@@ -7,9 +7,11 @@ register side exchange levels and messages across a frame. Both protocols
 were model-checked in Murphi before the merge bank RTL is written. We keep
 two models in ``model/``:
 
-* ``bank_pipeline.m`` models one merge bank cycle by cycle, with the two
-  stages, the merge register, the out register, the tail-cache port, the
-  valid and closed flops, block allocation and the end-of-frame sweep.
+* ``bank_pipeline.m`` models one merge bank cycle by cycle as the RTL
+  builds it, with the two stages and their in-place reads of the merge and
+  out registers, the tail-cache port and its read data, the valid and
+  closed flops, the bank's tokens for block indices and the end-of-frame
+  sweep.
 * ``frame_messages.m`` models a frame as messages and levels: ``START`` and
   its acknowledge, frame start, entries, allocation with per-bank pools,
   overflow, AXI writes and B responses, the sweep, the head table,
@@ -24,14 +26,16 @@ Running
 
 ``make model`` runs rumur, compiles each verifier with ``cc -O2 -mcx16`` and
 runs it in ``build/model/``. It fails when a model finds an error, misses a
-cover point or runs past five minutes. It also builds three variants with
+cover point or runs past five minutes. It also builds four variants with
 one constant switched off and requires each to find its recorded
 counterexample, so that those traces stay reproducible. The target is not
-part of CI. Verifiers are generated with four threads. The state counts of
+part of CI. Verifiers are generated with two threads. The state counts of
 the failing variants vary from run to run, because the threads stop at the
-first error, and the traces stay the same.
+first error. Their traces can differ in the names of the lines, in the
+allocator's choices and now and then in length, and each ends in the same
+error.
 
-.. list-table:: Runs (rumur 2025.02.02, four threads)
+.. list-table:: Runs (rumur 2025.02.02, two threads)
    :header-rows: 1
 
    * - run
@@ -42,34 +46,42 @@ first error, and the traces stay the same.
      - wall time
    * - ``bank_pipeline``
      - none
-     - pass, all 10 cover points hit
-     - 1,334,171
-     - 3,379,596
-     - 15 s
+     - pass, all 15 cover points hit
+     - 2,483,887
+     - 11,585,720
+     - 136 s
    * - ``frame_messages``
      - none
      - pass, all 11 cover points hit
      - 4,599,986
      - 27,915,559
-     - 60 s
+     - 85 s
    * - ``bank_pipeline_first_plan``
      - ``EXTENDED_COMPARE`` false
      - counterexample 1
-     - 1,976 to 5,997
-     - 3,167 to 8,208
+     - 1,408 to 5,821
+     - 5,450 to 12,402
      - below 1 s
+   * - ``bank_pipeline_park``
+     - ``PARK_FROM_OUT`` false
+     - counterexample 6
+     - 3,083 to 36,264
+     - 10,389 to 95,644
+     - 1 s
    * - ``frame_messages_pools``
      - ``POOL_RECLAIM`` false
      - counterexample 4
-     - 563 to 882
-     - 1,368 to 2,240
+     - 485 to 3,047
+     - 1,068 to 9,283
      - below 1 s
    * - ``frame_messages_reset``
      - ``RESET_COVERS_HANDSHAKE`` false
      - counterexample 5
      - 67
-     - 117
+     - 101
      - below 1 s
+
+The bank pipeline verifier peaks at about 190 MB.
 
 Bank pipeline model
 -------------------
@@ -82,51 +94,78 @@ to eight entries a frame and seven block indices. An entry carries only a
 sequence number, which is its arrival order, so that loss, duplication and
 order can be checked. Each cycle the model chooses freely whether an entry
 arrives and for which line, whether the end-of-frame token arrives, whether
-the flush bus grants the out register, and whether the index source runs
-out. Exhaustion is permanent for the frame.
+the flush bus takes the out register, and what the allocator does. The
+allocator side is the bank's view of ``nqb_block_alloc``: the bank holds
+zero to two tokens, and each cycle the allocator may grant one token (only
+to a bank holding fewer than two), recall all of them (only when the bank
+did not ask for an index in the previous cycle), or do neither. It may also
+raise ``alloc_exhausted`` once the bank holds no token, and exhaustion is
+permanent for the frame. The bank never gets more than seven indices.
 
 We started with two lines. With two lines, the merge register and the out
 register between them hold both lines, so under the extended compare a
 partial write-back never meets a stage-1 read on the SRAM port. Three lines
 is the smallest size at which that port conflict occurs, and its cover
-point (write-back waits for the SRAM port) is hit 8,046 times. Every
+point (write-back waits for the SRAM port) is hit 38,070 times. Every
 two-line sequence is also a three-line sequence.
 
-The state holds the two stage registers, the merge register, the out
-register (kind, line, link, last flag), the three SRAM lines, the valid,
-closed and head flops, the index count, the sweep pointer and a
-scoreboard of written blocks. Fields of empty registers are undefined, so
-they add no states. The initial state is a frame start: valid flops and
-the merge register are clear, and the SRAM holds lines of an earlier frame
-marked stale, so that any read of such a line is an error.
+The state holds the registers of ``nqb_merge_bank`` that the protocol
+depends on: stage 1 with its looked-up valid and closed bits, stage 2 with
+its source select, the merge register, the out register (valid,
+write-back, last and patch flags, line, count, entries, next field and
+block index), the SRAM read data, the three SRAM lines, the valid, closed
+and head flops, the sweep counter with its pending and checked flags, the
+token count and the registered index request. A scoreboard records the
+written blocks. A field that nothing reads in the next cycle is made
+undefined, so it adds no states. The out register's contents are kept
+after it empties while stage 2 still reads them, as the RTL keeps them.
+Reading a field that the model has cleared is an error in rumur, so this
+pruning cannot hide a use. The initial state is a frame start: valid flops
+and the merge register are clear, and the SRAM holds lines of an earlier
+frame marked stale, so that any use of such a line is an error.
 
 Pipeline as modelled
 ~~~~~~~~~~~~~~~~~~~~
 
-* Stage 1 first checks the closed flop and drops the entry of a closed
-  list. It then compares the entry's line, in this order, with the line
-  that the merge register will hold after this cycle (the stage-2 entry's
-  line, or the merge register's own line when stage 2 is empty), the line
-  leaving the merge register in this cycle, and a partial line waiting in
-  the out register for write-back. A match with the first forwards from
-  the merge register in stage 2. A match with either of the others copies
-  that line into the stage-2 data register, and no SRAM read is made.
-  Without a match, a line with its valid flop set is read from the SRAM,
-  and a line with its valid flop clear is built with a newly allocated
-  index, which also sets the valid flop and the head.
-* Stage 2 drops the entry if its list has closed since stage 1, selects
-  the merge register or its data register, and inserts the entry. A full
-  line goes to the out register with a new index in its link, and the
-  merge register keeps the new empty tail. With no index left, the full
-  block goes with its last flag set, the list is closed and its valid flop
-  cleared.
-* A line displaced from the merge register goes to the out register and
-  waits for a cycle without a stage-1 read, then is written back. Full and
-  last blocks wait for a grant.
-* The end-of-frame token waits in stage 2 until the merge register has
-  gone to the out register. The sweep then visits each line, and for a
-  valid one it waits until the out register is empty, reads the line and
-  sends it as a last block, an empty one too.
+Each model cycle is one clock of ``nqb_merge_bank``. Every signal is
+formed from the registers first and the registers are loaded after, in
+the RTL's terms (``evict``, ``done_partial``, ``done_full``, ``fill``,
+``park``, the stage-1 plan, ``write_back``, ``sweep_step``).
+
+* Stage 1 drops the entry of a closed list, and the first entry of a new
+  list once the indices have run out. Otherwise it compares the entry's
+  line with the line that the merge register holds after this cycle, the
+  line leaving the merge register in this cycle, and a partial line in the
+  out register. A match with the first selects the merge register for
+  stage 2. A match with either of the others selects the out register, and
+  no SRAM read is made. Without a match, a line with its valid flop set is
+  read from the SRAM, and a new list takes a token. Stage 1 moves only when
+  stage 2 is free, and a new list waits while the bank has no token to
+  spare. When stage 2 fills a line in the same cycle, stage 1 is planned
+  for the fill's outcome, as the RTL plans both.
+* Stage 2 reads its line in place: the merge register, the out register or
+  the SRAM read data, or an empty line for a new list. It drops the entry
+  if its list closed behind it and otherwise inserts it. A full line goes
+  to the out register with a new index as its link, and the merge register
+  keeps the new empty tail. With no token and the indices run out, the
+  full block goes with its last flag set and the list closes. With no
+  token otherwise, stage 2 waits.
+* A line that leaves the merge register goes to the out register, which
+  is loaded only when it was empty at the start of the cycle. Stage 2
+  stalls when it needs a busy out register. When it needs the out register
+  twice, the eviction goes first. If the filling line was read from the out
+  register itself, the eviction would overwrite it, so the line is parked
+  unchanged in the merge register and stage 2 then reads it from there.
+* A partial line in the out register is written back in the first cycle
+  without a stage-1 read. A full block cannot be flushed in the cycle after
+  it is loaded, while its link is patched. Full and last blocks then wait
+  for the flush bus.
+* The end-of-frame token leaves stage 2 with the eviction of the merge
+  register, or at once when it is empty. The sweep looks up each line's
+  valid flop a cycle ahead, reads a valid line only when the out register
+  is empty, and loads it into the out register as a last block in the next
+  cycle, an empty one too. The bank is done when the last line has been
+  visited and the out register is empty.
 
 Properties
 ~~~~~~~~~~
@@ -139,21 +178,35 @@ list all come after its written ones. A list whose first entry was dropped
 has no blocks. The scoreboard also requires that every written block lies
 on some list. At each write it checks that no block index is written twice
 and no entry is written twice. Assertions flag anything a stage does not
-expect: a forward from a merge register that holds another line, two live
-copies of one tail line meeting in stage 2, an insert into a full line, use
-of a stale SRAM line, and a drop while indices remain. The liveness
-property requires that the drained state can be reached from every state,
-so the sweep cannot deadlock while grants keep coming.
+expect: stage 2 reading a merge register or an out register that holds
+another line, SRAM read data of another line or of a line never written in
+the frame, two live versions of one tail line meeting in stage 2, an
+insert into a full line, a load of a busy out register, a stage-1 lookup
+of the line flops that is out of date, and a drop while indices remain.
+No token is held once the indices have run out. The liveness property
+requires that the drained state can be reached from every state, so
+neither the pipeline nor the sweep can deadlock while the flush bus and
+the allocator keep answering.
 
 Left out
 ~~~~~~~~
 
 * One bank only. The crossbar, the lanes and other banks' entries are not
-  modelled, and the index source stands for the allocator and its pools.
+  modelled, and the allocator is reduced to the bank's tokens.
 * Entries carry no tile mask and blocks hold two entries, not five.
-* The sweep's SRAM read and its load of the out register are taken as one
-  step, because nothing else uses the port or the out register during the
-  sweep.
+* Index values are given at the take, in the allocator's order (stage 2
+  first). The RTL receives them a cycle later and patches the link of the
+  full block and the index of the new tail then. The model keeps only the
+  flush hold of that cycle, so the patch itself is not checked. The head
+  is recorded at the take rather than written a cycle after stage 2 starts
+  the list.
+* The SRAM read data is held through a write, as the specification states
+  for the macro. The RTL relies on it, because a write-back can take the
+  port while stage 2 waits on its read data (cover point hit 363,222
+  times).
+* The out register's line is kept for full and last blocks so that the
+  scoreboard knows their list. The RTL loads it from the merge register on
+  every load and compares it only for write-backs.
 * The block queue, the write master and the head table are outside the
   model, and the flush grant is a free choice.
 * One frame is modelled. ``START`` and resets are in the frame model.
@@ -215,17 +268,15 @@ Bank pipeline:
   cycle, and the partial line in the out register waiting for write-back.
   A full block in the out register is not compared, because the tail of
   its list already has another index.
-* On a match with the leaving line or the out register, stage 1 loads that
-  line into the stage-2 data register and makes no SRAM read. Stage 2
-  selects the merge register, that data register or the SRAM read data.
-  The RTL keeps no separate copy: a line forwarded from the out register
-  is read there in place by stage 2, since nothing but stage 2 itself can
-  overwrite it before then. The model still has the copy and was not run
-  again on the in-place form. A lockstep simulation of the bank with and
-  without the copy (3,500 random frames, 1.5 million entries, hazard-prone
-  line sets) showed no difference at any port.
+* On a match with the leaving line or the out register, stage 1 makes no
+  SRAM read, and stage 2 reads the line in place in the out register. The
+  out register keeps its contents after a write-back, and only stage 2
+  loads it while such a read is pending. When the line fills behind an
+  eviction, it is parked unchanged in the merge register before the
+  eviction takes the out register, and the insert follows from there.
 * Stage 2 keeps its line data while it stalls, because stage 1 makes no
-  further read until stage 2 moves.
+  further read until stage 2 moves, and a write-back does not change the
+  SRAM read data.
 * The out register is loaded only when it was empty at the start of the
   cycle. A grant or a write-back frees it for the next cycle.
 * Stage 2 stalls when it must load the out register and it is busy. When it
@@ -235,13 +286,15 @@ Bank pipeline:
 * A stage-1 read has priority on the SRAM port, and a write-back takes the
   first cycle without one. This cannot starve the write-back, because the
   next eviction stalls stage 2 and so frees the port.
-* A new list allocates its index in stage 1 and a full block its link in
-  stage 2. The allocator must give two in one cycle, stage 2 first.
+* A new list takes a token in stage 1 and a full block one in stage 2. The
+  allocator must give two in one cycle, stage 2 first. Stage 1 waits while
+  a new list has no token to spare, and stage 2 waits while a full block
+  has none, until a token arrives or the indices run out.
 * Each line has a closed flop, set when a full block finds no index. An
   entry of a closed list is dropped in stage 1, and also in stage 2 when its
   list closed while it was in stage 1.
 * The end-of-frame token moves the merge register to the out register for
-  write-back. The sweep starts when the merge register is empty and reads a
+  write-back. The sweep starts after the token has left stage 2 and reads a
   line only when the out register is empty.
 
 Frame control:
@@ -269,7 +322,8 @@ Counterexamples
 ---------------
 
 The traces below are the shortest the checker found, except 1b. Each gives
-the test that covers it.
+the test that covers it. Counterexamples 1 to 3 and 6 were found again with
+the model of the in-place form.
 
 1. Merge-stage compare alone (``EXTENDED_COMPARE`` false). These are the
    first three entries of the frame, for lines A, B, A, on consecutive
@@ -281,33 +335,37 @@ the test that covers it.
    * Cycle 3: e2 (A) is in stage 1 and compares only with B, the line of e1
      in stage 2. It misses and reads A from the SRAM. A {e0} leaves the
      merge register for the out register and has not been written back.
-   * Cycle 4: e2 in stage 2 inserts into a copy of A that lacks e0.
+   * Cycle 4: e2 in stage 2 would insert into A as read from the SRAM,
+     which was never written in this frame and lacks e0.
 
    Rule: the extended compare set. Test: in one bank, entries for
    macro-tiles A, B, A on consecutive cycles at the start of a frame, then
    the end-of-frame token. A's list must hold e0 then e2.
 
    1b. With ``--max-errors``, the same variant also finds the case in which
-   the SRAM holds an older copy. e0 and e1 (A) fill A's first block, and
-   A's empty tail is written back when e2 (B) arrives. e2 and e3 fill B.
-   e4 (A) reads the empty tail and sits in the merge register. Then e5 (B)
-   and e6 (A) arrive on consecutive cycles. e5 pushes A {e4} to the out
-   register, e6 misses against B and reads the empty copy of A, and the
-   sweep later writes A's last block with e6 alone, so e4 is lost. The test
-   is the same pattern after a full block.
+   the SRAM holds an older version of the line. e0 and e1 (B) fill B's
+   first block, and B's empty tail is written back when e2 (A) arrives. e3
+   (B) reads the empty tail and sits in the merge register. Then e4 (C) and
+   e5 (B) arrive on consecutive cycles. e4 pushes B {e3} to the out
+   register, e5 misses against C and reads the empty tail of B, and e5 and
+   e6 later fill B's second block, so e3 is lost. The test is the same
+   pattern after a full block.
 
 2. No closed check in stage 2. Entries e0, e1 and e2 for line A arrive on
-   consecutive cycles. The index source runs out during cycle 4, when e1
-   is in stage 2 and fills A. The full block goes out with its last flag,
-   A closes and the merge register is left empty. e2 had matched e1 in
-   stage 1, and in cycle 5 it forwards from an empty merge register. Rule:
-   stage 2 drops an entry whose list closed behind it. Test: ``LIST_LIMIT``
+   consecutive cycles, and the indices run out at the end of cycle 2. In
+   cycle 3 e1 fills A in stage 2 with no token, so the full block goes out
+   with its last flag and A closes. Stage 1 is planned for that outcome:
+   the merge register holds no line after the cycle, so e2 misses and reads
+   A from the SRAM, where A was never written. In cycle 4 e2 would insert
+   into that line. Rule: stage 2 drops an entry whose list closed behind
+   it. Test: ``LIST_LIMIT``
    of 1 and six entries for one macro-tile on consecutive cycles. Expect
    one block of five entries with ``last`` set, ``ENTRIES_DROPPED`` of 1 and
    ``OVERFLOW``.
 
 3. Two rules of the plan were confirmed by removing them from the model.
-   If the sweep reads a line while a write-back is pending, or the
+   If the sweep reads a line while a write-back is pending, the sweep's
+   last block meets the write-back in the out register. If the
    end-of-frame token does not write back the merge register, the sweep
    reads a line that was never written back. These are covered by the
    end-of-frame tests after 30 and 32 primitives on one footprint.
@@ -340,3 +398,26 @@ the test that covers it.
    it sees the reset. Test: ``START`` written in each cycle around a core
    reset of minimum length. No frame may start after the release, and
    ``prim_ready`` and the AXI valid outputs must stay low.
+
+6. No park (``PARK_FROM_OUT`` false). The bank reads a forwarded line in
+   place in the out register, and an eviction overwrites it.
+
+   * Cycles 1 and 2: e0 (A) and e1 (B) start their lists. The merge
+     register takes A {e0}.
+   * Cycle 3: e1 in stage 2 moves A {e0} to the out register for
+     write-back, and the merge register takes B {e1}. e2 (A) arrives.
+   * Cycle 4: e2 in stage 1 matches the out register and moves to stage 2
+     without a read. A {e0} is written back in the free port cycle and
+     stays in the out register.
+   * Cycle 5: e2 in stage 2 reads A {e0} in place and fills it, which needs
+     the out register for the full block, so B {e1} must leave the merge
+     register first. The eviction loads B {e1} into the out register while
+     stage 2 waits.
+   * Cycle 6: stage 2 reads B {e1} from the out register as the line of A.
+
+   Rule: a line read in place from the out register that fills behind an
+   eviction is parked in the merge register first. Test: in one bank, four
+   entries for A, one for B, an idle cycle and one for A on consecutive
+   cycles, then the end-of-frame token. A's first block must hold its five
+   entries in order and link to an empty tail, and B's list holds its one
+   entry.
