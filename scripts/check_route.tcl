@@ -72,7 +72,8 @@ set sdc_warnings [warning_lines $sdc_log]
 
 # PARASITICS
 # Extracted where the design has wires, else estimated from the global
-# routes, else from the placement (a design that is not routed fails below).
+# routes, else from the placement. Extraction refuses a layout with an open
+# or a short, so slack is then judged on estimates and the open fails below.
 source $::env(RC_FILE)
 set routed_nets 0
 set guided_nets 0
@@ -430,7 +431,7 @@ if {![file readable $drc_report]} {
 # A row whose key has no colon is the project's own. Slack rows read
 # route/MODE/CHECK/CORNER/ENDPOINT, where only * is a wildcard and the mode
 # is the name of the constraints file, and give the figure in their reason.
-set pending {}
+set pending [dict create]
 if {[info exists ::env(PENDING_FILE)] && [file readable $::env(PENDING_FILE)]} {
   set channel [open $::env(PENDING_FILE)]
   foreach line [split [read $channel] "\n"] {
@@ -440,7 +441,7 @@ if {[info exists ::env(PENDING_FILE)] && [file readable $::env(PENDING_FILE)]} {
     }
     set key [lindex [split $line] 0]
     if {[string match route/* $key]} {
-      lappend pending [string map {\\ \\\\ [ \\[ ] \\] ? \\?} $key]
+      dict set pending [string map {\\ \\\\ [ \\[ ] \\] ? \\?} $key] $key
     }
   }
   close $channel
@@ -449,7 +450,7 @@ if {[info exists ::env(PENDING_FILE)] && [file readable $::env(PENDING_FILE)]} {
 set used_rows [dict create]
 proc listed {key} {
   global pending used_rows
-  foreach pattern $pending {
+  foreach pattern [dict keys $pending] {
     if {[string match $pattern $key]} {
       dict set used_rows $pattern 1
       return 1
@@ -491,10 +492,11 @@ foreach corner {slow fast} {
     set unlisted {}
     set listed_count 0
     foreach {endpoint slack} [lsort -stride 2 -index 1 -real $failing] {
-      if {[listed route/$mode/$check/$corner/$endpoint]} {
+      set row route/$mode/$check/$corner/$endpoint
+      if {[listed $row]} {
         incr listed_count
       } else {
-        lappend unlisted [format "%s %.1f ps" $endpoint $slack]
+        lappend unlisted [format "%s %.1f ps" $row $slack]
       }
     }
     set detail [format "worst %.1f ps" $worst]
@@ -504,9 +506,9 @@ foreach corner {slow fast} {
     verdict [expr {[llength $unlisted] == 0}] $key $detail $unlisted
   }
 }
-foreach pattern $pending {
+dict for {pattern key} $pending {
   if {![dict exists $used_rows $pattern]} {
-    puts "INFO pending row $pattern matches no failing endpoint"
+    puts "INFO pending row $key matches no failing endpoint"
   }
 }
 
