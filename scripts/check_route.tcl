@@ -423,8 +423,14 @@ if {![file readable $drc_report]} {
       lset violations end "$kind on $layer at $box"
     }
   }
-  verdict [expr {[llength $violations] == 0}] drc "[llength $violations] violations in [file tail $drc_report]" \
-    $violations
+  # A report with text but no violation that could be read is not taken as clean
+  set text_lines [llength [lsearch -all -regexp $lines {\S}]]
+  if {[llength $violations] == 0 && $text_lines > 0} {
+    verdict 0 drc "$text_lines lines of [file tail $drc_report] but no violation read from them"
+  } else {
+    verdict [expr {[llength $violations] == 0}] drc "[llength $violations] violations in [file tail $drc_report]" \
+      $violations
+  }
 }
 
 # PENDING MISSES
