@@ -69,6 +69,8 @@ set sdc_log ""
 set sdc_read [expr {![catch {tee -quiet -variable sdc_log [list read_sdc $sdc_file]} sdc_error]}]
 set_cmd_units -time ps -capacitance fF
 set sdc_warnings [warning_lines $sdc_log]
+set mode [file rootname [file tail $sdc_file]]
+puts "INFO mode $mode from $sdc_file"
 
 # PARASITICS
 # Extracted where the design has wires, else estimated from the global
@@ -467,7 +469,6 @@ proc listed {key} {
 
 # SLACK
 # Worst slack and every failing endpoint, for setup and hold at each corner.
-set mode [file rootname [file tail $sdc_file]]
 foreach corner {slow fast} {
   foreach {check delay} {setup max hold min} {
     set key slack_${check}_$corner

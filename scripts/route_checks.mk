@@ -6,7 +6,7 @@
 ROUTE_CHECK_DIR   = $(BUILD)/route_checks
 ROUTE_DB         ?= $(RESULTS)/5_route.odb
 ROUTE_DRC_REPORT ?= $(FLOW_DIR)/reports/asap7/newquay_bin/base/5_route_drc.rpt
-ROUTE_MODES      ?= func
+ROUTE_MODES      ?= func shift
 ROUTE_PENDING    ?= signoff/pending
 ROUTE_THREADS    ?= 4
 
