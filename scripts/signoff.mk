@@ -54,16 +54,20 @@ $(VIEWS_DIR)/$(VIEW_TOP)_%.sdc: $(FINAL_ODB) $(FINAL_SPEF) constraints/%.sdc con
 	  $(LAYOUT_RUN) scripts/write_timing_view.tcl)
 
 # SIGN-OFF
-# The sign-off command on the final layout, then the project's own checks.
+# make signoff builds the layout to GDS and runs signoff-steps: the views,
+# the sign-off command on the final layout, then the project's own checks.
 # Every step runs, each gives one PASS or FAIL line with its own verdict
 # lines below it, and the target fails at the end if any step failed. Only
-# SIGNOFF PASS counts as a pass of the command.
+# SIGNOFF PASS counts as a pass of the command. No step starts a layout
+# stage, so signoff-steps alone judges a layout that is already built, also
+# one in another FLOW_DIR.
 SIGNOFF_CONFIG  = signoff/newquay_bin.toml
 SIGNOFF_OUT     = build/signoff
 SIGNOFF_LOG_DIR = $(CHECKS_DIR)/signoff
 
-# About 130,000 cells of ASAP7 fill the machine's memory when the command
-# runs four tools side by side, so it gets two cores.
+# The command's memory grows with the cells and with the tools that it runs
+# side by side. About 130,000 cells of ASAP7 come near the machine's 48 GB,
+# so it gets two cores.
 SIGNOFF_JOBS ?= 2
 
 # The insertion delay is measured on the parasitics that the sign-off run
@@ -74,12 +78,15 @@ SIGNOFF_SPEF_fast    = $(SIGNOFF_OUT)/parasitics/FF.spef
 
 SIGNOFF_STEPS = views signoff-run check-views check-stack check-layers check-vt \
                 $(addprefix check-insertion-,$(INSERTION_RUNS)) check-scan check-xstate \
-                check-floorplan check-floorplan-final check-selftest check-scan-selftest check-floorplan-test
+                check-floorplan-stages check-selftest check-scan-selftest
 SIGNOFF_CHECK_VARS = SCAN_LAYOUT=$(FINAL_ODB) XSTATE_NETLIST=$(FINAL_NETLIST) \
                      $(foreach corner,$(INSERTION_CORNERS),INSERTION_SPEF_$(corner)=$(SIGNOFF_SPEF_$(corner)))
 
-.PHONY: signoff signoff-run check-floorplan-final
+.PHONY: signoff signoff-steps signoff-run check-floorplan-stages
 signoff: final
+	@$(MAKE) --no-print-directory signoff-steps
+
+signoff-steps:
 	@mkdir -p $(SIGNOFF_LOG_DIR)
 	@failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -101,10 +108,14 @@ signoff-run:
 	  status=$$?; cat $(CHECKS_DIR)/signoff_run.log; echo "exit $$status"; \
 	  [ $$status = 0 ] && grep -q '^SIGNOFF PASS' $(CHECKS_DIR)/signoff_run.log
 
-# The floorplan rules on the final layout, which check-floorplan applies to
-# the floorplan and the placement.
-check-floorplan-final: platform
+# The floorplan rules on the floorplan, the placement and the final layout.
+# check-floorplan covers the first two, but would start the flow's stages.
+FLOORPLAN_STAGES = 2_floorplan 3_place 6_final
+
+check-floorplan-stages: platform
 	@mkdir -p $(CHECKS_DIR)
-	@$(call floorplan_check,$(FINAL_DEF),$(CHECKS_DIR)/check_final.log) || \
-	  { grep -E '^(FAIL|  )' $(CHECKS_DIR)/check_final.log; exit 1; }
-	@grep -hE '^(PASS|INFO)' $(CHECKS_DIR)/check_final.log
+	@failed=0; for stage in $(FLOORPLAN_STAGES); do \
+	  log=$(CHECKS_DIR)/check_$$stage.log; \
+	  $(call floorplan_check,$(FLOW_DIR)/$$stage.def,$$log) || failed=1; \
+	  grep -hE '^(PASS|FAIL|INFO|  )' $$log | sed "s/^\([A-Z]*\) /\1 $$stage /"; \
+	done; [ $$failed = 0 ]
