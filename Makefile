@@ -37,7 +37,7 @@ SYNTH_INCLUDE  = rtl
 SYNTH_SDC_DIR  = /opt/signoff
 CORE_PERIOD    = 689.655
 
-.PHONY: all synth floorplan place cts route final ci-flow picture
+.PHONY: all synth floorplan place cts grt route final ci-flow picture
 all: final picture check-floorplan
 
 # SYNTHESIS
@@ -99,7 +99,13 @@ synth-copy:
 
 # LAYOUT
 RESULTS     = $(FLOW_DIR)/results/asap7/newquay_bin/base
-FLOW_SCRIPTS = flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_array.tcl flow/scan_chains.tcl flow/place.tcl
+FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/macros.tcl \
+                    flow/pdn.tcl flow/pdn_array.tcl flow/fastroute.tcl
+PLACE_SCRIPTS = $(FLOORPLAN_SCRIPTS) flow/scan_chains.tcl flow/place.tcl
+CTS_SCRIPTS   = $(PLACE_SCRIPTS) flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl
+GRT_SCRIPTS   = $(CTS_SCRIPTS) flow/grt_repair.tcl
+ROUTE_SCRIPTS = $(GRT_SCRIPTS)
+FLOW_SCRIPTS  = $(ROUTE_SCRIPTS)
 PLATFORM_FILES = $(wildcard $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/lef/*.lef $(PLATFORM_DIR)/*.tcl \
                    $(PLATFORM_DIR)/openRoad/*.tcl)
 LAYOUT_SETTINGS = "cores=$(NUM_CORES)"
@@ -123,25 +129,28 @@ floorplan: synth
 	@mkdir -p $(RESULTS)
 	@cp $(SYNTH_DIR)/newquay_bin.v $(RESULTS)/1_2_yosys.v
 	@echo "source $(abspath $(SDC_FILE))" > $(RESULTS)/1_2_yosys.sdc
-	$(call layout_stage,floorplan,$(SYNTH_DIR)/newquay_bin.v $(SDC_FILES) $(FLOW_SCRIPTS) $(PLATFORM_FILES) $(LAYOUT_SETTINGS),do-1_synth do-floorplan,2_floorplan)
+	$(call layout_stage,floorplan,$(SYNTH_DIR)/newquay_bin.v $(SDC_FILES) $(FLOORPLAN_SCRIPTS) $(PLATFORM_FILES) $(LAYOUT_SETTINGS),do-1_synth do-floorplan,2_floorplan)
 
 place: floorplan
-	$(call layout_stage,place,$(FLOW_DIR)/2_floorplan.def $(FLOW_SCRIPTS) $(LAYOUT_SETTINGS),do-place,3_place)
+	$(call layout_stage,place,$(FLOW_DIR)/2_floorplan.def $(PLACE_SCRIPTS) $(LAYOUT_SETTINGS),do-place,3_place)
 
 cts: place
-	$(call layout_stage,cts,$(FLOW_DIR)/3_place.def $(FLOW_SCRIPTS) $(LAYOUT_SETTINGS),do-cts,4_cts)
+	$(call layout_stage,cts,$(FLOW_DIR)/3_place.def $(CTS_SCRIPTS) $(LAYOUT_SETTINGS),do-cts,4_cts)
 
-route: cts
-	$(call layout_stage,route,$(FLOW_DIR)/4_cts.def $(FLOW_SCRIPTS) $(LAYOUT_SETTINGS),do-route,5_route)
+grt: cts
+	$(call layout_stage,grt,$(FLOW_DIR)/4_cts.def $(GRT_SCRIPTS) $(LAYOUT_SETTINGS),do-5_1_grt,5_1_grt)
+
+route: grt
+	$(call layout_stage,route,$(FLOW_DIR)/5_1_grt.def $(ROUTE_SCRIPTS) $(LAYOUT_SETTINGS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route)
 
 final: route
-	$(call layout_stage,final,$(FLOW_DIR)/5_route.def $(FLOW_SCRIPTS) $(LAYOUT_SETTINGS),do-finish,6_final)
+	$(call layout_stage,final,$(FLOW_DIR)/5_route.def $(FLOW_SCRIPTS) $(LAYOUT_SETTINGS),do-finish do-gds,6_final)
 
 # Global route of the placement, for overflow and the congestion map.
 .PHONY: congestion
 congestion: place
 	env ODB_FILE=$(RESULTS)/3_place.odb PLATFORM_DIR=$(PLATFORM_DIR) REPORT_FILE=$(FLOW_DIR)/congestion.rpt \
-	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 \
 	  $(LAYOUT_RUN) scripts/congestion.tcl > $(FLOW_DIR)/congestion.log 2>&1 || { tail $(FLOW_DIR)/congestion.log; exit 1; }
 	@grep -A14 'Final congestion report' $(FLOW_DIR)/congestion.log
 

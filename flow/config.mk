@@ -44,10 +44,33 @@ export IO_PLACER_V          = M5
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
-export MIN_CLK_ROUTING_LAYER = M4
+# Clock nets above the leaves (the trunk) route on M6 and M7 alone.
+export MIN_CLK_ROUTING_LAYER = M6
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = $(FLOW_CONFIG_DIR)/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_CONFIG_DIR)/place.tcl
 # Each channel holds two merge slices of about 1,000 um2 in 30 um of rows.
 export PLACE_DENSITY = 0.68
+
+# CLOCK TREE
+# Skew is bounded so that the tree is not spent on data paths, and the
+# slew aim keeps the levels few. The tree is built of SLVT buffers: with
+# the gates near the root, branches share little of their path, and the
+# 5% derates on 320 to 350 ps of LVT tree cost the setup stages 40 ps,
+# where 280 to 305 ps of SLVT tree left them met (runs/c02). The SRAM
+# clock pins are tapped after the tree, and timing is repaired after the
+# constraints are read again.
+CLOCK_BUFFERS = BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f
+export CTS_ARGS               = -max_skew 40 -max_slew 55 \
+                                -buf_list {$(foreach cell,$(CLOCK_BUFFERS),$(cell)_ASAP7_75t_SL)}
+export PRE_CTS_TCL            = $(FLOW_CONFIG_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_CONFIG_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC_FILE          = $(PROJECT_ROOT)/constraints/func.sdc
+export HOLD_SLACK_MARGIN      = 2
+
+# GLOBAL ROUTE
+export FASTROUTE_TCL           = $(FLOW_CONFIG_DIR)/fastroute.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_CONFIG_DIR)/grt_repair.tcl

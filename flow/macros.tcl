@@ -18,6 +18,10 @@ set pair_gap    4.0 ;# back to back, between the two pairs of a row
 set row_gap    20.0 ;# horizontal routes between the rows, off the macros
 set staging    10.0 ;# flush buses into the queue
 set east_band  12.0 ;# write master and output registers
+set stack_gap   1.0 ;# between two halves of a column
+
+# The first and last pins of a line macro lie at its corners, 48 nm from the
+# outline. Abutted halves left the router no legal way into them.
 
 # MACROS BY MASTER
 set line_rams {}
@@ -54,10 +58,11 @@ proc is_high_half {inst} {
 # ARRAY ORIGIN
 # The array is centred vertically in the core.
 set array_w [expr {4 * $line_w + 2 * $channel + $pair_gap}]
-set array_h [expr {4 * $line_h + $row_gap}]
+set array_h [expr {4 * $line_h + 2 * $stack_gap + $row_gap}]
 set array_x0 [expr {$core_x1 - $east_band - $line_w - $staging - $array_w}]
 set array_y0 [expr {($core_y0 + $core_y1 - $array_h) / 2.0}]
-set row_pitch [expr {2 * $line_h + $row_gap}]
+set column_h [expr {2 * $line_h + $stack_gap}]
+set row_pitch [expr {$column_h + $row_gap}]
 set pair_pitch [expr {2 * $line_w + $channel + $pair_gap}]
 
 for {set bank 0} {$bank < 8} {incr bank} {
@@ -80,7 +85,7 @@ foreach inst $line_rams {
   set x $column_x($bank)
   set y $column_y($bank)
   if {[is_high_half $inst]} {
-    set y [expr {$y + $line_h}]
+    set y [expr {$y + $line_h + $stack_gap}]
   }
   set orientation [expr {$side($bank) == 0 ? "MY" : "R0"}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
@@ -93,7 +98,7 @@ foreach inst $head_rams {
   set bank [bank_of $inst]
   set west_bank [expr {$bank & ~1}]
   set x [expr {$column_x($west_bank) + $line_w + ($channel - $head_w) / 2.0}]
-  set middle [expr {$column_y($west_bank) + $line_h}]
+  set middle [expr {$column_y($west_bank) + $column_h / 2.0}]
   if {($bank & 1) == 0} {
     place_macro -macro_name [$inst getName] -location [list $x [expr {$middle + 1.0}]] -orientation R0
   } else {
@@ -105,9 +110,9 @@ foreach inst $head_rams {
 # Low half under high half, centred on the gap between the rows, where both
 # flush buses arrive.
 set queue_x [expr {$core_x1 - $east_band - $line_w}]
-set queue_middle [expr {$array_y0 + 2 * $line_h + $row_gap / 2.0}]
+set queue_middle [expr {$array_y0 + $column_h + $row_gap / 2.0}]
 foreach inst [lsort -command {apply {{a b} {expr {[is_high_half $a] - [is_high_half $b]}}}} $queue_rams] {
-  set y [expr {[is_high_half $inst] ? $queue_middle : $queue_middle - $line_h}]
+  set y [expr {[is_high_half $inst] ? $queue_middle + $stack_gap / 2.0 : $queue_middle - $stack_gap / 2.0 - $line_h}]
   place_macro -macro_name [$inst getName] -location [list $queue_x $y] -orientation R0
 }
 
@@ -122,7 +127,7 @@ foreach row {0 1} {
     set y $column_y($west_bank)
     set x0 [expr {round(($x + $line_w) * $units)}]
     set x1 [expr {round(($x + $line_w + $channel) * $units)}]
-    foreach {y0 y1} [list $y [expr {$y + $mouth}] [expr {$y + 2 * $line_h - $mouth}] [expr {$y + 2 * $line_h}]] {
+    foreach {y0 y1} [list $y [expr {$y + $mouth}] [expr {$y + $column_h - $mouth}] [expr {$y + $column_h}]] {
       set blockage [odb::dbBlockage_create $block $x0 [expr {round($y0 * $units)}] $x1 [expr {round($y1 * $units)}]]
       $blockage setSoft
     }
