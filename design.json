@@ -64,6 +64,7 @@
       "+test=random +seed=3",
       "+test=recovery",
       "+test=limits",
+      "+test=park",
       "+test=overflow",
       "+test=errors",
       "+test=core_reset",

@@ -716,6 +716,87 @@ package nqb_tests_pkg;
       check_frame(next);
     endtask
 
+    // Macro-tile of a bank's line
+    function void park_tile(input int bank, input int line, output int mx, output int my);
+      mx = 4 * (line % 8) + bank % 4;
+      my = 2 * (line / 8) + bank / 4;
+    endfunction
+
+    // TEST: PARK BEFORE AN EVICTION
+    // Each bank gets four entries for line A, one for line B, a cycle without
+    // one (a primitive for the other row), then A again. That entry matches A's partial line in the out
+    // register and fills it while B must be evicted first. Two more rounds
+    // leave out the idle cycle or take two. A group goes back to back on the
+    // stream, which then rests for 40 cycles, so that a stall behind one
+    // group cannot squeeze the idle cycle out of the next.
+    task test_park();
+      frame         f;
+      int           gaps[3] = '{1, 0, 2};
+      int           lines[8][$];
+      logic [255:0] groups[$][$];
+      int           id = 0;
+
+      open_run();
+      f = new_frame("park before an eviction");
+
+      // Distinct lines in each bank: A and B of each round, then the lines of the other row's idle cycles
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int line = 0; line < 64; line++)
+          lines[bank].push_back(line);
+        lines[bank].shuffle();
+      end
+      foreach (gaps[round])
+        for (int bank = 0; bank < 8; bank++) begin
+          logic [255:0] group[$];
+          int           other = bank ^ 4;
+          int           a_mx;
+          int           a_my;
+          int           b_mx;
+          int           b_my;
+          int           c_mx;
+          int           c_my;
+
+          park_tile(bank, lines[bank][round], a_mx, a_my);
+          park_tile(bank, lines[bank][3 + round], b_mx, b_my);
+          park_tile(other, lines[other][6 + round], c_mx, c_my);
+          for (int k = 0; k < 4; k++)
+            group.push_back(tile_prim(id++, a_mx, a_my));
+          group.push_back(tile_prim(id++, b_mx, b_my));
+          for (int k = 0; k < gaps[round]; k++)
+            group.push_back(tile_prim(id++, c_mx, c_my));
+          group.push_back(tile_prim(id++, a_mx, a_my));
+          group.push_back(tile_prim(id++, a_mx, a_my));
+          group.push_back(tile_prim(id++, b_mx, b_my));
+          foreach (group[p])
+            f.add(group[p]);
+          groups.push_back(group);
+        end
+      f.predict();
+      foreach (f.hit_count[p])
+        if (f.hit_count[p] != 1)
+          fail($sformatf("park primitive %0d touches %0d macro-tiles, not one", p, f.hit_count[p]));
+
+      configure(f);
+      prim_mark = prim.accepted;
+      start_frame(f);
+      foreach (groups[g]) begin
+        longint first = prim.accepted;
+
+        for (int p = 0; p < groups[g].size(); p++)
+          prim.push(groups[g][p]);
+        while (prim.accepted < first + groups[g].size())
+          @(posedge bus.core_clk);
+        for (int p = 1; p < groups[g].size(); p++)
+          if (prim.accepted_cycles[first + p] != prim.accepted_cycles[first] + p)
+            fail($sformatf("park group %0d: primitive %0d taken %0d cycles after the first", g, p,
+                           prim.accepted_cycles[first + p] - prim.accepted_cycles[first]));
+        repeat (40) @(posedge bus.core_clk);
+      end
+      prim.push(make_eof());
+      wait_done(f.name, 20000);
+      check_frame(f);
+    endtask
+
     // TEST: OVERFLOW
     task test_overflow();
       frame f;
@@ -1423,6 +1504,7 @@ package nqb_tests_pkg;
         "random":     test_random();
         "recovery":   test_recovery();
         "limits":     test_limits();
+        "park":       test_park();
         "overflow":   test_overflow();
         "errors":     test_errors();
         "core_reset": test_core_reset();
