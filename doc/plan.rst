@@ -438,25 +438,41 @@ note Protocol models):
 * Stage 1 compares the entry's line with three lines: the line that the
   merge register holds after this cycle, the line leaving the merge
   register in this cycle, and a partial line in the out register that
-  waits for write-back. On a match with either of the last two, that line
-  is forwarded into stage 2 and no SRAM read is made. A full block in the
-  out register is never compared, because its list has moved on to a new
-  tail line.
+  waits for write-back. On a match with either of the last two, no SRAM
+  read is made, and stage 2 reads the line in place in the out register,
+  which keeps its contents after a write-back. A full block in the out
+  register is never compared, because its list has moved on to a new tail
+  line.
 * On a miss, stage 1 reads the line from the SRAM if its valid bit is
   set, and builds an empty line otherwise.
-* Stage 2 selects the SRAM data, the merge register or the forwarded line,
+* Stage 2 selects the SRAM data, the merge register or the out register,
   inserts the entry into the slot that the count gives, and registers the
   line. A line that leaves the merge register goes to the out register.
 * The out register is loaded only if it was empty at the start of the
-  cycle. Stage 2 stalls only when it must load a busy out register, and
-  then keeps its line while stage 1 holds and makes no read. When a full
-  block and an eviction both need the out register, the eviction goes
-  first.
+  cycle. Stage 2 stalls when it must load a busy out register, and when a
+  full block has no token (see below). While it stalls it keeps its line,
+  and stage 1 holds and makes no read. When a full block and an eviction
+  both need the out register, the eviction goes first.
+* A line that stage 2 reads from the out register can fill while the
+  merge register holds another line. The eviction goes first and would
+  overwrite the filling line, so in the cycle of the eviction that line is
+  parked unchanged in the merge register. The insert follows from there
+  once the out register is free again. Without the park, stage 2 reads
+  the evicted line as its own (counterexample 6 in the note Protocol
+  models).
 * A stage-1 read has priority on the SRAM port, and a write-back takes the
   first free cycle. Reads stop when stage 1 is empty or stalled, so the
   write-back cannot wait for ever.
-* A new list takes its index in stage 1 and a full block takes its link in
-  stage 2, so a bank can need two indices in one cycle.
+* The bank holds up to two tokens from the allocator, each a promise of
+  one block index. A new list takes a token in stage 1 and a full block
+  takes one in stage 2 for its link, so a bank can need two in one cycle,
+  and stage 2 is served first.
+* Stage 1 holds a new list while the bank has no token to spare, which
+  means no token, or only the one that a line filling in stage 2 takes in
+  the same cycle. Stage 2 holds a full block while the bank has no token.
+  Either wait ends when a token arrives or the indices run out. When they
+  run out, the new list's entry is dropped, and the full block goes out as
+  a last block and closes its list.
 * A line's closed bit is set when its full block finds no index. Entries
   of a closed list are dropped in stage 1, and in stage 2 when the list
   closed behind them.
