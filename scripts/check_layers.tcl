@@ -42,6 +42,22 @@ proc check_shape {net layer x0 y0 x1 y1} {
   }
 }
 
+# The decoder cannot hand a patch's offsets to Tcl, so they are read in
+# order from the wire's own stream, where each patch is an opcode 14 with its
+# four offsets in that entry and the next three.
+proc patch_offsets {wire} {
+  set offsets {}
+  set length [$wire length]
+  for {set i 0} {$i < $length} {incr i} {
+    if {([$wire getOpcode $i] & 0x1f) == 14} {
+      lappend offsets [list [$wire getData $i] [$wire getData [expr {$i + 1}]] [$wire getData [expr {$i + 2}]] \
+        [$wire getData [expr {$i + 3}]]]
+      incr i 3
+    }
+  }
+  return $offsets
+}
+
 # SIGNAL WIRES
 # On M1 a signal may only touch its own pins: a via down to a pin, or a
 # patch that lies inside one.
@@ -67,6 +83,7 @@ foreach net [$block getNets] {
   $decoder begin $wire
   set layer ""
   set last ""
+  set patches ""
   while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
                   $odb::dbWireDecoder_VWIRE]} {
@@ -97,7 +114,15 @@ foreach net [$block getNets] {
       }
       set layer [$decoder getLayer]
     } elseif {$op == $odb::dbWireDecoder_RECT} {
-      lassign [$decoder getRect] dx0 dy0 dx1 dy1
+      if {$patches eq ""} {
+        set patches [patch_offsets $wire]
+      }
+      if {[llength $patches] == 0} {
+        fault "[$net getName]: a patch whose offsets cannot be read"
+        continue
+      }
+      set patches [lassign $patches offsets]
+      lassign $offsets dx0 dy0 dx1 dy1
       lassign $last x y
       check_shape $net $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]
     }

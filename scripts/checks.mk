@@ -134,6 +134,8 @@ check-selftest: platform check-xstate-selftest
 	@$(call selftest_fail,layers_m1,wire on M1 outside a pin,$(call layers_case,$(CHECK_TECH_LEF),signal_m1))
 	@$(call selftest_fail,layers_m8,wire on M8,$(call layers_case,$(KIT_TECH_LEF),signal_m8))
 	@$(call selftest_fail,layers_supply_pin,supply pin VDD on M6,$(call layers_case,$(CHECK_TECH_LEF),supply_pin_m6))
+	@$(call selftest_pass,layers_patch,$(call layers_case,$(CHECK_TECH_LEF),routed_patch))
+	@$(call selftest_fail,layers_patch_m1,wire on M1 outside a pin at (1681 125),$(call layers_case,$(CHECK_TECH_LEF),patch_m1))
 	@$(call selftest_pass,vt,$(call vt_case,lvt_mostly))
 	@$(call selftest_fail,vt_slvt,FAIL slvt_share,$(call vt_case,slvt_heavy))
 	@$(call selftest_pass,insertion,$(call insertion_case,light,clocks))
