@@ -29,21 +29,34 @@ check model make --no-print-directory test-model
 check xstate make --no-print-directory check-xstate
 
 # LAYOUT
-# Synthesis, floorplan and placement at full size, then what holds the
-# placed design to its targets.
+# Synthesis, floorplan, placement, clock tree and routing at full size, then
+# what holds the routed design to its targets. Where the flow stops short of
+# routing, the later checks take the placed design and the route check
+# fails. The layer check reads the placed DEF until it reads the router's
+# patch shapes.
 check flow make --no-print-directory ci-flow NUM_CORES="$cores"
 wait
 
+layout_def=build/flow/3_place.def
+layout_db=build/flow/results/asap7/newquay_bin/base/3_place.odb
+if [ -f build/flow/5_route.def ]; then
+  layout_def=build/flow/5_route.def
+  layout_db=build/flow/results/asap7/newquay_bin/base/5_route.odb
+fi
+
 if [ "$(cut -d' ' -f1 "$out/flow.status")" = 0 ]; then
-  check early signoff run signoff/newquay_bin.toml --early build/flow/3_place.def --out "$out/early"
+  check route make --no-print-directory -k check-route
+  check early signoff run signoff/newquay_bin.toml --early "$layout_def" --out "$out/early"
   check equiv make --no-print-directory equiv
-  check placed-checks make --no-print-directory check-vt check-layers FINAL_DEF=build/flow/3_place.def
-  check scan make --no-print-directory check-scan
+  check vt make --no-print-directory check-vt FINAL_DEF="$layout_def"
+  check layers make --no-print-directory check-layers FINAL_DEF=build/flow/3_place.def
+  check scan make --no-print-directory check-scan SCAN_LAYOUT="$PWD/$layout_db"
 fi
 
 # SELF-TESTS
 # Each of the project's own checks must fail on its bad input.
-check selftest make --no-print-directory check-selftest check-floorplan-test check-scan-selftest
+check selftest make --no-print-directory check-selftest check-floorplan-test check-scan-selftest \
+  check-route-selftest
 wait
 check equiv-selftest make --no-print-directory equiv-selftest
 wait
@@ -51,7 +64,7 @@ wait
 # SUMMARY
 passed=0
 failed=0
-for name in function model xstate flow early equiv placed-checks scan selftest equiv-selftest; do
+for name in function model xstate flow route early equiv vt layers scan selftest equiv-selftest; do
   if [ ! -f "$out/$name.status" ]; then
     echo "FAIL $name (not run)"
     failed=$((failed + 1))
@@ -68,6 +81,7 @@ for name in function model xstate flow early equiv placed-checks scan selftest e
   fi
 done
 grep -hE '^(PASS|FAIL|SIGNOFF) ' "$out/function.log" "$out/early.log" 2>/dev/null | sed 's/^/  signoff: /'
+grep -hE '^(PASS|FAIL|INFO) ' "$out/route.log" 2>/dev/null | sed 's/^/  route: /'
 
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
