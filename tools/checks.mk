@@ -24,3 +24,15 @@ check-xstate-selftest:
 	@mkdir -p $(SELFTEST_DIR)
 	@$(call selftest_pass,xstate,$(call xstate_run,$(SELFTEST_DIR)/xstate))
 	@$(call selftest_fail,xstate_irq,irq is x,$(call xstate_run,$(SELFTEST_DIR)/xstate,tests/cases/xstate/irq_unknown.v))
+
+# PARK PROBE
+# The park run of the testbench with a probe bound to every merge bank,
+# which fails unless each bank met a line in its out register and parked
+# it. The probe reaches inside the design, so it stays out of the bench
+# that sign-off runs on netlists too.
+.PHONY: check-park-probe
+check-park-probe:
+	@mkdir -p $(CHECKS_DIR)/park_probe
+	@$(POPPY) sim --threads 4 --timescale 1ns/1ps -f tb/park_probe.f --top newquay_bin_tb --seed 1 +test=park \
+	  > $(CHECKS_DIR)/park_probe/park_probe.log 2>&1 || { tail -20 $(CHECKS_DIR)/park_probe/park_probe.log; exit 1; }
+	@grep -hE 'park|PASS|FAIL' $(CHECKS_DIR)/park_probe/park_probe.log | tail -10
