@@ -32,8 +32,7 @@ check xstate make --no-print-directory check-xstate
 # Synthesis, floorplan, placement, clock tree and routing at full size, then
 # what holds the routed design to its targets. Where the flow stops short of
 # routing, the later checks take the placed design and the route check
-# fails. The layer check reads the placed DEF until it reads the router's
-# patch shapes.
+# fails.
 check flow make --no-print-directory ci-flow NUM_CORES="$cores"
 wait
 
@@ -49,7 +48,7 @@ if [ "$(cut -d' ' -f1 "$out/flow.status")" = 0 ]; then
   check early signoff run signoff/newquay_bin.toml --early "$layout_def" --out "$out/early"
   check equiv make --no-print-directory equiv
   check vt make --no-print-directory check-vt FINAL_DEF="$layout_def"
-  check layers make --no-print-directory check-layers FINAL_DEF=build/flow/3_place.def
+  check layers make --no-print-directory check-layers FINAL_DEF="$layout_def"
   check scan make --no-print-directory check-scan SCAN_LAYOUT="$PWD/$layout_db"
 fi
 
