@@ -42,6 +42,14 @@ if {$::env(SYNTH_SDC) ne ""} {
   set_timing_derate -late 1.05
 }
 
+# LAYOUT ALLOWANCE
+# Late delays may count over the layout's derate here, so that paths which
+# the estimate puts just inside the clock are built faster.
+if {$::env(SYNTH_LATE_DERATE) ne ""} {
+  set_timing_derate -late $::env(SYNTH_LATE_DERATE) -cell_delay
+  set_timing_derate -late $::env(SYNTH_LATE_DERATE) -net_delay
+}
+
 # BUILD
 synthesize -effort $::env(SYNTH_EFFORT)
 

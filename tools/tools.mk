@@ -8,8 +8,12 @@ EQCHECK  ?= eqcheck
 
 # SYNTHESIS
 # SYNTH_* names the inputs of one run; see tools/synth.tcl.
-SYNTH_EFFORT ?= medium
-SYNTH_RUN = env NUM_CORES=$(NUM_CORES) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+# High effort and a late derate 5% over the layout's: at medium effort the
+# lane compares were ripple carries that missed by 10 ps after routing;
+# with both, the routed layout met with 117,351 cells in place of 120,200.
+SYNTH_EFFORT ?= high
+SYNTH_LATE_DERATE ?= 1.10
+SYNTH_RUN = env NUM_CORES=$(NUM_CORES) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LATE_DERATE='$(SYNTH_LATE_DERATE)' \
 	SYNTH_TOP='$(SYNTH_TOP)' SYNTH_NETLIST='$(SYNTH_NETLIST)' SYNTH_REPORTS='$(SYNTH_REPORTS)' \
 	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_TECH_LEF='$(SYNTH_TECH_LEF)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
 	SYNTH_INCLUDE='$(SYNTH_INCLUDE)' SYNTH_RTL='$(SYNTH_RTL)' \
