@@ -49,13 +49,13 @@ synth: SYNTH_SDC     = $(SDC_FILE)
 synth: platform
 	@mkdir -p $(SYNTH_DIR)
 	@if $(STAMP) check $(SYNTH_DIR)/synth.stamp $(SYNTH_RTL) $(SDC_FILES) $(SYNTH_LIBS) $(SYNTH_TECH_LEF) \
-	      tools/synth.tcl "dont_use=$(SYNTH_DONT_USE)" "effort=$(SYNTH_EFFORT)"; then \
+	      tools/synth.tcl "dont_use=$(SYNTH_DONT_USE)" "effort=$(SYNTH_EFFORT)" "late_derate=$(SYNTH_LATE_DERATE)"; then \
 	  echo "synth: up to date"; \
 	else \
 	  $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
 	  grep -E '^(cells|registers|area|worst slack|total negative slack|cpu)' $(SYNTH_DIR)/synth.log; \
 	  $(STAMP) write $(SYNTH_DIR)/synth.stamp $(SYNTH_RTL) $(SDC_FILES) $(SYNTH_LIBS) $(SYNTH_TECH_LEF) \
-	      tools/synth.tcl "dont_use=$(SYNTH_DONT_USE)" "effort=$(SYNTH_EFFORT)"; \
+	      tools/synth.tcl "dont_use=$(SYNTH_DONT_USE)" "effort=$(SYNTH_EFFORT)" "late_derate=$(SYNTH_LATE_DERATE)"; \
 	fi
 
 # One unit alone at the full clock, for its cell count and slack:
@@ -174,8 +174,8 @@ ir-estimate: place
 	  $(LAYOUT_RUN) scripts/ir_estimate.tcl > $(FLOW_DIR)/ir_estimate.log 2>&1 || { tail $(FLOW_DIR)/ir_estimate.log; exit 1; }
 	@grep -E '^(Net|Total power|Worstcase IR|Percentage)' $(FLOW_DIR)/ir_estimate.log
 
-# CI runs the full-size flow as far as it reaches for now.
-ci-flow: place check-floorplan
+# CI runs the full-size flow through detailed routing.
+ci-flow: route check-floorplan
 
 # PICTURE
 LAYOUT_LEFS = $(wildcard $(PLATFORM_DIR)/lef/*tech*.lef) \
@@ -219,6 +219,7 @@ clean:
 include scripts/checks.mk
 include tools/checks.mk
 include tools/equiv.mk
+include scripts/route_checks.mk
 
 # CONTINUOUS INTEGRATION
 # The test command of the README: function, layout through placement,
