@@ -17,3 +17,15 @@ p13_keepout5,2026-12-23,f986e28,place,10,0,15,566,,,
 p14_head_straps,2026-12-23,f986e28,place,0,0,15,531,,49634,144003
 s03_lanes,2026-12-23,8bd32bf,synth (LANES 2 to 5 after the back-end trim; 2 shown),,,,,,45413,120711
 p15_scan_chains,2026-12-24,7be82a6,place,-0.3,-0.3,,553,,49628,144778
+c02a_lvt_taps,2026-12-24,d49a0d1 (trial),cts,-74.0,-23594,5.2,,,,
+c02b_sram_buffers,2026-12-24,d49a0d1 (trial),cts,-43.5,-5096,5.1,,,,
+c02c_scan_by_leaf,2026-12-24,d49a0d1 (trial),cts,-39.4,-2803,5.2,,,,
+c02d_slvt_tree,2026-12-24,0c819b9,cts,-0.8,-0.8,5.6,,,,
+g01_first_grt,2026-12-24,d49a0d1 (trial),grt,-32.2,,,921,,,
+g02_grt_repair,2026-12-24,0c819b9,grt,-5.2,-8.5,1.7,880,,,
+r01_first_route,2026-12-24,d49a0d1 (trial),route,,,,921,15,,
+r02_stack_gap,2026-12-24,0c819b9,route,-23.8,-161,-5.5,19,0,,
+r03_routed_repair,2026-12-24,34fb74d,route,-9.7,-36,1.4,19,0,49773,120200
+s04b_high_effort,2026-12-24,0d53af8 (trial),route,-46.5,-8615,,,,,115579
+s04c_high_effort_derate,2026-12-24,0d53af8,route,5.2,0,1.4,27,0,,117351
+f04_hold_margin,2026-12-24,434dbb3,final,5.1,0,6.1,27,0,49655,117351
