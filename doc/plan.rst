@@ -748,9 +748,18 @@ Clock plan
   queue and write-master staging, head capture).
 * Insertion delay is at most 380 ps on ``core_clk`` and 450 ps on
   ``reg_clk``, measured at every corner and mode on the final layout.
-* The SRAMs need 50 ps of hold on about 5,000 input pins. Their clock
-  pins are tapped about 30 ps ahead of the flops that drive them, which
-  the read path can spare, instead of meeting that hold with delay cells.
+* The tree is built of SLVT buffers with at most 40 ps of skew. With the
+  gates near the root the branches share little of their path, and the
+  5% derates on an LVT tree of 320 to 350 ps cost the setup stages 40 ps.
+* The SRAMs need 50 ps of hold on about 5,000 input pins. Each macro's
+  clock pin has a buffer of its own, fed from an ungated net of the tree
+  so that the macro is clocked ahead of the flops that drive it, which
+  the read path can spare, and hold repair covers what is left. The aim
+  is 45 ps ahead. The nearby nets give 0 to 62 ps, 22 ps on average
+  (runs/c02).
+* The scan chains are ordered after the tree so that each shift link stays
+  within one leaf of the tree where it can, which keeps shift-mode hold
+  buffers to about 1,100.
 * A clock gate is held open while its domain's reset is asserted, and
   valid, tag and count flops are never gated, so every register is reset
   from any start state.
@@ -758,7 +767,7 @@ Clock plan
 Vt plan
 ~~~~~~~
 
-LVT cells are used throughout, flops and clock buffers included. SLVT
-cells are allowed only where timing needs them, and must stay at or below
-28% of the cells. Synthesis maps with both and lets repair choose. The
-placed design has 18% SLVT cells.
+LVT cells are used throughout, flops included. SLVT cells are allowed
+only where timing needs them and for the clock tree's buffers, and must
+stay at or below 28% of the cells. Synthesis maps with both and lets
+repair choose.
