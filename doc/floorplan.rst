@@ -59,7 +59,9 @@ of the array holds banks 0 to 3 (south) or 4 to 7 (north), so that each
 row of four banks shares one flush bus. In each row, banks ``2p`` and
 ``2p+1`` form pair ``p`` and face each other across channel ``p``:
 
-* a bank stacks its low and high line halves in a column 93.6 um tall,
+* a bank stacks its low and high line halves in a column 94.6 um tall,
+  1 um apart, since the first and last pins of a line macro lie 48 nm from
+  its outline and abutted halves left the router no way into them,
 * the west bank of a pair is mirrored (MY) so that its pins face east into
   the channel, and the east bank stands unmirrored with its pins west,
 * the channel holds both merge slices and both head macros, one above the
@@ -133,6 +135,12 @@ flush bus of 512 bits takes 36% of those on its way east over the row's
 two east bank columns.
 The rest carries the crossbar's entries to the far pair and the
 allocation and head traffic, and the row gap carries what M6 cannot.
+
+Global routing keeps a quarter of the tracks of M2 to M4 for pin access,
+and a tenth of M5 to M7, which hold no cell pins. With a quarter kept on
+every layer, global route overflowed on 921 tracks, 551 of them on M6,
+and the router still filled them without a violation (runs/r01). The
+clock tree's trunk keeps to M6 and M7.
 
 Power grid
 ----------
