@@ -1,8 +1,10 @@
 #!/usr/bin/env tclsh
 # Usage: tclsh netlist_mutate.tcl IN.v OUT.v INSTANCE PIN
-# Writes a copy of a flat netlist in which one two-input AND cell is an OR
-# cell. The cell is the nearest AND2 in the fan-in of pin PIN of the first
-# instance, by name, whose name starts with INSTANCE.
+# Writes a copy of a flat netlist in which one two-input AND, OR, NAND or
+# NOR cell becomes its dual (AND2 to OR2, NAND2 to NOR2 and back). The cell
+# is the nearest such gate in the fan-in of pin PIN of the first instance,
+# by name, whose name starts with INSTANCE. Repair after routing rebuilds
+# much of the logic, so the first gate found need not be an AND2.
 
 lassign $argv source_file target_file instance_prefix start_pin
 set output_pins {Y QN Q GCLK rd_out}
@@ -75,7 +77,7 @@ foreach start $starts {
       }
       dict set seen $net 1
       set cell $driver($net)
-      if {[regexp {^AND2x\d+_(ASAP7_\w+)$} $cell_of($cell) -> flavor]} {
+      if {[regexp {^(AND2|OR2|NAND2|NOR2)x\w+_(ASAP7_\w+)$} $cell_of($cell) -> function flavor]} {
         set chosen $cell
         break
       }
@@ -94,16 +96,18 @@ foreach start $starts {
   }
 }
 if {$chosen eq ""} {
-  puts stderr "no AND2 cell within $search_depth levels of $instance_prefix"
+  puts stderr "no AND2, OR2, NAND2 or NOR2 cell within $search_depth levels of $instance_prefix"
   exit 1
 }
+set duals {AND2 OR2x2 OR2 AND2x2 NAND2 NOR2x1 NOR2 NAND2x1}
+set replacement "[dict get $duals $function]_$flavor"
 
 # WRITE THE COPY
 set line_number $line_of($chosen)
 set original [lindex $lines $line_number]
-set replaced [regsub "\\m$cell_of($chosen)\\M" $original "OR2x2_$flavor"]
+set replaced [regsub "\\m$cell_of($chosen)\\M" $original $replacement]
 lset lines $line_number $replaced
 set channel [open $target_file w]
 puts -nonewline $channel [join $lines "\n"]
 close $channel
-puts "mutated $chosen ($cell_of($chosen) to OR2x2_$flavor) in the fan-in of $start/$start_pin, line [expr {$line_number + 1}]"
+puts "mutated $chosen ($cell_of($chosen) to $replacement) in the fan-in of $start/$start_pin, line [expr {$line_number + 1}]"
