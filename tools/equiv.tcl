@@ -183,7 +183,7 @@ if {$action eq "check"} {
 }
 
 # SELFTEST
-# One AND2 near a register of the read data path becomes an OR2 in a copy
+# One two-input gate near a register of the read data path becomes its dual in a copy
 # of the netlist, which is then checked by the same job. A counterexample
 # (exit 1) or no answer within the budget (exit 2) both fail make equiv, so
 # both count as a catch here, and the report says which it was.
