@@ -23,9 +23,11 @@ macros take 58% of it at the start:
   whole number of rows (0.27 um), and the die adds 2.106 um (39 sites) and
   2.16 um (8 rows) on each side for the pins.
 
-Until the RTL is frozen the outline follows the netlist at each run. At
-freeze the figures of that run are written into ``flow/config.mk`` as
-``DIE_AREA`` and ``CORE_AREA``.
+The outline followed the netlist until the RTL freeze (commit
+``ea14844``). It is now fixed in ``flow/config.mk`` from the netlist of
+that RTL (117,351 cells): die 333.234 x 257.310 um, core 329.022 x
+252.990 um (1.3005:1), 58.01% starting utilization as the floorplan
+check measures it (59.0% once placed).
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +52,11 @@ freeze the figures of that run are written into ``flow/config.mk`` as
      - 329.616 x 253.530
      - 333.828 x 257.850
      - 58.02% (58.9% once placed)
+   * - ``LANES = 2``, 117,351 cells (frozen)
+     - 48,288
+     - 329.022 x 252.990
+     - 333.234 x 257.310
+     - 58.01% (59.0% once placed)
 
 Bank array
 ----------

@@ -26,7 +26,12 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # FLOORPLAN
-# The outline is sized from the netlist in outline.tcl.
+# The outline, fixed at the RTL freeze: 117,351 synthesized cells with
+# their scan flops, the taps and the 26 macros take 58.0% of this core,
+# 1.3 times wider than tall. The die adds 39 sites and 8 rows a side for
+# the pins.
+export DIE_AREA  = 0 0 333.234 257.310
+export CORE_AREA = 2.106 2.160 331.128 255.150
 export PRE_FLOORPLAN_TCL    = $(FLOW_CONFIG_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_CONFIG_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_CONFIG_DIR)/macros.tcl
