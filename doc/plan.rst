@@ -371,8 +371,10 @@ come nearest that figure. Synthesis of the whole design at the full clock
      - 29,887
      - 48,994
 
-``LANES`` is 2, the value nearest the planned size, and the planned size
-of the block is corrected to about 121,000 synthesized cells. The lanes
+``LANES`` is 2, the value nearest the planned size. The table is at
+medium effort. The frozen RTL is synthesized at high effort with a 10%
+late derate (runs/s04), which gives 117,351 cells, and the planned size
+of the block is corrected to about 117,000 synthesized cells. The lanes
 came out smaller than estimated and the rest larger:
 
 .. list-table::
