@@ -29,3 +29,4 @@ r03_routed_repair,2026-12-24,34fb74d,route,-9.7,-36,1.4,19,0,49773,120200
 s04b_high_effort,2026-12-24,0d53af8 (trial),route,-46.5,-8615,,,,,115579
 s04c_high_effort_derate,2026-12-24,0d53af8,route,5.2,0,1.4,27,0,,117351
 f04_hold_margin,2026-12-24,434dbb3,final,5.1,0,6.1,27,0,49655,117351
+s05_area_trial,2026-12-24,trial (not landed),route,0.7,0,6.1,25,27,,109112
