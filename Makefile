@@ -182,8 +182,8 @@ LAYOUT_LEFS = $(wildcard $(PLATFORM_DIR)/lef/*tech*.lef) \
               $(foreach vt,L SL,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_*.lef)) \
               $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
 
-picture: place
-	env LEF_FILES='$(LAYOUT_LEFS)' DEF_FILE=$(FLOW_DIR)/3_place.def IMAGE=$(FLOW_DIR)/layout.png \
+picture: final
+	env LEF_FILES='$(LAYOUT_LEFS)' DEF_FILE=$(FLOW_DIR)/6_final.def IMAGE=$(FLOW_DIR)/layout.png \
 	  $(OPENROAD_RUN) scripts/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail $(FLOW_DIR)/picture.log; exit 1; }
 	@echo "picture: $(FLOW_DIR)/layout.png"
 
