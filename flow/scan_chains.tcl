@@ -13,6 +13,7 @@ set units [$block getDefUnits]
 set pin_layer $::env(IO_PLACER_V)
 set band_height [expr {5 * $units}]
 set clock_ports {core_clk reg_clk}
+set port_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 
 # CLOCK OF EACH FLOP
 # Traced back from the CLK pin through buffers and clock gates to the port,
@@ -222,14 +223,24 @@ foreach clock $clock_ports {
 
     # SCAN OUTPUT
     # The netlist drives a constant onto the port through buffers. They go,
-    # with the tie cell, and the last QN net takes the port and its name.
+    # with the tie cell, and a buffer of the chain's own drives the port
+    # from the last QN. Repair took out some port buffers that it had put
+    # in itself, and a port must not meet a flop directly, so this one is
+    # kept from repair.
     set port [$block findBTerm "scan_out\[$chain\]"]
     set port_net [$port getNet]
     remove_drivers $port_net
     $port disconnect
     odb::dbNet_destroy $port_net
-    $previous_net rename "scan_out\[$chain\]"
-    $port connect $previous_net
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+    set buffer_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+    [$buffer findITerm A] connect $previous_net
+    [$buffer findITerm Y] connect $buffer_net
+    $port connect $buffer_net
+    lassign [lindex $order end] tail_inst tail_x tail_y
+    $buffer setLocation $tail_x $tail_y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells "scan_out_buffer_$chain"]
 
     # PORTS ABOVE THE ENDS
     foreach {name flop} [list "scan_in\[$chain\]" [lindex $order 0] "scan_out\[$chain\]" [lindex $order end]] {
