@@ -78,7 +78,10 @@ clock, at most 100 MHz.
 
 The chains are shared between the clocks in proportion to their flops.
 They are stitched by location on the global placement, and their ports
-are placed above the chain ends. In the current netlist they are:
+are placed above the chain ends. After the clock tree each chain takes
+the flops of one clock leaf one after another, with its ends and its
+length kept, and each ``scan_out`` is driven by a buffer of its own. In
+the frozen netlist they are:
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +115,5 @@ Physical views
 The hand-off views are the routed GDS, the netlist, the abstract LEF
 with M7 as its top layer and supply pins on M7, the Liberty views of the
 slow, typical and fast corners, the SPEF and the SDC of each mode. They
-are built under ``build/`` by ``make`` from a routed layout. The README
-says which of them the current flow reaches. The block uses no layer
+are built under ``build/views`` by ``make views`` from the routed layout. The block uses no layer
 above M7, as the derivative without M8 and M9 requires.
