@@ -69,9 +69,11 @@ First review
        (21 to 23 bits), log-depth compares, the lane and setup synthesized
        alone first, and SRAM clock pins tapped early.
      - Synthesis records in runs/ (lane and setup alone, then the whole
-       design at two to five lanes). The hold buffer count after
-       the clock tree is not measured yet, because no tree is
-       built.
+       design at two to five lanes). The routed layout holds 2,811 delay
+       cells for hold (runs/c02 and f06), against 10,091 with the stock
+       tree. At medium effort synthesis built the compares as ripple
+       carries that missed by 10 ps after routing. At high effort with a
+       10% late derate the routed layout meets setup (runs/s04).
    * - R6
      - With M8 gone, M6 is the only horizontal layer over the bank array,
        and eight 512-bit flush buses need 165% of its tracks over the east
@@ -79,9 +81,10 @@ First review
      - sign-off
      - One flush bus for each row of four banks, chained through the
        channels, with an M6 budget for each row in the floorplan.
-     - Global route of the placed runs (runs/ p05 to p12). Overflow is
-       down from 3,871 to 1,357 but not zero, so this row is still
-       open.
+     - Global route of the placed runs (runs/ p05 to p12) and of the
+       routed ones (runs/r01). Global route ends 35 gcell edges over
+       its reserved capacity and none over the tracks, and the router
+       ends with no violation.
    * - R7
      - Broadcasting 3 x 64 tile offsets of 34 bits to the lanes is 6,528
        wires, over twice the vertical tracks of the west strip.
