@@ -27,6 +27,7 @@ make --no-print-directory platform > "$out/platform.log" 2>&1 || { tail -20 "$ou
 check function signoff run signoff/newquay_bin.toml --only lock,design,bench,coverage,mutants --out "$out/function"
 check model make --no-print-directory test-model
 check xstate make --no-print-directory check-xstate
+check probe make --no-print-directory check-park-probe
 
 # LAYOUT
 # Synthesis, floorplan, placement, clock tree and routing at full size, then
@@ -63,7 +64,7 @@ wait
 # SUMMARY
 passed=0
 failed=0
-for name in function model xstate flow route early equiv vt layers scan selftest equiv-selftest; do
+for name in function model xstate probe flow route early equiv vt layers scan selftest equiv-selftest; do
   if [ ! -f "$out/$name.status" ]; then
     echo "FAIL $name (not run)"
     failed=$((failed + 1))
