@@ -1,4 +1,4 @@
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 export NUM_CORES
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -217,6 +217,7 @@ clean:
 
 # PROJECT CHECKS AND EQUIVALENCE
 include scripts/checks.mk
+include scripts/signoff.mk
 include tools/checks.mk
 include tools/equiv.mk
 include scripts/route_checks.mk
