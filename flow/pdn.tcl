@@ -26,14 +26,19 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # MACRO GRIDS
 # The SRAMs' supply pins are M4 rails, reached by the M5 straps that cross them.
 # Over the head macros, which sit among the busiest cells of the channels,
-# M5 straps stand at a quarter of the core pitch: with the core's alone the
-# M4 rails ran up to 2.7 um to a via, and sign-off read 4.4% of drop at the
-# heads against 2.2% at the line macros.
+# M5 and M6 straps stand at a quarter of the core pitch and meet the M7
+# straps that cross the macro. With the core's M5 alone the M4 rails ran up
+# to 2.7 um to a via (4.4% of drop at the heads), and with dense M5 alone
+# the one M6 strap of each net over a 6 um head still left 3.5% (runs/s06,
+# s07). The grid keeps 0.5 um above and below the macro, so that the core's
+# M5 straps still reach the rails of the next rows.
 define_pdn_grid -name heads -macro -cells fakeram7_64x28 -voltage_domains CORE \
-  -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+  -orient {R0 R180 MX MY} -halo {2.0 0.5}
 add_pdn_stripe -grid heads -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.300
+add_pdn_stripe -grid heads -layer M6 -width 0.16 -spacing 0.2 -pitch 1.35 -offset 0.300
 add_pdn_connect -grid heads -layers {M4 M5}
 add_pdn_connect -grid heads -layers {M5 M6}
+add_pdn_connect -grid heads -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 define_pdn_grid -name macros -macro -default -voltage_domains CORE \
   -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
