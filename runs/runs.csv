@@ -30,3 +30,6 @@ s04b_high_effort,2026-12-24,0d53af8 (trial),route,-46.5,-8615,,,,,115579
 s04c_high_effort_derate,2026-12-24,0d53af8,route,5.2,0,1.4,27,0,,117351
 f04_hold_margin,2026-12-24,434dbb3,final,5.1,0,6.1,27,0,49655,117351
 s05_area_trial,2026-12-24,trial (not landed),route,0.7,0,6.1,25,27,,109112
+s06a_signoff_r03,2026-12-24,34fb74d (layout of r03),signoff,-1.0,-1.4,-6.8,,,,
+s06b_signoff,2026-12-24,7608b0a,signoff,12.4,0,1.6,,,,
+s07_head_straps,2026-12-24,f67771e,final (ir only),1.7,0,6.1,33,0,,

@@ -9,61 +9,85 @@ eight-bank tail cache and a 512-bit AXI4 write master. Software runs frames
 over an AXI4-Lite slave at half the core clock. The block is built on ASAP7
 with the metal stack cut to M7, at 1.45 GHz, with 26 SRAM macros.
 
-![Placed layout, run p15](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture is the placed layout of run p15 (`make doc-picture`): the eight
-tail-cache banks in two rows with their merge slices and head macros in
-the channels, the front end to the west, the block queue and write master
-to the east, and the scan ports spread along the north edge above the chain ends.
+The picture is the routed layout (`make doc-picture`, commit `7608b0a`):
+the eight tail-cache banks in two rows with their merge slices and head
+macros in the channels, the front end to the west, the block queue and
+write master to the east, M6 (blue) and M7 (red) over the array.
 
 ## Status
 
-The design is **not signed off**. It is synthesized and placed at full size,
-with its 32 scan chains stitched and setup met at placement. The clock
-tree, routing, GDS and the full sign-off run have not been done yet. The
-layout figures come from commit `9c0fdb9` (run p15) unless a row names
-another run.
+The design is **not signed off**. It is routed to a GDS on the derived M7
+stack with timing met, and the sign-off command has judged it in parts:
+the full run of s06b on commit `7608b0a` was stopped by the machine's
+memory limit after its power check, the checks that it had not reached
+were run with `--only` on the same layout, and the static drop, the one
+miss, was then fixed and judged alone on the layout of commit `f67771e`
+(run s07). No check is known to fail on that layout, so
+`signoff/pending` is empty, but no full run has judged it yet, and DRC
+has passed only on the layout of r03 (s06a). The RTL is frozen at commit
+`ea14844`, and the outline with it. Layout figures come from commit
+`f67771e` unless a row names another source.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock | 1.45 GHz | placed WNS -0.3 ps, TNS -0.3 ps at SS with 5% OCV and the SDC's uncertainty (target at placement: -35 ps or better) | run p15 (runs/) |
-| register clock | 725 MHz | met at placement (included in the WNS above) | run p15 |
-| hold | met | -10.7 ps at placement with ideal clocks, to be repaired after the clock tree | run p15, `make place-paths` |
+| core clock | 1.45 GHz | met: setup +12.4 ps at SS with extracted wires, 5% OCV and the SDC's uncertainty | sign-off run s06b (`7608b0a`); the flow's own repair reads +1.7 ps on `f67771e` |
+| register clock | 725 MHz | met (in the figure above) | sign-off run s06b |
+| hold | met at SS, TT and FF | met: +1.6 ps at the worst corner, both modes | sign-off run s06b; the flow reads +6.1 ps on `f67771e` |
+| insertion delay | 380 ps core, 450 ps register | core_clk 328.4 ps, reg_clk 317.6 ps at SS, both modes (less at TT and FF) | `make check-insertion`, flow's SPEF |
+| hold buffers | as few as the SRAM taps allow | 2,109 delay cells in the final layout (10,091 with the stock tree) | runs c02, t01 |
 | primitives per 1,000 cycles | 950 | 982.5 | testbench `workload` run |
 | entries per lane per 1,000 cycles | 950 | 982.5 (1,964.9 at two lanes) | testbench `workload` run |
 | lane count | 2 to 5, nearest 80,000 cells | 2 | runs s02, specification section Size |
-| size | about 80,000 cells planned | 120,200 synthesized cells (planned size corrected to 121,000) | `make synth` |
-| outline | 1.3:1, 58% starting utilization | 333.8 x 257.9 um die, 1.300:1 core, 58.00% (58.9% placed) | `make check-floorplan` |
-| SLVT share | at most 28% of cells | 18.1% of placed cells | `make check-vt` on the placed DEF in CI |
-| power straps | M7 25%, M5 and M6 15% of tracks | M5 8.6%, M6 9.0%, M7 12.9% | share part of `scripts/check_stack.py` on run p14's placed DEF |
-| static IR drop | at most 3% per rail | 2.46% VDD, 2.16% VSS, an estimate at activity 0.1 | `make ir-estimate`, run p14 |
-| insertion delay | 380 ps core, 450 ps register | not measured; an exploratory stock tree gave 306 to 374 ps and 386 ps | run t01 |
-| global route overflow | none | 553 | run p15 |
-| scan | 32 balanced chains, one clock each | 31 chains of 868 or 869 flops on core_clk, one of 497 on reg_clk; every chain shifts in simulation | `make check-scan`, run p15 |
-| routing, DRC, LVS, GDS, stack checks on GDS | pass | not run | |
-| testbench | BENCH PASS | 10 of 10 runs pass | `signoff run --only design,bench` |
-| coverage | 90% lines and branches | pass | `signoff run --only coverage` |
+| size | about 80,000 cells planned | 117,351 synthesized cells (planned size corrected to 117,000) | `make synth`, run s04 |
+| outline | 1.3:1, 58% starting utilization, fixed at RTL freeze | die 333.234 x 257.310 um, core 329.022 x 252.990 um (1.3005:1), 58.01% | `make check-floorplan` |
+| SLVT share | at most 28% of cells | 18.1% of 134,569 cells | `make check-vt` on the final DEF |
+| power straps | M7 25%, M5 and M6 15% of tracks | M5 8.81%, M6 9.13%, M7 12.96% | `make check-stack` on the GDS |
+| static IR drop | at most 3% per rail | 2.23% VDD, 2.12% VSS (3.40% and 3.54% before the head straps, s06b) | sign-off `--only ir`, run s07 |
+| stack | no shape on M8, M9, V7, V8 | none, nor on V9 or Pad | `make check-stack` on the GDS |
+| routing | no overflow, no DRC | router: 0 violations; global route ends 33 gcell edges over its reserved capacity, none over the physical tracks | run s07, `make check-route` |
+| DRC, LVS | no class of error beyond a stock block's | LVS passes (s06b); DRC passes on the layout of r03 (s06a, 91,601 markers in 14 rules that stock blocks break too); not yet run on the current layout | sign-off runs |
+| scan | 32 balanced chains, one clock each | 31 chains of 868 or 869 flops on core_clk, one of 497 on reg_clk; every chain shifts on the routed netlist | `make check-scan` |
+| testbench | BENCH PASS | 11 of 11 runs pass | `signoff run --only design,bench` |
+| coverage | 90% lines and branches | 100% lines, 99.7% branches | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff run --only mutants` |
-| equivalence | proved | placed netlist proved equal to the RTL | `make equiv` |
-| early sign-off | pass | PARTIAL (every check it makes passes), both modes | `signoff run --early` on the placed DEF |
+| equivalence | proved | routed netlist proved equal to the RTL | `make equiv` |
 
 All SRAM figures rest on the macros' typical-only Liberty and abstract
 views, so they are estimates.
 
+## RTL freeze
+
+The RTL was frozen at commit `ea14844`, after the first full pass. The
+outline was fixed with it in `flow/config.mk`: die 333.234 x 257.310 um,
+core 329.022 x 252.990 um, where the frozen netlist's cells, taps and
+macros take 58.01% as the floorplan check measures it. Later RTL changes
+need a reason from a report, a review or a failing test.
+
 ## Open items
 
-- The block is 50% over its planned size, which is close to what one
-  sign-off run fits on the machine. The specification, section Size, says
-  where the cells go.
-- Global route still overflows by 553 tracks at bank 1's pin edge, so
-  routing has not been tried.
-- Hold in shift mode is not repaired yet, since the flow uses the
-  functional constraints only.
-- The clock tree, with SRAM clock pins tapped early for their hold, is not
-  built, and placement repair still adds hold buffers at the SRAM inputs.
-- Four placed paths pass only with repair's small cells: the flush bus into
-  the queue, the SRAM read into the next address, the lane compare and
-  setup's products. They are in runs/p04_setup_repair.rst.
+- A full `signoff run` on the frozen layout of commit `f67771e`, in one
+  run with nothing else on the machine (two full runs and CI together ran
+  out of memory), and its record in `runs/signoff.csv`. DRC has not yet
+  judged a layout with the current power grid and clock tree.
+- The SRAM clock taps reach 0 to 62 ps ahead of the flops that write the
+  macros, 22 ps on average, against the plan's 45 ps, because the nearby
+  nets of the tree are not early enough. Hold repair covers the rest.
+- Global route ends 33 gcell edges over its reserved capacity (none over
+  the physical tracks), and the router closes them.
+- Metal fill is not inserted: the kit's deck has no density rule and the
+  platform no fill rules. Filler and decap cells fill the rows.
+- The block is 47% over its planned size (117,351 cells against 80,000).
+  A trial of setup and the walker saved 8,200 cells with every output
+  unchanged in simulation, and is not in the frozen RTL (runs/s05).
+- Three mutants survive and still need tests that kill them: the
+  allocator's recall with `plenty` held low (`nqb_block_alloc.sv` line
+  76), which changes when idle tokens are recalled; the clear of the
+  dropped-entry sum at reset and frame start held off
+  (`nqb_frame_ctrl.sv` line 213); and the walker's group valid with
+  `w2_eof` held high (`nqb_mt_walk.sv` line 375), which lets empty groups
+  through.
 
 ## Building and testing
 
@@ -72,15 +96,48 @@ The test command, which CI runs:
     make ci
 
 It runs the testbench, coverage and mutants through the sign-off command,
-the model's exactness test, the four-state check, synthesis, floorplan and
-placement at full size, early sign-off of the placed layout in both modes,
-the equivalence check, the scan shift simulation, and the project's own
-checks with their self-tests, and ends with a count of passes and failures.
-It took 23 minutes on a clean checkout with 15 cores.
+the model's exactness test, the four-state check, synthesis and the layout
+at full size through detailed routing, the route check (unconstrained
+endpoints, constraints that match nothing, macros, supplies, unrouted
+nets, router DRC, slack against `signoff/pending`) in both modes, early
+sign-off in both modes, the equivalence check of the routed netlist, the
+SLVT share, the layer rules, the scan shift simulation, the floorplan
+check, and the self-tests of every own check, and ends with a count of
+passes and failures. It took 23 minutes on a clean checkout with 15 cores.
 
-Other targets: `make synth`, `make place`, `make picture`, `make
+## Sign-off and hand-off
+
+`make signoff` builds the layout to GDS, writes the hand-off views into
+`build/views`, runs the sign-off command on the final layout (`signoff run
+signoff/newquay_bin.toml --out build/signoff -j 2`) and then the project's
+own checks. Every step runs and prints one PASS or FAIL line with its own
+results below it. The target fails if any step fails, and the command
+counts as passed only with SIGNOFF PASS. `make signoff-steps` does the
+same on a layout that is already built and starts no layout stage;
+`FLOW_DIR` names another layout folder. It runs outside CI and takes about
+two and a half hours, most of it in the sign-off command. Only one such
+run fits the machine's memory at a time.
+
+| view | file |
+|---|---|
+| GDS | `newquay_bin.gds` |
+| netlist | `newquay_bin.v`, without physical cells |
+| parasitics | `newquay_bin.spef`, one set of extraction rules on ASAP7 |
+| abstract | `newquay_bin.lef`, every layer up to M7 blocked, supply pins on M7 |
+| timing | `newquay_bin_slow.lib`, `_typical.lib`, `_fast.lib`, func mode, one session a corner, without the SDC's driving cell |
+| constraints | `newquay_bin_func.sdc`, `newquay_bin_shift.sdc`, as read on the final layout |
+
+The clock insertion delay is measured on the parasitics that the sign-off
+run extracts, so it rests on the same extraction as sign-off's timing. The
+constraints set no clock-path transition limit, so clock slew is left to
+sign-off's own clock check (60 ps at the typical corner).
+
+## Other targets
+
+Other targets: `make
+synth`, `make place`, `make final`, `make views`, `make picture`, `make
 check-floorplan`, `make model` (the protocol models, outside CI; needs
-Debian's rumur), `make test-model`, `make equiv`.
+Debian's rumur), `make test-model`, `make equiv`, `make check-park-probe`.
 
 The build folder is `build/`. A local checkout can link it to a folder
 elsewhere; CI starts with an empty one.
@@ -92,8 +149,8 @@ elsewhere; CI starts with an empty one.
   in [tools/README.rst](tools/README.rst). Everything that names them is
   kept in `tools/`.
 - OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD,
-  OpenSTA, Verilator, Yosys, KLayout's Python module and ImageMagick's
-  `convert` for the picture.
+  OpenSTA, Verilator, Yosys, KLayout with its Python module and
+  ImageMagick's `convert` for the picture.
 
 ## Layout of the repository
 
@@ -101,14 +158,14 @@ elsewhere; CI starts with an empty one.
 |---|---|
 | `rtl/` | the RTL, one module per file, package `nqb_pkg` |
 | `sim/` | simulation models of the SRAM macros and the clock gate cell |
-| `tb/` | the testbench and the reference model |
+| `tb/` | the testbench, the reference model and the merge-bank probe |
 | `tests/` | the model's exactness test, and cases for the project's checks |
 | `model/` | Murphi models of the bank pipeline and the frame messages |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `platform/` | the script that derives the M7 technology from the kit |
-| `flow/` | floorplan, macro, pin, power grid, scan and placement scripts |
+| `flow/` | floorplan, macro, pin, power grid, scan, placement, clock tree and routing scripts |
 | `scripts/` | the project's own checks, the CI script and netlist utilities |
-| `tools/` | the tools' make include, synthesis script and notes |
-| `signoff/` | sign-off configuration and locked limits |
+| `tools/` | the tools' make include, synthesis script, routed repair hook and notes |
+| `signoff/` | sign-off configuration, locked limits and the pending misses |
 | `doc/` | specification, interface, floorplan, technology, review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
