@@ -22,10 +22,11 @@ The design is **not signed off**. It is routed to a GDS on the derived M7
 stack with timing met, and the sign-off command has judged it in parts:
 the full run of s06b on commit `7608b0a` was stopped by the machine's
 memory limit after its power check, the checks that it had not reached
-were run with `--only` on the same layout, and the static drop, the one
+were run with `--only` on the same layout (all passed but the static
+drop, and its DRC had not finished when this landed), and the static drop, the one
 miss, was then fixed and judged alone on the layout of commit `f67771e`
-(run s07). No check is known to fail on that layout, so
-`signoff/pending` is empty, but no full run has judged it yet, and DRC
+(run s07). No check is known to fail on that layout, so there is no
+`signoff/pending` file, but no full run has judged it yet, and DRC
 has passed only on the layout of r03 (s06a). The RTL is frozen at commit
 `ea14844`, and the outline with it. Layout figures come from commit
 `f67771e` unless a row names another source.
@@ -166,6 +167,6 @@ elsewhere; CI starts with an empty one.
 | `flow/` | floorplan, macro, pin, power grid, scan, placement, clock tree and routing scripts |
 | `scripts/` | the project's own checks, the CI script and netlist utilities |
 | `tools/` | the tools' make include, synthesis script, routed repair hook and notes |
-| `signoff/` | sign-off configuration, locked limits and the pending misses |
+| `signoff/` | sign-off configuration and locked limits; the pending misses when there are any |
 | `doc/` | specification, interface, floorplan, technology, review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
