@@ -22,8 +22,9 @@ The design is **not signed off**. It is routed to a GDS on the derived M7
 stack with timing met, and the sign-off command has judged it in parts:
 the full run of s06b on commit `7608b0a` was stopped by the machine's
 memory limit after its power check, the checks that it had not reached
-were run with `--only` on the same layout (all passed but the static
-drop, and its DRC had not finished when this landed), and the static drop, the one
+were run with `--only` on the same layout (all that finished passed but
+the static drop, and DRC and mutants had not finished when this landed),
+and the static drop, the one
 miss, was then fixed and judged alone on the layout of commit `f67771e`
 (run s07). No check is known to fail on that layout, so there is no
 `signoff/pending` file, but no full run has judged it yet, and DRC
