@@ -104,7 +104,7 @@ FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan
 PLACE_SCRIPTS = $(FLOORPLAN_SCRIPTS) flow/scan_chains.tcl flow/place.tcl
 CTS_SCRIPTS   = $(PLACE_SCRIPTS) flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl
 GRT_SCRIPTS   = $(CTS_SCRIPTS) flow/grt_repair.tcl
-ROUTE_SCRIPTS = $(GRT_SCRIPTS) tools/eco.tcl
+ROUTE_SCRIPTS = $(GRT_SCRIPTS) flow/route_margins.tcl tools/eco.tcl
 FLOW_SCRIPTS  = $(ROUTE_SCRIPTS)
 PLATFORM_FILES = $(wildcard $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/lef/*.lef $(PLATFORM_DIR)/*.tcl \
                    $(PLATFORM_DIR)/openRoad/*.tcl)
