@@ -33,3 +33,6 @@ s05_area_trial,2026-12-24,trial (not landed),route,0.7,0,6.1,25,27,,109112
 s06a_signoff_r03,2026-12-24,34fb74d (layout of r03),signoff,-1.0,-1.4,-6.8,,,,
 s06b_signoff,2026-12-24,7608b0a,signoff,12.4,0,1.6,,,,
 s07_head_straps,2026-12-24,f67771e,final (ir only),1.7,0,6.1,33,0,,
+s08a_signoff_f67771e,2026-12-24,f67771e,signoff (stopped in DRC),,,-1.1,,,,
+s08_route_margins,2026-12-24,c8c1374,final,1.3,0,4.0,33,0,20471,
+s08b_signoff,2026-12-24,c8c1374,signoff,9.3,0,2.2,,0,20471,117325

@@ -11,49 +11,48 @@ with the metal stack cut to M7, at 1.45 GHz, with 26 SRAM macros.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed layout (`make doc-picture`, commit `7608b0a`):
+The picture is the routed layout (`make doc-picture`, commit `f67771e`):
 the eight tail-cache banks in two rows with their merge slices and head
 macros in the channels, the front end to the west, the block queue and
 write master to the east, M6 (blue) and M7 (red) over the array.
 
 ## Status
 
-The design is **not signed off**. It is routed to a GDS on the derived M7
-stack with timing met, and the sign-off command has judged it in parts:
-the full run of s06b on commit `7608b0a` was stopped by the machine's
-memory limit after its power check, the checks that it had not reached
-were run with `--only` on the same layout (all that finished passed but
-the static drop, and DRC and mutants had not finished when this landed),
-and the static drop, the one
-miss, was then fixed and judged alone on the layout of commit `f67771e`
-(run s07). No check is known to fail on that layout, so there is no
-`signoff/pending` file, but no full run has judged it yet, and DRC
-has passed only on the layout of r03 (s06a). The RTL is frozen at commit
-`ea14844`, and the outline with it. Layout figures come from commit
-`f67771e` unless a row names another source.
+The design is **not signed off**. The last full sign-off run (s08b, on
+the layout of commit `c8c1374`) passed 28 checks, DRC, LVS, timing in both
+modes at every corner, the static drop, gate-level simulation and mutants
+among them. It ended in SIGNOFF FAIL on one item only: the record, because
+eight figures that the command writes had no row in `runs/signoff.csv`.
+Those rows were then written with `signoff run --record` on the same
+layout and are committed, but no full run has been made since, so
+SIGNOFF PASS has not been seen. Every project check of `make
+signoff-steps` passed in that run. There is no `signoff/pending` file,
+because no check of the design fails. DRC ran on the command's sample of
+177 of the die's 884 windows. The RTL is frozen at commit `ea14844`, and
+the outline with it. Layout figures come from the layout of `c8c1374`.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock | 1.45 GHz | met: setup +12.4 ps at SS with extracted wires, 5% OCV and the SDC's uncertainty | sign-off run s06b (`7608b0a`); the flow's own repair reads +1.7 ps on `f67771e` |
-| register clock | 725 MHz | met (in the figure above) | sign-off run s06b |
-| hold | met at SS, TT and FF | met: +1.6 ps at the worst corner, both modes | sign-off run s06b; the flow reads +6.1 ps on `f67771e` |
-| insertion delay | 380 ps core, 450 ps register | core_clk 328.4 ps, reg_clk 317.6 ps at SS, both modes (less at TT and FF) | `make check-insertion`, flow's SPEF |
-| hold buffers | as few as the SRAM taps allow | 2,109 delay cells in the final layout (10,091 with the stock tree) | runs c02, t01 |
+| core clock | 1.45 GHz | met: setup +9.3 ps at SS with extracted wires, 5% OCV and the SDC's uncertainty | sign-off run s08b |
+| register clock | 725 MHz | met (in the figure above) | sign-off run s08b |
+| hold | met at SS, TT and FF | met: +2.2 ps at FF, +6.1 ps at TT, +10.7 ps at SS, both modes | sign-off run s08b |
+| insertion delay | 380 ps core, 450 ps register | core_clk 328.6 ps, reg_clk 323.8 ps at SS, both modes (less at TT and FF) | `make check-insertion` on sign-off's parasitics, s08b |
+| hold buffers | as few as the SRAM taps allow | 2,467 delay cells in the final layout (10,091 with the stock tree) | runs c02, t01, s08 |
 | primitives per 1,000 cycles | 950 | 982.5 | testbench `workload` run |
 | entries per lane per 1,000 cycles | 950 | 982.5 (1,964.9 at two lanes) | testbench `workload` run |
 | lane count | 2 to 5, nearest 80,000 cells | 2 | runs s02, specification section Size |
 | size | about 80,000 cells planned | 117,351 synthesized cells (planned size corrected to 117,000) | `make synth`, run s04 |
 | outline | 1.3:1, 58% starting utilization, fixed at RTL freeze | die 333.234 x 257.310 um, core 329.022 x 252.990 um (1.3005:1), 58.01% | `make check-floorplan` |
-| SLVT share | at most 28% of cells | 18.1% of 134,569 cells | `make check-vt` on the final DEF |
+| SLVT share | at most 28% of cells | 18.05% of 134,927 cells | `make check-vt` on the final DEF, s08b |
 | power straps | M7 25%, M5 and M6 15% of tracks | M5 8.81%, M6 9.13%, M7 12.96% | `make check-stack` on the GDS |
-| static IR drop | at most 3% per rail | 2.23% VDD, 2.12% VSS (3.40% and 3.54% before the head straps, s06b) | sign-off `--only ir`, run s07 |
+| static IR drop | at most 3% per rail | 2.23% VDD, 2.12% VSS | sign-off run s08b |
 | stack | no shape on M8, M9, V7, V8 | none, nor on V9 or Pad | `make check-stack` on the GDS |
-| routing | no overflow, no DRC | router: 0 violations; global route ends 33 gcell edges over its reserved capacity, none over the physical tracks | run s07, `make check-route` |
-| DRC, LVS | no class of error beyond a stock block's | LVS passes (s06b); DRC passes on the layout of r03 (s06a, 91,601 markers in 14 rules that stock blocks break too); not yet run on the current layout | sign-off runs |
+| routing | no overflow, no DRC | router: 0 violations; global route ends 33 gcell edges over its reserved capacity, none over the physical tracks | runs s07, s08, `make check-route` |
+| DRC, LVS | no class of error beyond a stock block's | both pass (92,140 markers in 14 rules that stock blocks break too, on 177 sampled windows) | sign-off run s08b |
 | scan | 32 balanced chains, one clock each | 31 chains of 868 or 869 flops on core_clk, one of 497 on reg_clk; every chain shifts on the routed netlist | `make check-scan` |
 | testbench | BENCH PASS | 11 of 11 runs pass | `signoff run --only design,bench` |
-| coverage | 90% lines and branches | 100% lines, 99.7% branches | `signoff run --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff run --only mutants` |
+| coverage | 90% lines and branches | 100% lines, 99.7% branches | sign-off run s08b |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off run s08b |
 | equivalence | proved | routed netlist proved equal to the RTL | `make equiv` |
 
 All SRAM figures rest on the macros' typical-only Liberty and abstract
@@ -69,10 +68,12 @@ need a reason from a report, a review or a failing test.
 
 ## Open items
 
-- A full `signoff run` on the frozen layout of commit `f67771e`, in one
-  run with nothing else on the machine (two full runs and CI together ran
-  out of memory), and its record in `runs/signoff.csv`. DRC has not yet
-  judged a layout with the current power grid and clock tree.
+- A full `signoff run` with the recorded figures, to see SIGNOFF PASS
+  (the run takes about two hours at `-j 2`, alone on the machine).
+- Hold at the fast corner rests on margins: the router's extraction reads
+  up to 10 ps more hold than sign-off's on paths into reg_clk and 7 ps
+  elsewhere, so the routed repair aims at 8 and 12 ps
+  (`flow/route_margins.tcl`, runs/s08).
 - The SRAM clock taps reach 0 to 62 ps ahead of the flops that write the
   macros, 22 ps on average, against the plan's 45 ps, because the nearby
   nets of the tree are not early enough. Hold repair covers the rest.
@@ -83,13 +84,26 @@ need a reason from a report, a review or a failing test.
 - The block is 47% over its planned size (117,351 cells against 80,000).
   A trial of setup and the walker saved 8,200 cells with every output
   unchanged in simulation, and is not in the frozen RTL (runs/s05).
-- Three mutants survive and still need tests that kill them: the
-  allocator's recall with `plenty` held low (`nqb_block_alloc.sv` line
-  76), which changes when idle tokens are recalled; the clear of the
-  dropped-entry sum at reset and frame start held off
-  (`nqb_frame_ctrl.sv` line 213); and the walker's group valid with
-  `w2_eof` held high (`nqb_mt_walk.sv` line 375), which lets empty groups
-  through.
+- Three mutants survive (27 of 30 are caught, against a bar of 26). A
+  search for a test that kills them found none that the specification
+  supports. It ran on a scratch copy of the testbench that is not kept.
+  - The allocator's recall with `plenty` held low (`nqb_block_alloc.sv`
+    line 76) leaves a bank one token instead of two. The bank-pipeline
+    model of the protocol notes allows every token to be recalled
+    whenever the bank did not ask in the cycle before. On 36 random and line-changing streams, with and
+    without AXI back-pressure, every accepted primitive and every write
+    (cycle and address) came out the same.
+  - The clear of the dropped-entry sum (`nqb_frame_ctrl.sv` line 213) is
+    redundant at the specified reset length. The banks' drop flags are
+    cleared by the same reset, so the sum reloads zero one cycle later,
+    and only a one-cycle core reset shows the mutant. The specification's
+    minimum is 16 cycles.
+  - The walker's group valid with `w2_eof` held high (`nqb_mt_walk.sv`
+    line 375) lets empty groups take crossbar cycles. The rate fell only
+    on streams that change lines every 5 to 10 primitives (from 1,000 to
+    937.5 primitives per 1,000 cycles with a new line every 10 and an
+    empty primitive after every two), which the throughput claim leaves
+    out. Within the claim it stayed above 950.
 
 ## Building and testing
 
