@@ -66,3 +66,9 @@ min = 950
 figure = "entries_per_lane_kcycle"
 value = "bench_entries_per_kcycle / bench_lanes"
 min = 950
+
+# OUTLINE
+# Fixed at the RTL freeze: die 333.234 x 257.310 um, 1.3:1, 58% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 85745
