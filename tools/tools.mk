@@ -41,3 +41,12 @@ OPENROAD_RUN = env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit
 
 # A script on a saved database, outside the flow's stages.
 LAYOUT_RUN = $(LAYPNR) -no_splash -threads $(NUM_CORES) -exit
+
+# MACHINE CHECK
+# The tools' own commands that are not on PATH, for CI's list of what the
+# machine lacks.
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
+
+.PHONY: tools-missing
+tools-missing:
+	@for tool in $(TOOL_COMMANDS); do command -v $$tool > /dev/null 2>&1 || printf '%s ' $$tool; done
