@@ -229,7 +229,12 @@ include scripts/route_checks.mk
 ci:
 	scripts/ci.sh
 
-# The README's picture: the placed layout, scaled down to a small palette image.
+# The README's picture: the floorplan of the final layout, with the cells
+# coloured by unit, the macros named and no routing.
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
 .PHONY: doc-picture
-doc-picture: picture
-	convert $(FLOW_DIR)/layout.png -resize 800x -colors 32 doc/layout.png
+doc-picture: final
+	$(PICTURE_PYTHON) scripts/floorplan_picture.py --def $(FLOW_DIR)/6_final.def --lef $(LAYOUT_LEFS) \
+	  --image doc/layout.png > $(FLOW_DIR)/floorplan_picture.log 2>&1 || { tail $(FLOW_DIR)/floorplan_picture.log; exit 1; }
+	@cat $(FLOW_DIR)/floorplan_picture.log
