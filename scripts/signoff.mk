@@ -119,3 +119,26 @@ check-floorplan-stages: platform
 	  $(call floorplan_check,$(FLOW_DIR)/$$stage.def,$$log) || failed=1; \
 	  grep -hE '^(PASS|FAIL|INFO|  )' $$log | sed "s/^\([A-Z]*\) /\1 $$stage /"; \
 	done; [ $$failed = 0 ]
+
+# HOLD CORRELATION
+# Hold at the fast corner on the final layout, once with the flow's own
+# parasitics and once with the sign-off run's, endpoint by endpoint and
+# grouped by launch and capture clock. The routed repair's margins in
+# flow/route_margins.tcl rest on this difference. The flow's table reaches
+# further, so that every endpoint of sign-off's table finds its partner.
+HOLD_CORRELATION_DIR = $(CHECKS_DIR)/hold_correlation
+
+# hold_table NAME, SPEF, slack bound (ps)
+hold_table = env LIB_FILES='$(CORNER_LIBS_fast)' NETLIST=$(FINAL_NETLIST) DESIGN_TOP=newquay_bin \
+	SPEF_FILE=$(2) SDC_FILE=constraints/func.sdc SLACK_MAX_PS=$(3) \
+	TABLE=$(HOLD_CORRELATION_DIR)/$(1).txt $(CHECK_STA) scripts/hold_by_pair.tcl \
+	> $(HOLD_CORRELATION_DIR)/$(1).log 2>&1 || { tail -5 $(HOLD_CORRELATION_DIR)/$(1).log; exit 1; }
+
+.PHONY: hold-correlation
+hold-correlation: platform
+	@mkdir -p $(HOLD_CORRELATION_DIR)
+	@test -f $(SIGNOFF_SPEF_fast) || { echo "FAIL sign-off parasitics $(SIGNOFF_SPEF_fast) are missing"; exit 1; }
+	@$(call hold_table,flow,$(FINAL_SPEF),60)
+	@$(call hold_table,signoff,$(SIGNOFF_SPEF_fast),30)
+	@awk -f scripts/hold_correlation.awk $(HOLD_CORRELATION_DIR)/flow.txt $(HOLD_CORRELATION_DIR)/signoff.txt \
+	  | tee $(HOLD_CORRELATION_DIR)/summary.txt
