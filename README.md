@@ -9,12 +9,16 @@ eight-bank tail cache and a 512-bit AXI4 write master. Software runs frames
 over an AXI4-Lite slave at half the core clock. The block is built on ASAP7
 with the metal stack cut to M7, at 1.45 GHz, with 26 SRAM macros.
 
-![Routed layout](doc/layout.png)
+![Floorplan of the final layout](doc/layout.png)
 
-The picture is the routed layout (`make doc-picture`, commit `f67771e`):
-the eight tail-cache banks in two rows with their merge slices and head
-macros in the channels, the front end to the west, the block queue and
-write master to the east, M6 (blue) and M7 (red) over the array.
+The picture is the floorplan of the final layout without its wiring
+(`make doc-picture`). The eight tail-cache banks stand in two rows, each
+with its low and high halves in one column (T0 low, T0 high). The head
+macros (H) and the merge slices sit in the channels between the banks of
+each pair, and the crossbar runs in the gap between the rows. The front
+end lies to the west, the block queue (Q) and the write master to the
+east. Registers are coloured by the unit in their names, and every other
+cell by the unit that most of its neighbours belong to.
 
 ## Status
 
