@@ -63,6 +63,7 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=recovery",
+      "+test=line_change",
       "+test=limits",
       "+test=park",
       "+test=overflow",

@@ -527,6 +527,34 @@ that leaves out the first and last 1,024 cycles of the stream and the
 end-of-frame sweep. The primitive rate must reach 950 a thousand cycles,
 and the entry rate 950 a thousand cycles for each lane.
 
+Primitives that cover no macro-tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A primitive that covers no macro-tile takes one cycle at the input and in
+setup. Setup drops it there when it is discarded or off the screen. When
+its box meets the screen but no macro-tile passes the first level, the
+walker spends one cycle on each window of the box and issues no group, so
+the primitive takes no lane, crossbar or bank cycle. A stream of such
+primitives flows at one a cycle. Mixed into a stream whose banks stall,
+they fill cycles that the banks would leave idle.
+
+The streams below use workload footprints for ``LANES`` whose origins stay
+in the banks of macro-tile (0,0) and step through the 64 lines of those
+banks in order. The empty primitive is a triangle beyond the top-left
+corner whose box meets macro-tile (0,0) and which no macro-tile passes.
+Rates are measured over a steady window as for the workload, with every
+primitive counted, and must reach the bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - bound (primitives a thousand cycles)
+     - measured, testbench run ``line_change``
+   * - new line every 10 footprints, an empty primitive after every two
+     - 990
+     - 1,000.0
+
 Frames
 ------
 

@@ -561,6 +561,99 @@ package nqb_tests_pkg;
                        prims_rate, entries_rate));
     endtask
 
+    // TEST: LINE-CHANGING STREAMS
+    // Macro-tiles that pass the first level, or -1 for a primitive that
+    // setup drops (discarded or off the screen)
+    function int first_level_count(input logic [255:0] item, input int unsigned width, input int unsigned height);
+      ref_setup_t setup;
+      int count = 0;
+
+      setup_primitive(item, width, height, setup);
+      if (setup.out_of_range || setup.zero_area || setup.mx_lo > setup.mx_hi || setup.my_lo > setup.my_hi)
+        return -1;
+      for (int my = setup.my_lo; my <= setup.my_hi; my++)
+        for (int mx = setup.mx_lo; mx <= setup.mx_hi; mx++) begin
+          bit passes = 1;
+          for (int e = 0; e < 3; e++)
+            if (!macro_tile_passes(setup.edges[e], origin_value(setup.edges[e], mx, my)))
+              passes = 0;
+          count += passes;
+        end
+      return count;
+    endfunction
+
+    // A triangle beyond the top-left corner. Its box meets macro-tile (0,0),
+    // which it misses, so it reaches the walker and covers no macro-tile.
+    function logic [255:0] empty_prim(input int id);
+      int jx = int'(random.below(40 * 256));
+      int jy = int'(random.below(40 * 256));
+      return make_prim(id, -200 * 256 - jx, 50 * 256, 50 * 256, -200 * 256 - jy, -200 * 256, -200 * 256);
+    endfunction
+
+    // Footprints keep the banks of origin (0,0) and move to the next of their
+    // 64 lines after every per_line of them. With empty_after set, an empty
+    // primitive follows every empty_after footprints.
+    function void add_line_stream(input frame f, input int count, input int per_line, input int empty_after);
+      int placed = 0;
+
+      for (int p = 0; p < count; p++) begin
+        int line = (placed / per_line) % 64;
+
+        if (empty_after > 0 && p % (empty_after + 1) == empty_after)
+          f.add(empty_prim(p));
+        else begin
+          f.add(footprint_prim(p, 4 * (line % 8), 2 * (line / 8)));
+          placed++;
+        end
+      end
+    endfunction
+
+    task line_stream(input string tag, input int count, input int per_line, input int empty_after,
+                     input real bound);
+      frame   f;
+      real    prims_rate;
+      real    entries_rate;
+      longint first;
+      longint last;
+
+      f = new_frame($sformatf("new line every %0d footprints", per_line));
+      if (empty_after > 0)
+        f.name = $sformatf("%s, an empty primitive after every %0d", f.name, empty_after);
+      add_line_stream(f, count, per_line, empty_after);
+      f.predict();
+      foreach (f.prims[p]) begin
+        int passing = first_level_count(f.prims[p], f.width, f.height);
+        bit is_empty = empty_after > 0 && p % (empty_after + 1) == empty_after;
+
+        if (is_empty && (passing != 0 || f.hit_count[p] != 0))
+          fail($sformatf("%s: empty primitive %0d passes %0d macro-tiles at the first level", f.name, p, passing));
+        if (!is_empty && f.hit_count[p] != lanes)
+          fail($sformatf("%s: primitive %0d touches %0d macro-tiles, not %0d", f.name, p, f.hit_count[p], lanes));
+      end
+
+      configure(f);
+      prim_mark = prim.accepted;
+      start_frame(f);
+      push_frame(f);
+      wait_done(f.name, 200000);
+      check_frame(f);
+
+      first = prim.accepted_cycles[prim_mark];
+      last = prim.accepted_cycles[prim_mark + f.prims.size()];
+      if (last - first - 2048 < 8192)
+        fail($sformatf("%s: stream lasted %0d cycles, too short for the window", f.name, last - first));
+      measure(f, first + 1024, last - 1024, 0, prims_rate, entries_rate);
+      $display("FIGURE %s_prims_per_kcycle %0.1f", tag, prims_rate);
+      $display("FIGURE %s_entries_per_kcycle %0.1f", tag, entries_rate);
+      if (prims_rate < bound)
+        fail($sformatf("%s: %0.1f primitives a kcycle, below %0.1f", f.name, prims_rate, bound));
+    endtask
+
+    task test_line_change();
+      open_run();
+      line_stream("line10_empty", 12288, 10, 2, 990.0);
+    endtask
+
     // The input buffer takes a few transfers outside a frame, then
     // prim_ready stays low until the next frame starts
     task expect_held(input string name, input longint first, input int offered);
@@ -1503,6 +1596,7 @@ package nqb_tests_pkg;
         "workload":   test_workload();
         "random":     test_random();
         "recovery":   test_recovery();
+        "line_change": test_line_change();
         "limits":     test_limits();
         "park":       test_park();
         "overflow":   test_overflow();
