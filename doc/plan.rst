@@ -297,9 +297,9 @@ Two things lower that rate, and the throughput claim leaves them out:
 * A bank that moves to another line must evict its merge register through
   the out register, which costs cycles when lines change often in the
   same banks. The workload keeps 32 primitives on each footprint, as
-  geometry does. A stream that moves to new lines of the same banks every
-  five primitives was measured at about 660 primitives a thousand cycles,
-  and every ten at about 790.
+  geometry does. Each move to another line of the same banks cost about
+  three cycles in the streams of section Line changes and empty
+  primitives.
 * The walker spends one cycle on each window of the clamped bounding box,
   so a primitive with a vertex far off the screen can take more than one
   cycle although its covered macro-tiles lie in one window.
@@ -527,8 +527,14 @@ that leaves out the first and last 1,024 cycles of the stream and the
 end-of-frame sweep. The primitive rate must reach 950 a thousand cycles,
 and the entry rate 950 a thousand cycles for each lane.
 
-Primitives that cover no macro-tile
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Line changes and empty primitives
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The streams below use workload footprints for ``LANES`` whose origins stay
+in the banks of macro-tile (0,0) and step through the 64 lines of those
+banks in order, moving on after a fixed number of footprints and starting
+again after the last line. Rates are measured over a steady window as for
+the workload, with every primitive counted, and must reach the bound.
 
 A primitive that covers no macro-tile takes one cycle at the input and in
 setup. Setup drops it there when it is discarded or off the screen. When
@@ -536,14 +542,9 @@ its box meets the screen but no macro-tile passes the first level, the
 walker spends one cycle on each window of the box and issues no group, so
 the primitive takes no lane, crossbar or bank cycle. A stream of such
 primitives flows at one a cycle. Mixed into a stream whose banks stall,
-they fill cycles that the banks would leave idle.
-
-The streams below use workload footprints for ``LANES`` whose origins stay
-in the banks of macro-tile (0,0) and step through the 64 lines of those
-banks in order. The empty primitive is a triangle beyond the top-left
-corner whose box meets macro-tile (0,0) and which no macro-tile passes.
-Rates are measured over a steady window as for the workload, with every
-primitive counted, and must reach the bound.
+they fill cycles that the banks would leave idle. The empty primitive of
+the last stream is a triangle beyond the top-left corner whose box meets
+macro-tile (0,0) and which no macro-tile passes.
 
 .. list-table::
    :header-rows: 1
@@ -551,6 +552,12 @@ primitive counted, and must reach the bound.
    * - stream
      - bound (primitives a thousand cycles)
      - measured, testbench run ``line_change``
+   * - new line every 5 footprints
+     - 620
+     - 625.0
+   * - new line every 10 footprints
+     - 760
+     - 769.2
    * - new line every 10 footprints, an empty primitive after every two
      - 990
      - 1,000.0

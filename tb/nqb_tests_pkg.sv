@@ -651,6 +651,8 @@ package nqb_tests_pkg;
 
     task test_line_change();
       open_run();
+      line_stream("line5", 10240, 5, 0, 620.0);
+      line_stream("line10", 10240, 10, 0, 760.0);
       line_stream("line10_empty", 12288, 10, 2, 990.0);
     endtask
 
