@@ -608,15 +608,9 @@ package nqb_tests_pkg;
       end
     endfunction
 
-    task line_stream(input string tag, input int count, input int per_line, input int empty_after,
-                     input real bound);
-      frame   f;
-      real    prims_rate;
-      real    entries_rate;
-      longint first;
-      longint last;
+    function frame line_frame(input int count, input int per_line, input int empty_after);
+      frame f = new_frame($sformatf("new line every %0d footprints", per_line));
 
-      f = new_frame($sformatf("new line every %0d footprints", per_line));
       if (empty_after > 0)
         f.name = $sformatf("%s, an empty primitive after every %0d", f.name, empty_after);
       add_line_stream(f, count, per_line, empty_after);
@@ -630,6 +624,14 @@ package nqb_tests_pkg;
         if (!is_empty && f.hit_count[p] != lanes)
           fail($sformatf("%s: primitive %0d touches %0d macro-tiles, not %0d", f.name, p, f.hit_count[p], lanes));
       end
+      return f;
+    endfunction
+
+    task line_rate(input string tag, input frame f, input real bound);
+      real    prims_rate;
+      real    entries_rate;
+      longint first;
+      longint last;
 
       configure(f);
       prim_mark = prim.accepted;
@@ -651,9 +653,14 @@ package nqb_tests_pkg;
 
     task test_line_change();
       open_run();
-      line_stream("line5", 10240, 5, 0, 620.0);
-      line_stream("line10", 10240, 10, 0, 760.0);
-      line_stream("line10_empty", 12288, 10, 2, 990.0);
+      line_rate("line5", line_frame(10240, 5, 0), 620.0);
+      line_rate("line10", line_frame(10240, 10, 0), 760.0);
+      line_rate("line10_empty", line_frame(12288, 10, 2), 990.0);
+
+      // Lists only, with the write master the slowest stage
+      memory.set_pressure(20, 25, 0, 12);
+      run_frame(line_frame(4096, 5, 2));
+      memory.set_pressure(100, 100, 0, 0);
     endtask
 
     // The input buffer takes a few transfers outside a frame, then
