@@ -84,26 +84,44 @@ need a reason from a report, a review or a failing test.
 - The block is 47% over its planned size (117,351 cells against 80,000).
   A trial of setup and the walker saved 8,200 cells with every output
   unchanged in simulation, and is not in the frozen RTL (runs/s05).
-- Three mutants survive (27 of 30 are caught, against a bar of 26). A
-  search for a test that kills them found none that the specification
-  supports. It ran on a scratch copy of the testbench that is not kept.
+- Three mutants survived sign-off run s08b (27 of 30 caught, against a
+  bar of 26). Each was then applied by hand to a scratch copy of the RTL
+  outside the repository, which is not kept, and run against the committed
+  testbench runs beside the unchanged RTL, with a scratch monitor of the
+  port handshakes for the comparison.
   - The allocator's recall with `plenty` held low (`nqb_block_alloc.sv`
-    line 76) leaves a bank one token instead of two. The bank-pipeline
-    model of the protocol notes allows every token to be recalled
-    whenever the bank did not ask in the cycle before. On 36 random and line-changing streams, with and
-    without AXI back-pressure, every accepted primitive and every write
-    (cycle and address) came out the same.
+    line 76) leaves a bank one token instead of two, so a new list that
+    starts in a bank in the cycle in which one of its blocks fills waits
+    one cycle. The bank-pipeline model of the protocol notes allows every
+    token to be recalled whenever the bank did not ask in the cycle
+    before. In run `line_change` the mutant accepted 126 primitives one
+    cycle later, 63 in each stream without empty primitives and all in
+    the first pass over the 64 lines, and handed out indices in another
+    order. Every list matched the model, every frame ended in the same
+    cycle, and the steady rates stayed at 625.0, 769.2 and 1,000.0
+    primitives a thousand cycles. In its frame under AXI back-pressure only
+    the order of indices changed. In the other eleven runs, the random
+    frames under back-pressure among them, every primitive handshake and
+    every write (cycle and address) came out the same. The specification
+    leaves the order of indices free and bounds no rate outside the steady
+    window, so no run fails.
   - The clear of the dropped-entry sum (`nqb_frame_ctrl.sv` line 213) is
     redundant at the specified reset length. The banks' drop flags are
     cleared by the same reset, so the sum reloads zero one cycle later,
-    and only a one-cycle core reset shows the mutant. The specification's
-    minimum is 16 cycles.
+    and at a frame start the core is idle and no bank drops. Run
+    `overflow` resets the core for the minimum of 16 cycles while entries
+    are being dropped, then reads `ENTRIES_DROPPED` as zero, and passes
+    on the mutant. A scratch copy of that run with the reset cut to two
+    cycles gave the same results on the mutant and the design, and only
+    a one-cycle reset showed the mutant (`ENTRIES_DROPPED` read 1). Both
+    lengths are below the specification's minimum and fail other checks
+    of the run on the design too, so neither is committed.
   - The walker's group valid with `w2_eof` held high (`nqb_mt_walk.sv`
-    line 375) lets empty groups take crossbar cycles. The rate fell only
-    on streams that change lines every 5 to 10 primitives (from 1,000 to
-    937.5 primitives per 1,000 cycles with a new line every 10 and an
-    empty primitive after every two), which the throughput claim leaves
-    out. Within the claim it stayed above 950.
+    line 375), which lets empty groups take crossbar cycles, is killed by
+    run `line_change`. Its stream with a new line every ten footprints and
+    an empty primitive after every two gave 937.4 primitives a thousand
+    cycles on the mutant and 1,000.0 on the design, against the
+    specification's bound of 990.
 
 ## Building and testing
 
