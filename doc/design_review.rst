@@ -215,3 +215,47 @@ Second review
      - ``overflow`` run: one macro-tile's list runs the region out while
        other banks hold no index; frame messages model,
        counterexample 4. Passing.
+
+Testbench findings
+------------------
+
+These cases came up while answering the survivors of the sign-off mutant
+check. The fix is in the specification or the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The walker sends no group for a primitive that no macro-tile passes
+       at the first level, but the specification gave no cost for such a
+       primitive and no run sent one while the banks stalled. A mutant
+       that holds ``w2_eof`` high in the walker's group valid, so that
+       empty groups take crossbar cycles, survived. On a stream with a new
+       line every ten footprints and an empty primitive after every two it
+       gives 937.4 primitives a thousand cycles against 1,000.0.
+     - throughput
+     - The specification gives the cost of a primitive that covers no
+       macro-tile (no lane, crossbar or bank cycle) and a bound of 990 on
+       that stream.
+     - ``line_change`` run (1,000.0). Passing. The mutant, applied by hand
+       to a scratch copy of the RTL, fails it.
+   * - V2
+     - The specification quoted about 660 and 790 primitives a thousand
+       cycles for streams that move to new lines every five and every ten
+       primitives, and the notes on the allocator-recall survivor rested on
+       36 streams, all from a testbench that was never committed, so none
+       of these figures could be repeated.
+     - verification
+     - The streams are committed in the ``line_change`` run, which prints
+       FIGURE lines, checks every list against the model, and fails below
+       the bounds of 620 and 760. The specification now gives its figures,
+       625.0 and 769.2, and a frame of that run checks a line-changing
+       stream under AXI back-pressure.
+     - ``line_change`` run, with the ``random`` and ``recovery`` runs for
+       other streams under back-pressure. Passing.
