@@ -121,7 +121,10 @@ need a reason from a report, a review or a failing test.
     run `line_change`. Its stream with a new line every ten footprints and
     an empty primitive after every two gave 937.4 primitives a thousand
     cycles on the mutant and 1,000.0 on the design, against the
-    specification's bound of 990.
+    specification's bound of 990. The sign-off mutant check (`signoff run
+    --only lock,design,bench,coverage,mutants`) on the bench with this run
+    catches it in `line_change` and catches 28 of 30 mutants, 20 of 20 in
+    control, with mutants 9 and 25 left.
 
 ## Building and testing
 
