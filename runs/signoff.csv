@@ -2,6 +2,12 @@ name,figure,value
 newquay_bin,bench_cycles,46578
 newquay_bin,bench_entries_per_kcycle,1964.9
 newquay_bin,bench_lanes,2
+newquay_bin,bench_line10_empty_entries_per_kcycle,1332.2
+newquay_bin,bench_line10_empty_prims_per_kcycle,1000
+newquay_bin,bench_line10_entries_per_kcycle,1538.5
+newquay_bin,bench_line10_prims_per_kcycle,769.2
+newquay_bin,bench_line5_entries_per_kcycle,1249.9
+newquay_bin,bench_line5_prims_per_kcycle,625
 newquay_bin,bench_prims_per_kcycle,982.5
 newquay_bin,bench_window_end_ns,30981.4
 newquay_bin,bench_window_start_ns,791
