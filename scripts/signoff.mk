@@ -70,6 +70,9 @@ SIGNOFF_LOG_DIR = $(CHECKS_DIR)/signoff
 # so it gets two cores.
 SIGNOFF_JOBS ?= 2
 
+# --release for the release bars, under which nothing may be open.
+SIGNOFF_FLAGS ?=
+
 # The insertion delay is measured on the parasitics that the sign-off run
 # extracts for each corner, the same that its own timing reads.
 SIGNOFF_SPEF_slow    = $(SIGNOFF_OUT)/parasitics/SS.spef
@@ -103,7 +106,7 @@ signoff-steps:
 
 signoff-run:
 	@mkdir -p $(CHECKS_DIR)
-	@signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_DIR)) \
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_DIR)) \
 	  > $(CHECKS_DIR)/signoff_run.log 2>&1; \
 	  status=$$?; cat $(CHECKS_DIR)/signoff_run.log; echo "exit $$status"; \
 	  [ $$status = 0 ] && grep -q '^SIGNOFF PASS' $(CHECKS_DIR)/signoff_run.log
