@@ -2,6 +2,7 @@ set insertion_limits {core_clk 380 reg_clk 450}
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set failures 0
+set midway {}
 
 # CLOCK-PATH SLEW LIMITS OF THE SDC
 # Any set_max_transition -clock_path that the mode's SDC runs, directly or
@@ -76,6 +77,12 @@ foreach {name limit} $insertion_limits {
       lappend latencies [expr {$arrival - $edge}]
     } else {
       incr missing
+      continue
+    }
+    set cell [$pin instance]
+    if {![get_property $cell is_memory]} {
+      set early [get_property $pin arrival_min_rise]
+      dict set midway $name [get_full_name $cell] [expr {($early + $arrival) / 2 - $edge}]
     }
   }
   set count [llength $latencies]
@@ -96,6 +103,56 @@ foreach {name limit} $insertion_limits {
   } else {
     puts "PASS insertion $detail"
   }
+}
+
+# SKEW AT PORT REGISTERS
+# The registers that capture from a data input or launch into an output, and their largest offset from
+# the mean arrival of their clock's registers. Arrivals are taken midway between early and late, and the
+# SRAMs are left out, since the port budgets count from that mean.
+set data_inputs {}
+foreach port [all_inputs] {
+  if {![sta::is_clock_src [sta::get_port_pin $port]]} {
+    lappend data_inputs $port
+  }
+}
+set port_registers {}
+if {[llength $data_inputs]} {
+  foreach path [find_timing_paths -path_delay max -from $data_inputs -group_path_count 1000000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![$pin is_top_level_port]} {
+      dict set port_registers [get_full_name [$pin instance]] 1
+    }
+  }
+}
+if {[llength [all_outputs]]} {
+  foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    if {![$pin is_top_level_port]} {
+      dict set port_registers [get_full_name [$pin instance]] 1
+    }
+  }
+}
+
+dict for {name arrivals} $midway {
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set worst -1
+  set count 0
+  dict for {register arrival} $arrivals {
+    if {![dict exists $port_registers $register]} {
+      continue
+    }
+    incr count
+    if {abs($arrival - $mean) > $worst} {
+      set worst [expr {abs($arrival - $mean)}]
+      set worst_register $register
+    }
+  }
+  if {$count == 0} {
+    puts [format "INFO port_skew %s %s %s: no register at a port, mean arrival %.1f ps over %d registers" \
+      $name $mode $corner $mean [dict size $arrivals]]
+    continue
+  }
+  puts [format "INFO port_skew %s %s %s %.1f ps at %s (%.1f ps), mean arrival %.1f ps over %d registers, %d at ports" \
+    $name $mode $corner $worst $worst_register [dict get $arrivals $worst_register] $mean [dict size $arrivals] $count]
 }
 
 # CLOCK-PATH SLEW

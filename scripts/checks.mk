@@ -58,7 +58,9 @@ CORNER_LIBS_typical = $(call corner_libs,TT)
 # One timer session for each mode and corner. ASAP7 has one set of
 # extraction rules, so every corner reads the same SPEF unless
 # INSERTION_SPEF_<corner> names its own; make signoff gives each corner the
-# parasitics that the sign-off run extracted for it.
+# parasitics that the sign-off run extracted for it. The same session prints
+# each clock's mean arrival and its skew at the port registers, which the
+# integration notes give to the top.
 INSERTION_MODES   = func shift
 INSERTION_CORNERS = slow fast typical
 INSERTION_RUNS = $(foreach mode,$(INSERTION_MODES),$(foreach corner,$(INSERTION_CORNERS),$(mode)-$(corner)))

@@ -4,3 +4,6 @@ create_clock -name reg_clk -period 1379.31 [get_ports reg_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
+set_input_delay -clock core_clk 100 [get_ports d]
+set_output_delay -clock core_clk 100 [get_ports q_core]
+set_output_delay -clock reg_clk 100 [get_ports q_reg]
