@@ -238,3 +238,10 @@ doc-picture: final
 	$(PICTURE_PYTHON) scripts/floorplan_picture.py --def $(FLOW_DIR)/6_final.def --lef $(LAYOUT_LEFS) \
 	  --image doc/layout.png > $(FLOW_DIR)/floorplan_picture.log 2>&1 || { tail $(FLOW_DIR)/floorplan_picture.log; exit 1; }
 	@cat $(FLOW_DIR)/floorplan_picture.log
+
+# The integration notes' pin table, from the final DEF of this layout or of
+# FLOW_DIR. Like signoff-steps, it starts no layout stage.
+.PHONY: pin-map
+pin-map:
+	@test -f $(FINAL_DEF) || { echo "pin-map: $(FINAL_DEF) is missing"; exit 1; }
+	@$(CHECK_PYTHON) scripts/pin_map.py --def $(FINAL_DEF) --out doc/pin_map.rst
