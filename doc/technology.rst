@@ -57,6 +57,33 @@ name, so levels 8 to 10 go unused, and M7 takes the same tables as a
 kit M7 wire with nothing above it. The LibreLane settings and the memory
 generator's inputs are not copied, because ORFS never reads them.
 
+Why the kit's rules still hold
+------------------------------
+
+The derivation only takes layers away and defines nothing new. Every
+layer that stays keeps the kit's width, spacing, pitch, direction, vias
+and GDS number, so the kit's rules for M1 to M7 and V0 to V6 hold as they
+are. The standard-cell LEFs use M1 to M3 and the SRAM abstracts M1 to M4,
+so no library view needs a removed layer.
+
+* The KLayout DRC deck is linked unchanged. Its rules are written layer
+  by layer. Those of V7, M8, V8 and M9 only see shapes on those layers,
+  which the stack check finds empty, and the rules that join M7 to a
+  removed layer (the enclosure of V7 by M7, for example) have no V7 to
+  measure. M7's own width and spacing rules and the V6 rules are the
+  kit's.
+* The RC tables of ``setRC.tcl`` keep the kit's values for M1 to M7 and
+  V1 to V6, which the flow uses before extraction. Sign-off extracts the
+  final layout itself with the kit's extraction rules and sets V1 to V6
+  to the same resistances.
+* The router's layers end at M7 in the technology LEF and in the tracks
+  of ``make_tracks.tcl``. ``MAX_ROUTING_LAYER`` is M7 in the derived
+  ``config.mk`` and in the flow's settings, and the kit's global-route
+  script and the flow's own both take their layer range from it.
+* ASAP7 has no LVS deck. Sign-off traces the GDS's metal and vias to the
+  cells' pins, which needs only the layer map of the derived
+  ``asap7.lyt``.
+
 Checks in the script
 --------------------
 
