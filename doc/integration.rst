@@ -68,6 +68,21 @@ Software sequence
 The next frame's parameters can be written while a frame runs. They take
 effect at the next ``START``.
 
+Pins
+----
+
+The die is 333.234 x 257.310 um. Signal pins are 0.024 x 0.084 um on M5
+(south and north) and 0.084 x 0.024 um on M4 (west and east). Positions
+are pin centres in um from the die's lower-left corner, along the edge: y
+on the west and east edges, x on the south and north edges. The ports that
+nothing inside reads (reserved primitive bits, the AXI4-Lite strobes and
+byte offsets) have rows of their own, so that the other rows give the
+ranges of the pins in use. The supply pins are the M7 straps over the
+whole core. The table is generated from the final DEF by ``make pin-map``
+(``scripts/pin_map.py``), and ``FLOW_DIR`` names another layout.
+
+.. include:: pin_map.rst
+
 Scan
 ----
 
