@@ -6,8 +6,13 @@ The GPU places two copies, one behind each geometry front end. These
 notes list what the chip must provide and what it receives. Ports,
 registers and port budgets are in the interface specification.
 
-Clocks and resets
------------------
+Every figure below comes from the final layout as sign-off run s09 built
+it from a clean checkout. That layout is identical to the one of commit
+``c8c1374``: its DEF, database, netlist and SPEF are the same files, and
+its GDS differs only in the dates of its library and cell records.
+
+Clocks
+------
 
 * ``core_clk`` (1.45 GHz) and ``reg_clk`` (725 MHz) come from the GPU's
   clock controller, which divides ``reg_clk`` from ``core_clk``. Both must
@@ -15,14 +20,141 @@ Clocks and resets
   between them are timed in one core period with no synchronizer.
 * The block's trees are built to at most 380 ps of insertion on
   ``core_clk`` and 450 ps on ``reg_clk``, to match the neighbours'
-  balanced trees. The measured figures are in the README.
-* ``core_rst_n`` and ``reg_rst_n`` are synchronous and active low, each
-  timed on its own clock. ``core_rst_n`` must be held for at least 16
-  ``core_clk`` cycles and ``reg_rst_n`` for at least 8 ``reg_clk``
-  cycles, with both clocks running.
-* ``core_rst_n`` is also ARESETn of the AXI4 write interface, so the
-  interconnect must be reset with it. ``reg_rst_n`` is ARESETn of the
-  AXI4-Lite interface.
+  balanced trees.
+
+The top balances its own registers against the mean arrival below. It is
+the average, over the block's registers, of the arrival midway between
+early and late from the clock pin, and the port budgets of the interface
+specification count from it. The SRAMs and the clock gates are left out
+of the mean. The late range covers every register and SRAM clock pin with
+the SDC's 5% late derate, and its upper end is the figure held to the
+limits above. The skew at the port registers is the largest distance from
+the mean of a register that captures from an input or launches to an
+output. In ``shift`` every scan flop counts as a port register, because
+``scan_en`` reaches it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - corner
+     - mean arrival (ps)
+     - late range (ps)
+     - skew at port registers (ps)
+     - port registers
+   * - ``core_clk``
+     - ``func``
+     - slow
+     - 275.7
+     - 234.1 to 328.6
+     - 13.2
+     - 974
+   * - ``core_clk``
+     - ``func``
+     - typical
+     - 215.9
+     - 182.9 to 255.5
+     - 11.9
+     - 974
+   * - ``core_clk``
+     - ``func``
+     - fast
+     - 184.5
+     - 155.4 to 217.3
+     - 12.6
+     - 974
+   * - ``reg_clk``
+     - ``func``
+     - slow
+     - 302.6
+     - 316.5 to 323.8
+     - 4.2
+     - 99
+   * - ``reg_clk``
+     - ``func``
+     - typical
+     - 235.7
+     - 245.1 to 252.5
+     - 4.6
+     - 99
+   * - ``reg_clk``
+     - ``func``
+     - fast
+     - 200.3
+     - 207.0 to 214.8
+     - 4.9
+     - 99
+   * - ``core_clk``
+     - ``shift``
+     - slow
+     - 275.7
+     - 234.1 to 328.6
+     - 30.0
+     - 26,927
+   * - ``core_clk``
+     - ``shift``
+     - typical
+     - 215.9
+     - 182.9 to 255.5
+     - 22.4
+     - 26,927
+   * - ``core_clk``
+     - ``shift``
+     - fast
+     - 184.5
+     - 155.4 to 217.3
+     - 18.4
+     - 26,927
+   * - ``reg_clk``
+     - ``shift``
+     - slow
+     - 302.6
+     - 316.5 to 323.8
+     - 4.2
+     - 497
+   * - ``reg_clk``
+     - ``shift``
+     - typical
+     - 235.7
+     - 245.1 to 252.5
+     - 4.6
+     - 497
+   * - ``reg_clk``
+     - ``shift``
+     - fast
+     - 200.3
+     - 207.0 to 214.8
+     - 4.9
+     - 497
+
+The figures come from ``make check-insertion`` on sign-off's parasitics
+of run s09, one timer session for each mode and corner (logs
+``build/checks/insertion_MODE-CORNER.log``). Sign-off's own clock check
+gives the same mean arrivals and port skews, against a limit of 5% of the
+period.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are synchronous and active low, and each
+is timed on its own clock, with input budgets of 345 ps and 690 ps from
+the mean arrival. The chip must drive each from a register on that clock,
+because the block's first reset stage is a plain flop without a
+synchronizer. The sequence is:
+
+#. Start both clocks, and keep them running through the reset.
+#. Assert ``core_rst_n`` for at least 16 ``core_clk`` cycles and
+   ``reg_rst_n`` for at least 8 ``reg_clk`` cycles. Either can be
+   asserted alone, or both together.
+#. Release them. The logic behind each leaves reset on the third rising
+   edge of its clock after the port is first sampled high. Until then the
+   ready and valid outputs behind it are low, so no transfer is accepted.
+
+``core_rst_n`` is also ARESETn of the AXI4 write interface, so the
+interconnect must be reset with it. ``reg_rst_n`` is ARESETn of the
+AXI4-Lite interface. What each reset alone does is given in the interface
+specification.
 
 Tied fields
 -----------
@@ -47,6 +179,8 @@ the fixed fields. The integration ties them:
      - 1
    * - ``AWID``, ``BID``
      - one fixed ID; responses must return in order
+   * - ``AWPROT``, ``AWCACHE``, ``AWLOCK``, ``AWQOS`` (AXI4)
+     - as the system requires; the block has no ports for them
    * - ``AWPROT``, ``ARPROT`` (AXI4-Lite)
      - as the system requires; the block does not read them
 
@@ -83,13 +217,97 @@ whole core. The table is generated from the final DEF by ``make pin-map``
 
 .. include:: pin_map.rst
 
+Hold at the fast corner
+-----------------------
+
+Sign-off times each mode and corner in a timer session of its own, on the
+routed database with the parasitics that it extracts itself. The mode's
+SDC sets the on-chip variation: 5% early and late derates on cells and
+nets and 10% on the SRAMs, which have a typical view only. Sign-off runs
+the timer in on-chip-variation analysis with propagated clocks, and the
+common part of the launch and capture clock paths is credited back.
+``make hold-correlation`` reads the same SDC, the final netlist and
+sign-off's fast-corner SPEF in the timer's default analysis, which is the
+same, and groups the endpoints by launch and capture clock. It leaves out
+the paths from ports and reads the kit's sequential Liberty, where
+sign-off drops the condition on the clock gates' clock arcs. Its worst
+``core_clk`` > ``core_clk`` endpoint reads 2.228 ps, which is sign-off's
+worst hold at FF (0.002228 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - launch > capture
+     - worst hold (ps)
+     - endpoint
+     - endpoints within 30 ps
+     - worst hold with the views' SPEF (ps)
+   * - ``core_clk`` > ``core_clk``
+     - 2.2
+     - ``u_bank_gen[2].u_bank.g_half[1].u_tail.u_ram/wd_in[215]``
+     - 31,818
+     - 8.1
+   * - ``core_clk`` > ``reg_clk``
+     - 5.1
+     - ``u_regs.core[54]$_DFF_P_/D``
+     - 118
+     - 12.3
+   * - ``reg_clk`` > ``core_clk``
+     - 16.0
+     - ``u_frame.list_base[27]$_DFFE_PP_/D``
+     - 26
+     - 11.7
+   * - ``reg_clk`` > ``reg_clk``
+     - 8.2
+     - ``u_regs.params[119]$_DFFE_PP_/SI``
+     - 491
+     - 9.1
+
+The figures come from ``make hold-correlation`` on the netlist and the
+sign-off parasitics of run s09 (``build/checks/hold_correlation``). The
+last column reads the flow's own SPEF, which the hand-off views carry
+(see Physical views below).
+
+At the ports, sign-off's fast corner in ``func`` reads the hold below
+(``timing/func/FF`` of run s09), with every minimum delay at zero from
+the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - inputs (ps)
+     - outputs (ps)
+   * - ``prim_*``
+     - 8.0
+     - 75.9
+   * - ``m_axi_*``
+     - 10.5
+     - 54.3
+   * - ``s_axil_*``, ``irq``
+     - 7.5
+     - 43.7
+   * - ``core_rst_n``, ``reg_rst_n``
+     - 11.3
+     -
+   * - ``scan_in``, ``scan_out``
+     - 8.8
+     - 37.4
+
+Flat timing of the chip, with the block's netlist and parasitics inside
+the top's, can read hold inside a block a few picoseconds worse than the
+block alone. The block keeps 2.2 ps on ``core_clk`` > ``core_clk``, which
+is less than that, so the chip's flat run must time hold inside the block
+too, and a miss of a few picoseconds there needs a hold fix in the block.
+
 Scan
 ----
 
 Thirty-two chains run between ``scan_in`` and ``scan_out`` on the north
 edge. Each chain holds flops of one clock only. ``scan_en`` must be held
 at 0 in functional mode. In shift mode both clock ports carry the test
-clock, at most 100 MHz.
+clock, at most 100 MHz. Capture runs on the functional clocks with
+``scan_en`` at 0, and is timed by the ``func`` mode.
 
 The chains are shared between the clocks in proportion to their flops.
 They are stitched by location on the global placement, and their ports
