@@ -345,8 +345,59 @@ ungated flops, so their ports are timed on the clock port itself.
 Physical views
 --------------
 
-The hand-off views are the routed GDS, the netlist, the abstract LEF
-with M7 as its top layer and supply pins on M7, the Liberty views of the
-slow, typical and fast corners, the SPEF and the SDC of each mode. They
-are built under ``build/views`` by ``make views`` from the routed layout. The block uses no layer
-above M7, as the derivative without M8 and M9 requires.
+``make views`` writes the hand-off views into ``build/views`` from the
+final layout, and ``make check-views`` reads them back. The block uses no
+layer above M7, as the derivative without M8 and M9 requires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - GDS
+     - ``newquay_bin.gds``
+     - the final GDS on the derived M7 stack, with no shape on V7, M8,
+       V8, M9, V9 or Pad. The straps take 8.81% of the M5 tracks, 9.13% of
+       M6 and 12.96% of M7 (``make check-stack``).
+   * - netlist
+     - ``newquay_bin.v``
+     - the final netlist without taps and filler cells
+   * - abstract
+     - ``newquay_bin.lef``
+     - M7 on top, signal pins on M4 and M5, ``VDD`` and ``VSS`` on M7,
+       and M1 to M7 and the threshold implants blocked over the whole die
+   * - timing
+     - ``newquay_bin_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``func``, one timer session a corner, from the SDC without its
+       ``set_driving_cell``, since the top adds its own drivers
+   * - parasitics
+     - ``newquay_bin.spef``
+     - the flow's extraction of the final layout; ASAP7 has one set of
+       extraction rules for every corner
+   * - constraints
+     - ``newquay_bin_func.sdc``, ``newquay_bin_shift.sdc``
+     - each mode's SDC as the timer reads it on the final layout at the
+       slow corner, with the port delays' reference registers named
+
+The views have these limits:
+
+* The SPEF and the timing views rest on the flow's extraction, not on
+  sign-off's. At the fast corner the flow's extraction reads hold up to
+  9.4 ps better on an endpoint than sign-off's, and its worst
+  ``core_clk`` > ``core_clk`` hold is 8.1 ps against sign-off's 2.2 ps.
+  A top that times the block with them sees more hold margin than
+  sign-off did. Sign-off's own SPEF, the same for all three corners, is
+  ``build/signoff/parasitics/FF.spef`` of the sign-off run.
+* The abstract blocks the routing layers up to M7 but none of the cut
+  layers V1 to V6.
+* The reference register of each port delay in the SDC views is the one
+  nearest the mean arrival at the slow corner. At the typical and fast
+  corners the budgets then count from that register, which is near the
+  mean there but not exactly on it.
+* ``make equiv`` proves the netlist of the final database equal to the
+  RTL with ``scan_en`` held at 0 and the scan outputs left out. The view
+  holds the same cell instances, which the flow writes from that
+  database. The proof is not a step of ``make signoff``, and we ran it on
+  the layout of run s09 by itself (EQUIVALENT). Sign-off proves the final
+  netlist equal to the synthesized one under the same condition.
