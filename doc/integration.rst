@@ -6,10 +6,14 @@ The GPU places two copies, one behind each geometry front end. These
 notes list what the chip must provide and what it receives. Ports,
 registers and port budgets are in the interface specification.
 
-Every figure below comes from the final layout as sign-off run s09 built
-it from a clean checkout. That layout is identical to the one of commit
-``c8c1374``: its DEF, database, netlist and SPEF are the same files, and
-its GDS differs only in the dates of its library and cell records.
+The figures below are those of the final layout that run s09 built from a
+clean checkout. That layout is identical to the one of commit ``c8c1374``:
+its DEF, database, netlist and SPEF are the same files, and its GDS
+differs only in the dates of its library and cell records. Run s09's
+sign-off was stopped after its parasitics, its timing sessions of ``func``
+and eight of its checks, which all passed. Power, static drop, the clock
+check and timing in ``shift`` therefore come from run s08b, the last full
+sign-off, on the same layout.
 
 Clocks
 ------
@@ -130,9 +134,9 @@ output. In ``shift`` every scan flop counts as a port register, because
 
 The figures come from ``make check-insertion`` on sign-off's parasitics
 of run s09, one timer session for each mode and corner (logs
-``build/checks/insertion_MODE-CORNER.log``). Sign-off's own clock check
-gives the same mean arrivals and port skews, against a limit of 5% of the
-period.
+``build/checks/insertion_MODE-CORNER.log``). Sign-off's clock check in
+run s08b gives the same mean arrivals and port skews, against a limit of
+5% of the period.
 
 Resets
 ------
@@ -231,8 +235,8 @@ sign-off's fast-corner SPEF in the timer's default analysis, which is the
 same, and groups the endpoints by launch and capture clock. It leaves out
 the paths from ports and reads the kit's sequential Liberty, where
 sign-off drops the condition on the clock gates' clock arcs. Its worst
-``core_clk`` > ``core_clk`` endpoint reads 2.228 ps, which is sign-off's
-worst hold at FF (0.002228 ns).
+``core_clk`` > ``core_clk`` endpoint reads 2.228 ps, which is the worst
+hold of sign-off's ``func`` session at FF in run s09 (0.002228 ns).
 
 .. list-table::
    :header-rows: 1
@@ -299,6 +303,66 @@ the top's, can read hold inside a block a few picoseconds worse than the
 block alone. The block keeps 2.2 ps on ``core_clk`` > ``core_clk``, which
 is less than that, so the chip's flat run must time hold inside the block
 too, and a miss of a few picoseconds there needs a hold fix in the block.
+
+Power and static drop
+---------------------
+
+Sign-off's power check in run s08b takes the activity of the testbench's
+workload (32.3 us at the signed-off periods) on the final netlist with its
+parasitics, in ``func`` at the typical corner (0.7 V, 25 C). The
+simulation has no cell delays, so glitch power is left out. The SRAMs are
+the kit's generic macros, with a typical view only. For each of them,
+sign-off adds the specification's estimate at full rate (4 mW for each
+64x256 and 0.8 mW for each 64x28) to the power that the macro's own
+Liberty view gives, which is 4.03 mW for every macro of either size. Both
+parts are counted, so the SRAM share is an overestimate, and every figure
+here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+   * - whole block
+     - 259.6
+   * - clock network
+     - 13.5
+   * - registers
+     - 35.8
+   * - other logic
+     - 27.2
+   * - SRAMs, specification's estimate (18 x 4.0 + 8 x 0.8)
+     - 78.4
+   * - SRAMs, their Liberty views (26 x 4.03)
+     - 104.7
+
+Leakage is 3.7 mW of the total, 3.4 mW of it in the SRAMs' views.
+Without the SRAMs' Liberty part the block would take 154.8 mW.
+
+The static drop is taken at the same corner with that power, with ideal
+supplies on the block's own M7 pins: the 30 ``VDD`` and 31 ``VSS``
+straps, each held at the supply over its whole length. The drop counts
+the SRAMs' power twice as well, so it is an overestimate. The
+specification's 3% for each rail is shared between the levels of the
+chip, because their drops add. The chip's grid may therefore drop what
+is left of the 3% up to the block's straps, at this power, and it must
+feed every strap over its length, as the figure assumes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's drop
+     - worst at
+     - left for the chip
+   * - ``VDD``
+     - 2.23% (15.6 mV)
+     - ``u_bank_gen[5].u_bank.g_half[1].u_tail.u_ram``
+     - 0.77% (5.4 mV)
+   * - ``VSS``
+     - 2.12% (14.8 mV)
+     - ``u_bank_gen[6].u_bank.g_half[1].u_tail.u_ram``
+     - 0.88% (6.2 mV)
 
 Scan
 ----
