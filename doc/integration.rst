@@ -406,6 +406,38 @@ applied to ``scan_in`` before shift clock k is seen at ``scan_out`` before
 shift clock k + L, where L is the chain's length. Chains start and end on
 ungated flops, so their ports are timed on the clock port itself.
 
+In ``shift`` the tester's scan data and enable have 3 ns of the 10 ns
+period on each side for the chip's pads and test wiring. Sign-off reads
+these slacks in ``shift`` in run s08b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - corner
+     - worst slack
+     - path
+   * - setup
+     - slow
+     - 5.58 ns
+     - ``scan_en`` to a clock gate's test enable
+   * - setup at ``scan_out``
+     - slow
+     - 6.84 ns
+     - last flop of chain 15 to ``scan_out[15]``
+   * - hold
+     - fast
+     - 2.2 ps
+     - a flop to an SRAM's data input, as in ``func``
+   * - hold at ``scan_in``
+     - fast
+     - 8.8 ps
+     - ``scan_in[11]`` to the first flop of chain 11
+   * - hold at ``scan_out``
+     - fast
+     - 37.4 ps
+     - last flop of chain 13 to ``scan_out[13]``
+
 Physical views
 --------------
 
