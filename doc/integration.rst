@@ -6,8 +6,17 @@ The GPU places two copies, one behind each geometry front end. These
 notes list what the chip must provide and what it receives. Ports,
 registers and port budgets are in the interface specification.
 
-Clocks and resets
------------------
+The figures below are those of the final layout that run s09 built from a
+clean checkout. That layout is identical to the one of commit ``c8c1374``:
+its DEF, database, netlist and SPEF are the same files, and its GDS
+differs only in the dates of its library and cell records. Run s09's
+sign-off was stopped after its parasitics, its timing sessions of ``func``
+and eight of its checks, which all passed. Power, static drop, the clock
+check and timing in ``shift`` therefore come from run s08b, the last full
+sign-off, on the same layout.
+
+Clocks
+------
 
 * ``core_clk`` (1.45 GHz) and ``reg_clk`` (725 MHz) come from the GPU's
   clock controller, which divides ``reg_clk`` from ``core_clk``. Both must
@@ -15,14 +24,141 @@ Clocks and resets
   between them are timed in one core period with no synchronizer.
 * The block's trees are built to at most 380 ps of insertion on
   ``core_clk`` and 450 ps on ``reg_clk``, to match the neighbours'
-  balanced trees. The measured figures are in the README.
-* ``core_rst_n`` and ``reg_rst_n`` are synchronous and active low, each
-  timed on its own clock. ``core_rst_n`` must be held for at least 16
-  ``core_clk`` cycles and ``reg_rst_n`` for at least 8 ``reg_clk``
-  cycles, with both clocks running.
-* ``core_rst_n`` is also ARESETn of the AXI4 write interface, so the
-  interconnect must be reset with it. ``reg_rst_n`` is ARESETn of the
-  AXI4-Lite interface.
+  balanced trees.
+
+The top balances its own registers against the mean arrival below. It is
+the average, over the block's registers, of the arrival midway between
+early and late from the clock pin, and the port budgets of the interface
+specification count from it. The SRAMs and the clock gates are left out
+of the mean. The late range covers every register and SRAM clock pin with
+the SDC's 5% late derate, and its upper end is the figure held to the
+limits above. The skew at the port registers is the largest distance from
+the mean of a register that captures from an input or launches to an
+output. In ``shift`` every scan flop counts as a port register, because
+``scan_en`` reaches it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - corner
+     - mean arrival (ps)
+     - late range (ps)
+     - skew at port registers (ps)
+     - port registers
+   * - ``core_clk``
+     - ``func``
+     - slow
+     - 275.7
+     - 234.1 to 328.6
+     - 13.2
+     - 974
+   * - ``core_clk``
+     - ``func``
+     - typical
+     - 215.9
+     - 182.9 to 255.5
+     - 11.9
+     - 974
+   * - ``core_clk``
+     - ``func``
+     - fast
+     - 184.5
+     - 155.4 to 217.3
+     - 12.6
+     - 974
+   * - ``reg_clk``
+     - ``func``
+     - slow
+     - 302.6
+     - 316.5 to 323.8
+     - 4.2
+     - 99
+   * - ``reg_clk``
+     - ``func``
+     - typical
+     - 235.7
+     - 245.1 to 252.5
+     - 4.6
+     - 99
+   * - ``reg_clk``
+     - ``func``
+     - fast
+     - 200.3
+     - 207.0 to 214.8
+     - 4.9
+     - 99
+   * - ``core_clk``
+     - ``shift``
+     - slow
+     - 275.7
+     - 234.1 to 328.6
+     - 30.0
+     - 26,927
+   * - ``core_clk``
+     - ``shift``
+     - typical
+     - 215.9
+     - 182.9 to 255.5
+     - 22.4
+     - 26,927
+   * - ``core_clk``
+     - ``shift``
+     - fast
+     - 184.5
+     - 155.4 to 217.3
+     - 18.4
+     - 26,927
+   * - ``reg_clk``
+     - ``shift``
+     - slow
+     - 302.6
+     - 316.5 to 323.8
+     - 4.2
+     - 497
+   * - ``reg_clk``
+     - ``shift``
+     - typical
+     - 235.7
+     - 245.1 to 252.5
+     - 4.6
+     - 497
+   * - ``reg_clk``
+     - ``shift``
+     - fast
+     - 200.3
+     - 207.0 to 214.8
+     - 4.9
+     - 497
+
+The figures come from ``make check-insertion`` on sign-off's parasitics
+of run s09, one timer session for each mode and corner (logs
+``build/checks/insertion_MODE-CORNER.log``). Sign-off's clock check in
+run s08b gives the same mean arrivals and port skews, against a limit of
+5% of the period.
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are synchronous and active low, and each
+is timed on its own clock, with input budgets of 345 ps and 690 ps from
+the mean arrival. The chip must drive each from a register on that clock,
+because the block's first reset stage is a plain flop without a
+synchronizer. The sequence is:
+
+#. Start both clocks, and keep them running through the reset.
+#. Assert ``core_rst_n`` for at least 16 ``core_clk`` cycles and
+   ``reg_rst_n`` for at least 8 ``reg_clk`` cycles. Either can be
+   asserted alone, or both together.
+#. Release them. The logic behind each leaves reset on the third rising
+   edge of its clock after the port is first sampled high. Until then the
+   ready and valid outputs behind it are low, so no transfer is accepted.
+
+``core_rst_n`` is also ARESETn of the AXI4 write interface, so the
+interconnect must be reset with it. ``reg_rst_n`` is ARESETn of the
+AXI4-Lite interface. What each reset alone does is given in the interface
+specification.
 
 Tied fields
 -----------
@@ -47,6 +183,8 @@ the fixed fields. The integration ties them:
      - 1
    * - ``AWID``, ``BID``
      - one fixed ID; responses must return in order
+   * - ``AWPROT``, ``AWCACHE``, ``AWLOCK``, ``AWQOS`` (AXI4)
+     - as the system requires; the block has no ports for them
    * - ``AWPROT``, ``ARPROT`` (AXI4-Lite)
      - as the system requires; the block does not read them
 
@@ -68,13 +206,172 @@ Software sequence
 The next frame's parameters can be written while a frame runs. They take
 effect at the next ``START``.
 
+Pins
+----
+
+The die is 333.234 x 257.310 um. Signal pins are 0.024 x 0.084 um on M5
+(south and north) and 0.084 x 0.024 um on M4 (west and east). Positions
+are pin centres in um from the die's lower-left corner, along the edge: y
+on the west and east edges, x on the south and north edges. The ports that
+nothing inside reads (reserved primitive bits, the AXI4-Lite strobes and
+byte offsets) have rows of their own, so that the other rows give the
+ranges of the pins in use. The supply pins are the M7 straps over the
+whole core. The table is generated from the final DEF by ``make pin-map``
+(``scripts/pin_map.py``), and ``FLOW_DIR`` names another layout.
+
+.. include:: pin_map.rst
+
+Hold at the fast corner
+-----------------------
+
+Sign-off times each mode and corner in a timer session of its own, on the
+routed database with the parasitics that it extracts itself. The mode's
+SDC sets the on-chip variation: 5% early and late derates on cells and
+nets and 10% on the SRAMs, which have a typical view only. Sign-off runs
+the timer in on-chip-variation analysis with propagated clocks, and the
+common part of the launch and capture clock paths is credited back.
+``make hold-correlation`` reads the same SDC, the final netlist and
+sign-off's fast-corner SPEF in the timer's default analysis, which is the
+same, and groups the endpoints by launch and capture clock. It leaves out
+the paths from ports and reads the kit's sequential Liberty, where
+sign-off drops the condition on the clock gates' clock arcs. Its worst
+``core_clk`` > ``core_clk`` endpoint reads 2.228 ps, which is the worst
+hold of sign-off's ``func`` session at FF in run s09 (0.002228 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - launch > capture
+     - worst hold (ps)
+     - endpoint
+     - endpoints within 30 ps
+     - worst hold with the views' SPEF (ps)
+   * - ``core_clk`` > ``core_clk``
+     - 2.2
+     - ``u_bank_gen[2].u_bank.g_half[1].u_tail.u_ram/wd_in[215]``
+     - 31,818
+     - 8.1
+   * - ``core_clk`` > ``reg_clk``
+     - 5.1
+     - ``u_regs.core[54]$_DFF_P_/D``
+     - 118
+     - 12.3
+   * - ``reg_clk`` > ``core_clk``
+     - 16.0
+     - ``u_frame.list_base[27]$_DFFE_PP_/D``
+     - 26
+     - 11.7
+   * - ``reg_clk`` > ``reg_clk``
+     - 8.2
+     - ``u_regs.params[119]$_DFFE_PP_/SI``
+     - 491
+     - 9.1
+
+The figures come from ``make hold-correlation`` on the netlist and the
+sign-off parasitics of run s09 (``build/checks/hold_correlation``). The
+last column reads the flow's own SPEF, which the hand-off views carry
+(see Physical views below).
+
+At the ports, sign-off's fast corner in ``func`` reads the hold below
+(``timing/func/FF`` of run s09), with every minimum delay at zero from
+the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - inputs (ps)
+     - outputs (ps)
+   * - ``prim_*``
+     - 8.0
+     - 75.9
+   * - ``m_axi_*``
+     - 10.5
+     - 54.3
+   * - ``s_axil_*``, ``irq``
+     - 7.5
+     - 43.7
+   * - ``core_rst_n``, ``reg_rst_n``
+     - 11.3
+     -
+   * - ``scan_in``, ``scan_out``
+     - 8.8
+     - 37.4
+
+Flat timing of the chip, with the block's netlist and parasitics inside
+the top's, can read hold inside a block a few picoseconds worse than the
+block alone. The block keeps 2.2 ps on ``core_clk`` > ``core_clk``, which
+is less than that, so the chip's flat run must time hold inside the block
+too, and a miss of a few picoseconds there needs a hold fix in the block.
+
+Power and static drop
+---------------------
+
+Sign-off's power check in run s08b takes the activity of the testbench's
+workload (32.3 us at the signed-off periods) on the final netlist with its
+parasitics, in ``func`` at the typical corner (0.7 V, 25 C). The
+simulation has no cell delays, so glitch power is left out. The SRAMs are
+the kit's generic macros, with a typical view only. For each of them,
+sign-off adds the specification's estimate at full rate (4 mW for each
+64x256 and 0.8 mW for each 64x28) to the power that the macro's own
+Liberty view gives, which is 4.03 mW for every macro of either size. Both
+parts are counted, so the SRAM share is an overestimate, and every figure
+here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+   * - whole block
+     - 259.6
+   * - clock network
+     - 13.5
+   * - registers
+     - 35.8
+   * - other logic
+     - 27.2
+   * - SRAMs, specification's estimate (18 x 4.0 + 8 x 0.8)
+     - 78.4
+   * - SRAMs, their Liberty views (26 x 4.03)
+     - 104.7
+
+Leakage is 3.7 mW of the total, 3.4 mW of it in the SRAMs' views.
+Without the SRAMs' Liberty part the block would take 154.8 mW.
+
+The static drop is taken at the same corner with that power, with ideal
+supplies on the block's own M7 pins: the 30 ``VDD`` and 31 ``VSS``
+straps, each held at the supply over its whole length. The drop counts
+the SRAMs' power twice as well, so it is an overestimate. The
+specification's 3% for each rail is shared between the levels of the
+chip, because their drops add. The chip's grid may therefore drop what
+is left of the 3% up to the block's straps, at this power, and it must
+feed every strap over its length, as the figure assumes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's drop
+     - worst at
+     - left for the chip
+   * - ``VDD``
+     - 2.23% (15.6 mV)
+     - ``u_bank_gen[5].u_bank.g_half[1].u_tail.u_ram``
+     - 0.77% (5.4 mV)
+   * - ``VSS``
+     - 2.12% (14.8 mV)
+     - ``u_bank_gen[6].u_bank.g_half[1].u_tail.u_ram``
+     - 0.88% (6.2 mV)
+
 Scan
 ----
 
 Thirty-two chains run between ``scan_in`` and ``scan_out`` on the north
 edge. Each chain holds flops of one clock only. ``scan_en`` must be held
 at 0 in functional mode. In shift mode both clock ports carry the test
-clock, at most 100 MHz.
+clock, at most 100 MHz. Capture runs on the functional clocks with
+``scan_en`` at 0, and is timed by the ``func`` mode.
 
 The chains are shared between the clocks in proportion to their flops.
 They are stitched by location on the global placement, and their ports
@@ -109,11 +406,94 @@ applied to ``scan_in`` before shift clock k is seen at ``scan_out`` before
 shift clock k + L, where L is the chain's length. Chains start and end on
 ungated flops, so their ports are timed on the clock port itself.
 
+In ``shift`` the tester's scan data and enable have 3 ns of the 10 ns
+period on each side for the chip's pads and test wiring. Sign-off reads
+these slacks in ``shift`` in run s08b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - corner
+     - worst slack
+     - path
+   * - setup
+     - slow
+     - 5.58 ns
+     - ``scan_en`` to a clock gate's test enable
+   * - setup at ``scan_out``
+     - slow
+     - 6.84 ns
+     - last flop of chain 15 to ``scan_out[15]``
+   * - hold
+     - fast
+     - 2.2 ps
+     - a flop to an SRAM's data input, as in ``func``
+   * - hold at ``scan_in``
+     - fast
+     - 8.8 ps
+     - ``scan_in[11]`` to the first flop of chain 11
+   * - hold at ``scan_out``
+     - fast
+     - 37.4 ps
+     - last flop of chain 13 to ``scan_out[13]``
+
 Physical views
 --------------
 
-The hand-off views are the routed GDS, the netlist, the abstract LEF
-with M7 as its top layer and supply pins on M7, the Liberty views of the
-slow, typical and fast corners, the SPEF and the SDC of each mode. They
-are built under ``build/views`` by ``make views`` from the routed layout. The block uses no layer
-above M7, as the derivative without M8 and M9 requires.
+``make views`` writes the hand-off views into ``build/views`` from the
+final layout, and ``make check-views`` reads them back. The block uses no
+layer above M7, as the derivative without M8 and M9 requires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - GDS
+     - ``newquay_bin.gds``
+     - the final GDS on the derived M7 stack, with no shape on V7, M8,
+       V8, M9, V9 or Pad. The straps take 8.81% of the M5 tracks, 9.13% of
+       M6 and 12.96% of M7 (``make check-stack``).
+   * - netlist
+     - ``newquay_bin.v``
+     - the final netlist without taps and filler cells
+   * - abstract
+     - ``newquay_bin.lef``
+     - M7 on top, signal pins on M4 and M5, ``VDD`` and ``VSS`` on M7,
+       and M1 to M7 and the threshold implants blocked over the whole die
+   * - timing
+     - ``newquay_bin_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``func``, one timer session a corner, from the SDC without its
+       ``set_driving_cell``, since the top adds its own drivers
+   * - parasitics
+     - ``newquay_bin.spef``
+     - the flow's extraction of the final layout; ASAP7 has one set of
+       extraction rules for every corner
+   * - constraints
+     - ``newquay_bin_func.sdc``, ``newquay_bin_shift.sdc``
+     - each mode's SDC as the timer reads it on the final layout at the
+       slow corner, with the port delays' reference registers named
+
+The views have these limits:
+
+* The SPEF and the timing views rest on the flow's extraction, not on
+  sign-off's. At the fast corner the flow's extraction reads hold up to
+  9.4 ps better on an endpoint than sign-off's, and its worst
+  ``core_clk`` > ``core_clk`` hold is 8.1 ps against sign-off's 2.2 ps.
+  A top that times the block with them sees more hold margin than
+  sign-off did. Sign-off's own SPEF, the same for all three corners, is
+  ``build/signoff/parasitics/FF.spef`` of the sign-off run.
+* The abstract blocks the routing layers up to M7 but none of the cut
+  layers V1 to V6.
+* The reference register of each port delay in the SDC views is the one
+  nearest the mean arrival at the slow corner. At the typical and fast
+  corners the budgets then count from that register, which is near the
+  mean there but not exactly on it.
+* ``make equiv`` proves the netlist of the final database equal to the
+  RTL with ``scan_en`` held at 0 and the scan outputs left out. The view
+  holds the same cell instances, which the flow writes from that
+  database. The proof is not a step of ``make signoff``, and we ran it on
+  the layout of run s09 by itself (EQUIVALENT). Sign-off proves the final
+  netlist equal to the synthesized one under the same condition.
