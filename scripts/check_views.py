@@ -85,6 +85,9 @@ def check_lef(path, tech_lef, ports, die):
     highest = max((order.index(layer) for layer in used if layer in order), default=-1)
     if highest < top_index:
         faults.append("nothing on %s" % TOP_LAYER)
+    open_layers = [layer for layer in order[:top_index + 1] if layer not in blocked]
+    if open_layers:
+        faults.append("not blocked: %s" % ", ".join(open_layers))
     for supply in sorted(SUPPLY_PINS):
         if supply not in pins:
             faults.append("no supply pin %s" % supply)

@@ -147,6 +147,7 @@ check-selftest: platform check-xstate-selftest
 	@$(call selftest_pass,views,$(call views_case,block.lef,timing_slow.lib))
 	@$(call selftest_fail,views_m8,FAIL views lef.*layers above M7,$(call views_case,top_m8.lef,timing_slow.lib))
 	@$(call selftest_fail,views_corner,FAIL views liberty_slow.*nom_voltage,$(call views_case,block.lef,timing_wrong_corner.lib))
+	@$(call selftest_fail,views_cuts,FAIL views lef.*not blocked: V0,$(call views_case,block_metal_only.lef,timing_slow.lib))
 
 # SCAN SHIFT
 # The netlist of the placed layout, or of SCAN_LAYOUT once the flow goes

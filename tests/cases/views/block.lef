@@ -64,6 +64,20 @@ MACRO newquay_bin
      RECT  0 0 10 8 ;
     LAYER M7 ;
      RECT  0 0 10 8 ;
+    LAYER V0 ;
+     RECT  0 0 10 8 ;
+    LAYER V1 ;
+     RECT  0 0 10 8 ;
+    LAYER V2 ;
+     RECT  0 0 10 8 ;
+    LAYER V3 ;
+     RECT  0 0 10 8 ;
+    LAYER V4 ;
+     RECT  0 0 10 8 ;
+    LAYER V5 ;
+     RECT  0 0 10 8 ;
+    LAYER V6 ;
+     RECT  0 0 10 8 ;
   END
 END newquay_bin
 END LIBRARY
