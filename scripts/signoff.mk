@@ -55,7 +55,8 @@ $(VIEWS_DIR)/$(VIEW_TOP)_%.sdc: $(FINAL_ODB) $(FINAL_SPEF) constraints/%.sdc con
 
 # SIGN-OFF
 # make signoff builds the layout to GDS and runs signoff-steps: the views,
-# the sign-off command on the final layout, then the project's own checks.
+# the sign-off command on the final layout, then the project's own checks,
+# the proof of the final netlist against the RTL among them.
 # Every step runs, each gives one PASS or FAIL line with its own verdict
 # lines below it, and the target fails at the end if any step failed. Only
 # SIGNOFF PASS counts as a pass of the command. No step starts a layout
@@ -79,7 +80,7 @@ SIGNOFF_SPEF_slow    = $(SIGNOFF_OUT)/parasitics/SS.spef
 SIGNOFF_SPEF_typical = $(SIGNOFF_OUT)/parasitics/TT.spef
 SIGNOFF_SPEF_fast    = $(SIGNOFF_OUT)/parasitics/FF.spef
 
-SIGNOFF_STEPS = views signoff-run check-views check-stack check-layers check-vt \
+SIGNOFF_STEPS = views signoff-run check-views equiv check-stack check-layers check-vt \
                 $(addprefix check-insertion-,$(INSERTION_RUNS)) check-scan check-xstate \
                 check-floorplan-stages check-selftest check-scan-selftest
 SIGNOFF_CHECK_VARS = SCAN_LAYOUT=$(FINAL_ODB) XSTATE_NETLIST=$(FINAL_NETLIST) \
