@@ -1,7 +1,11 @@
 # HAND-OFF VIEWS
-# The final stage's GDS, netlist and parasitics as they are, an abstract
-# that ends at M7, one timing view a corner and the constraints of each
-# mode, in build/views.
+# The final stage's GDS and netlist as they are, an abstract that ends at
+# M7, one timing view a corner and the constraints of each mode, in
+# build/views. The parasitics are the sign-off run's own extraction, so
+# that the top times the block as sign-off did; ASAP7 has one set of
+# extraction rules for every corner, so one SPEF serves all three.
+SIGNOFF_OUT = build/signoff
+VIEW_SPEF   = $(SIGNOFF_OUT)/parasitics/SS.spef
 VIEWS_WORK   = $(BUILD)/views_work
 VIEW_SDC_DIR = $(VIEWS_WORK)/sdc
 VIEW_FILES   = $(addprefix $(VIEWS_DIR)/$(VIEW_TOP),.gds .v .spef .lef \
@@ -22,7 +26,10 @@ $(VIEWS_DIR)/$(VIEW_TOP).v: $(FINAL_NETLIST)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(VIEW_TOP).spef: $(FINAL_SPEF)
+$(VIEW_SPEF):
+	@echo "views: $@ is missing, and the sign-off run writes it"; exit 1
+
+$(VIEWS_DIR)/$(VIEW_TOP).spef: $(VIEW_SPEF)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -39,31 +46,31 @@ $(VIEW_SDC_DIR)/%.sdc: constraints/%.sdc
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	@! grep -n set_driving_cell $@
 
-$(VIEWS_DIR)/$(VIEW_TOP)_%.lib: $(FINAL_ODB) $(FINAL_SPEF) $(addprefix $(VIEW_SDC_DIR)/,func.sdc newquay_bin.sdc) \
+$(VIEWS_DIR)/$(VIEW_TOP)_%.lib: $(FINAL_ODB) $(VIEW_SPEF) $(addprefix $(VIEW_SDC_DIR)/,func.sdc newquay_bin.sdc) \
                                 scripts/write_timing_view.tcl
 	@$(call view_run,$(VIEWS_WORK)/liberty_$*.log,env LIB_FILES='$(CORNER_LIBS_$*)' ODB_FILE=$(FINAL_ODB) \
-	  SPEF_FILE=$(FINAL_SPEF) SDC_FILE=$(VIEW_SDC_DIR)/func.sdc LIBERTY_OUT=$@ LIBRARY_NAME=$(VIEW_TOP)_$* \
+	  SPEF_FILE=$(VIEW_SPEF) SDC_FILE=$(VIEW_SDC_DIR)/func.sdc LIBERTY_OUT=$@ LIBRARY_NAME=$(VIEW_TOP)_$* \
 	  DESIGN_TOP=$(VIEW_TOP) $(LAYOUT_RUN) scripts/write_timing_view.tcl)
 
 # Each mode's constraints as the timer reads them on the final layout at the
 # slow corner, with the port delays' reference pins resolved.
-$(VIEWS_DIR)/$(VIEW_TOP)_%.sdc: $(FINAL_ODB) $(FINAL_SPEF) constraints/%.sdc constraints/newquay_bin.sdc \
+$(VIEWS_DIR)/$(VIEW_TOP)_%.sdc: $(FINAL_ODB) $(VIEW_SPEF) constraints/%.sdc constraints/newquay_bin.sdc \
                                 scripts/write_timing_view.tcl
 	@$(call view_run,$(VIEWS_WORK)/sdc_$*.log,env LIB_FILES='$(CORNER_LIBS_slow)' ODB_FILE=$(FINAL_ODB) \
-	  SPEF_FILE=$(FINAL_SPEF) SDC_FILE=constraints/$*.sdc SDC_OUT=$@ DESIGN_TOP=$(VIEW_TOP) \
+	  SPEF_FILE=$(VIEW_SPEF) SDC_FILE=constraints/$*.sdc SDC_OUT=$@ DESIGN_TOP=$(VIEW_TOP) \
 	  $(LAYOUT_RUN) scripts/write_timing_view.tcl)
 
 # SIGN-OFF
-# make signoff builds the layout to GDS and runs signoff-steps: the views,
-# the sign-off command on the final layout, then the project's own checks,
-# the proof of the final netlist against the RTL among them.
+# make signoff builds the layout to GDS and runs signoff-steps: the
+# sign-off command on the final layout, the views, which take its
+# parasitics, then the project's own checks, the proof of the final
+# netlist against the RTL among them.
 # Every step runs, each gives one PASS or FAIL line with its own verdict
 # lines below it, and the target fails at the end if any step failed. Only
 # SIGNOFF PASS counts as a pass of the command. No step starts a layout
 # stage, so signoff-steps alone judges a layout that is already built, also
 # one in another FLOW_DIR.
 SIGNOFF_CONFIG  = signoff/newquay_bin.toml
-SIGNOFF_OUT     = build/signoff
 SIGNOFF_LOG_DIR = $(CHECKS_DIR)/signoff
 
 # The command's memory grows with the cells and with the tools that it runs
@@ -80,7 +87,7 @@ SIGNOFF_SPEF_slow    = $(SIGNOFF_OUT)/parasitics/SS.spef
 SIGNOFF_SPEF_typical = $(SIGNOFF_OUT)/parasitics/TT.spef
 SIGNOFF_SPEF_fast    = $(SIGNOFF_OUT)/parasitics/FF.spef
 
-SIGNOFF_STEPS = views signoff-run check-views equiv check-stack check-layers check-vt \
+SIGNOFF_STEPS = signoff-run views check-views equiv check-stack check-layers check-vt \
                 $(addprefix check-insertion-,$(INSERTION_RUNS)) check-scan check-xstate \
                 check-floorplan-stages check-selftest check-scan-selftest
 SIGNOFF_CHECK_VARS = SCAN_LAYOUT=$(FINAL_ODB) XSTATE_NETLIST=$(FINAL_NETLIST) \
