@@ -36,3 +36,5 @@ s07_head_straps,2026-12-24,f67771e,final (ir only),1.7,0,6.1,33,0,,
 s08a_signoff_f67771e,2026-12-24,f67771e,signoff (stopped in DRC),,,-1.1,,,,
 s08_route_margins,2026-12-24,c8c1374,final,1.3,0,4.0,33,0,20471,
 s08b_signoff,2026-12-24,c8c1374,signoff,9.3,0,2.2,,0,20471,117325
+s09a_clean_rebuild,2026-12-24,74c4ff4,final (sign-off stopped after 8 checks),,,,33,0,20471,117351
+s09b_release,2026-12-24,95d8fb0,signoff --release (SIGNOFF PASS),9.3,0,2.2,33,0,20471,117325
