@@ -6,14 +6,11 @@ The GPU places two copies, one behind each geometry front end. These
 notes list what the chip must provide and what it receives. Ports,
 registers and port budgets are in the interface specification.
 
-The figures below are those of the final layout that run s09 built from a
-clean checkout. That layout is identical to the one of commit ``c8c1374``:
-its DEF, database, netlist and SPEF are the same files, and its GDS
-differs only in the dates of its library and cell records. Run s09's
-sign-off was stopped after its parasitics, its timing sessions of ``func``
-and eight of its checks, which all passed. Power, static drop, the clock
-check and timing in ``shift`` therefore come from run s08b, the last full
-sign-off, on the same layout.
+The figures below come from run s09b, the release build of the block: a
+clean checkout of commit ``95d8fb0`` built to GDS and signed off by
+``make signoff`` with the release bars. Its layout is identical to the
+one that run s09a rebuilt from an earlier commit and to the one of
+commit ``c8c1374``.
 
 Clocks
 ------
@@ -133,9 +130,9 @@ output. In ``shift`` every scan flop counts as a port register, because
      - 497
 
 The figures come from ``make check-insertion`` on sign-off's parasitics
-of run s09, one timer session for each mode and corner (logs
+of run s09b, one timer session for each mode and corner (logs
 ``build/checks/insertion_MODE-CORNER.log``). Sign-off's clock check in
-run s08b gives the same mean arrivals and port skews, against a limit of
+the same run gives the same mean arrivals and port skews, against a limit of
 5% of the period.
 
 Resets
@@ -236,7 +233,7 @@ same, and groups the endpoints by launch and capture clock. It leaves out
 the paths from ports and reads the kit's sequential Liberty, where
 sign-off drops the condition on the clock gates' clock arcs. Its worst
 ``core_clk`` > ``core_clk`` endpoint reads 2.228 ps, which is the worst
-hold of sign-off's ``func`` session at FF in run s09 (0.002228 ns).
+hold of sign-off's ``func`` session at FF in run s09b (0.002228 ns).
 
 .. list-table::
    :header-rows: 1
@@ -268,12 +265,12 @@ hold of sign-off's ``func`` session at FF in run s09 (0.002228 ns).
      - 9.1
 
 The figures come from ``make hold-correlation`` on the netlist and the
-sign-off parasitics of run s09 (``build/checks/hold_correlation``). The
+sign-off parasitics of run s09b (``build/checks/hold_correlation``). The
 last column reads the flow's own SPEF, which the hand-off views carry
 (see Physical views below).
 
 At the ports, sign-off's fast corner in ``func`` reads the hold below
-(``timing/func/FF`` of run s09), with every minimum delay at zero from
+(``timing/func/FF`` of run s09b), with every minimum delay at zero from
 the mean arrival.
 
 .. list-table::
@@ -307,7 +304,7 @@ too, and a miss of a few picoseconds there needs a hold fix in the block.
 Power and static drop
 ---------------------
 
-Sign-off's power check in run s08b takes the activity of the testbench's
+Sign-off's power check in run s09b takes the activity of the testbench's
 workload (32.3 us at the signed-off periods) on the final netlist with its
 parasitics, in ``func`` at the typical corner (0.7 V, 25 C). The
 simulation has no cell delays, so glitch power is left out. The SRAMs are
@@ -408,7 +405,7 @@ ungated flops, so their ports are timed on the clock port itself.
 
 In ``shift`` the tester's scan data and enable have 3 ns of the 10 ns
 period on each side for the chip's pads and test wiring. Sign-off reads
-these slacks in ``shift`` in run s08b:
+these slacks in ``shift`` in run s09b:
 
 .. list-table::
    :header-rows: 1
@@ -462,38 +459,32 @@ layer above M7, as the derivative without M8 and M9 requires.
    * - abstract
      - ``newquay_bin.lef``
      - M7 on top, signal pins on M4 and M5, ``VDD`` and ``VSS`` on M7,
-       and M1 to M7 and the threshold implants blocked over the whole die
+       and M1 to M7, the cut layers V0 to V6 and the threshold implants
+       blocked over the whole die
    * - timing
      - ``newquay_bin_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - ``func``, one timer session a corner, from the SDC without its
        ``set_driving_cell``, since the top adds its own drivers
    * - parasitics
      - ``newquay_bin.spef``
-     - the flow's extraction of the final layout; ASAP7 has one set of
-       extraction rules for every corner
+     - sign-off's extraction of the final layout, the one that its timing
+       read; ASAP7 has one set of extraction rules for every corner
    * - constraints
      - ``newquay_bin_func.sdc``, ``newquay_bin_shift.sdc``
      - each mode's SDC as the timer reads it on the final layout at the
        slow corner, with the port delays' reference registers named
 
-The views have these limits:
+The timing views and the SDC views are timed on sign-off's parasitics
+too. The flow's own extraction reads hold up to 9.4 ps better on an
+endpoint at the fast corner (see Hold at the fast corner), so a top that
+took the flow's SPEF would see more hold margin than sign-off did.
 
-* The SPEF and the timing views rest on the flow's extraction, not on
-  sign-off's. At the fast corner the flow's extraction reads hold up to
-  9.4 ps better on an endpoint than sign-off's, and its worst
-  ``core_clk`` > ``core_clk`` hold is 8.1 ps against sign-off's 2.2 ps.
-  A top that times the block with them sees more hold margin than
-  sign-off did. Sign-off's own SPEF, the same for all three corners, is
-  ``build/signoff/parasitics/FF.spef`` of the sign-off run.
-* The abstract blocks the routing layers up to M7 but none of the cut
-  layers V1 to V6.
-* The reference register of each port delay in the SDC views is the one
-  nearest the mean arrival at the slow corner. At the typical and fast
-  corners the budgets then count from that register, which is near the
-  mean there but not exactly on it.
-* ``make equiv`` proves the netlist of the final database equal to the
-  RTL with ``scan_en`` held at 0 and the scan outputs left out. The view
-  holds the same cell instances, which the flow writes from that
-  database. The proof is not a step of ``make signoff``, and we ran it on
-  the layout of run s09 by itself (EQUIVALENT). Sign-off proves the final
-  netlist equal to the synthesized one under the same condition.
+``make signoff`` proves the netlist of the final database equal to the
+RTL, with ``scan_en`` held at 0 and the scan outputs left out. The
+netlist view holds the same cell instances, which the flow writes from
+that database.
+
+The reference register of each port delay in the SDC views is the one
+nearest the mean arrival at the slow corner. At the typical and fast
+corners the budgets then count from that register, which is near the
+mean there but not exactly on it.
