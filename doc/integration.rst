@@ -242,7 +242,7 @@ hold of sign-off's ``func`` session at FF in run s09b (0.002228 ns).
      - worst hold (ps)
      - endpoint
      - endpoints within 30 ps
-     - worst hold with the views' SPEF (ps)
+     - worst hold with the flow's SPEF (ps)
    * - ``core_clk`` > ``core_clk``
      - 2.2
      - ``u_bank_gen[2].u_bank.g_half[1].u_tail.u_ram/wd_in[215]``
@@ -266,8 +266,9 @@ hold of sign-off's ``func`` session at FF in run s09b (0.002228 ns).
 
 The figures come from ``make hold-correlation`` on the netlist and the
 sign-off parasitics of run s09b (``build/checks/hold_correlation``). The
-last column reads the flow's own SPEF, which the hand-off views carry
-(see Physical views below).
+last column reads the flow's own SPEF, which the routed repair sized
+hold against. The hand-off views carry sign-off's (see Physical views
+below).
 
 At the ports, sign-off's fast corner in ``func`` reads the hold below
 (``timing/func/FF`` of run s09b), with every minimum delay at zero from
