@@ -14,6 +14,7 @@ set pin_layer $::env(IO_PLACER_V)
 set band_height [expr {5 * $units}]
 set clock_ports {core_clk reg_clk}
 set port_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+source [file join [file dirname [info script]] scan_nets.tcl]
 
 # CLOCK OF EACH FLOP
 # Traced back from the CLK pin through buffers and clock gates to the port,
@@ -71,44 +72,6 @@ foreach inst [$block getInsts] {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   lappend flops($clock) [list $inst $x $y $end_allowed]
-}
-
-# remove_drivers NET: the buffers, inverters and tie cells that drive NET,
-# and those that drive them and are then left without a load
-proc remove_drivers {net} {
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    if {![$iterm isOutputSignal] || ![regexp {^(BUF|HB|INV|CKINV|TIE)} [[$driver getMaster] getName]]} {
-      continue
-    }
-    set inputs {}
-    foreach input [$driver getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend inputs [$input getNet]
-      }
-    }
-    odb::dbInst_destroy $driver
-    foreach input_net $inputs {
-      set loads 0
-      foreach load [$input_net getITerms] {
-        incr loads [$load isInputSignal]
-      }
-      if {$loads == 0 && [llength [$input_net getBTerms]] == 0} {
-        remove_unloaded $input_net
-      }
-    }
-  }
-}
-
-# remove_unloaded NET: NET and its buffers, once nothing reads it
-proc remove_unloaded {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] || [$iterm isOutputSignal] && ![regexp {^(BUF|HB|INV|CKINV|TIE)} [[[$iterm getInst] getMaster] getName]]} {
-      return
-    }
-  }
-  remove_drivers $net
-  odb::dbNet_destroy $net
 }
 
 # CHAINS OF EACH CLOCK

@@ -3,9 +3,8 @@
 # takes the flops of one leaf clock net one after another. A shift link then
 # joins two flops of one leaf, with almost no skew between them, and only
 # the links between leaves may need hold cells.
-global chain_buffers
 set block [ord::get_db_block]
-set chain_buffers {^(BUF|HB|INV|CKINV)}
+source [file join [file dirname [info script]] scan_nets.tcl]
 
 # The flop or scan output port that a net feeds through buffers
 proc chain_successor {net} {
@@ -26,7 +25,7 @@ proc chain_successor {net} {
       if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         return [list flop $cell]
       }
-      if {[regexp $::chain_buffers $master]} {
+      if {[regexp $::scan_net_buffers $master]} {
         foreach output [$cell getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
@@ -36,40 +35,6 @@ proc chain_successor {net} {
     }
   }
   return {}
-}
-
-# Buffers left without a load, back to the first cell that still has one
-proc remove_unloaded {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
-    }
-  }
-  if {[llength [$net getBTerms]]} {
-    return
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && ![regexp $::chain_buffers [[[$iterm getInst] getMaster] getName]]} {
-      return
-    }
-  }
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    if {![$iterm isOutputSignal]} {
-      continue
-    }
-    set inputs {}
-    foreach input [$driver getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend inputs [$input getNet]
-      }
-    }
-    odb::dbInst_destroy $driver
-    foreach input_net $inputs {
-      remove_unloaded $input_net
-    }
-  }
-  odb::dbNet_destroy $net
 }
 
 set moved_links 0
