@@ -7,13 +7,18 @@ source [file join [file dirname [info script]] scan_reorder.tcl]
 # input hold of 50 ps is then met mostly by the tree, and the read data
 # leaves the macro earlier too. The buffer keeps the macro's pin load off
 # the tree, whose other branches would slow with it.
+#
+# The buffer is SLVT like the tree. An LVT BUFx4f takes 52 to 60 ps into
+# the 25 fF clock pin at the slow corner, so even the leaf nets beside a
+# bank reached the macros only 20 to 35 ps ahead. A BUFx6f in SLVT takes
+# 33 to 38 ps.
 set block [ord::get_db_block]
 set units [$block getDefUnits]
 set tap_lead 45
 set tap_reach 80
-set tap_delay 20
-set tap_tries 6
-set tap_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set tap_delay 35
+set tap_tries 8
+set tap_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL]
 set tap_gap [expr {6 * $units}]
 set_cmd_units -time ps
 estimate_parasitics -placement
