@@ -38,8 +38,9 @@ First review
      - Out register in each bank, one flush bus for each row of four
        banks, new blocks bypass the queue to the write master, and the
        queue is read only in cycles without a new block.
-     - ``workload`` run (989.5 primitives and 989.5 entries a lane per
-       thousand cycles) and ``recovery`` run. Passing.
+     - ``workload`` run (982.5 primitives and 982.5 entries a lane per
+       thousand cycles in the release run s09b) and ``recovery`` run.
+       Passing.
    * - R3
      - One pass over the screen in 2x2 footprints is about 4,100
        primitives, too few for a steady window of 8,192 cycles, and three

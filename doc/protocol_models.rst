@@ -4,7 +4,7 @@ Protocol models
 The merge bank reads a tail line from the tail cache and writes it back
 some cycles later, and the frame controller, allocator, write master and
 register side exchange levels and messages across a frame. Both protocols
-were model-checked in Murphi before the merge bank RTL is written. We keep
+were model-checked in Murphi before the merge bank RTL was written. We keep
 two models in ``model/``:
 
 * ``bank_pipeline.m`` models one merge bank cycle by cycle as the RTL
