@@ -25,12 +25,15 @@ SYNTH_RUN = env NUM_CORES=$(NUM_CORES) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LATE_D
 # Each stage is one call of the flow's do- targets, which skip the flow's
 # own date checks; the project's stamps decide what runs. The routed
 # timing repair after detailed routing is the router's own command.
+# HOLD_REPAIR_ARGS holds the router's own options of the hold repair in
+# the hooks: pad only the ends that miss the margin.
+HOLD_REPAIR_ARGS = -hold_missed_only
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
 	PLATFORM_DIR=$(PLATFORM_DIR) SDC_FILE=$(abspath $(SDC_FILE)) \
 	SYNTH_NETLIST_FILES=$(SYNTH_DIR)/newquay_bin.v \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
-	POST_DETAIL_ROUTE_TCL=$(ECO_HOOK)
+	POST_DETAIL_ROUTE_TCL=$(ECO_HOOK) HOLD_REPAIR_ARGS='$(HOLD_REPAIR_ARGS)'
 ECO_HOOK ?= $(CURDIR)/tools/eco.tcl
 
 # A database for openroad and sign-off is DEF, written from the stage's own.
