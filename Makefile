@@ -37,7 +37,7 @@ SYNTH_INCLUDE  = rtl
 SYNTH_SDC_DIR  = /opt/signoff
 CORE_PERIOD    = 689.655
 
-.PHONY: all synth floorplan place cts grt route final ci-flow picture
+.PHONY: all synth floorplan place cts grt route eco final ci-flow picture
 all: final picture check-floorplan
 
 # SYNTHESIS
@@ -101,11 +101,12 @@ synth-copy:
 RESULTS     = $(FLOW_DIR)/results/asap7/newquay_bin/base
 FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/macros.tcl \
                     flow/pdn.tcl flow/pdn_array.tcl flow/fastroute.tcl
-PLACE_SCRIPTS = $(FLOORPLAN_SCRIPTS) flow/scan_chains.tcl flow/place.tcl
+PLACE_SCRIPTS = $(FLOORPLAN_SCRIPTS) flow/scan_nets.tcl flow/scan_chains.tcl flow/place.tcl
 CTS_SCRIPTS   = $(PLACE_SCRIPTS) flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl
 GRT_SCRIPTS   = $(CTS_SCRIPTS) flow/grt_repair.tcl
 ROUTE_SCRIPTS = $(GRT_SCRIPTS) flow/route_margins.tcl tools/eco.tcl
-FLOW_SCRIPTS  = $(ROUTE_SCRIPTS)
+ECO_SCRIPTS   = $(ROUTE_SCRIPTS) flow/eco_hold.tcl $(SIGNOFF_CONFIG) signoff/newquay_bin.limits.toml
+FLOW_SCRIPTS  = $(ECO_SCRIPTS)
 PLATFORM_FILES = $(wildcard $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/lef/*.lef $(PLATFORM_DIR)/*.tcl \
                    $(PLATFORM_DIR)/openRoad/*.tcl)
 LAYOUT_SETTINGS = "cores=$(NUM_CORES)"
@@ -143,8 +144,41 @@ grt: cts
 route: grt
 	$(call layout_stage,route,$(FLOW_DIR)/5_1_grt.def $(ROUTE_SCRIPTS) $(LAYOUT_SETTINGS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route)
 
-final: route
-	$(call layout_stage,final,$(FLOW_DIR)/5_route.def $(FLOW_SCRIPTS) $(LAYOUT_SETTINGS),do-finish do-gds,6_final)
+# HOLD ECO
+# The sign-off command times the routed layout once, and the ECO pads hold
+# on the parasitics that it extracted (flow/eco_hold.tcl). Only that
+# extraction is used here: the verdict that counts is the final layout's.
+# The ECO reads the filled database, which the route stage leaves as it
+# is, and writes the one that the final stage takes.
+ECO_DIR          = $(FLOW_DIR)/eco
+ECO_SIGNOFF_JOBS ?= 4
+ECO_PARASITICS   = $(ECO_DIR)/signoff/parasitics
+
+eco: route
+	@mkdir -p $(ECO_DIR)/layout
+	@if $(STAMP) check $(FLOW_DIR)/eco.stamp $(FLOW_DIR)/5_route.def $(ECO_SCRIPTS) $(SDC_FILES) $(LAYOUT_SETTINGS); then \
+	  echo "eco: up to date"; \
+	else \
+	  rm -f $(FLOW_DIR)/eco.stamp; \
+	  start=$$(date +%s); \
+	  ln -sfn $(FLOW_DIR)/5_route.def $(ECO_DIR)/layout/6_final.def; \
+	  signoff run $(SIGNOFF_CONFIG) --only slack --out $(ECO_DIR)/signoff -j $(ECO_SIGNOFF_JOBS) \
+	    -D flow=$(patsubst $(CURDIR)/%,%,$(ECO_DIR)/layout) > $(ECO_DIR)/signoff.log 2>&1; \
+	  for corner in SS FF; do \
+	    test -s $(ECO_PARASITICS)/$$corner.spef || { tail -20 $(ECO_DIR)/signoff.log; \
+	      echo "eco: sign-off wrote no $$corner parasitics"; exit 1; }; \
+	  done; \
+	  grep -E '^ *(PASS|FAIL) +slack' $(ECO_DIR)/signoff.log | sed 's/^ */eco: before, sign-off /'; \
+	  $(LAYOUT_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_PARASITICS=$(ECO_PARASITICS) > $(FLOW_DIR)/eco.log 2>&1 || { tail -30 $(FLOW_DIR)/eco.log; exit 1; }; \
+	  grep '^ECO done' $(FLOW_DIR)/eco.log || { tail -30 $(FLOW_DIR)/eco.log; exit 1; }; \
+	  $(call WRITE_DEF,$(RESULTS)/5_route.odb,$(FLOW_DIR)/5_eco.def) >> $(FLOW_DIR)/eco.log 2>&1 || exit 1; \
+	  echo "eco: $$(( $$(date +%s) - start )) s"; \
+	  $(STAMP) write $(FLOW_DIR)/eco.stamp $(FLOW_DIR)/5_route.def $(ECO_SCRIPTS) $(SDC_FILES) $(LAYOUT_SETTINGS); \
+	fi
+
+final: eco
+	$(call layout_stage,final,$(FLOW_DIR)/5_eco.def $(FLOW_SCRIPTS) $(LAYOUT_SETTINGS),do-finish do-gds,6_final)
 
 # Global route of the placement, for overflow and the congestion map.
 .PHONY: congestion

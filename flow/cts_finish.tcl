@@ -180,7 +180,7 @@ unset_case_analysis [get_ports scan_en]
 unset_dont_use {*xp*_ASAP7*}
 set_dont_use {*x1p*_ASAP7* SDF* ICG* DFFHQx4*}
 estimate_parasitics -placement
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only -repair_tns 100 -verbose
+repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -repair_tns 100 -verbose
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -11,7 +11,7 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only -repair_tns 100 -verbose
+repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS) -repair_tns 100 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -153,3 +153,17 @@ hold-correlation: platform
 	@$(call hold_table,signoff,$(SIGNOFF_SPEF_fast),30)
 	@awk -f scripts/hold_correlation.awk $(HOLD_CORRELATION_DIR)/flow.txt $(HOLD_CORRELATION_DIR)/signoff.txt \
 	  | tee $(HOLD_CORRELATION_DIR)/summary.txt
+
+# SRAM CLOCK TAPS
+# Lead of each macro's clock over the earliest flop that writes it, at the
+# slow corner on sign-off's parasitics, and the hold delay cells.
+TAPS_SPEF ?= $(SIGNOFF_SPEF_slow)
+
+.PHONY: clock-taps
+clock-taps: platform
+	@mkdir -p $(CHECKS_DIR)
+	@test -f $(TAPS_SPEF) || { echo "FAIL parasitics $(TAPS_SPEF) are missing"; exit 1; }
+	@env LIB_FILES='$(CORNER_LIBS_slow)' NETLIST=$(FINAL_NETLIST) DESIGN_TOP=newquay_bin SPEF_FILE=$(TAPS_SPEF) \
+	  SDC_FILE=constraints/func.sdc $(CHECK_STA) scripts/clock_taps.tcl > $(CHECKS_DIR)/clock_taps.log 2>&1 \
+	  || { tail -5 $(CHECKS_DIR)/clock_taps.log; exit 1; }
+	@grep -E '^(tap|taps|hold delay cells) ' $(CHECKS_DIR)/clock_taps.log | tee $(CHECKS_DIR)/clock_taps.txt

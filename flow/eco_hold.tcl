@@ -1,0 +1,92 @@
+# HOLD ECO ON SIGN-OFF'S PARASITICS
+# The routed, filled database is timed with the parasitics that the sign-off
+# command extracted from it, and hold is padded where it reads less than the
+# ECO's margin. Only the new cells are placed and only their nets routed, so
+# every other wire keeps the shape that sign-off extracted.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+
+# Sign-off's bar is 0 and this release keeps 6 ps at the fast corner. The
+# ECO aims 1 ps higher, for its own estimate of the nets that it adds.
+set eco_hold_margin 7
+
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
+unset_case_analysis [get_ports scan_en]
+
+set parasitics $::env(ECO_PARASITICS)
+read_spef -corner slow [file join $parasitics SS.spef]
+read_spef -corner fast [file join $parasitics FF.spef]
+set_cmd_units -time ps
+report_worst_slack -max
+report_worst_slack -min
+
+# Masters before the repair, to find what it adds or resizes
+set block [ord::get_db_block]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+unset_dont_use {*xp*_ASAP7*}
+set_dont_use {*x1p*_ASAP7* SDF* ICG* DFFHQx4*}
+repair_timing -hold -setup_margin 0 -hold_margin $eco_hold_margin {*}$::env(HOLD_REPAIR_ARGS) -verbose
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "ECO cells added or resized: [llength $changed]"
+
+# PLACEMENT OF THE NEW CELLS
+# Every other cell is locked while the detailed placer fits them in.
+set unlocked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+    $inst setPlacementStatus LOCKED
+    lappend unlocked $inst
+  }
+}
+detailed_placement
+foreach inst $unlocked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ROUTING OF THEIR NETS
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO nets to route: [dict size $nets]"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+if {![design_is_routed]} {
+  error "ECO left unrouted nets"
+}
+
+report_worst_slack -max
+report_worst_slack -min
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+puts "ECO done: [llength $changed] cells, [dict size $nets] nets"
