@@ -101,7 +101,7 @@ synth-copy:
 RESULTS     = $(FLOW_DIR)/results/asap7/newquay_bin/base
 FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/macros.tcl \
                     flow/pdn.tcl flow/pdn_array.tcl flow/fastroute.tcl
-PLACE_SCRIPTS = $(FLOORPLAN_SCRIPTS) flow/scan_chains.tcl flow/place.tcl
+PLACE_SCRIPTS = $(FLOORPLAN_SCRIPTS) flow/scan_chains.tcl flow/spares.tcl flow/place.tcl
 CTS_SCRIPTS   = $(PLACE_SCRIPTS) flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl
 GRT_SCRIPTS   = $(CTS_SCRIPTS) flow/grt_repair.tcl
 ROUTE_SCRIPTS = $(GRT_SCRIPTS) flow/route_margins.tcl tools/eco.tcl

@@ -1,3 +1,7 @@
+# SPARE CELLS
+# Placed before the repair, so that its detailed placement legalises them.
+source [file join [file dirname [info script]] spares.tcl]
+
 # SETUP REPAIR
 # Repair sizes, swaps thresholds and buffers the late paths on the legal
 # placement, and the detailed placer then fits in what it changed. Repaired
