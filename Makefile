@@ -203,13 +203,20 @@ check-floorplan: place
 	@grep -hE '^(PASS|INFO)' $(FLOW_DIR)/check_floorplan.log $(FLOW_DIR)/check_place.log
 
 # The check must fail on a placed case with one pin on the wrong edge, and
-# pass on the design.
+# pass on the design. A spare flop is counted apart from the scan flops,
+# while any other plain flop fails, also one that has a spare's name and
+# another cell. Those two cases break other rules too, so only their
+# scan_flops line is read.
 check-floorplan-test: platform check-floorplan
 	@mkdir -p $(BUILD)/tests
 	@if $(call floorplan_check,tests/cases/floorplan_pin_side.def,$(BUILD)/tests/floorplan_pin_side.log); then \
 	  echo "check-floorplan-test: the pin on the wrong edge passed"; exit 1; \
 	fi
 	@grep 'FAIL pin_side prim_valid on north, expected west' $(BUILD)/tests/floorplan_pin_side.log
+	@$(call floorplan_check,tests/cases/floorplan_spare_flop.def,$(BUILD)/tests/floorplan_spare_flop.log) || true
+	@grep 'PASS scan_flops 1 scan flops, 0 plain flops, 1 spare flops' $(BUILD)/tests/floorplan_spare_flop.log
+	@$(call floorplan_check,tests/cases/floorplan_plain_flop.def,$(BUILD)/tests/floorplan_plain_flop.log) || true
+	@grep 'FAIL scan_flops 1 scan flops, 2 plain flops, 0 spare flops' $(BUILD)/tests/floorplan_plain_flop.log
 
 .PHONY: clean
 clean:

@@ -333,13 +333,18 @@ proc buffered_from {net source} {
   return 0
 }
 
+# The spare flops are plain and in no chain, and are known by name and cell.
+set spare_flop_cell DFFHQNx1_ASAP7_75t_L
 set plain 0
+set spare 0
 set scan 0
 set loose_enables 0
 set scan_enable [$block findNet scan_en]
 foreach cell $cells {
   set master [[$cell getMaster] getName]
-  if {[regexp {^DFF} $master]} {
+  if {[regexp {^spare_c[0-9]+_dff_[0-9]+$} [$cell getName]] && $master eq $spare_flop_cell} {
+    incr spare
+  } elseif {[regexp {^DFF} $master]} {
     incr plain
   } elseif {[regexp {^SDF} $master]} {
     incr scan
@@ -349,7 +354,7 @@ foreach cell $cells {
   }
 }
 verdict [expr {$plain == 0 && $scan > 0 && $loose_enables == 0}] scan_flops \
-  "$scan scan flops, $plain plain flops, $loose_enables scan enables off scan_en"
+  "$scan scan flops, $plain plain flops, $spare spare flops, $loose_enables scan enables off scan_en"
 
 if {$failures > 0} {
   puts "check_floorplan: $failures failed"
