@@ -252,3 +252,13 @@ doc-picture: final
 pin-map:
 	@test -f $(FINAL_DEF) || { echo "pin-map: $(FINAL_DEF) is missing"; exit 1; }
 	@$(CHECK_PYTHON) scripts/pin_map.py --def $(FINAL_DEF) --out doc/pin_map.rst
+
+# The integration notes' list of spare cells, found by name on the final
+# database of this layout or of FLOW_DIR. Like pin-map, it starts no
+# layout stage.
+.PHONY: spare-list
+spare-list:
+	@test -f $(FINAL_ODB) || { echo "spare-list: $(FINAL_ODB) is missing"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@$(call check_run,$(CHECKS_DIR)/spare_list.log,env ODB_FILE=$(FINAL_ODB) SPARE_LIST_OUT=doc/spares.rst \
+	  $(LAYOUT_RUN) scripts/spare_list.tcl)
