@@ -436,6 +436,82 @@ these slacks in ``shift`` in run s09b:
      - 37.4 ps
      - last flop of chain 13 to ``scan_out[13]``
 
+Spare cells
+-----------
+
+The block holds 93 clusters of spare cells for a later metal-only ECO,
+14 LVT cells in each, which is about 1% of the final layout's cells. A
+cluster contains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cell
+     - in each cluster
+   * - tie low, tie high
+     - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+   * - inverter
+     - ``INVx2``
+     - 2
+   * - buffer
+     - ``BUFx2``
+     - 1
+   * - two-input NAND, NOR
+     - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+   * - AOI, OAI
+     - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+   * - 2:1 mux
+     - ``AO22x1``
+     - 1
+   * - flop
+     - ``DFFHQNx1``
+     - 2
+
+The kit has no mux cell, so the mux is the AO22 with one of the cluster's
+inverters giving the complement of the select.
+
+The clusters are shared out between the units in proportion to their
+cells, at least one each. Registers and SRAMs carry their unit in their
+names, and every other cell counts for the unit of the register or SRAM
+that its output reaches through the fewest gates. Each unit's cells are
+then cut into equal shares, and a cluster is placed in the densest 10 um
+square of each share. The merge slices' clusters lie in the bank
+channels and in the margins above and below the bank rows, where the
+placer put some of each bank's registers. Those of setup, the walker and
+the lanes lie in the west, those of the write master at the east edge,
+and those of the queue in the east and along the flush buses between the
+bank rows. The register block and frame control have one cluster each,
+among their registers.
+
+* Every input of a spare is tied to its cluster's TIELO, and every output
+  is left open. The TIEHI is there for an ECO that needs a constant one.
+* The gates and tie cells are ``dont_touch``, so repair neither resizes
+  nor removes them. The flops are not, because a ``dont_touch`` flop
+  stops the clock tree builder.
+* Each spare flop has D tied low and QN open. Its clock pin was connected
+  to its unit's clock port before the tree was built (``core_clk``, and
+  ``reg_clk`` in the register block's cluster), so the tree balanced it
+  with the other sinks. A flop that an ECO takes is therefore already
+  clocked like the registers around it, and the tree is not changed.
+* The spare flops are not scan flops and are in no chain. A register that
+  an ECO makes of one is not scanned.
+
+An ECO takes cells from the nearest cluster of the unit that it changes,
+moves their inputs from the tie net to its own nets, connects their
+outputs and routes only the nets that it touched, so the cells and the
+base layers stay where they are.
+
+The list below is generated from the final database by ``make
+spare-list`` (``scripts/spare_list.tcl``). It finds the spares by name,
+and fails if a spare input is not on its cluster's tie net, if a flop's
+clock does not reach a clock port, or if ``dont_touch`` is not as above.
+
+.. include:: spares.rst
+
 Physical views
 --------------
 

@@ -174,7 +174,7 @@ insertion delay, hold margins, pin map, power and drop for the chip.
 
 Other targets: `make
 synth`, `make place`, `make final`, `make views`, `make picture`, `make
-doc-picture`, `make pin-map`, `make hold-correlation`, `make
+doc-picture`, `make pin-map`, `make spare-list`, `make hold-correlation`, `make
 check-floorplan`, `make model` (the protocol models, outside CI; needs
 Debian's rumur), `make test-model`, `make equiv`, `make check-park-probe`.
 
