@@ -500,10 +500,11 @@ among their registers.
 * The spare flops are not scan flops and are in no chain. A register that
   an ECO makes of one is not scanned.
 
-An ECO takes cells from the nearest cluster of the unit that it changes,
-moves their inputs from the tie net to its own nets, connects their
-outputs and routes only the nets that it touched, so the cells and the
-base layers stay where they are.
+An ECO takes cells from the nearest cluster of the unit that it changes
+and clears their ``dont_touch``, since the database refuses to rewire a
+``dont_touch`` cell. It then moves their inputs from the tie net to its
+own nets, connects their outputs and routes only the nets that it
+touched, so the cells and the base layers stay where they are.
 
 The list below is generated from the final database by ``make
 spare-list`` (``scripts/spare_list.tcl``). It finds the spares by name,
