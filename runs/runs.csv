@@ -38,3 +38,4 @@ s08_route_margins,2026-12-24,c8c1374,final,1.3,0,4.0,33,0,20471,
 s08b_signoff,2026-12-24,c8c1374,signoff,9.3,0,2.2,,0,20471,117325
 s09a_clean_rebuild,2026-12-24,74c4ff4,final (sign-off stopped after 8 checks),,,,33,0,20471,117351
 s09b_release,2026-12-24,95d8fb0,signoff --release (SIGNOFF PASS),9.3,0,2.2,33,0,20471,117325
+sp01_spare_cells,2026-12-25,661f96d,final,6.5,0,8.1,26,0,20768,117351
