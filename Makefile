@@ -101,7 +101,7 @@ synth-copy:
 RESULTS     = $(FLOW_DIR)/results/asap7/newquay_bin/base
 FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/macros.tcl \
                     flow/pdn.tcl flow/pdn_array.tcl flow/fastroute.tcl
-PLACE_SCRIPTS = $(FLOORPLAN_SCRIPTS) flow/scan_nets.tcl flow/scan_chains.tcl flow/place.tcl
+PLACE_SCRIPTS = $(FLOORPLAN_SCRIPTS) flow/scan_nets.tcl flow/scan_chains.tcl flow/spares.tcl flow/place.tcl
 CTS_SCRIPTS   = $(PLACE_SCRIPTS) flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl
 GRT_SCRIPTS   = $(CTS_SCRIPTS) flow/grt_repair.tcl
 ROUTE_SCRIPTS = $(GRT_SCRIPTS) flow/route_margins.tcl tools/eco.tcl
@@ -237,13 +237,20 @@ check-floorplan: place
 	@grep -hE '^(PASS|INFO)' $(FLOW_DIR)/check_floorplan.log $(FLOW_DIR)/check_place.log
 
 # The check must fail on a placed case with one pin on the wrong edge, and
-# pass on the design.
+# pass on the design. A spare flop is counted apart from the scan flops,
+# while any other plain flop fails, also one that has a spare's name and
+# another cell. Those two cases break other rules too, so only their
+# scan_flops line is read.
 check-floorplan-test: platform check-floorplan
 	@mkdir -p $(BUILD)/tests
 	@if $(call floorplan_check,tests/cases/floorplan_pin_side.def,$(BUILD)/tests/floorplan_pin_side.log); then \
 	  echo "check-floorplan-test: the pin on the wrong edge passed"; exit 1; \
 	fi
 	@grep 'FAIL pin_side prim_valid on north, expected west' $(BUILD)/tests/floorplan_pin_side.log
+	@$(call floorplan_check,tests/cases/floorplan_spare_flop.def,$(BUILD)/tests/floorplan_spare_flop.log) || true
+	@grep 'PASS scan_flops 1 scan flops, 0 plain flops, 1 spare flops' $(BUILD)/tests/floorplan_spare_flop.log
+	@$(call floorplan_check,tests/cases/floorplan_plain_flop.def,$(BUILD)/tests/floorplan_plain_flop.log) || true
+	@grep 'FAIL scan_flops 1 scan flops, 2 plain flops, 0 spare flops' $(BUILD)/tests/floorplan_plain_flop.log
 
 .PHONY: clean
 clean:
@@ -279,3 +286,13 @@ doc-picture: final
 pin-map:
 	@test -f $(FINAL_DEF) || { echo "pin-map: $(FINAL_DEF) is missing"; exit 1; }
 	@$(CHECK_PYTHON) scripts/pin_map.py --def $(FINAL_DEF) --out doc/pin_map.rst
+
+# The integration notes' list of spare cells, found by name on the final
+# database of this layout or of FLOW_DIR. Like pin-map, it starts no
+# layout stage.
+.PHONY: spare-list
+spare-list:
+	@test -f $(FINAL_ODB) || { echo "spare-list: $(FINAL_ODB) is missing"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@$(call check_run,$(CHECKS_DIR)/spare_list.log,env ODB_FILE=$(FINAL_ODB) SPARE_LIST_OUT=doc/spares.rst \
+	  $(LAYOUT_RUN) scripts/spare_list.tcl)
