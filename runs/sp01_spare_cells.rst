@@ -113,6 +113,12 @@ flops named ``spare_c*_dff_*`` of cell ``DFFHQNx1`` apart, and two new
 cases hold it: a spare flop passes, and a plain flop or a flop with a
 spare's name and another cell fails.
 
+The ``--only parasitics`` run (4,123 s at ``-j 1``) passed, and its
+timer sessions wrote reports in every mode and corner. Their worst paths
+read setup +15.2 ps at SS and hold +2.6 ps at FF in ``func`` (release 1.0:
++9.3 and +2.2 ps), and the same hold in ``shift``. These are read from
+the reports, not a verdict of the slack check.
+
 Not run: the full sign-off command (slack, clocks, electrical, DRC, LVS,
 IR and the benches on the netlist), the insertion check in ``shift``, and
 CI's route check. Slack therefore rests on the flow's own figures above.
