@@ -78,7 +78,7 @@ for {set head 0} {$head < [llength $queue]} {incr head} {
   }
 }
 
-# Cells and their places by unit; macros count as no cells
+# Cells and their places by unit, the macros left out
 set total_cells 0
 set unowned 0
 foreach inst [$block getInsts] {
