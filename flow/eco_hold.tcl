@@ -7,8 +7,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
 # Sign-off's bar is 0 and this release keeps 6 ps at the fast corner. The
-# ECO aims 1 ps higher, for its own estimate of the nets that it adds.
-set eco_hold_margin 7
+# ECO aims 2 ps higher, because sign-off read its new nets up to 0.6 ps
+# slower than its own estimate did.
+set eco_hold_margin 8
 
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
