@@ -89,7 +89,7 @@ SIGNOFF_SPEF_fast    = $(SIGNOFF_OUT)/parasitics/FF.spef
 
 SIGNOFF_STEPS = signoff-run views check-views equiv check-stack check-layers check-vt \
                 $(addprefix check-insertion-,$(INSERTION_RUNS)) check-scan check-xstate \
-                check-floorplan-stages check-selftest check-scan-selftest
+                check-floorplan-stages check-selftest check-scan-selftest clock-taps hold-correlation
 SIGNOFF_CHECK_VARS = SCAN_LAYOUT=$(FINAL_ODB) XSTATE_NETLIST=$(FINAL_NETLIST) \
                      $(foreach corner,$(INSERTION_CORNERS),INSERTION_SPEF_$(corner)=$(SIGNOFF_SPEF_$(corner)))
 
