@@ -42,8 +42,12 @@ HEAD_POINTS = 10
 OVERSAMPLING = 3
 PALETTE = 64
 
+# SPARE CLUSTERS
+SPARE_NAME = re.compile(r"^spare_c(\d+)_")
+SPARE_RADIUS = 4
+
 # LEGEND
-LEGEND_ROWS = 5
+LEGEND_ROWS = 6
 LEGEND_PITCH = 20
 LEGEND_COLUMN = 262
 SWATCH = (20, 12)
@@ -247,7 +251,7 @@ def render(layout, styles, box, width, height, image):
 # LABELS AND LEGEND
 # Text is set by ImageMagick, whose fonts read far better at this size than
 # the layout font.
-def annotate(raw, image, box, width, height, macros):
+def annotate(raw, image, box, width, height, macros, clusters):
     legend_top = height + 8
     total = legend_top + LEGEND_ROWS * LEGEND_PITCH + 6
     scale = width / box.width()
@@ -260,15 +264,25 @@ def annotate(raw, image, box, width, height, macros):
         points = MACRO_POINTS if macro.height() * scale > 3 * MACRO_POINTS else HEAD_POINTS
         command += ["-fill", "#%06x" % TEXT, "-pointsize", str(points), "-annotate", "%+d%+d" % (x, y), label]
 
+    command += ["-gravity", "northwest", "-fill", "white", "-stroke", "#%06x" % EDGE, "-strokewidth", "2"]
+    for centre in clusters:
+        x = (centre.x - box.left) * scale
+        y = (box.top - centre.y) * scale
+        command += ["-draw", "circle %d,%d %d,%d" % (x, y, x + SPARE_RADIUS, y)]
+
     entries = [(colour, label) for _, label, colour in UNITS + [CLOCK]]
     entries += [(CORE_FILL, "empty rows, fill, taps"), (MACRO_FILL, "SRAM macro"),
-                (None, "T tail cache, H head, Q queue")]
+                ("spare", "spare cell cluster"), (None, "T tail cache, H head, Q queue")]
     command += ["-gravity", "northwest", "-pointsize", str(MACRO_POINTS)]
     for index, (colour, label) in enumerate(entries):
         column, row = divmod(index, LEGEND_ROWS)
         x = 8 + column * LEGEND_COLUMN
         y = legend_top + row * LEGEND_PITCH
-        if colour is not None:
+        if colour == "spare":
+            centre_x, centre_y = x + SWATCH[0] // 2, y + 3 + SWATCH[1] // 2
+            command += ["-fill", "white", "-stroke", "#%06x" % EDGE, "-strokewidth", "2",
+                        "-draw", "circle %d,%d %d,%d" % (centre_x, centre_y, centre_x + SPARE_RADIUS, centre_y)]
+        elif colour is not None:
             command += ["-fill", "#%06x" % colour, "-stroke", "#%06x" % EDGE, "-strokewidth", "1",
                         "-draw", "rectangle %d,%d %d,%d" % (x, y + 3, x + SWATCH[0], y + 3 + SWATCH[1])]
         command += ["-fill", "#%06x" % TEXT, "-stroke", "none",
@@ -295,13 +309,22 @@ def main():
         print("%-26s %7d cells %7d by name" % (label, drawn[prefix], named[prefix]))
     layout, styles, macros = build_layout(die, components, sizes, units)
 
+    members = defaultdict(list)
+    for name, (master, x, y, orient) in components.items():
+        found = SPARE_NAME.match(name)
+        if found:
+            members[found.group(1)].append((x, y))
+    clusters = [kdb.DPoint(sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells))
+                for cells in members.values()]
+    print("%-26s %7d clusters" % ("spare cells", len(clusters)))
+
     box = die.enlarged(2, 2)
     width = arguments.width
     height = int(round(width * box.height() / box.width()))
     with tempfile.TemporaryDirectory() as folder:
         raw = os.path.join(folder, "cells.png")
         render(layout, styles, box, width, height, raw)
-        annotate(raw, arguments.image, box, width, height, macros)
+        annotate(raw, arguments.image, box, width, height, macros, clusters)
 
 
 if __name__ == "__main__":
