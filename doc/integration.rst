@@ -232,8 +232,8 @@ sign-off's fast-corner SPEF in the timer's default analysis, which is the
 same, and groups the endpoints by launch and capture clock. It leaves out
 the paths from ports and reads the kit's sequential Liberty, where
 sign-off drops the condition on the clock gates' clock arcs. Its worst
-``core_clk`` > ``core_clk`` endpoint reads 2.228 ps, which is the worst
-hold of sign-off's ``func`` session at FF in run s09b (0.002228 ns).
+``core_clk`` > ``core_clk`` endpoint reads 6.436 ps, which is the worst
+hold of sign-off's ``func`` session at FF of release 1.1 (0.006436 ns).
 
 .. list-table::
    :header-rows: 1
@@ -244,35 +244,37 @@ hold of sign-off's ``func`` session at FF in run s09b (0.002228 ns).
      - endpoints within 30 ps
      - worst hold with the flow's SPEF (ps)
    * - ``core_clk`` > ``core_clk``
-     - 2.2
-     - ``u_bank_gen[2].u_bank.g_half[1].u_tail.u_ram/wd_in[215]``
-     - 31,818
-     - 8.1
-   * - ``core_clk`` > ``reg_clk``
-     - 5.1
-     - ``u_regs.core[54]$_DFF_P_/D``
-     - 118
-     - 12.3
-   * - ``reg_clk`` > ``core_clk``
-     - 16.0
-     - ``u_frame.list_base[27]$_DFFE_PP_/D``
-     - 26
-     - 11.7
-   * - ``reg_clk`` > ``reg_clk``
+     - 6.4
+     - ``u_bank_gen[6].u_bank.g_half[1].u_tail.u_ram/wd_in[29]``
+     - 31,457
      - 8.2
-     - ``u_regs.params[119]$_DFFE_PP_/SI``
+   * - ``core_clk`` > ``reg_clk``
+     - 14.6
+     - ``u_regs.core[0]$_DFF_P_/D``
+     - 105
+     - 16.6
+   * - ``reg_clk`` > ``core_clk``
+     - 8.3
+     - ``u_frame.list_base[32]$_DFFE_PP_/D``
+     - 83
+     - 9.3
+   * - ``reg_clk`` > ``reg_clk``
+     - 11.2
+     - ``u_regs.irq_enable[3]$_DFFE_PP_/SI``
      - 491
-     - 9.1
+     - 12.1
 
 The figures come from ``make hold-correlation`` on the netlist and the
-sign-off parasitics of run s09b (``build/checks/hold_correlation``). The
-last column reads the flow's own SPEF, which the routed repair sized
-hold against. The hand-off views carry sign-off's (see Physical views
-below).
+sign-off parasitics of release 1.1 (``build/checks/hold_correlation``).
+The last column reads the flow's own SPEF of the final layout. The
+routed repair pads hold to 8 ps on the router's extraction, and 16 ps
+into ``reg_clk``, and the hold ECO then pads every end that reads less
+than 8 ps on sign-off's own parasitics (runs/s10). The hand-off views
+carry sign-off's parasitics (see Physical views below).
 
 At the ports, sign-off's fast corner in ``func`` reads the hold below
-(``timing/func/FF`` of run s09b), with every minimum delay at zero from
-the mean arrival.
+(``timing/func/FF``), with every minimum delay at zero from the mean
+arrival.
 
 .. list-table::
    :header-rows: 1
@@ -281,26 +283,28 @@ the mean arrival.
      - inputs (ps)
      - outputs (ps)
    * - ``prim_*``
-     - 8.0
-     - 75.9
+     - 11.4
+     - 74.7
    * - ``m_axi_*``
-     - 10.5
-     - 54.3
+     - 12.5
+     - 51.6
    * - ``s_axil_*``, ``irq``
-     - 7.5
-     - 43.7
+     - 7.7
+     - 45.5
    * - ``core_rst_n``, ``reg_rst_n``
-     - 11.3
+     - 12.7
      -
    * - ``scan_in``, ``scan_out``
-     - 8.8
-     - 37.4
+     - 11.5
+     - 43.3
 
 Flat timing of the chip, with the block's netlist and parasitics inside
 the top's, can read hold inside a block a few picoseconds worse than the
-block alone. The block keeps 2.2 ps on ``core_clk`` > ``core_clk``, which
-is less than that, so the chip's flat run must time hold inside the block
-too, and a miss of a few picoseconds there needs a hold fix in the block.
+block alone. The block keeps 6.4 ps on ``core_clk`` > ``core_clk`` in
+both modes, on one SRAM data input, and 7.7 ps or more on every other
+end. A miss in the chip's flat run inside the block still needs a hold
+fix in the block, which a metal-only ECO can make with the spare
+buffers.
 
 Power and static drop
 ---------------------
@@ -406,7 +410,7 @@ ungated flops, so their ports are timed on the clock port itself.
 
 In ``shift`` the tester's scan data and enable have 3 ns of the 10 ns
 period on each side for the chip's pads and test wiring. Sign-off reads
-these slacks in ``shift`` in run s09b:
+these slacks in ``shift`` in release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +421,7 @@ these slacks in ``shift`` in run s09b:
      - path
    * - setup
      - slow
-     - 5.58 ns
+     - 5.68 ns
      - ``scan_en`` to a clock gate's test enable
    * - setup at ``scan_out``
      - slow
@@ -425,16 +429,16 @@ these slacks in ``shift`` in run s09b:
      - last flop of chain 15 to ``scan_out[15]``
    * - hold
      - fast
-     - 2.2 ps
+     - 6.4 ps
      - a flop to an SRAM's data input, as in ``func``
    * - hold at ``scan_in``
      - fast
-     - 8.8 ps
-     - ``scan_in[11]`` to the first flop of chain 11
+     - 11.5 ps
+     - ``scan_in[6]`` to the first flop of chain 6
    * - hold at ``scan_out``
      - fast
-     - 37.4 ps
-     - last flop of chain 13 to ``scan_out[13]``
+     - 43.3 ps
+     - last flop of chain 31 to ``scan_out[31]``
 
 Spare cells
 -----------
@@ -533,7 +537,8 @@ layer above M7, as the derivative without M8 and M9 requires.
        M6 and 12.96% of M7 (``make check-stack``).
    * - netlist
      - ``newquay_bin.v``
-     - the final netlist without taps and filler cells
+     - the final netlist without taps and filler cells, with the spare
+       cells
    * - abstract
      - ``newquay_bin.lef``
      - M7 on top, signal pins on M4 and M5, ``VDD`` and ``VSS`` on M7,
@@ -553,7 +558,7 @@ layer above M7, as the derivative without M8 and M9 requires.
        slow corner, with the port delays' reference registers named
 
 The timing views and the SDC views are timed on sign-off's parasitics
-too. The flow's own extraction reads hold up to 9.4 ps better on an
+too. The flow's own extraction reads hold up to 8.8 ps better on an
 endpoint at the fast corner (see Hold at the fast corner), so a top that
 took the flow's SPEF would see more hold margin than sign-off did.
 

@@ -792,8 +792,17 @@ Clock plan
   clock pin has a buffer of its own, fed from an ungated net of the tree
   so that the macro is clocked ahead of the flops that drive it, which
   the read path can spare, and hold repair covers what is left. The aim
-  is 45 ps ahead. The nearby nets give 0 to 62 ps, 22 ps on average
-  (runs/c02).
+  is 45 ps ahead at the slow corner. The tap is an SLVT buffer like the
+  tree, since an LVT one took up to 60 ps into the macro's clock pin. On
+  sign-off's parasitics of release 1.1 the taps lead by 23 to 55 ps
+  (runs/s10).
+* Hold at the fast corner is padded by the routed repair and then by an
+  ECO on the parasitics that sign-off extracts, which keeps 6 ps in both
+  modes for the chip's flat timing.
+* About 1% of the cells are spares for a metal-only ECO: 93 clusters of
+  LVT gates, flops and tie cells over every unit's region, in proportion
+  to its cells. Their flops are clocked like the registers around them
+  and are in no scan chain (integration notes, section Spare cells).
 * The scan chains are ordered after the tree so that each shift link stays
   within one leaf of the tree where it can, which keeps shift-mode hold
   buffers to about 1,100.

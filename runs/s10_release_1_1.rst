@@ -1,0 +1,167 @@
+s10: release 1.1, the SRAM taps, hold margin and spare cells
+============================================================
+
+Release 1.1 keeps the RTL of commit ``ea14844``, the outline, pins, modes
+and constraints of release 1.0, and rebuilds the placement, the tree and
+the routing. Every run below started from the same synthesized netlist
+(117,351 cells) at ``NUM_CORES=8``. The 1.0 layout was first rebuilt on
+this machine from commit ``3c48ef8`` and gave sign-off's figures of run
+s09b exactly (setup +9.3 ps at SS, hold +2.2 ps at FF in both modes), so
+it is the "before" column throughout.
+
+SRAM clock taps
+---------------
+
+Each macro's clock pin has a buffer of its own, fed from an ungated net
+of the tree that is tried and timed for an arrival 45 ps ahead of the
+earliest flop that writes the macro (``flow/cts_finish.tcl``). On the 1.0
+layout the routed taps led by 13.2 to 60.9 ps, 36.2 ps on average, on
+sign-off's parasitics (``make clock-taps``).
+
+Reading the tree around the banks showed that nets early enough stand
+beside every bank. The leaf nets of the ungated tree reach their drivers'
+outputs at 180 to 210 ps at SS, and the writing flops at 285 to 300 ps.
+The tap buffer was the slow part: an LVT ``BUFx4f`` took 52 to 60 ps into
+the macro's 25 fF clock pin, where the selection assumed 20 ps, so a tap
+fed from a leaf net came out 20 to 35 ps ahead, and the selection could
+not find a nearer net to make up for it. Timed on the placed tree, other
+buffers took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tap buffer
+     - delay into the clock pin at SS (ps)
+   * - ``BUFx4f`` LVT (1.0)
+     - 52 to 60
+   * - ``BUFx6f`` SLVT
+     - 33 to 38
+   * - ``BUFx8`` SLVT
+     - 36 to 44
+   * - ``BUFx12f`` SLVT
+     - 25 to 30, with three times the load on the tree net
+
+The tap is now a ``BUFx6f`` in SLVT, like the tree, and the selection
+assumes 35 ps and tries up to eight nets. The ``BUFx12f`` would have
+loaded each tapped net of the tree with three times the input
+capacitance, which slows the flops on it. At the tree stage the taps now
+lead by 28 to 74 ps (s10b), against 20 to 61 ps before.
+
+The tap takes the net that comes nearest to its aim among those within
+80 um, and the tree offers only a few arrivals there. In s10b, on
+sign-off's parasitics, the lowest leads are at the two halves of bank 6
+(26.3 and 31.1 ps): their writing flops are the earliest of any bank
+(285 ps at the tree stage), and the earliest net within reach is a trunk
+net (``clknet_4_5_0``), which the tree stage read at 28 and 31 ps
+already. The highest is bank 6's head macro (71.9 ps), where the next
+later net would have been further from the aim. Reaching further would
+mean a clock wire of its own from the trunk to each macro, which this
+release does not add, since the ECO below pads the few ends that these
+taps leave short.
+
+Hold
+----
+
+The routed repair pads hold to a margin on the router's own extraction
+(``flow/route_margins.tcl``). ``make hold-correlation`` on the 1.0 layout
+gave the difference to sign-off's extraction by clock pair:
+
+::
+
+    clocks             endpoints   flow worst  sign-off worst    largest loss     mean change
+    core_clk>reg_clk         118      12.3 ps          5.1 ps         -9.3 ps         -6.8 ps
+    reg_clk>core_clk          26      11.7 ps         16.0 ps          2.3 ps          4.0 ps
+    reg_clk>reg_clk          491       9.1 ps          8.2 ps         -2.0 ps         -0.6 ps
+    core_clk>core_clk      31818       8.1 ps          2.2 ps         -9.4 ps         -1.0 ps
+
+Into reg_clk the loss is systematic, so the repair now aims at 16 ps
+there (8 ps of extra uncertainty, 4 before). Inside core_clk sign-off
+reads only 1.0 ps less on average, and a margin that covered the worst
+ends (9.4 ps) would pad thousands of ends that do not need it. Those are
+left at 8 ps, and a new stage mends what is left.
+
+The hold ECO (``make eco``, ``flow/eco_hold.tcl``) runs between routing
+and the final stage. The sign-off command times the routed layout once
+(``--only slack``), and the ECO reads the SS and FF parasitics that it
+extracted, pads hold where it reads less than its margin, places only
+the new cells with every other cell locked, destroys and routes only
+their nets by an incremental global route and the detailed router, and
+fills the rows again. Every other wire keeps the shape that sign-off
+extracted.
+
+Runs
+----
+
+* s10a: the new taps alone, with the 1.0 margins, and the ECO at 7 ps.
+* s10b: s10a with the spare cells (run sp01), the margin of 16 ps into
+  reg_clk and the ECO at 8 ps. This is the release configuration.
+* s10c: the release build from a clean checkout (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 rebuilt
+     - s10a
+     - s10b
+   * - taps' lead on sign-off's parasitics, min / mean / max (ps)
+     - 13.2 / 36.2 / 60.9
+     - 23.1 / 42.8 / 55.4
+     - 26.3 / 44.9 / 71.9
+   * - taps' lead on the flow's parasitics (ps)
+     - 17.6 / 37.0 / 62.5
+     - 25.5 / 43.3 / 55.1
+     - 32.3 / 46.1 / 72.0
+   * - hold delay cells from the flow
+     - 2,467
+     - 2,251
+     - 2,444
+   * - hold delay cells from the ECO
+     - none
+     - 126
+     - 282
+   * - sign-off before the ECO: setup SS / hold FF (ps)
+     - +9.3 / +2.2
+     - +19.4 / +4.4
+     - +20.4 / +1.4
+   * - sign-off after the ECO: setup SS / hold FF, both modes (ps)
+     - no ECO
+     - +19.4 / +6.5
+     - +20.4 / +6.4
+
+The hold delay cells were counted by what they feed on the final netlist
+(a scratch script, not kept). Of the 1.0 layout's 2,467, about 800 lie
+on SRAM inputs, 830 on scan inputs and 770 on flop D pins. The new taps
+cut the first group to about 610 in s10a, and left the others as they
+were, since those follow the tree's skew between leaves. So the taps
+were not the cause of most hold cells, only of a third.
+
+The spare flops added 184 sinks to core_clk and 2 to reg_clk, and the
+tree stage then padded 1,112 ends against 714 in s10a. The routed figures
+show the same: s10b has 2,444 cells from the flow, most of the growth on
+scan inputs (1,003 against 819) and D pins (887 against 782).
+
+The ECO of s10a took 36 s and added 126 cells on 111 ends. The detailed
+router routed the 252 nets in six rounds to no violation. Sign-off then
+read +6.48 ps at FF in both modes, against the ECO's own reading of
++7.08 ps, so the ECO aims at 8 ps from s10b on.
+
+The ECO of s10b added 282 cells on 257 ends and routed 561 nets to no
+violation. Sign-off read +6.44 ps at FF in both modes on one SRAM data
+input (``u_bank_gen[6].u_bank.g_half[1].u_tail.u_ram/wd_in[29]``) and
++7.66 ps on the next end, where the ECO's own reading was +8.00 ps.
+Inside core_clk sign-off still reads up to 8.8 ps less than the flow's
+final extraction, and into reg_clk now only 3.5 ps less, because the
+margin of 16 ps padded those ends (``make hold-correlation`` on s10b):
+
+::
+
+    clocks             endpoints   flow worst  sign-off worst    largest loss     mean change
+    core_clk>reg_clk         105      16.6 ps         14.6 ps         -3.5 ps         -2.1 ps
+    reg_clk>core_clk          83       9.3 ps          8.3 ps         -2.5 ps         -1.0 ps
+    reg_clk>reg_clk          491      12.1 ps         11.2 ps         -2.5 ps         -0.6 ps
+    core_clk>core_clk      31457       8.2 ps          6.4 ps         -8.8 ps         -1.0 ps
+
+s10b's layout was built in a working copy from s10a's stages. A clean
+checkout of the same inputs at ``NUM_CORES=8`` (s10c) wrote every stage's
+DEF and the final netlist identical to s10b's.
