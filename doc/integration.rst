@@ -47,93 +47,94 @@ output. In ``shift`` every scan flop counts as a port register, because
    * - ``core_clk``
      - ``func``
      - slow
-     - 275.7
-     - 234.1 to 328.6
-     - 13.2
+     - 267.9
+     - 218.5 to 323.0
+     - 22.8
      - 974
    * - ``core_clk``
      - ``func``
      - typical
-     - 215.9
-     - 182.9 to 255.5
-     - 11.9
+     - 210.6
+     - 174.0 to 246.9
+     - 20.2
      - 974
    * - ``core_clk``
      - ``func``
      - fast
-     - 184.5
-     - 155.4 to 217.3
-     - 12.6
+     - 180.3
+     - 150.0 to 211.7
+     - 18.7
      - 974
    * - ``reg_clk``
      - ``func``
      - slow
-     - 302.6
-     - 316.5 to 323.8
-     - 4.2
+     - 253.6
+     - 267.7 to 272.9
+     - 2.5
      - 99
    * - ``reg_clk``
      - ``func``
      - typical
-     - 235.7
-     - 245.1 to 252.5
-     - 4.6
+     - 197.4
+     - 206.9 to 212.7
+     - 3.1
      - 99
    * - ``reg_clk``
      - ``func``
      - fast
-     - 200.3
-     - 207.0 to 214.8
-     - 4.9
+     - 168.0
+     - 174.9 to 181.2
+     - 3.6
      - 99
    * - ``core_clk``
      - ``shift``
      - slow
-     - 275.7
-     - 234.1 to 328.6
-     - 30.0
+     - 267.9
+     - 218.5 to 323.0
+     - 34.1
      - 26,927
    * - ``core_clk``
      - ``shift``
      - typical
-     - 215.9
-     - 182.9 to 255.5
-     - 22.4
+     - 210.6
+     - 174.0 to 246.9
+     - 20.5
      - 26,927
    * - ``core_clk``
      - ``shift``
      - fast
-     - 184.5
-     - 155.4 to 217.3
-     - 18.4
+     - 180.3
+     - 150.0 to 211.7
+     - 18.7
      - 26,927
    * - ``reg_clk``
      - ``shift``
      - slow
-     - 302.6
-     - 316.5 to 323.8
-     - 4.2
+     - 253.6
+     - 267.7 to 272.9
+     - 2.5
      - 497
    * - ``reg_clk``
      - ``shift``
      - typical
-     - 235.7
-     - 245.1 to 252.5
-     - 4.6
+     - 197.4
+     - 206.9 to 212.7
+     - 3.1
      - 497
    * - ``reg_clk``
      - ``shift``
      - fast
-     - 200.3
-     - 207.0 to 214.8
-     - 4.9
+     - 168.0
+     - 174.9 to 181.2
+     - 3.6
      - 497
 
 The figures come from ``make check-insertion`` on sign-off's parasitics
-of run s09b, one timer session for each mode and corner (logs
-``build/checks/insertion_MODE-CORNER.log``). Sign-off's clock check in
-the same run gives the same mean arrivals and port skews, against a limit of
-5% of the period.
+of the 1.1 layout, one timer session for each mode and corner (logs
+``build/checks/insertion_MODE-CORNER.log``). Sign-off's clock check
+passed on the same layout (16 of 16 items), against a limit of 5% of the
+period for the port skew. The 186 spare flops are clock sinks like the
+registers around them, so they count in the mean arrival.
 
 Resets
 ------
