@@ -6,11 +6,10 @@ The GPU places two copies, one behind each geometry front end. These
 notes list what the chip must provide and what it receives. Ports,
 registers and port budgets are in the interface specification.
 
-The figures below come from run s09b, the release build of the block: a
-clean checkout of commit ``95d8fb0`` built to GDS and signed off by
-``make signoff`` with the release bars. Its layout is identical to the
-one that run s09a rebuilt from an earlier commit and to the one of
-commit ``c8c1374``.
+The figures below come from release 1.1: the layout that a clean
+checkout of commit ``61e87dd`` builds at ``NUM_CORES=8`` (run s10c),
+which is identical to that of run s10b, with the parasitics that the
+sign-off command extracted from it. Release 1.0's figures are in runs/s09.
 
 Clocks
 ------
@@ -310,7 +309,7 @@ buffers.
 Power and static drop
 ---------------------
 
-Sign-off's power check in run s09b takes the activity of the testbench's
+Sign-off's power check on the 1.1 layout takes the activity of the testbench's
 workload (32.3 us at the signed-off periods) on the final netlist with its
 parasitics, in ``func`` at the typical corner (0.7 V, 25 C). The
 simulation has no cell delays, so glitch power is left out. The SRAMs are
@@ -327,20 +326,23 @@ here is an estimate.
    * - part
      - power (mW)
    * - whole block
-     - 259.6
+     - 260.8
    * - clock network
-     - 13.5
-   * - registers
-     - 35.8
-   * - other logic
-     - 27.2
+     - 13.9
+   * - registers, the spare flops among them
+     - 36.1
+   * - other logic, the spare gates among them
+     - 27.7
    * - SRAMs, specification's estimate (18 x 4.0 + 8 x 0.8)
      - 78.4
    * - SRAMs, their Liberty views (26 x 4.03)
      - 104.7
 
 Leakage is 3.7 mW of the total, 3.4 mW of it in the SRAMs' views.
-Without the SRAMs' Liberty part the block would take 154.8 mW.
+Without the SRAMs' Liberty part the block would take 156.1 mW. The
+parts are summed from sign-off's power report of each instance
+(``power/instances.tsv``), with the clock network taken as the tree's
+buffers, the SRAM taps and the clock gates. Release 1.0 took 259.6 mW.
 
 The static drop is taken at the same corner with that power, with ideal
 supplies on the block's own M7 pins: the 30 ``VDD`` and 31 ``VSS``

@@ -165,3 +165,67 @@ margin of 16 ps padded those ends (``make hold-correlation`` on s10b):
 s10b's layout was built in a working copy from s10a's stages. A clean
 checkout of the same inputs at ``NUM_CORES=8`` (s10c) wrote every stage's
 DEF and the final netlist identical to s10b's.
+
+Release 1.0 against release 1.1
+-------------------------------
+
+The 1.0 column is the 1.0 layout rebuilt on this machine, whose sign-off
+figures equal run s09b's. The 1.1 column is run s10c's layout (identical
+to s10b's) with sign-off's parasitics, except where a row names the
+flow's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - SRAM taps' lead over the earliest writing flop, min / mean / max
+     - 13.2 / 36.2 / 60.9 ps
+     - 26.3 / 44.9 / 71.9 ps
+   * - setup at SS, both modes
+     - +9.3 ps
+     - +20.4 ps
+   * - hold at FF / TT / SS, both modes
+     - +2.2 / +6.1 / +10.7 ps
+     - +6.4 / +11.5 / +14.9 ps
+   * - hold at FF, core_clk > core_clk, sign-off / flow's SPEF
+     - 2.2 / 8.1 ps
+     - 6.4 / 8.2 ps
+   * - hold at FF, core_clk > reg_clk, sign-off / flow's SPEF
+     - 5.1 / 12.3 ps
+     - 14.6 / 16.6 ps
+   * - hold at FF, reg_clk > core_clk, sign-off / flow's SPEF
+     - 16.0 / 11.7 ps
+     - 8.3 / 9.3 ps
+   * - hold at FF, reg_clk > reg_clk, sign-off / flow's SPEF
+     - 8.2 / 9.1 ps
+     - 11.2 / 12.1 ps
+   * - hold delay cells, from the flow / from the ECO
+     - 2,467 / none
+     - 2,444 / 282
+   * - spare cells
+     - none
+     - 1,302 in 93 clusters
+   * - cells of the final layout (taps, fill and decap left out)
+     - 134,927
+     - 136,855
+   * - SLVT share
+     - 18.05%
+     - 17.00%
+   * - insertion at SS, core_clk / reg_clk
+     - 328.6 / 323.8 ps
+     - 323.0 / 272.9 ps
+   * - power on the workload at TT (estimate)
+     - 259.6 mW
+     - 260.8 mW
+   * - static drop, VDD / VSS (estimate)
+     - 2.23% / 2.12%
+     - 2.23% / 2.12%
+
+reg_clk's tree came out 47 ps earlier at the tree stage (255 against
+302 ps) once the spare cells were in, with or without the new taps: run
+sp01, which has the spares and the 1.0 taps, shows the same tree. The
+tree builder holds a tree back where paths into it would miss hold, and
+with the spares it held reg_clk back less. We did not isolate why. The
+paths from core_clk into reg_clk still read 14.6 ps of hold at sign-off.
