@@ -166,6 +166,80 @@ s10b's layout was built in a working copy from s10a's stages. A clean
 checkout of the same inputs at ``NUM_CORES=8`` (s10c) wrote every stage's
 DEF and the final netlist identical to s10b's.
 
+s10c: release build of commit 61e87dd
+-------------------------------------
+
+A clean checkout of commit ``61e87dd``, placed where the locked limits
+are found, with an empty build folder, ran ``make signoff
+SIGNOFF_FLAGS=--release`` at ``NUM_CORES=8``. Synthesis and the layout to
+GDS took 35 minutes, 25 of them in the ECO's timing run. Every stage's
+DEF (placement, tree, global route, route, ECO, final) and the final
+netlist came out identical to s10b's. The ECO added the same 282 cells.
+
+The sign-off command then ran at ``-j 2``. These checks had passed when
+the run recorded here ended:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 108 s
+    PASS  design       14 of 14 items passed, 117 s
+    PASS  structure    7 of 7 items passed, 130 s
+    PASS  placement    4 of 4 items passed, 215 s
+    PASS  grid         7 of 7 items passed, 270 s
+    PASS  lvs          7 of 7 items passed, 728 s
+    PASS  equiv        6 of 6 items passed, 806 s
+    PASS  crossings    4 of 4 items passed, 2700 s
+    PASS  macros       11 of 11 items passed, 3694 s
+    PASS  rtl          7 of 7 items passed, 4274 s
+    PASS  power        4 of 4 items passed, 4695 s
+    PASS  electrical   13 of 13 items passed, 5512 s
+    PASS  parasitics   3 of 3 items passed, 5516 s
+    PASS  slack        36 of 36 items passed, 5524 s
+    PASS  corners      11 of 11 items passed, 5524 s
+    PASS  routing      6 of 6 items passed, 6632 s
+    PASS  ir           2 of 2 items passed, 7007 s
+    PASS  coverage     3 of 3 items passed, 7008 s
+    PASS  bench        16 of 16 items passed, 7599 s
+    PASS  sdc          21 of 21 items passed, 9590 s
+    PASS  gatesim      24 of 24 items passed, 10371 s
+
+The spare cells passed the structure, equiv and rtl checks with no entry
+for them in the configuration. On this machine the command ran about twice as
+long as in s09b (slack after 5,524 s against 2,093 s), partly because
+other runs shared the machine for its first hour.
+
+The project's own steps of ``make signoff`` were run on the same build
+beside the command, with their own checks folder, since they need only
+its parasitics:
+
+::
+
+    PASS views (51 s)
+    PASS check-views (20 s)
+    PASS equiv (160 s)
+    PASS check-stack (11 s)
+    PASS check-layers (180 s)
+    PASS check-vt (19 s)
+    PASS check-insertion-func-slow (242 s)
+    PASS check-insertion-func-fast (252 s)
+    PASS check-insertion-func-typical (282 s)
+    PASS check-insertion-shift-slow (208 s)
+    PASS check-insertion-shift-fast (211 s)
+    PASS check-insertion-shift-typical (230 s)
+    PASS check-scan (1058 s)
+    PASS check-xstate (4 s)
+    PASS check-floorplan-stages (185 s)
+    PASS check-selftest (32 s)
+    PASS check-scan-selftest (993 s)
+    PASS clock-taps (125 s)
+    PASS hold-correlation (282 s)
+    signoff: 0 of 19 steps failed
+
+The taps' lead and the hold by clock pair came out as in s10b (26.3 /
+44.9 / 71.9 ps, 2,726 hold delay cells). The equivalence proof of the
+final netlist against the RTL passed with the spare cells in it.
+
 Release 1.0 against release 1.1
 -------------------------------
 
@@ -229,3 +303,22 @@ sp01, which has the spares and the 1.0 taps, shows the same tree. The
 tree builder holds a tree back where paths into it would miss hold, and
 with the spares it held reg_clk back less. We did not isolate why. The
 paths from core_clk into reg_clk still read 14.6 ps of hold at sign-off.
+
+Failed or unchecked
+-------------------
+
+* The release run s10c had not ended its clocks, constrained,
+  exceptions, DRC, mutants, goals and record checks within the run
+  recorded here, so release 1.1 is not signed off yet. The clocks check
+  passed on s10b's identical layout.
+* ``runs/signoff.csv`` still holds release 1.0's figures. It is to be
+  renewed with ``--record`` from a finished 1.1 run. Setup and hold moved
+  by 11.1 and 4.2 ps, within the record's 2% of the period, and the cell
+  area by about 1%.
+* The layout holds more hold delay cells than release 1.0 (2,726 against
+  2,467). The aim of fewer cells through the taps was met only on the
+  SRAM inputs.
+* Why the spare cells let reg_clk's tree end 47 ps earlier was not
+  isolated.
+* The cell counts by what each hold cell feeds come from a scratch
+  script that is not kept.

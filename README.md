@@ -11,89 +11,126 @@ with the metal stack cut to M7, at 1.45 GHz, with 26 SRAM macros.
 
 ![Floorplan of the final layout](doc/layout.png)
 
-The picture is the floorplan of the final layout without its wiring
-(`make doc-picture`). The eight tail-cache banks stand in two rows, each
-with its low and high halves in one column (T0 low, T0 high). The head
-macros (H) and the merge slices sit in the channels between the banks of
-each pair, and the crossbar runs in the gap between the rows. The front
-end lies to the west, the block queue (Q) and the write master to the
-east. Registers are coloured by the unit in their names, and every other
-cell by the unit that most of its neighbours belong to.
+The picture is the floorplan of the final layout of release 1.1 without
+its wiring (`make doc-picture`). The eight tail-cache banks stand in two
+rows, each with its low and high halves in one column (T0 low, T0 high).
+The head macros (H) and the merge slices sit in the channels between the
+banks of each pair, and the crossbar runs in the gap between the rows.
+The front end lies to the west, the block queue (Q) and the write master
+to the east. Registers are coloured by the unit in their names, and every
+other cell by the unit that most of its neighbours belong to. The rings
+mark the 93 clusters of spare cells.
 
-## Release 1.0
+## Release 1.1
 
-The block is signed off. Run s09b built commit `95d8fb0` from a clean
-checkout with `make signoff SIGNOFF_FLAGS=--release`: the sign-off command
-ended in SIGNOFF PASS under the release bars (29 checks passed, none open,
-frozen, antenna, rebuilt, levels and faults not applicable), and every
-project check of the build passed. The layout came out identical to the
-one of commit `c8c1374`, which run s09a had rebuilt as well. There is no
-`signoff/pending` file. Release 1.0 is that layout with its hand-off
-views. The commits after `95d8fb0` change no input of the sign-off
-command: they block the cut layers in the abstract, take the views'
-parasitics from sign-off, add the netlist proof to `make signoff` and
-bring the documents to the release. Their own checks ran again on the
-s09b build (run s09c). The RTL is frozen at commit `ea14844`, and the
-outline with it.
+Release 1.1 is the base-layer update of release 1.0 before the chip's
+floorplan closes: the same RTL (frozen at commit `ea14844`), outline,
+pins, modes and constraints, with a new placement, tree and routing. It
+adds three things (runs/s10, runs/sp01):
 
-Every figure below comes from run s09b unless the source names another
-run.
+- The SRAM clock taps are SLVT buffers, and lead the flops that write the
+  macros by 26.3 to 71.9 ps, 44.9 ps on average, on sign-off's parasitics, against the plan's 45 ps
+  (13.2 / 36.2 / 60.9 ps in release 1.0).
+- A hold ECO stage (`make eco`, `flow/eco_hold.tcl`) pads hold on the
+  parasitics that the sign-off command extracts from the routed layout,
+  after the routed repair. The block keeps 6.4 ps of hold at the fast
+  corner in both modes (2.2 ps in release 1.0), for the chip's flat
+  timing.
+- 1,302 spare cells (93 clusters of 14 LVT cells, about 1% of the cells)
+  for a later metal-only ECO, listed in the integration notes.
+
+Release 1.1 is not yet signed off. Run s10c built commit `61e87dd` from
+a clean checkout with `make signoff SIGNOFF_FLAGS=--release`. Its layout
+came out identical to run s10b's, stage by stage. The sign-off command's
+release run on it passed every check that it reached (lock, size,
+design, structure, placement, grid, LVS, equiv, crossings, macros, rtl,
+power, electrical, parasitics, slack, corners, routing, IR, coverage,
+bench, sdc and gatesim). Its other checks (clocks, constrained,
+exceptions, DRC, mutants, goals and record) had not ended within the run recorded in
+runs/s10, and the clocks check had passed on s10b's layout. The
+project's own checks of `make signoff` passed on the same build. Release
+1.0 stays the signed-off release until a release run of 1.1 ends in
+SIGNOFF PASS.
+
+Every figure below comes from the 1.1 layout of runs s10b and s10c
+unless the source names another run.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core clock | 1.45 GHz | met: setup +9.3 ps at SS with extracted wires, 5% OCV and the SDC's uncertainty | sign-off |
+| core clock | 1.45 GHz | met: setup +20.4 ps at SS with extracted wires, 5% OCV and the SDC's uncertainty | sign-off |
 | register clock | 725 MHz | met (in the figure above) | sign-off |
-| hold | met at SS, TT and FF | met: +2.2 ps at FF, +6.1 ps at TT, +10.7 ps at SS, both modes | sign-off |
-| insertion delay | 380 ps core, 450 ps register | core_clk 328.6 ps, reg_clk 323.8 ps at SS, both modes (less at TT and FF) | `make check-insertion` on sign-off's parasitics |
-| hold buffers | as few as the SRAM taps allow | 2,467 delay cells in the final layout (10,091 with the stock tree) | runs c02, t01, s08 |
+| hold | met at SS, TT and FF | met: +6.4 ps at FF, +11.5 ps at TT, +14.9 ps at SS, both modes | sign-off |
+| insertion delay | 380 ps core, 450 ps register | core_clk 323.0 ps, reg_clk 272.9 ps at SS in func (less at TT and FF) | `make check-insertion` on sign-off's parasitics |
+| hold buffers | as few as the SRAM taps allow | 2,726 delay cells in the final layout, 282 of them from the ECO (2,467 in release 1.0) | `make clock-taps` |
 | primitives per 1,000 cycles | 950 | 982.5 | testbench `workload` run |
 | entries per lane per 1,000 cycles | 950 | 982.5 (1,964.9 at two lanes) | testbench `workload` run |
 | lane count | 2 to 5, nearest 80,000 cells | 2 | runs s02, specification section Size |
 | size | about 80,000 cells planned | 117,351 synthesized cells (planned size corrected to 117,000) | `make synth` |
 | outline | 1.3:1, 58% starting utilization, fixed at RTL freeze | die 333.234 x 257.310 um (85,744 um2, limit 85,745), core 329.022 x 252.990 um (1.3005:1), 58.01% | `make check-floorplan`, sign-off goals |
-| SLVT share | at most 28% of cells | 18.05% of 134,927 cells | `make check-vt` on the final DEF |
+| SLVT share | at most 28% of cells | 17.00% of 136,855 cells | `make check-vt` on the final DEF |
 | power straps | M7 25%, M5 and M6 15% of tracks | M5 8.81%, M6 9.13%, M7 12.96% | `make check-stack` on the GDS |
 | static IR drop | at most 3% per rail | 2.23% VDD, 2.12% VSS (estimate, SRAM power counted twice) | sign-off |
 | stack | no shape on M8, M9, V7, V8 | none, nor on V9 or Pad | `make check-stack` on the GDS |
-| routing | no overflow, no DRC | router: 0 violations; global route ends 33 gcell edges over its reserved capacity, none over the physical tracks | flow logs of s09b, `make check-route` in CI on the same layout |
-| DRC, LVS | no class of error beyond a stock block's | both pass (92,140 markers in 14 rules that stock blocks break too, on 177 sampled windows) | sign-off |
-| scan | 32 balanced chains, one clock each | 31 chains of 868 or 869 flops on core_clk, one of 497 on reg_clk; every chain shifts on the routed netlist | `make check-scan` |
-| testbench | BENCH PASS | 12 of 12 runs pass | sign-off |
-| coverage | 90% lines and branches | 100% lines, 99.7% branches | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off |
-| equivalence | proved | final netlist proved equal to the RTL | sign-off, `make equiv` (run s09c) |
-| power | none set | 259.6 mW on the workload at TT (estimate, SRAM power counted twice) | sign-off |
+| routing | no overflow, no DRC | router: 0 violations, also after the ECO; global route ends 43 gcell edges over its reserved capacity, none over the physical tracks | flow logs of s10c |
+| DRC, LVS | no class of error beyond a stock block's | LVS passes; DRC not yet judged on 1.1 (passed in release 1.0 on 177 sampled windows) | sign-off |
+| scan | 32 balanced chains, one clock each | 31 chains of 868 or 869 flops on core_clk, one of 497 on reg_clk; every chain shifts on the routed netlist; the 186 spare flops are in no chain | `make check-scan` |
+| testbench | BENCH PASS | 12 of 12 runs pass (16 of 16 items) | sign-off |
+| coverage | 90% lines and branches | passed, 3 of 3 items, one branch left uncovered as in 1.0 (100% lines, 99.7% branches in 1.0) | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | not yet judged on 1.1; 28 of 30, 20 of 20 in release 1.0 with the same RTL and testbench | sign-off |
+| equivalence | proved | final netlist proved equal to the RTL | sign-off, `make equiv` |
+| power | none set | 260.8 mW on the workload at TT (estimate, SRAM power counted twice) | sign-off |
 
 All SRAM figures rest on the macros' typical-only Liberty and abstract
 views, so they are estimates. Sign-off adds the specification's SRAM
 power (4 mW for each 64x256, 0.8 mW for each 64x28) to the 4.03 mW that
 each macro's Liberty view gives, so power and drop are overestimates.
 
+## Release 1.0
+
+Release 1.0 was signed off in run s09b: a clean checkout of commit
+`95d8fb0` built with `make signoff SIGNOFF_FLAGS=--release` ended in
+SIGNOFF PASS under the release bars (29 checks passed), with every
+project check passing, setup +9.3 ps and hold +2.2 ps at FF. Release 1.0
+is rebuilt from a checkout of that commit: its layout repeats exactly,
+as runs s09a and s10 showed (the 1.0 layout rebuilt from commit `3c48ef8`
+gave sign-off's timing figures of s09b to the last digit). Its records
+are runs/s08 and runs/s09.
+
 ## Open items
 
 None of these is a miss of a target.
 
-- Hold at the fast corner rests on the routed repair's margins (8 ps, and
-  12 ps into reg_clk, `flow/route_margins.tcl`). The router's extraction
-  reads up to 9.4 ps more hold than sign-off's on one endpoint, and 9.3
-  ps more into reg_clk (`make hold-correlation`, runs/s09). The block
-  keeps 2.2 ps, so the chip's flat run must time hold inside it.
-- DRC ran on the command's sample of 177 of the die's 884 windows.
-- The SRAM clock taps reach 0 to 62 ps ahead of the flops that write the
-  macros, 22 ps on average, against the plan's 45 ps, because the nearby
-  nets of the tree are not early enough. Hold repair covers the rest.
+- The block keeps 6.4 ps of hold at FF in both modes, on the one
+  worst end of each mode; the next end reads 7.7 ps. The chip's
+  flat run can read hold inside a block a few picoseconds worse than the
+  block alone (integration notes, section Hold at the fast corner).
+- Release 1.1's DRC, gate-level simulation and mutants are not yet judged
+  (see above). In release 1.0 DRC ran on the command's sample of 177 of
+  the die's 884 windows.
+- The SRAM taps lead by 26.3 to 71.9 ps, 44.9 ps on average. Each tap takes the net
+  of the tree within 80 um that comes nearest to the 45 ps aim, and the
+  tree offers few arrivals there: bank 6's two halves find nothing
+  earlier than a trunk net, its head macro nothing later than a leaf
+  that gives 72 ps (runs/s10).
+- The final layout holds 2,726 hold delay cells, more than
+  release 1.0's 2,467. The new taps cut those on SRAM inputs by about a
+  quarter, but about two thirds of all hold cells sit on scan inputs and
+  flop D pins, set by the tree's skew between leaves, and the spare flops'
+  184 extra sinks raised the tree stage's padding (runs/s10).
+- A register that an ECO makes of a spare flop is not scanned, and the
+  spare flops count in the mean clock arrival of the port budgets.
+- `flow/spares.tcl` and `scripts/spare_list.tcl` each trace a flop's
+  clock to its port with a similar procedure of about ten lines. They are
+  kept apart so that the list's check does not share the generator's code.
 - Metal fill is not inserted: the kit's deck has no density rule and the
   platform no fill rules. Filler and decap cells fill the rows.
 - The block is 47% over its planned size (117,351 cells against 80,000).
   A trial of setup and the walker saved 8,200 cells with every output
   unchanged in simulation, and is not in the frozen RTL (runs/s05).
-- About ten lines repeat between `flow/scan_chains.tcl` and
-  `flow/scan_reorder.tcl`. Merging them would change the inputs of the
-  clock tree stage and rerun the layout, so they stay in the release.
-- Two mutants survive (28 of 30 caught, against a bar of 26). Each was
-  applied by hand to a scratch copy of the RTL, which is not kept, and
-  run against the committed testbench runs, with a scratch monitor of
-  the port handshakes that is not kept either.
+- Two mutants survive in release 1.0 (28 of 30 caught, against a bar of
+  26). Each was applied by hand to a scratch copy of the RTL, which is not
+  kept, and run against the committed testbench runs, with a scratch
+  monitor of the port handshakes that is not kept either.
   - The allocator's recall with `plenty` held low (`nqb_block_alloc.sv`
     line 76) leaves a bank one token instead of two, so a new list that
     starts in a bank in the cycle in which one of its blocks fills waits
@@ -114,7 +151,7 @@ None of these is a miss of a target.
     entries are being dropped and passes on the mutant. Only a one-cycle
     core reset showed it, on a scratch copy of that run, and the design
     itself is not specified for resets that short.
-- The walker's mutant that let empty groups take crossbar cycles is now
+- The walker's mutant that let empty groups take crossbar cycles is
   caught by run `line_change` (937.4 primitives a thousand cycles on the
   mutant against the specification's bound of 990; 1,000.0 on the
   design).
@@ -133,14 +170,16 @@ nets, router DRC, slack against `signoff/pending`) in both modes, early
 sign-off in both modes, the equivalence check of the routed netlist, the
 SLVT share, the layer rules, the scan shift simulation, the floorplan
 check, and the self-tests of every own check, and ends with a count of
-passes and failures. On a clean clone of commit `7d97d19` with an empty
-`HOME` it passed all 13 checks in 24 minutes at `NUM_CORES=4`. `.ci/run`
+passes and failures. On a clean clone of commit `ca7b279` with an empty
+`HOME` it passed all 13 checks in 42 minutes at `NUM_CORES=4`, beside
+other runs on the same machine. `.ci/run`
 installs the Debian packages that the checks call where they are missing,
 and stops with the names of the machine's tools that are absent.
 
 ## Sign-off and hand-off
 
-`make signoff` builds the layout to GDS, runs the sign-off command on the
+`make signoff` builds the layout to GDS, with the hold ECO (`make eco`)
+between routing and the final stage, runs the sign-off command on the
 final layout (`signoff run signoff/newquay_bin.toml --out build/signoff
 -j 2`), writes the hand-off views into `build/views` and then runs the
 project's own checks, the proof of the final netlist against the RTL
@@ -149,10 +188,18 @@ runs and prints one PASS or FAIL line with its own results below it. The
 target fails if any step fails, and the command counts as passed only
 with SIGNOFF PASS. `make signoff-steps` does the same on a layout that is
 already built and starts no layout stage; `FLOW_DIR` names another layout
-folder. It runs outside CI. In run s09b `make signoff` took 3 hours 7
-minutes from an empty build folder, 2 hours 21 minutes of it in the
-sign-off command and about 8 minutes in the layout. Only one such run fits the machine's
-memory at a time.
+folder. It runs outside CI. Only one such run fits the machine's memory
+at a time. The times below are those of one machine each, and another
+machine of the same kind took 5 hours 22 minutes for release 1.0's
+build, 3 hours 56 minutes of it in the sign-off command (14,183 s).
+
+| run | whole target | sign-off command | layout |
+|---|---|---|---|
+| s09b (1.0) | 3 h 7 min | 2 h 21 min (8,469 s) | about 8 min |
+| s10c (1.1) | not ended | not ended after 2 h 40 min at `-j 2` | 35 min, 25 of them in the ECO's timing run |
+
+The layout of 1.1 includes the hold ECO, whose timing run by the sign-off
+command takes about 25 minutes at `-j 4`.
 
 | view | file |
 |---|---|
@@ -167,14 +214,14 @@ The views take the sign-off run's parasitics, so `make views` needs a
 sign-off run first. The clock insertion delay is measured on the same
 parasitics. The constraints set no clock-path transition limit, so clock
 slew is left to sign-off's own clock check (60 ps at the typical corner,
-41.6 ps measured). The integration notes (`doc/integration.rst`) give the
+41.6 ps measured in release 1.0). The integration notes (`doc/integration.rst`) give the
 insertion delay, hold margins, pin map, power and drop for the chip.
 
 ## Other targets
 
 Other targets: `make
 synth`, `make place`, `make final`, `make views`, `make picture`, `make
-doc-picture`, `make pin-map`, `make spare-list`, `make hold-correlation`, `make
+doc-picture`, `make pin-map`, `make spare-list`, `make hold-correlation`, `make clock-taps`, `make eco`, `make
 check-floorplan`, `make model` (the protocol models, outside CI; needs
 Debian's rumur), `make test-model`, `make equiv`, `make check-park-probe`.
 
@@ -202,7 +249,7 @@ elsewhere; CI starts with an empty one.
 | `model/` | Murphi models of the bank pipeline and the frame messages |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `platform/` | the script that derives the M7 technology from the kit |
-| `flow/` | floorplan, macro, pin, power grid, scan, placement, clock tree and routing scripts |
+| `flow/` | floorplan, macro, pin, power grid, scan, spare cell, placement, clock tree, routing and hold ECO scripts |
 | `scripts/` | the project's own checks, the CI script and netlist utilities |
 | `tools/` | the tools' make include, synthesis script, routed repair hook and notes |
 | `signoff/` | sign-off configuration and locked limits; the pending misses when there are any |
