@@ -794,8 +794,8 @@ Clock plan
   the read path can spare, and hold repair covers what is left. The aim
   is 45 ps ahead at the slow corner. The tap is an SLVT buffer like the
   tree, since an LVT one took up to 60 ps into the macro's clock pin. On
-  sign-off's parasitics of release 1.1 the taps lead by 23 to 55 ps
-  (runs/s10).
+  sign-off's parasitics of release 1.1 the taps lead by 26 to 72 ps,
+  45 ps on average (runs/s10).
 * Hold at the fast corner is padded by the routed repair and then by an
   ECO on the parasitics that sign-off extracts, which keeps 6 ps in both
   modes for the chip's flat timing.
