@@ -8,8 +8,9 @@ registers and port budgets are in the interface specification.
 
 The figures below come from release 1.1: the layout that a clean
 checkout of commit ``61e87dd`` builds at ``NUM_CORES=8`` (run s10c),
-which is identical to that of run s10b, with the parasitics that the
-sign-off command extracted from it. Release 1.0's figures are in runs/s09.
+which is identical to that of run s10b and was signed off by ``make
+signoff`` with the release bars, with the parasitics that the sign-off
+command extracted from it. Release 1.0's figures are in runs/s09.
 
 Clocks
 ------

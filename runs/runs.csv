@@ -42,3 +42,4 @@ sp01_spare_cells,2026-12-25,661f96d,final,6.5,0,8.1,26,0,20768,117351
 s10_base10,2026-12-25,3c48ef8,release 1.0 rebuilt; sign-off slack only,9.3,0,2.2,33,0,20471,117351
 s10a_taps,2026-12-25,cc403f3,final with hold ECO; sign-off slack only,19.4,0,6.5,,0,,117351
 s10b_spares,2026-12-25,861228a,final with hold ECO; sign-off slack only,20.4,0,6.4,43,0,,117351
+s10c_release,2026-12-25,61e87dd,signoff --release (SIGNOFF PASS),20.4,0,6.4,43,0,20706,117325

@@ -176,8 +176,8 @@ GDS took 35 minutes, 25 of them in the ECO's timing run. Every stage's
 DEF (placement, tree, global route, route, ECO, final) and the final
 netlist came out identical to s10b's. The ECO added the same 282 cells.
 
-The sign-off command then ran at ``-j 2``. These checks had passed when
-the run recorded here ended:
+The sign-off command then ran at ``-j 2`` for 14,400 s and gave SIGNOFF
+PASS under the release bars:
 
 ::
 
@@ -202,7 +202,19 @@ the run recorded here ended:
     PASS  coverage     3 of 3 items passed, 7008 s
     PASS  bench        16 of 16 items passed, 7599 s
     PASS  sdc          21 of 21 items passed, 9590 s
+    PASS  exceptions   3 of 3 items passed, 9586 s
+    PASS  clocks       16 of 16 items passed, 9589 s
+    PASS  constrained  19 of 19 items passed, 9589 s
     PASS  gatesim      24 of 24 items passed, 10371 s
+    PASS  drc          3 of 3 items passed, 14348 s
+            note: the deck ran on 177 of the die's 884 windows; --seed draws others
+            note: 87704 markers lie in 15 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed, 14400 s
+            note: survivor 9 (all): rtl/nqb_block_alloc.sv:76: u_alloc.plenty stuck at 0 in '~plenty', in the logic of u_alloc.recall
+            note: survivor 25 (all): rtl/nqb_frame_ctrl.sv:213: 'rst || frame_start' stuck at 0 as the condition of 'if (rst || frame_start) begin', in the logic of u_frame.drop_sum_q
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS newquay_bin: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The spare cells passed the structure, equiv and rtl checks with no entry
 for them in the configuration. On this machine the command ran about twice as
@@ -304,17 +316,20 @@ tree builder holds a tree back where paths into it would miss hold, and
 with the spares it held reg_clk back less. We did not isolate why. The
 paths from core_clk into reg_clk still read 14.6 ps of hold at sign-off.
 
+Record
+------
+
+The record check compared the run with release 1.0's figures and passed,
+since setup (+11.1 ps), hold (+4.2 ps), cell area (+1.1%), power (+0.5%)
+and wire length stayed within its bounds. A run with ``--record`` of the
+size, placement, routing, power and slack checks on s10b's identical
+build then wrote the 1.1 figures into ``runs/signoff.csv`` (setup
+0.020394 ns, hold 0.006436 ns, cell area 20,705.8 um2, power 260.842 mW,
+wire length 1,589,940 um), the same values that s10c printed.
+
 Failed or unchecked
 -------------------
 
-* The release run s10c had not ended its clocks, constrained,
-  exceptions, DRC, mutants, goals and record checks within the run
-  recorded here, so release 1.1 is not signed off yet. The clocks check
-  passed on s10b's identical layout.
-* ``runs/signoff.csv`` still holds release 1.0's figures. It is to be
-  renewed with ``--record`` from a finished 1.1 run. Setup and hold moved
-  by 11.1 and 4.2 ps, within the record's 2% of the period, and the cell
-  area by about 1%.
 * The layout holds more hold delay cells than release 1.0 (2,726 against
   2,467). The aim of fewer cells through the taps was met only on the
   SRAM inputs.
@@ -322,3 +337,6 @@ Failed or unchecked
   isolated.
 * The cell counts by what each hold cell feeds come from a scratch
   script that is not kept.
+* The project's own steps ran beside the command on the same build, not
+  after it. ``make signoff``'s own sequential copy of them had not ended
+  within the run recorded here. DRC was judged on 177 of 884 windows.
