@@ -29,8 +29,9 @@ pins, modes and constraints, with a new placement, tree and routing. It
 adds three things (runs/s10, runs/sp01):
 
 - The SRAM clock taps are SLVT buffers, and lead the flops that write the
-  macros by 26.3 to 71.9 ps, 44.9 ps on average, on sign-off's parasitics, against the plan's 45 ps
-  (13.2 / 36.2 / 60.9 ps in release 1.0).
+  macros by 26.3 to 71.9 ps, 44.9 ps on average, on sign-off's
+  parasitics, against the plan's 45 ps (13.2 / 36.2 / 60.9 ps in release
+  1.0).
 - A hold ECO stage (`make eco`, `flow/eco_hold.tcl`) pads hold on the
   parasitics that the sign-off command extracts from the routed layout,
   after the routed repair. The block keeps 6.4 ps of hold at the fast
@@ -101,8 +102,9 @@ None of these is a miss of a target.
   flat run can read hold inside a block a few picoseconds worse than the
   block alone (integration notes, section Hold at the fast corner).
 - DRC ran on the command's sample of 177 of the die's 884 windows.
-- The SRAM taps lead by 26.3 to 71.9 ps, 44.9 ps on average. Each tap takes the net
-  of the tree within 80 um that comes nearest to the 45 ps aim, and the
+- The SRAM taps lead by 26.3 to 71.9 ps, 44.9 ps on average. Each tap
+  takes the net of the tree within 80 um that comes nearest to the 45 ps
+  aim, and the
   tree offers few arrivals there: bank 6's two halves find nothing
   earlier than a trunk net, its head macro nothing later than a leaf
   that gives 72 ps (runs/s10).
