@@ -304,7 +304,7 @@ not listed read as zero, and writes to them are ignored.
    * - 0x000
      - ``ID``
      - RO
-     - 31:16 0x4E51, 15:8 version 0x01, 7:0 ``LANES``
+     - 31:16 0x4E51, 15:8 version 0x02, 7:0 ``LANES``
    * - 0x004
      - ``CTRL``
      - WO
@@ -316,11 +316,11 @@ not listed read as zero, and writes to them are ignored.
    * - 0x00C
      - ``IRQ_STATUS``
      - RW1C
-     - 0 ``DONE``, 1 ``OVERFLOW``, 2 ``ERROR``, 3 ``ABORTED``
+     - 0 ``DONE``, 1 ``OVERFLOW``, 2 ``ERROR``, 3 ``ABORTED``, 4 ``REFUSED``
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
-     - 3:0, one for each bit of ``IRQ_STATUS``
+     - 4:0, one for each bit of ``IRQ_STATUS``
    * - 0x014
      - ``LIST_BASE_LO``
      - RW
@@ -411,9 +411,29 @@ bits of ``IRQ_STATUS`` are set by events and cleared by writing 1.
    * - ``ABORTED``
      - a core reset ended a frame that had been accepted, whether or not
        the core had taken it
+   * - ``REFUSED``
+     - a write of ``START`` was refused with SLVERR, for a cause given
+       under Write and read responses
 
 When an event and a write that clears its bit fall in one cycle, the event
-wins and the bit stays set.
+wins and the bit stays set. ``reg_rst_n`` clears every bit of
+``IRQ_STATUS`` and ``IRQ_ENABLE``, and holds ``irq`` low.
+
+``REFUSED`` lets a command path that posts its writes, and never reads the
+B response, see that a ``START`` was lost. It is set only by a write to
+``CTRL`` at 0x004 with bit 0 set that is answered with SLVERR. An accepted
+``START``, a write to ``CTRL`` with bit 0 clear, and a write to any other
+address, whatever its response, leave it unchanged. The bit is set in the
+cycle in which the SLVERR response is raised on B, and ``irq`` rises in
+that cycle when ``IRQ_ENABLE`` bit 4 is set.
+
+Every write of ``START`` therefore ends in exactly one of two ways: OKAY,
+after which the frame raises ``DONE`` or ``ABORTED``, or SLVERR with
+``REFUSED``.
+
+Release 1.2 added ``REFUSED``, its enable bit and version 0x02 of ``ID``.
+Software that finds version 0x01 must read the B response of each
+``START`` instead.
 
 Where requests meet
 -------------------
@@ -430,9 +450,26 @@ Where requests meet
      - cannot happen: the entries of one cycle come from one window,
        whose macro-tiles lie in eight different banks
    * - ``START`` while busy
-     - refused with SLVERR; the running frame is not changed
+     - refused with SLVERR, and ``REFUSED`` is set; the running frame is
+       not changed
    * - ``START`` while the core is in reset
-     - refused with SLVERR
+     - refused with SLVERR, and ``REFUSED`` is set
+   * - ``START`` in the cycles around the start or end of a core reset
+     - the register side decides from its own registered copy of the
+       core's reset state, so each such write is either accepted, and
+       later ends in ``ABORTED`` or ``DONE``, or refused with ``REFUSED``;
+       none is lost
+   * - ``REFUSED`` event and a write that clears it
+     - cannot meet: the event is raised by a write, and the slave takes
+       one write at a time, so no clearing write is taken in the same
+       cycle; the rule that the event wins holds for it as for the other
+       bits
+   * - ``REFUSED`` event and a write of ``IRQ_ENABLE``
+     - cannot meet, for the same reason; an enable written later raises
+       ``irq`` from a bit that is still set
+   * - ``REFUSED`` event and ``reg_rst_n``
+     - cannot meet: no write is taken while the slave is in reset, and
+       the reset clears the bit
    * - ``START`` accepted, then a core reset before the core takes it
      - the start is cleared, ``ABORTED`` is raised, and the core stays
        idle after the reset

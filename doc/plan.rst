@@ -741,6 +741,12 @@ The register side and the core exchange levels only:
 * The register side clears a pending ``start_req`` when it sees the core
   in reset. The minimum length of ``core_rst_n`` makes sure it does so
   before the core leaves reset.
+* A ``START`` that the register side refuses is answered with SLVERR and
+  sets ``REFUSED`` (bit 4 of ``IRQ_STATUS``, from release 1.2), in the
+  same cycle as the response. The event is formed from the write's own
+  decode and the same refusal terms as the response, so the two always
+  agree. Its status and enable flops are two more ``reg_clk`` registers
+  with no scan, because the release is a metal-only change on spare flops.
 
 Modes
 ~~~~~
