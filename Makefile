@@ -105,7 +105,7 @@ PLACE_SCRIPTS = $(FLOORPLAN_SCRIPTS) flow/scan_nets.tcl flow/scan_chains.tcl flo
 CTS_SCRIPTS   = $(PLACE_SCRIPTS) flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl
 GRT_SCRIPTS   = $(CTS_SCRIPTS) flow/grt_repair.tcl
 ROUTE_SCRIPTS = $(GRT_SCRIPTS) flow/route_margins.tcl tools/eco.tcl
-ECO_SCRIPTS   = $(ROUTE_SCRIPTS) flow/eco_hold.tcl $(SIGNOFF_CONFIG) signoff/newquay_bin.limits.toml
+ECO_SCRIPTS   = $(ROUTE_SCRIPTS) flow/eco_hold.tcl $(BASE_SIGNOFF_CONFIG) signoff/common.toml signoff/newquay_bin.limits.toml
 FLOW_SCRIPTS  = $(ECO_SCRIPTS)
 PLATFORM_FILES = $(wildcard $(PLATFORM_DIR)/config.mk $(PLATFORM_DIR)/lef/*.lef $(PLATFORM_DIR)/*.tcl \
                    $(PLATFORM_DIR)/openRoad/*.tcl)
@@ -151,6 +151,7 @@ route: grt
 # The ECO reads the filled database, which the route stage leaves as it
 # is, and writes the one that the final stage takes.
 ECO_DIR          = $(FLOW_DIR)/eco
+BASE_SIGNOFF_CONFIG = signoff/newquay_bin.toml
 ECO_SIGNOFF_JOBS ?= 4
 ECO_PARASITICS   = $(ECO_DIR)/signoff/parasitics
 
@@ -162,7 +163,7 @@ eco: route
 	  rm -f $(FLOW_DIR)/eco.stamp; \
 	  start=$$(date +%s); \
 	  ln -sfn $(FLOW_DIR)/5_route.def $(ECO_DIR)/layout/6_final.def; \
-	  signoff run $(SIGNOFF_CONFIG) --only slack --out $(ECO_DIR)/signoff -j $(ECO_SIGNOFF_JOBS) \
+	  signoff run $(BASE_SIGNOFF_CONFIG) --only slack --out $(ECO_DIR)/signoff -j $(ECO_SIGNOFF_JOBS) \
 	    -D flow=$(patsubst $(CURDIR)/%,%,$(ECO_DIR)/layout) > $(ECO_DIR)/signoff.log 2>&1; \
 	  for corner in SS FF; do \
 	    test -s $(ECO_PARASITICS)/$$corner.spef || { tail -20 $(ECO_DIR)/signoff.log; \
