@@ -47,9 +47,26 @@ equiv-stages: synth
 	fi
 
 # CHECKS
-equiv: equiv-stages
+equiv: equiv-stages eco-equiv
 	@$(EQUIV_RUN) check
 
 # The netlist must prove and a copy with one gate changed must fail.
 equiv-selftest: equiv-stages
 	@$(EQUIV_RUN) selftest
+
+# ECO
+# The spare-cell patch of the 1.1 final database against the resynthesised
+# netlist of the patched RTL, before any layout work. The self-test proves
+# it again with a patch that leaves ID at the wrong version.
+ECO_EQUIV_RUN = env EQUIV_DIR='$(ECO_BUILD)/equiv' EQUIV_DESIGN=eco/design.json EQUIV_LIBS='$(SYNTH_LIBS)' \
+	EQUIV_GOLDEN='$(ECO_SYNTH_DIR)/newquay_bin.v' EQUIV_CANDIDATE='$(ECO_NETLIST_DIR)/patched.v' \
+	EQUIV_WRONG_CANDIDATE='$(ECO_NETLIST_DIR)/wrong/patched.v' EQUIV_CONSTANTS='$(EQUIV_CONSTANTS)' \
+	EQUIV_REMOVED_PORTS='$(EQUIV_REMOVED_PORTS)' EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) \
+	EQCHECK='$(EQCHECK)' tclsh tools/eco_equiv.tcl
+
+.PHONY: eco-equiv eco-equiv-selftest
+eco-equiv: eco-synth eco-netlist
+	@$(ECO_EQUIV_RUN) check
+
+eco-equiv-selftest: eco-synth eco-netlist eco-netlist-wrong
+	@$(ECO_EQUIV_RUN) selftest
