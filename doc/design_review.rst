@@ -1,9 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work,
-by reviewers who had no part in it, and a second set of cases was worked
-through the plan later. Each row below is a fault that was shown with a
+The plan was read against the requirements before any design work in
+three independent readings, each hunting one kind of fault (ordinary
+operation, then limits, errors and mode changes, then budgets), with only
+the requirements and the plan as input, and a second set of cases was
+worked through the plan later. Each row below is a fault that was shown with a
 concrete case. The fix is in the specification. The last column names the
 test or run that covers the row, and says where that test does not pass
 yet.
@@ -260,3 +262,74 @@ check. The fix is in the specification or the testbench.
        stream under AXI back-pressure.
      - ``line_change`` run, with the ``random`` and ``recovery`` runs for
        other streams under back-pressure. Passing.
+
+Release 1.2
+-----------
+
+The change of release 1.2 (``REFUSED`` and ID version 0x02, made on spare
+cells of the 1.1 layout) was read in the same three ways, from the
+requirements, the plan and the interface specification alone, before the
+patch was laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A 1.1 driver writes ``IRQ_ENABLE`` = 0xFFFFFFFF, since unlisted bits
+       were ignored, and clears only bits 3:0. On 1.2 a refused ``START``
+       sets ``REFUSED``, bit 4 is enabled, and ``irq`` stays high.
+     - software
+     - The interface specification now requires zero in unlisted bits,
+       and bit 4 only after ID version 0x02 is read. A metal-only change
+       cannot mend it in hardware.
+     - Interface specification, section Registers. Not testable in the
+       block.
+   * - E2
+     - An accepted ``START`` followed by ``reg_rst_n`` alone ends with
+       neither ``DONE`` nor ``ABORTED``, against the rule that every
+       ``START`` ends in one of two ways.
+     - specification
+     - The rule names the register reset as its exception.
+     - ``reg_reset`` run (the reset in mid-frame).
+   * - E3
+     - A read of ``IRQ_STATUS`` taken with a refused ``START`` returns
+       ``REFUSED`` at zero, and no outcome was given.
+     - verification
+     - The interface table gives the outcome (the value from before the
+       write) and tells software to wait for an event.
+     - No bench case yet; listed as open in the README.
+   * - E4
+     - The row for ``REFUSED`` against ``reg_rst_n`` gave the wrong
+       reason. The ready flops reset a stage before the status flops, so
+       a master that held its valids into reset could have a ``START``
+       taken with no response and ``REFUSED`` set for one cycle.
+     - specification
+     - The row now rests on the AXI4 rule that the master drops its
+       valids in its own reset, which is also the slave's.
+     - ``reg_reset`` run; no bench case holds the valids into reset.
+   * - E5
+     - The register file sits about 120 um north of the AXI4-Lite slice,
+       and the new read data bits reach the slice through nets of 120 to
+       150 um. A spare x1 gate driving such a net reaches 261 to 275 ps of
+       transition at the slow corner against 320 ps.
+     - sign-off
+     - The ``irq`` term joins ahead of the existing BUFx6f that drives the
+       long net, and a spare BUFx2 drives each read data net. The plan
+       and floorplan note say where the register file stands.
+     - Sign-off electrical check on the 1.2 layout.
+   * - E6
+     - The two new registers are on no scan chain, so full scan no longer
+       holds for them. A renamed spare flop would count as a plain flop in
+       the floorplan check.
+     - test
+     - Both keep their spare names, which the floorplan check counts
+       apart. The README lists the two unscanned flops.
+     - ``check-floorplan-stages`` and the scan shift run on the 1.2
+       layout.
+

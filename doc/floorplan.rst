@@ -4,7 +4,8 @@ Newquay-BIN floorplan
 The block is a rectangle 1.3 times wider than tall. The eight tail-cache
 banks form an array of two rows of four in the middle of the core, the
 front end lies west of it in strips, the block queue and the write master
-lie east, and the register block sits in the south band. The layout
+lie east, and the register block's AXI4-Lite slice sits in the south band,
+with its register file about 120 um further north. The layout
 scripts are ``flow/outline.tcl``, ``flow/macros.tcl``, ``flow/pins.tcl``
 and ``flow/pdn.tcl``, and ``scripts/check_floorplan.tcl`` holds every
 placed layout to the rules below.

@@ -292,7 +292,9 @@ Registers
 ---------
 
 Registers are 32 bits wide at byte addresses on the AXI4-Lite slave. Bits
-not listed read as zero, and writes to them are ignored.
+not listed read as zero, and writes to them are ignored. Software must
+write zero to them all the same, because a later version can give them a
+meaning: ``IRQ_ENABLE`` bit 4 had none before version 0x02.
 
 .. list-table::
    :header-rows: 1
@@ -429,11 +431,16 @@ that cycle when ``IRQ_ENABLE`` bit 4 is set.
 
 Every write of ``START`` therefore ends in exactly one of two ways: OKAY,
 after which the frame raises ``DONE`` or ``ABORTED``, or SLVERR with
-``REFUSED``.
+``REFUSED``. The one exception is a register reset before that event,
+which clears ``IRQ_STATUS`` and drops a ``DONE`` that falls inside it.
+``REFUSED`` reads zero until the write's response has been raised, so
+software must wait for ``DONE``, ``ABORTED`` or ``REFUSED`` and never take
+a zero read of ``REFUSED`` as acceptance.
 
 Release 1.2 added ``REFUSED``, its enable bit and version 0x02 of ``ID``.
 Software that finds version 0x01 must read the B response of each
-``START`` instead.
+``START`` instead, and sets ``IRQ_ENABLE`` bit 4 only after it has read
+version 0x02.
 
 Where requests meet
 -------------------
@@ -467,9 +474,14 @@ Where requests meet
    * - ``REFUSED`` event and a write of ``IRQ_ENABLE``
      - cannot meet, for the same reason; an enable written later raises
        ``irq`` from a bit that is still set
+   * - read of ``IRQ_STATUS`` and a refused ``START`` in one cycle
+     - both are served; the read returns the value from before the
+       write, with ``REFUSED`` as it was
    * - ``REFUSED`` event and ``reg_rst_n``
-     - cannot meet: no write is taken while the slave is in reset, and
-       the reset clears the bit
+     - cannot meet: the AXI4-Lite master is reset with the slave and
+       holds its valids low from the first cycle of ``reg_rst_n``, the
+       slave takes no write while it is in reset, and the reset clears
+       the bit
    * - ``START`` accepted, then a core reset before the core takes it
      - the start is cleared, ``ABORTED`` is raised, and the core stays
        idle after the reset

@@ -775,8 +775,11 @@ note Derived technology. In short:
   core at the start, as the floorplan tool computes utilization.
 * The eight banks stand in two rows of four in the middle, pin edges
   facing their merge slices in the channels, with the front end to the
-  west, the queue and write master to the east and the register block in
-  the south band.
+  west, the queue and write master to the east and the register block's
+  AXI4-Lite slice in the south band. The placer pulled the register file
+  and the interrupt flops north, beside the decode of the frame controls,
+  about 120 um above that slice (y 178 to 205 um in the 1.1 layout), and
+  the register block's spare cluster stands with them.
 * Supply pins are M7 straps. Straps take at most 25% of the M7 tracks and
   15% of the M5 and M6 tracks, and M5 straps cross the macros to their M4
   rails. The static drop must stay within 3% per rail with each 64x256

@@ -313,7 +313,10 @@ reg_clk's tree came out 47 ps earlier at the tree stage (255 against
 302 ps) once the spare cells were in, with or without the new taps: run
 sp01, which has the spares and the 1.0 taps, shows the same tree. The
 tree builder holds a tree back where paths into it would miss hold, and
-with the spares it held reg_clk back less. We did not isolate why. The
+with the spares it held reg_clk back less. The cause was not isolated:
+only the tree-stage reports of sp01 and s10 were compared, and no run built
+the tree with the spare gates but without the two spare flops that each
+cluster adds to its clock. The
 paths from core_clk into reg_clk still read 14.6 ps of hold at sign-off.
 
 Record
