@@ -5,7 +5,7 @@
 # are applied to a copy of the sources in build/eco/src.
 ECO_BUILD   = $(BUILD)/eco
 ECO_SRC     = $(ECO_BUILD)/src
-ECO_PATCHES = eco/rtl.patch
+ECO_PATCHES = eco/rtl.patch eco/bench.patch
 ECO_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.f))
 
 .PHONY: eco-src
