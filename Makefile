@@ -209,8 +209,9 @@ ir-estimate: place
 	  $(LAYOUT_RUN) scripts/ir_estimate.tcl > $(FLOW_DIR)/ir_estimate.log 2>&1 || { tail $(FLOW_DIR)/ir_estimate.log; exit 1; }
 	@grep -E '^(Net|Total power|Worstcase IR|Percentage)' $(FLOW_DIR)/ir_estimate.log
 
-# CI runs the full-size flow through detailed routing.
-ci-flow: route check-floorplan
+# CI runs the full-size flow through detailed routing, and on to the ECO
+# of the current release, which starts from the final database.
+ci-flow: route check-floorplan eco-layout
 
 # PICTURE
 LAYOUT_LEFS = $(wildcard $(PLATFORM_DIR)/lef/*tech*.lef) \
@@ -272,13 +273,14 @@ include scripts/eco.mk
 ci:
 	scripts/ci.sh
 
-# The README's picture: the floorplan of the final layout, with the cells
-# coloured by unit, the macros named and no routing.
+# The README's picture: the floorplan of the current release's final
+# layout, with the cells coloured by unit, the macros named, the spare
+# clusters that the ECO wired marked, and no routing.
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: doc-picture
-doc-picture: final
-	$(PICTURE_PYTHON) scripts/floorplan_picture.py --def $(FLOW_DIR)/6_final.def --lef $(LAYOUT_LEFS) \
+doc-picture: eco-layout
+	$(PICTURE_PYTHON) scripts/floorplan_picture.py --def $(ECO_FLOW_DIR)/6_final.def --lef $(LAYOUT_LEFS) \
 	  --image doc/layout.png > $(FLOW_DIR)/floorplan_picture.log 2>&1 || { tail $(FLOW_DIR)/floorplan_picture.log; exit 1; }
 	@cat $(FLOW_DIR)/floorplan_picture.log
 

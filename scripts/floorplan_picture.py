@@ -45,6 +45,8 @@ PALETTE = 64
 # SPARE CLUSTERS
 SPARE_NAME = re.compile(r"^spare_c(\d+)_")
 SPARE_RADIUS = 4
+ECO_NET_PREFIX = "eco_"
+ECO_FILL = 0xD03030
 
 # LEGEND
 LEGEND_ROWS = 6
@@ -76,6 +78,7 @@ def read_def(path):
     die = None
     components = {}
     nets = []
+    net_names = []
     section = None
     statement = []
     connecting = False
@@ -113,6 +116,7 @@ def read_def(path):
                 # routing that follows is of no use here.
                 if line.lstrip().startswith("- "):
                     nets.append([])
+                    net_names.append(line.split()[1].replace("\\", ""))
                     connecting = True
                 if connecting:
                     head = line.split("+", 1)[0]
@@ -122,7 +126,7 @@ def read_def(path):
                         connecting = False
     if die is None:
         raise RuntimeError("no DIEAREA in " + path)
-    return die, components, nets
+    return die, components, nets, net_names
 
 
 # UNIT OF EACH CELL
@@ -251,7 +255,7 @@ def render(layout, styles, box, width, height, image):
 # LABELS AND LEGEND
 # Text is set by ImageMagick, whose fonts read far better at this size than
 # the layout font.
-def annotate(raw, image, box, width, height, macros, clusters):
+def annotate(raw, image, box, width, height, macros, clusters, eco_clusters):
     legend_top = height + 8
     total = legend_top + LEGEND_ROWS * LEGEND_PITCH + 6
     scale = width / box.width()
@@ -269,18 +273,25 @@ def annotate(raw, image, box, width, height, macros, clusters):
         x = (centre.x - box.left) * scale
         y = (box.top - centre.y) * scale
         command += ["-draw", "circle %d,%d %d,%d" % (x, y, x + SPARE_RADIUS, y)]
+    command += ["-fill", "#%06x" % ECO_FILL]
+    for centre in eco_clusters:
+        x = (centre.x - box.left) * scale
+        y = (box.top - centre.y) * scale
+        command += ["-draw", "circle %d,%d %d,%d" % (x, y, x + SPARE_RADIUS + 1, y)]
 
     entries = [(colour, label) for _, label, colour in UNITS + [CLOCK]]
     entries += [(CORE_FILL, "empty rows, fill, taps"), (MACRO_FILL, "SRAM macro"),
-                ("spare", "spare cell cluster"), (None, "T tail cache, H head, Q queue")]
+                ("spare", "spare cell cluster"), ("eco", "cluster wired by the ECO"),
+                (None, "T tail cache, H head, Q queue")]
     command += ["-gravity", "northwest", "-pointsize", str(MACRO_POINTS)]
     for index, (colour, label) in enumerate(entries):
         column, row = divmod(index, LEGEND_ROWS)
         x = 8 + column * LEGEND_COLUMN
         y = legend_top + row * LEGEND_PITCH
-        if colour == "spare":
+        if colour in ("spare", "eco"):
             centre_x, centre_y = x + SWATCH[0] // 2, y + 3 + SWATCH[1] // 2
-            command += ["-fill", "white", "-stroke", "#%06x" % EDGE, "-strokewidth", "2",
+            fill = "white" if colour == "spare" else "#%06x" % ECO_FILL
+            command += ["-fill", fill, "-stroke", "#%06x" % EDGE, "-strokewidth", "2",
                         "-draw", "circle %d,%d %d,%d" % (centre_x, centre_y, centre_x + SPARE_RADIUS, centre_y)]
         elif colour is not None:
             command += ["-fill", "#%06x" % colour, "-stroke", "#%06x" % EDGE, "-strokewidth", "1",
@@ -301,7 +312,7 @@ def main():
     arguments = parser.parse_args()
 
     sizes = read_sizes(arguments.lef)
-    die, components, nets = read_def(arguments.def_file)
+    die, components, nets, net_names = read_def(arguments.def_file)
     units = assign_units(components, nets)
     named = Counter(unit_of_name(name) for name in components)
     drawn = Counter(units.values())
@@ -314,9 +325,19 @@ def main():
         found = SPARE_NAME.match(name)
         if found:
             members[found.group(1)].append((x, y))
-    clusters = [kdb.DPoint(sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells))
-                for cells in members.values()]
-    print("%-26s %7d clusters" % ("spare cells", len(clusters)))
+    eco_cells = set()
+    for name, connected in zip(net_names, nets):
+        if name.startswith(ECO_NET_PREFIX):
+            eco_cells.update(cell for cell in connected if SPARE_NAME.match(cell))
+    eco_members = {SPARE_NAME.match(cell).group(1) for cell in eco_cells}
+
+    def centre(cells):
+        return kdb.DPoint(sum(x for x, _ in cells) / len(cells), sum(y for _, y in cells) / len(cells))
+
+    clusters = [centre(cells) for key, cells in members.items() if key not in eco_members]
+    eco_clusters = [centre(members[key]) for key in sorted(eco_members)]
+    print("%-26s %7d clusters" % ("spare cells", len(members)))
+    print("%-26s %7d clusters, %d cells" % ("wired by the ECO", len(eco_clusters), len(eco_cells)))
 
     box = die.enlarged(2, 2)
     width = arguments.width
@@ -324,7 +345,7 @@ def main():
     with tempfile.TemporaryDirectory() as folder:
         raw = os.path.join(folder, "cells.png")
         render(layout, styles, box, width, height, raw)
-        annotate(raw, arguments.image, box, width, height, macros, clusters)
+        annotate(raw, arguments.image, box, width, height, macros, clusters, eco_clusters)
 
 
 if __name__ == "__main__":

@@ -41,7 +41,22 @@ foreach inst [$block getInsts] {
   set unit [expr {$property eq "NULL" ? "none" : [$property getValue]}]
   lassign [$inst getLocation] x y
 
-  # Inputs on the cluster's TIELO, the flop's clock on a port's tree
+  # A spare that an ECO has wired drives a net with loads. Its output net
+  # names its use.
+  set use free
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && $kind ne "tielo"} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          set use [$net getName]
+        }
+      }
+    }
+  }
+
+  # Inputs of a free spare on the cluster's TIELO, the flop's clock on a
+  # port's tree
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -58,7 +73,7 @@ foreach inst [$block getInsts] {
       dict set unit_clock $unit $clock
       continue
     }
-    if {$net eq "NULL" || [$net getName] ne "spare_c${cluster}_low"} {
+    if {$use eq "free" && ($net eq "NULL" || [$net getName] ne "spare_c${cluster}_low")} {
       puts "FAIL spare $name: input $pin is not on spare_c${cluster}_low"
       incr faults
     }
@@ -68,7 +83,11 @@ foreach inst [$block getInsts] {
     incr faults
   }
 
-  lappend rows [list $name $cell $cluster $unit [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  lappend rows [list $name $cell $cluster $unit [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $use]
+  if {$use ne "free"} {
+    dict incr cluster_used c$cluster
+  }
+  dict incr cluster_size c$cluster
   dict incr cells $cell
   dict set cluster_unit $cluster $unit
   dict incr unit_spares $unit
@@ -118,13 +137,30 @@ foreach cell [lsort [dict keys $cells]] {
   puts $out "   * - ``$cell``\n     - [dict get $cells $cell]"
 }
 
-set rule "================== ==================== ======= ============== ======== ========"
+# Clusters that an ECO has drawn on, with what is left in each
+if {[info exists cluster_used]} {
+  set used_total 0
+  dict for {cluster count} $cluster_used {
+    incr used_total $count
+  }
+  puts $out "\nThe metal-only ECO of release 1.2 wired $used_total spares, named in the last column\
+    of the cell table by the net that each drives. What is left in the clusters that it used:"
+  puts $out "\n.. list-table::\n   :header-rows: 1\n"
+  puts $out "   * - cluster\n     - unit\n     - used\n     - left"
+  foreach cluster [lsort -dictionary [dict keys $cluster_used]] {
+    set unit [dict get $cluster_unit [string range $cluster 1 end]]
+    set used [dict get $cluster_used $cluster]
+    puts $out "   * - $cluster\n     - ``$unit``\n     - $used\n     - [expr {[dict get $cluster_size $cluster] - $used}]"
+  }
+}
+
+set rule "================== ==================== ======= ============== ======== ======== ==================="
 puts $out "\n$rule"
-puts $out [format "%-18s %-20s %-7s %-14s %8s %8s" instance cell cluster unit "x (um)" "y (um)"]
+puts $out [format "%-18s %-20s %-7s %-14s %8s %8s %s" instance cell cluster unit "x (um)" "y (um)" use]
 puts $out $rule
 foreach row [lsort -dictionary -index 0 $rows] {
-  lassign $row name cell cluster unit x y
-  puts $out [format "%-18s %-20s %-7s %-14s %8.3f %8.3f" $name $cell c$cluster $unit $x $y]
+  lassign $row name cell cluster unit x y use
+  puts $out [format "%-18s %-20s %-7s %-14s %8.3f %8.3f %s" $name $cell c$cluster $unit $x $y $use]
 }
 puts $out $rule
 close $out
