@@ -60,5 +60,79 @@ puts [format "taps lead min %.1f ps, mean %.1f ps, max %.1f ps over %d macros" \
 
 # HOLD DELAY CELLS
 # Repair names the cells that it adds for hold hold<N>.
-set hold_cells [llength [get_cells -quiet -regexp {hold[0-9]+}]]
-puts "hold delay cells $hold_cells"
+set hold_cells [get_cells -quiet -regexp {hold[0-9]+}]
+puts "hold delay cells [llength $hold_cells]"
+
+# HOLD CELLS BY WHAT THEY FEED
+# Each cell is followed through further hold cells to the pins that its
+# chain finally drives. A cell whose chain feeds several kinds counts under
+# each of them, and one that drives nothing counts as other.
+set registers [dict create]
+foreach cell [all_registers -cells] {
+  dict set registers [get_full_name $cell] 1
+}
+
+proc end_kind {pin} {
+  set cell [get_cells -of_objects $pin]
+  set port [get_property $pin lib_pin_name]
+  if {[string match fakeram7_* [get_property $cell ref_name]]} {
+    return sram
+  }
+  if {[dict exists $::registers [get_full_name $cell]]} {
+    if {$port eq "SI"} {
+      return scan
+    }
+    if {$port eq "D"} {
+      return data
+    }
+  }
+  return other
+}
+
+set kinds {sram scan data other}
+set counts [dict create sram 0 scan 0 data 0 other 0]
+set mixed 0
+foreach hold $hold_cells {
+  set ends [dict create]
+  set visited [dict create]
+  set queue [list $hold]
+  while {[llength $queue] > 0} {
+    set cell [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $visited [get_full_name $cell]]} {
+      continue
+    }
+    dict set visited [get_full_name $cell] 1
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $output]
+      if {$net eq ""} {
+        continue
+      }
+      if {[llength [get_ports -quiet -of_objects $net]] > 0} {
+        dict set ends other 1
+      }
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set load_cell [get_cells -of_objects $load]
+        if {[regexp {^hold[0-9]+$} [get_full_name $load_cell]]} {
+          lappend queue $load_cell
+        } else {
+          dict set ends [end_kind $load] 1
+        }
+      }
+    }
+  }
+  if {[dict size $ends] == 0} {
+    dict set ends other 1
+  }
+  if {[dict size $ends] > 1} {
+    incr mixed
+  }
+  foreach kind [dict keys $ends] {
+    dict incr counts $kind
+  }
+}
+set parts {}
+foreach kind $kinds {
+  lappend parts "$kind [dict get $counts $kind]"
+}
+puts "hold delay cells [llength $hold_cells]: [join $parts {, }]; $mixed feed more than one kind and count under each"
