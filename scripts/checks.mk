@@ -43,6 +43,23 @@ check-vt: platform
 	@$(call check_run,$(CHECKS_DIR)/vt.log,env LEF_FILES='$(CHECK_LEFS)' DEF_FILE=$(FINAL_DEF) \
 	  $(CHECK_OPENROAD) scripts/check_vt.tcl)
 
+# MASKS
+# A metal-only ECO may change only metal and via layers. The layers that
+# differ between the released GDS and the ECO's are listed with the area of
+# their difference, and any other layer that differs fails. Layers are
+# named from the derived platform's layer map.
+MASKS_BASE ?= $(RESULTS)/6_final.gds
+MASKS_NEW  ?= $(BUILD)/eco/flow/results/asap7/newquay_bin/base/6_final.gds
+MASKS_TECH  = $(PLATFORM_DIR)/KLayout
+
+# masks_run base GDS, new GDS
+masks_run = $(CHECK_PYTHON) scripts/check_masks.py --tech $(MASKS_TECH) --base $(1) --new $(2)
+
+.PHONY: check-masks
+check-masks: platform
+	@mkdir -p $(CHECKS_DIR)
+	@$(call check_run,$(CHECKS_DIR)/masks.log,$(call masks_run,$(MASKS_BASE),$(MASKS_NEW)) --report $(CHECKS_DIR)/masks.txt)
+
 # CORNERS
 CORNER_VTS         = LVT SLVT
 CORNER_KIT_slow    = SS
@@ -122,6 +139,7 @@ layers_case = env LEF_FILES='$(1) $(wordlist 2,3,$(CASE_LEFS))' DEF_FILE=$(CASES
 vt_case     = env LEF_FILES='$(CASE_LEFS)' DEF_FILE=$(CASES)/vt/$(1).def $(CHECK_OPENROAD) scripts/check_vt.tcl
 views_case = $(CHECK_PYTHON) scripts/check_views.py --netlist $(CASES)/views/ports.v --tech-lef $(CHECK_TECH_LEF) \
 	--lef $(CASES)/views/$(1) --liberty slow:$(CASES)/views/$(2):$(call view_kit_lib,slow)
+masks_case = $(call masks_run,$(SELFTEST_DIR)/masks_base.gds,$(SELFTEST_DIR)/masks_$(1).gds)
 insertion_case = env MODE=case CORNER=slow LIB_FILES='$(CORNER_LIBS_slow)' NETLIST=$(CASES)/insertion/clock_tree.v \
 	DESIGN_TOP=clock_case SPEF_FILE=$(CASES)/insertion/$(1).spef SDC_FILE=$(CASES)/insertion/$(2).sdc \
 	$(CHECK_STA) scripts/check_insertion.tcl
@@ -148,6 +166,14 @@ check-selftest: platform check-xstate-selftest
 	@$(call selftest_fail,views_m8,FAIL views lef.*layers above M7,$(call views_case,top_m8.lef,timing_slow.lib))
 	@$(call selftest_fail,views_corner,FAIL views liberty_slow.*nom_voltage,$(call views_case,block.lef,timing_wrong_corner.lib))
 	@$(call selftest_fail,views_cuts,FAIL views lef.*not blocked: V0,$(call views_case,block_metal_only.lef,timing_slow.lib))
+	@$(CHECK_PYTHON) $(CASES)/masks/make_gds.py $(SELFTEST_DIR)
+	@$(call selftest_pass,masks,$(call masks_case,base))
+	@$(call selftest_pass,masks_metal,$(call masks_case,metal))
+	@grep -q 'PASS masks only metal and via layers differ: M2, V1 (' $(SELFTEST_DIR)/masks_metal.log || \
+	  { echo "selftest masks_metal: M2 and V1 are not listed"; exit 1; }
+	@$(call selftest_fail,masks_moved_cell,FAIL masks base layers differ: .*GATE (7/0),$(call masks_case,moved_cell))
+	@$(call selftest_fail,masks_cell_master,FAIL masks base layers differ: GATE (7/0),$(call masks_case,cell_master))
+	@$(call selftest_fail,masks_unreadable,FAIL masks cannot compare,$(call masks_case,absent))
 
 # SCAN SHIFT
 # The netlist of the placed layout, or of SCAN_LAYOUT once the flow goes
