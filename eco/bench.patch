@@ -1,6 +1,14 @@
 --- a/tb/nqb_bus_pkg.sv
 +++ b/tb/nqb_bus_pkg.sv
-@@ -299,6 +299,23 @@
+@@ -285,6 +285,7 @@
+     longint       read_cycle = 0;            // reg cycle of the last AR handshake
+     bit           write_aborted = 0;         // the last write met a register reset
+     bit           read_aborted = 0;
++    bit           reset_next = 0;            // reg_rst_n falls at the next edge
+ 
+     // Monitor
+     int           reset_low = 0;
+@@ -299,6 +300,26 @@
      logic         r_wait = 0;
      logic [33:0]  r_held = '0;
  
@@ -12,6 +20,9 @@
 +    bit           w_seen = 0;
 +    logic [11:0]  ar_addr = '0;
 +    longint       ar_sample = 0;
++    longint       aw_sample = 0;             // samples of the last AW and W handshakes
++    longint       w_sample = 0;
++    longint       reset_sample = 0;          // first sample of the last register reset
 +    bit           refused_model = 0;
 +    logic [4:0]   enable_model = '0;
 +    longint       model_changed = 0;         // last sample with a write in flight or a reset
@@ -24,12 +35,39 @@
      function new(virtual nqb_tb_if tb_bus, input longint unsigned seed);
        bus = tb_bus;
        random = new(seed);
-@@ -394,9 +411,16 @@
+@@ -343,6 +364,10 @@
+           resp = bus.s_axil_bresp;
+           break;
+         end
++        if (reset_next) begin
++          write_aborted = 1;
++          break;
++        end
+         if (aw_delay > 0)
+           aw_delay--;
+         if (w_delay > 0)
+@@ -378,6 +403,10 @@
+           resp = bus.s_axil_rresp;
+           break;
+         end
++        if (reset_next) begin
++          read_aborted = 1;
++          break;
++        end
+         if (ar_delay > 0)
+           ar_delay--;
+       end
+@@ -394,9 +423,21 @@
        logic [1:0] bresp = bus.s_axil_bresp;
        logic [1:0] rresp = bus.s_axil_rresp;
  
 +      sample++;
        if (!bus.reg_rst_n) begin
++        if (bus.s_axil_awvalid !== 1'b0 || bus.s_axil_wvalid !== 1'b0 || bus.s_axil_arvalid !== 1'b0)
++          fail($sformatf("AXI4-Lite master valid during register reset: awvalid %b, wvalid %b, arvalid %b",
++                         bus.s_axil_awvalid, bus.s_axil_wvalid, bus.s_axil_arvalid));
++        if (reset_low == 0)
++          reset_sample = sample;
          reset_high = 0;
          reset_low++;
 +        refused_model = 0;
@@ -41,7 +79,7 @@
          aw_count = 0;
          w_count = 0;
          b_count = 0;
-@@ -416,14 +440,26 @@
+@@ -416,14 +457,28 @@
        if (reset_high <= 4) begin
          if (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0 || bvalid !== 1'b0 || rvalid !== 1'b0)
            fail($sformatf("AXI4-Lite slave active %0d cycles after register reset", reset_high));
@@ -55,12 +93,14 @@
 -      if (bus.s_axil_wvalid && wready)
 +        aw_addr = bus.s_axil_awaddr;
 +        aw_seen = 1;
++        aw_sample = sample;
 +      end
 +      if (bus.s_axil_wvalid && wready) begin
          w_count++;
 -      if (bus.s_axil_arvalid && arready)
 +        w_data = bus.s_axil_wdata;
 +        w_seen = 1;
++        w_sample = sample;
 +      end
 +      if (bus.s_axil_arvalid && arready) begin
          ar_count++;
@@ -71,7 +111,7 @@
        if ($isunknown({awready, wready, arready, bvalid, rvalid}))
          fail("AXI4-Lite ready or valid output unknown");
        if (b_wait && (!bvalid || bresp !== b_held))
-@@ -448,6 +484,51 @@
+@@ -448,6 +503,51 @@
        r_held = {rresp, bus.s_axil_rdata};
      endfunction
  
@@ -186,7 +226,40 @@
      task read_results(output results_t results);
        reg_read(REG_STATUS, results.status);
        reg_read(REG_IRQ_STATUS, results.irq_status);
-@@ -177,11 +184,11 @@
+@@ -91,7 +98,11 @@
+     endtask
+ 
+     // RESETS
++    // The register master is reset with the slave. It is told one edge
++    // ahead, so that it drops its valids in the first cycle of reg_rst_n
++    // low, as AXI4 requires of a master in reset.
+     task reset_both(input int core_cycles, input int reg_cycles);
++      regs.reset_next = 1;
+       @(posedge bus.reg_clk);
+       bus.core_rst_n <= 0;
+       bus.reg_rst_n <= 0;
+@@ -104,6 +115,7 @@
+         begin
+           repeat (reg_cycles) @(posedge bus.reg_clk);
+           bus.reg_rst_n <= 1;
++          regs.reset_next = 0;
+         end
+       join
+       irq_enable = 0;
+@@ -133,10 +145,12 @@
+     endtask
+ 
+     task reg_reset(input int cycles);
++      regs.reset_next = 1;
+       @(posedge bus.reg_clk);
+       bus.reg_rst_n <= 0;
+       repeat (cycles) @(posedge bus.reg_clk);
+       bus.reg_rst_n <= 1;
++      regs.reset_next = 0;
+       irq_enable = 0;
+     endtask
+ 
+@@ -177,11 +191,11 @@
      // Waits for DONE through irq; other events are masked once seen.
      task wait_done(input string name, input longint timeout_cycles);
        logic [31:0] status;
@@ -200,7 +273,7 @@
        forever begin
          while (bus.irq !== 1'b1 && bus.core_cycle - start < timeout_cycles)
            @(posedge bus.reg_clk);
-@@ -192,17 +199,17 @@
+@@ -192,17 +206,17 @@
            break;
          end
          reg_read(REG_IRQ_STATUS, status);
@@ -221,7 +294,7 @@
      endtask
  
      // Counters of a running frame never fall
-@@ -243,7 +250,7 @@
+@@ -243,7 +257,7 @@
        void'(f.check(memory.log, frame_mark, done_mark, results));
  
        if (clear) begin
@@ -230,7 +303,7 @@
          repeat (3) @(posedge bus.reg_clk);
          reg_read(REG_IRQ_STATUS, status);
          if (status != 0)
-@@ -428,7 +435,7 @@
+@@ -428,7 +442,7 @@
      task read_id();
        logic [31:0] id;
        reg_read(REG_ID, id);
@@ -239,7 +312,7 @@
          fail($sformatf("ID reads %h", id));
        lanes = id[7:0];
        if (lanes < 2 || lanes > 5) begin
-@@ -775,6 +782,7 @@
+@@ -775,6 +789,7 @@
            fail($sformatf("%s: DONE with writes outstanding", f.name));
          outcome = raced ? ", the next was taken at DONE" : "";
          $display("[%0t] %s: %0d START writes refused%s", $time, f.name, refused, outcome);
@@ -247,7 +320,7 @@
          check_frame(f, 1, !raced);
          if (raced) begin
            empty = new($sformatf("empty frame after phase %0d", phase));
-@@ -801,6 +809,7 @@
+@@ -801,6 +816,7 @@
        configure(f);
        start_frame(f);
        reg_write(REG_CTRL, 32'h1, RESP_SLVERR);
@@ -255,7 +328,7 @@
        reg_read(REG_STATUS, data);
        if (!data[STATUS_BUSY])
          fail($sformatf("STATUS %h after START, before the end-of-frame token", data));
-@@ -1021,6 +1030,93 @@
+@@ -1021,6 +1037,133 @@
        run_frame(f);
      endtask
  
@@ -316,6 +389,46 @@
 +      if (bus.irq !== 1'b0)
 +        fail("irq high after REFUSED was cleared");
 +
++      // Status read and refused START in one cycle, and the read one cycle
++      // behind. The bench checks at the ports that the handshakes fell as
++      // planned, since the outcome depends on exactly that cycle.
++      for (int k = 0; k < 3; k++) begin
++        bit          was_set = (k == 2);
++        int          lag = (k == 1);
++        bit          expected = was_set || lag == 1;
++        longint      request_sample;
++        logic [1:0]  resp;
++        logic [1:0]  read_resp;
++        logic [31:0] seen;
++        int          gap = regs.gap_percent;
++
++        if (was_set)
++          reg_write(REG_CTRL, 32'h1, RESP_SLVERR);
++        reg_expect(REG_IRQ_STATUS, 32'(was_set) << IRQ_REFUSED, "IRQ_STATUS before a read beside a refused START");
++        regs.gap_percent = 0;
++        request_sample = regs.sample;
++        fork
++          regs.write(REG_CTRL, 32'h1, resp);
++          begin
++            repeat (lag) @(posedge bus.reg_clk);
++            regs.read(REG_IRQ_STATUS, seen, read_resp);
++          end
++        join
++        regs.gap_percent = gap;
++        if (regs.aw_sample <= request_sample || regs.w_sample != regs.aw_sample ||
++            regs.ar_sample != regs.aw_sample + lag)
++          fail($sformatf("status read meant %0d cycles behind a START: AW, W and AR handshakes %0d, %0d and %0d cycles after the request",
++                         lag, regs.aw_sample - request_sample, regs.w_sample - request_sample,
++                         regs.ar_sample - request_sample));
++        if (resp !== RESP_SLVERR)
++          fail($sformatf("START during a frame beside a status read answered %b", resp));
++        if (read_resp !== RESP_OKAY || seen !== 32'(expected) << IRQ_REFUSED)
++          fail($sformatf("IRQ_STATUS read %0d cycles behind a refused START, REFUSED %b before it: %h, response %b, expected %h",
++                         lag, was_set, seen, read_resp, 32'(expected) << IRQ_REFUSED));
++        reg_expect(REG_IRQ_STATUS, 32'h10, "IRQ_STATUS after a START refused beside a status read");
++        reg_write(REG_IRQ_STATUS, 32'h10);
++      end
++
 +      // A START with every bit set, refused with REFUSED masked
 +      reg_write(REG_IRQ_ENABLE, 32'h0F);
 +      reg_write(REG_CTRL, 32'hFFFFFFFF, RESP_SLVERR);
@@ -349,7 +462,7 @@
      // TEST: WRITE ERRORS AND REGISTERS
      task test_errors();
        frame f;
-@@ -1113,7 +1209,7 @@
+@@ -1113,7 +1256,7 @@
        repeat (3) @(posedge bus.reg_clk);
        if (bus.irq !== 1'b0)
          fail("irq high with IRQ_ENABLE zero");
@@ -358,7 +471,7 @@
        repeat (3) @(posedge bus.reg_clk);
        if (bus.irq !== 1'b0)
          fail("irq high with DONE set and only other events enabled");
-@@ -1121,9 +1217,10 @@
+@@ -1121,9 +1264,10 @@
        repeat (3) @(posedge bus.reg_clk);
        if (bus.irq !== 1'b1)
          fail("irq low with DONE set and enabled");
@@ -370,7 +483,7 @@
  
        // DONE and a write that clears it in one cycle: the event wins. An
        // empty frame with an always-ready memory ends at the same time after
-@@ -1212,7 +1309,7 @@
+@@ -1212,7 +1356,7 @@
          if (addr != REG_IRQ_ENABLE)
            reg_expect(12'(addr), values[addr], "register of ones");
        reg_write(REG_IRQ_ENABLE, 32'hFFFFFFFF);
@@ -379,7 +492,7 @@
        reg_write(REG_IRQ_ENABLE, 32'h0);
        reg_expect(REG_CTRL, 0, "CTRL");
        reg_write(REG_CTRL, 32'hFFFFFFFE);
-@@ -1228,8 +1325,9 @@
+@@ -1228,8 +1372,9 @@
          reg_write(read_only[k], 32'h5A5A5A5A, RESP_SLVERR);
        foreach (read_only[k])
          reg_expect(read_only[k], kept[k], "read-only register after a refused write");
@@ -390,7 +503,7 @@
          fail($sformatf("address 0x003 reads %h, not ID", data));
        foreach (values[addr])
          if (addr != REG_IRQ_ENABLE)
-@@ -1237,10 +1335,10 @@
+@@ -1237,10 +1382,10 @@
  
        // Read and write of one register in one cycle: the read returns the old value
        for (int k = 0; k < 6; k++) begin
@@ -404,7 +517,7 @@
          logic [31:0] seen;
  
          if (k % 2 == 0) begin
-@@ -1274,10 +1372,9 @@
+@@ -1274,10 +1419,9 @@
        frame f;
        frame next;
        logic [31:0] data;
@@ -416,7 +529,7 @@
        memory.set_pressure(80, 80, 2, 20);
        prim.gap_percent = 10;
  
-@@ -1316,8 +1413,9 @@
+@@ -1316,8 +1460,9 @@
          if (data[3:0] !== 4'b0000)
            fail($sformatf("STATUS %h after an aborted frame", data));
          reg_read(REG_IRQ_STATUS, data);
@@ -428,7 +541,7 @@
          if (bus.irq !== 1'b1)
            fail("irq low after ABORTED");
          reg_expect(REG_LIST_BASE_LO, {f.list_base[31:6], 6'd0}, "LIST_BASE_LO kept through core reset");
-@@ -1326,6 +1424,8 @@
+@@ -1326,6 +1471,8 @@
          reg_expect(REG_ENTRIES_DROPPED, 0, "ENTRIES_DROPPED after core reset");
          reg_expect(REG_PRIMS_DISCARDED, 0, "PRIMS_DISCARDED after core reset");
          reg_write(REG_IRQ_STATUS, 32'hF);
@@ -437,7 +550,7 @@
          repeat (100) @(posedge bus.core_clk);
          if (memory.log.size() != frame_mark)
            fail("writes after a core reset before START");
-@@ -1338,17 +1438,24 @@
+@@ -1338,17 +1485,24 @@
        end
  
        // START at each core-cycle offset around a core reset: the handshake
@@ -470,7 +583,7 @@
  
          f = new_frame($sformatf("frame after START at reset offset %0d", offset));
          f.predict();
-@@ -1358,7 +1465,10 @@
+@@ -1358,7 +1512,10 @@
          fork
            begin
              repeat (30) @(posedge bus.core_clk);
@@ -482,7 +595,7 @@
            end
            begin
              repeat (30 - offset) @(posedge bus.core_clk);
-@@ -1367,19 +1477,38 @@
+@@ -1367,19 +1524,38 @@
              core_reset(length, 1);
            end
          join
@@ -534,7 +647,7 @@
          while ($realtime < release_time + 16 * period_ns)
            @(posedge bus.reg_clk);
          reg_read(REG_STATUS, data);
-@@ -1389,19 +1518,13 @@
+@@ -1389,19 +1565,13 @@
          reg_read(REG_IRQ_STATUS, data);
          if (data[IRQ_DONE])
            fail($sformatf("IRQ_STATUS %h: DONE without an end-of-frame token", data));
@@ -561,7 +674,7 @@
  
          // The aborted or refused START leaves the core idle for a fresh one
          if (memory.log.size() != frame_mark)
-@@ -1436,14 +1559,18 @@
+@@ -1436,14 +1606,18 @@
          f.add(random_prim(p, 4096, 2048));
        f.predict();
        configure(f);
@@ -582,7 +695,7 @@
          fail($sformatf("ID read in the first cycle after a register reset returned %h", data));
        if (bus.irq !== 1'b0)
          fail("irq high after a register reset");
-@@ -1453,6 +1580,9 @@
+@@ -1453,11 +1627,70 @@
        if (data[STATUS_BUSY] !== 1'b1)
          fail($sformatf("STATUS %h: the running frame is not busy after a register reset", data));
        reg_write(REG_CTRL, 32'h1, RESP_SLVERR);
@@ -592,7 +705,68 @@
        reg_write(REG_IRQ_ENABLE, 32'h1);
        prim.push(make_eof());
        wait_done(f.name, 100000);
-@@ -1565,8 +1695,9 @@
+       check_frame(f);
+ 
++      // Refused START with its write handshake 1 to 4 reg cycles before the
++      // first cycle of a register reset. Each gets SLVERR before the reset,
++      // with REFUSED already raising irq, or no response, because the reset
++      // took the slave first. Either way the reset clears REFUSED and its
++      // enable.
++      f = new_frame("frame through refused START writes and register resets");
++      f.predict();
++      configure(f);
++      start_frame(f);
++      begin
++        int answered = 0;
++        int lost = 0;
++
++        for (int lead = 1; lead <= 4; lead++) begin
++          int    refusals = regs.refusals;
++          string outcome;
++
++          reg_write(REG_IRQ_ENABLE, 32'h10);
++          fork
++            regs.write(REG_CTRL, 32'h1, resp);
++            begin
++              wait (bus.s_axil_awvalid === 1'b1 && bus.s_axil_awready === 1'b1);
++              repeat (lead - 1) @(posedge bus.reg_clk);
++              reg_reset(8);
++            end
++          join
++          if (regs.reset_sample - regs.aw_sample != lead)
++            fail($sformatf("START meant %0d cycles before a register reset: AW handshake %0d cycles before it",
++                           lead, regs.reset_sample - regs.aw_sample));
++          if (regs.write_aborted) begin
++            lost++;
++            outcome = "no response";
++          end
++          else begin
++            answered++;
++            outcome = $sformatf("response %b, irq %b", resp, regs.refusal_irq);
++            if (resp !== RESP_SLVERR)
++              fail($sformatf("START %0d cycles before a register reset, during a frame, answered %b", lead, resp));
++            else if (regs.refusals != refusals + 1 || regs.refusal_irq !== 1'b1)
++              fail($sformatf("START refused %0d cycles before a register reset: irq %b in the cycle of its response, REFUSED enabled",
++                             lead, regs.refusal_irq));
++          end
++          $display("[%0t] START %0d reg cycles before a register reset: %s", $time, lead, outcome);
++          reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after a register reset behind a refused START");
++          reg_expect(REG_IRQ_ENABLE, 0, "IRQ_ENABLE after a register reset behind a refused START");
++          if (bus.irq !== 1'b0)
++            fail($sformatf("irq high after a register reset %0d cycles behind a refused START", lead));
++        end
++        if (answered == 0 || lost == 0)
++          fail("the register reset did not fall both before and after the response of a refused START");
++      end
++      reg_write(REG_IRQ_ENABLE, 32'h1);
++      push_frame(f);
++      wait_done(f.name, 20000);
++      check_frame(f);
++
+       // Register reset at each reg cycle around a START
+       for (int offset = 0; offset < 8; offset++) begin
+         frame g = new_frame($sformatf("START and register reset, offset %0d", offset));
+@@ -1565,8 +1798,9 @@
          for (int p = 0; p < 200; p++)
            f.add(random_prim(p, 4096, 2048));
          configure(f);
