@@ -61,15 +61,20 @@ $(VIEWS_DIR)/$(VIEW_TOP)_%.sdc: $(FINAL_ODB) $(VIEW_SPEF) constraints/%.sdc cons
 	  $(LAYOUT_RUN) scripts/write_timing_view.tcl)
 
 # SIGN-OFF
-# make signoff builds the layout to GDS and runs signoff-steps: the
-# sign-off command on the final layout, the views, which take its
-# parasitics, then the project's own checks, the proof of the final
-# netlist against the RTL among them.
+# make signoff builds the layout to GDS and runs signoff-steps. The
+# sign-off command starts on the final layout in the background, and the
+# project's own steps run one at a time beside it. The steps that read only
+# the layout start at once, the proof of the final netlist against the RTL
+# among them. A step that reads the command's parasitics (the views and the
+# timing steps) waits until the command has written them, and then goes
+# ahead of the remaining layout steps. The steps stay sequential because
+# the command takes most of the machine's memory.
 # Every step runs, each gives one PASS or FAIL line with its own verdict
-# lines below it, and the target fails at the end if any step failed. Only
-# SIGNOFF PASS counts as a pass of the command. No step starts a layout
-# stage, so signoff-steps alone judges a layout that is already built, also
-# one in another FLOW_DIR.
+# lines below it, and the target fails at the end if any step failed or
+# the command did not give SIGNOFF PASS. A step whose parasitics the
+# command never wrote fails. No step starts a layout stage, so
+# signoff-steps alone judges a layout that is already built, also one in
+# another FLOW_DIR.
 SIGNOFF_CONFIG  = signoff/newquay_bin.toml
 SIGNOFF_LOG_DIR = $(CHECKS_DIR)/signoff
 
@@ -81,41 +86,52 @@ SIGNOFF_JOBS ?= 2
 # --release for the release bars, under which nothing may be open.
 SIGNOFF_FLAGS ?=
 
+# Groups or checks of the command alone, for a trial of the steps on a
+# shorter run: make signoff-steps SIGNOFF_ONLY=slack
+SIGNOFF_ONLY ?=
+
 # The insertion delay is measured on the parasitics that the sign-off run
 # extracts for each corner, the same that its own timing reads.
 SIGNOFF_SPEF_slow    = $(SIGNOFF_OUT)/parasitics/SS.spef
 SIGNOFF_SPEF_typical = $(SIGNOFF_OUT)/parasitics/TT.spef
 SIGNOFF_SPEF_fast    = $(SIGNOFF_OUT)/parasitics/FF.spef
 
-SIGNOFF_STEPS = signoff-run views check-views equiv check-stack check-layers check-vt \
-                $(addprefix check-insertion-,$(INSERTION_RUNS)) check-scan check-xstate \
-                check-floorplan-stages check-selftest check-scan-selftest clock-taps hold-correlation
+SIGNOFF_LAYOUT_STEPS    = equiv check-stack check-layers check-vt check-scan check-xstate \
+                          check-floorplan-stages check-selftest check-scan-selftest
+SIGNOFF_PARASITIC_STEPS = views check-views $(addprefix check-insertion-,$(INSERTION_RUNS)) clock-taps hold-correlation
+SIGNOFF_STEPS = $(SIGNOFF_LAYOUT_STEPS) $(SIGNOFF_PARASITIC_STEPS)
 SIGNOFF_CHECK_VARS = SCAN_LAYOUT=$(FINAL_ODB) XSTATE_NETLIST=$(FINAL_NETLIST) \
                      $(foreach corner,$(INSERTION_CORNERS),INSERTION_SPEF_$(corner)=$(SIGNOFF_SPEF_$(corner)))
+
+# The sign-off parasitics that each step reads
+signoff_reads = $(strip \
+	$(if $(filter views check-views,$(1)),$(VIEW_SPEF)) \
+	$(if $(filter clock-taps,$(1)),$(TAPS_SPEF)) \
+	$(if $(filter hold-correlation,$(1)),$(SIGNOFF_SPEF_fast)) \
+	$(if $(filter check-insertion-%,$(1)),$(SIGNOFF_SPEF_$(lastword $(subst -, ,$(1))))))
+comma := ,
+empty :=
+space := $(empty) $(empty)
+signoff_step_spec = $(1)$(if $(call signoff_reads,$(1)),=$(subst $(space),$(comma),$(call signoff_reads,$(1))))
+
+# A parasitics file is taken once nothing has written to it for
+# SIGNOFF_WAIT_STABLE seconds and no process has it open.
+SIGNOFF_WAIT_STABLE ?= 30
+SIGNOFF_WAIT_POLL   ?= 10
 
 .PHONY: signoff signoff-steps signoff-run check-floorplan-stages
 signoff: final
 	@$(MAKE) --no-print-directory signoff-steps
 
 signoff-steps:
-	@mkdir -p $(SIGNOFF_LOG_DIR)
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  log=$(SIGNOFF_LOG_DIR)/$$step.log; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_CHECK_VARS) > $$log 2>&1; then verdict=PASS; \
-	  else verdict=FAIL; failed=$$((failed + 1)); fi; \
-	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
-	  grep -hE '^(PASS|FAIL|INFO|SIGNOFF|selftest) ' $$log | sed 's/^/    /' | head -40; \
-	  [ $$verdict = PASS ] || tail -5 $$log | sed 's/^/    | /'; \
-	done; \
-	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed; logs in $(SIGNOFF_LOG_DIR)"; \
-	[ $$failed = 0 ]
+	@env SIGNOFF_WAIT_STABLE=$(SIGNOFF_WAIT_STABLE) SIGNOFF_WAIT_POLL=$(SIGNOFF_WAIT_POLL) \
+	  scripts/signoff_steps.sh $(SIGNOFF_LOG_DIR) $(foreach step,$(SIGNOFF_STEPS),$(call signoff_step_spec,$(step))) \
+	  -- $(MAKE) --no-print-directory $(SIGNOFF_CHECK_VARS)
 
 signoff-run:
 	@mkdir -p $(CHECKS_DIR)
-	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_DIR)) \
-	  > $(CHECKS_DIR)/signoff_run.log 2>&1; \
+	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) --out $(SIGNOFF_OUT) \
+	  -j $(SIGNOFF_JOBS) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_DIR)) > $(CHECKS_DIR)/signoff_run.log 2>&1; \
 	  status=$$?; cat $(CHECKS_DIR)/signoff_run.log; echo "exit $$status"; \
 	  [ $$status = 0 ] && grep -q '^SIGNOFF PASS' $(CHECKS_DIR)/signoff_run.log
 
