@@ -8,12 +8,14 @@ CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_OPENROAD ?= openroad -no_splash -exit
 CHECK_STA    ?= sta -no_splash -exit
 
-# The final stage's own outputs, and its DEF as the Makefile writes it.
-FINAL_ODB     ?= $(RESULTS)/6_final.odb
-FINAL_DEF     ?= $(FLOW_DIR)/6_final.def
-FINAL_GDS     ?= $(RESULTS)/6_final.gds
-FINAL_NETLIST ?= $(RESULTS)/6_final.v
-FINAL_SPEF    ?= $(RESULTS)/6_final.spef
+# The final layout of the current release, which is release 1.2's ECO on
+# the 1.1 database: the final stage's own outputs, and its DEF as the
+# Makefile writes it.
+FINAL_ODB     ?= $(ECO_RESULTS)/6_final.odb
+FINAL_DEF     ?= $(ECO_FLOW_DIR)/6_final.def
+FINAL_GDS     ?= $(ECO_RESULTS)/6_final.gds
+FINAL_NETLIST ?= $(ECO_RESULTS)/6_final.v
+FINAL_SPEF    ?= $(ECO_RESULTS)/6_final.spef
 
 CHECK_LEF_DIR  = $(PLATFORM_DIR)/lef
 CHECK_TECH_LEF = $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef
@@ -49,7 +51,7 @@ check-vt: platform
 # their difference, and any other layer that differs fails. Layers are
 # named from the derived platform's layer map.
 MASKS_BASE ?= $(RESULTS)/6_final.gds
-MASKS_NEW  ?= $(BUILD)/eco/flow/results/asap7/newquay_bin/base/6_final.gds
+MASKS_NEW  ?= $(FINAL_GDS)
 MASKS_TECH  = $(PLATFORM_DIR)/KLayout
 
 # masks_run base GDS, new GDS

@@ -75,7 +75,11 @@ $(VIEWS_DIR)/$(VIEW_TOP)_%.sdc: $(FINAL_ODB) $(VIEW_SPEF) constraints/%.sdc cons
 # command never wrote fails. No step starts a layout stage, so
 # signoff-steps alone judges a layout that is already built, also one in
 # another FLOW_DIR.
-SIGNOFF_CONFIG  = signoff/newquay_bin.toml
+# The current release is 1.2, the metal-only ECO on the 1.1 layout, so the
+# command reads the ECO's configuration and layout folder. Releases 1.0
+# and 1.1 are signed off from their own commits.
+SIGNOFF_CONFIG   = signoff/newquay_bin_eco.toml
+SIGNOFF_FLOW_DIR = $(ECO_FLOW_DIR)
 SIGNOFF_LOG_DIR = $(CHECKS_DIR)/signoff
 
 # The command's memory grows with the cells and with the tools that it runs
@@ -96,8 +100,8 @@ SIGNOFF_SPEF_slow    = $(SIGNOFF_OUT)/parasitics/SS.spef
 SIGNOFF_SPEF_typical = $(SIGNOFF_OUT)/parasitics/TT.spef
 SIGNOFF_SPEF_fast    = $(SIGNOFF_OUT)/parasitics/FF.spef
 
-SIGNOFF_LAYOUT_STEPS    = equiv check-stack check-layers check-vt check-scan check-xstate \
-                          check-floorplan-stages check-selftest check-scan-selftest
+SIGNOFF_LAYOUT_STEPS    = equiv eco-equiv-selftest check-masks check-stack check-layers check-vt check-scan \
+                          check-xstate check-floorplan-stages check-selftest check-scan-selftest
 SIGNOFF_PARASITIC_STEPS = views check-views $(addprefix check-insertion-,$(INSERTION_RUNS)) clock-taps hold-correlation
 SIGNOFF_STEPS = $(SIGNOFF_LAYOUT_STEPS) $(SIGNOFF_PARASITIC_STEPS)
 SIGNOFF_CHECK_VARS = SCAN_LAYOUT=$(FINAL_ODB) XSTATE_NETLIST=$(FINAL_NETLIST) \
@@ -120,7 +124,7 @@ SIGNOFF_WAIT_STABLE ?= 30
 SIGNOFF_WAIT_POLL   ?= 10
 
 .PHONY: signoff signoff-steps signoff-run check-floorplan-stages
-signoff: final
+signoff: eco-layout eco-synth
 	@$(MAKE) --no-print-directory signoff-steps
 
 signoff-steps:
@@ -131,19 +135,20 @@ signoff-steps:
 signoff-run:
 	@mkdir -p $(CHECKS_DIR)
 	@signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) $(if $(SIGNOFF_ONLY),--only $(SIGNOFF_ONLY)) --out $(SIGNOFF_OUT) \
-	  -j $(SIGNOFF_JOBS) -D flow=$(patsubst $(CURDIR)/%,%,$(FLOW_DIR)) > $(CHECKS_DIR)/signoff_run.log 2>&1; \
+	  -j $(SIGNOFF_JOBS) -D flow=$(patsubst $(CURDIR)/%,%,$(SIGNOFF_FLOW_DIR)) > $(CHECKS_DIR)/signoff_run.log 2>&1; \
 	  status=$$?; cat $(CHECKS_DIR)/signoff_run.log; echo "exit $$status"; \
 	  [ $$status = 0 ] && grep -q '^SIGNOFF PASS' $(CHECKS_DIR)/signoff_run.log
 
 # The floorplan rules on the floorplan, the placement and the final layout.
 # check-floorplan covers the first two, but would start the flow's stages.
-FLOORPLAN_STAGES = 2_floorplan 3_place 6_final
+FLOORPLAN_STAGE_DEFS = $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/3_place.def $(FINAL_DEF)
 
 check-floorplan-stages: platform
 	@mkdir -p $(CHECKS_DIR)
-	@failed=0; for stage in $(FLOORPLAN_STAGES); do \
+	@failed=0; for def in $(FLOORPLAN_STAGE_DEFS); do \
+	  stage=$$(basename $$def .def); \
 	  log=$(CHECKS_DIR)/check_$$stage.log; \
-	  $(call floorplan_check,$(FLOW_DIR)/$$stage.def,$$log) || failed=1; \
+	  $(call floorplan_check,$$def,$$log) || failed=1; \
 	  grep -hE '^(PASS|FAIL|INFO|  )' $$log | sed "s/^\([A-Z]*\) /\1 $$stage /"; \
 	done; [ $$failed = 0 ]
 

@@ -1,6 +1,10 @@
 include = ["signoff/newquay_bin.limits.toml", "signoff/common.toml"]
 design = "eco/design.json"
 
+# The same block as release 1.1, so its figures are recorded under the same
+# name and the record check holds 1.2 to 1.1's figures.
+name = "newquay_bin"
+
 # The ECO's layout and the release 1.1 layout that it starts from.
 [vars]
 flow = "build/eco/flow"
