@@ -5,11 +5,13 @@
 CHECKS_DIR    ?= $(CURDIR)/build/checks
 XSTATE_SEEDS  ?= 1 2 3
 XSTATE_NETLIST ?=
+XSTATE_DESIGN  ?= design.json
 XSTATE_SIMULATOR = $(POPPY) sim --timescale 1ps/1ps -f {files} --top {top} --seed {seed}
 XSTATE_NETLIST_OPTIONS = -nospecify
 
 # xstate_run output folder, netlist or nothing
 xstate_run = python3 scripts/check_xstate.py --simulator '$(XSTATE_SIMULATOR)' --seeds '$(XSTATE_SEEDS)' --out $(1) \
+	--design $(XSTATE_DESIGN) \
 	$(if $(2),--netlist $(2) --netlist-options='$(XSTATE_NETLIST_OPTIONS)')
 
 .PHONY: check-xstate check-xstate-selftest
