@@ -43,6 +43,7 @@ def main():
     parser.add_argument("--simulator", required=True,
                         help="command with {files}, {top} and {seed} in place of the file list, top and seed")
     parser.add_argument("--netlist", help="run on this netlist instead of the RTL")
+    parser.add_argument("--design", default="design.json", help="design description that lists the RTL")
     parser.add_argument("--netlist-options", default="", help="simulator options for a netlist run")
     parser.add_argument("--cells", default=os.path.join(os.environ.get("FLOW_HOME", ""),
                                                         "platforms", "asap7", "verilog", "stdcell"))
@@ -61,7 +62,7 @@ def main():
         options = shlex.split(args.netlist_options)
         name = "netlist"
     else:
-        with open("design.json") as text:
+        with open(args.design) as text:
             design = "RTL"
             files = json.load(text)["files"] + RTL_MODELS + MODELS
         options = []

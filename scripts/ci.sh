@@ -27,7 +27,7 @@ check() {
 make --no-print-directory platform eco-src > "$out/platform.log" 2>&1 || { tail -20 "$out/platform.log"; exit 1; }
 check function signoff run signoff/newquay_bin_eco.toml --only lock,design,bench,coverage,mutants --out "$out/function"
 check model make --no-print-directory test-model
-check xstate make --no-print-directory check-xstate
+check xstate make --no-print-directory check-xstate XSTATE_DESIGN=eco/design.json
 check probe make --no-print-directory check-park-probe
 
 # LAYOUT

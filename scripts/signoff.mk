@@ -104,7 +104,7 @@ SIGNOFF_LAYOUT_STEPS    = equiv eco-equiv-selftest check-masks check-stack check
                           check-xstate check-floorplan-stages check-selftest check-scan-selftest
 SIGNOFF_PARASITIC_STEPS = views check-views $(addprefix check-insertion-,$(INSERTION_RUNS)) clock-taps hold-correlation
 SIGNOFF_STEPS = $(SIGNOFF_LAYOUT_STEPS) $(SIGNOFF_PARASITIC_STEPS)
-SIGNOFF_CHECK_VARS = SCAN_LAYOUT=$(FINAL_ODB) XSTATE_NETLIST=$(FINAL_NETLIST) \
+SIGNOFF_CHECK_VARS = SCAN_LAYOUT=$(FINAL_ODB) XSTATE_NETLIST=$(FINAL_NETLIST) XSTATE_DESIGN=eco/design.json \
                      $(foreach corner,$(INSERTION_CORNERS),INSERTION_SPEF_$(corner)=$(SIGNOFF_SPEF_$(corner)))
 
 # The sign-off parasitics that each step reads
