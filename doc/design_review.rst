@@ -303,7 +303,8 @@ patch was laid out.
      - verification
      - The interface table gives the outcome (the value from before the
        write) and tells software to wait for an event.
-     - No bench case yet; listed as open in the README.
+     - ``errors`` run: the status read taken in the write's cycle, and
+       one cycle later, with the handshakes checked at the ports.
    * - E4
      - The row for ``REFUSED`` against ``reg_rst_n`` gave the wrong
        reason. The ready flops reset a stage before the status flops, so
@@ -312,7 +313,9 @@ patch was laid out.
      - specification
      - The row now rests on the AXI4 rule that the master drops its
        valids in its own reset, which is also the slave's.
-     - ``reg_reset`` run; no bench case holds the valids into reset.
+     - ``reg_reset`` run: the bench's master drops its valids from the
+       reset's first cycle and its monitor fails any valid seen in reset,
+       and a ``START`` is refused 1 to 4 cycles before the reset.
    * - E5
      - The register file sits about 120 um north of the AXI4-Lite slice,
        and the new read data bits reach the slice through nets of 120 to

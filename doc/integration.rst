@@ -192,9 +192,14 @@ Software sequence
 #. Reserve the list region (``LIST_LIMIT`` blocks of 64 bytes at
    ``LIST_BASE``) and the 2 KiB head table at ``HEAD_BASE``, both 64-byte
    aligned.
+#. Read ``ID``. From version 0x02 (release 1.2) on, set ``IRQ_ENABLE``
+   bit 4 with the other enables, and write zero to every bit that is not
+   listed.
 #. Write ``LIST_BASE``, ``LIST_LIMIT``, ``HEAD_BASE`` and ``SCREEN``,
    then ``START``. A ``START`` that gets SLVERR was refused, because the
-   block was busy or the core was in reset.
+   block was busy or the core was in reset. From version 0x02 on, a
+   refused ``START`` also sets ``REFUSED`` in ``IRQ_STATUS``, so a command
+   path that posts its writes learns of it from the interrupt.
 #. Send the frame's primitives and then the end-of-frame token on the
    stream.
 #. Wait for ``DONE`` (interrupt or ``STATUS.BUSY``). Then read
@@ -513,6 +518,15 @@ and clears their ``dont_touch``, since the database refuses to rewire a
 ``dont_touch`` cell. It then moves their inputs from the tie net to its
 own nets, connects their outputs and routes only the nets that it
 touched, so the cells and the base layers stay where they are.
+
+Release 1.2 is such an ECO (``eco/patch.tcl``, ``flow/eco_spares.tcl``,
+``flow/eco_functional.tcl``). It wires 19 spares: 13 of the register
+block's cluster c092 (both flops among them), 5 of c088 and 1 of c089,
+both in the write master, 30.6 and 31.0 um from c092. The two flops hold
+``REFUSED`` and its enable bit. They keep their spare names, are in no
+scan chain, and were clocked from ``reg_clk``'s tree since release 1.1,
+so the tree is as it was. The spare list below marks each wired spare
+with the net that it drives.
 
 The list below is generated from the final database by ``make
 spare-list`` (``scripts/spare_list.tcl``). It finds the spares by name,
