@@ -66,8 +66,8 @@ files_ready() {
 
 # STEPS
 report() {
-  local verdict=$1 step=$2 start=$3 log=$4
-  echo "$verdict $step ($(( $(date +%s) - start )) s, started at $(( start - begin )) s)"
+  local verdict=$1 step=$2 start=$3 log=$4 end=${5:-$(date +%s)}
+  echo "$verdict $step ($(( end - start )) s, started at $(( start - begin )) s)"
   grep -hE '^(PASS|FAIL|INFO|SIGNOFF|selftest) ' "$log" | sed 's/^/    /' | head -40
   [ "$verdict" = PASS ] || grep -vhE '^(PASS|FAIL|INFO|SIGNOFF|selftest) ' "$log" | tail -5 | sed 's/^/    | /'
 }
@@ -137,6 +137,8 @@ while [ ${#pending[@]} -gt 0 ]; do
 done
 
 # COMMAND VERDICT
+# The command's time runs to the last line of its log, which it may have
+# written long before the steps ended.
 if command_running; then
   echo "INFO waiting for signoff-run"
 fi
@@ -149,7 +151,7 @@ else
   verdict=FAIL
   failed=$((failed + 1))
 fi
-report "$verdict" signoff-run "$begin" "$log_dir/signoff-run.log"
+report "$verdict" signoff-run "$begin" "$log_dir/signoff-run.log" "$(stat -c %Y "$log_dir/signoff-run.log")"
 
 echo "signoff: $failed of $(( ${#steps[@]} + 1 )) steps failed; logs in $log_dir"
 [ $failed = 0 ]
