@@ -43,3 +43,6 @@ s10_base10,2026-12-25,3c48ef8,release 1.0 rebuilt; sign-off slack only,9.3,0,2.2
 s10a_taps,2026-12-25,cc403f3,final with hold ECO; sign-off slack only,19.4,0,6.5,,0,,117351
 s10b_spares,2026-12-25,861228a,final with hold ECO; sign-off slack only,20.4,0,6.4,43,0,,117351
 s10c_release,2026-12-25,61e87dd,signoff --release (SIGNOFF PASS),20.4,0,6.4,43,0,20706,117325
+s11a_patch1,2026-12-25,60de7f1 with the first patch (not kept),ECO layout with the flow's defaults,,,,,0,,115871
+s11b_eco,2026-12-25,9926802,ECO layout with the flow's defaults; sign-off frozen equiv slack electrical,20.4,0,6.4,,0,,115871
+s11c_eco_held,2026-12-25,05012fd,ECO layout with held wires on M2-M4; sign-off frozen equiv slack electrical routing,20.4,0,6.4,,0,,115871

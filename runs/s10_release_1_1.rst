@@ -343,3 +343,106 @@ Failed or unchecked
 * The project's own steps ran beside the command on the same build, not
   after it. ``make signoff``'s own sequential copy of them had not ended
   within the run recorded here. DRC was judged on 177 of 884 windows.
+
+Targets of release 1.1
+----------------------
+
+The table stood in the README while 1.1 was the current release. Every
+figure comes from the 1.1 layout of runs s10b and s10c unless the source
+names another run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - required
+     - measured
+     - source
+   * - core clock
+     - 1.45 GHz
+     - met: setup +20.4 ps at SS with extracted wires, 5% OCV and the SDC's uncertainty
+     - sign-off
+   * - register clock
+     - 725 MHz
+     - met (in the figure above)
+     - sign-off
+   * - hold
+     - met at SS, TT and FF
+     - met: +6.4 ps at FF, +11.5 ps at TT, +14.9 ps at SS, both modes
+     - sign-off
+   * - insertion delay
+     - 380 ps core, 450 ps register
+     - core_clk 323.0 ps, reg_clk 272.9 ps at SS in func (less at TT and FF)
+     - ``make check-insertion`` on sign-off's parasitics
+   * - hold buffers
+     - as few as the SRAM taps allow
+     - 2,726 delay cells in the final layout, 282 of them from the ECO (2,467 in release 1.0)
+     - ``make clock-taps``
+   * - primitives per 1,000 cycles
+     - 950
+     - 982.5
+     - testbench ``workload`` run
+   * - entries per lane per 1,000 cycles
+     - 950
+     - 982.5 (1,964.9 at two lanes)
+     - testbench ``workload`` run
+   * - lane count
+     - 2 to 5, nearest 80,000 cells
+     - 2
+     - runs s02, specification section Size
+   * - size
+     - about 80,000 cells planned
+     - 117,351 synthesized cells (planned size corrected to 117,000)
+     - ``make synth``
+   * - outline
+     - 1.3:1, 58% starting utilization, fixed at RTL freeze
+     - die 333.234 x 257.310 um (85,744 um2, limit 85,745), core 329.022 x 252.990 um (1.3005:1), 58.01%
+     - ``make check-floorplan``, sign-off goals
+   * - SLVT share
+     - at most 28% of cells
+     - 17.00% of 136,855 cells
+     - ``make check-vt`` on the final DEF
+   * - power straps
+     - M7 25%, M5 and M6 15% of tracks
+     - M5 8.81%, M6 9.13%, M7 12.96%
+     - ``make check-stack`` on the GDS
+   * - static IR drop
+     - at most 3% per rail
+     - 2.23% VDD, 2.12% VSS (estimate, SRAM power counted twice)
+     - sign-off
+   * - stack
+     - no shape on M8, M9, V7, V8
+     - none, nor on V9 or Pad
+     - ``make check-stack`` on the GDS
+   * - routing
+     - no overflow, no DRC
+     - router: 0 violations, also after the ECO; global route ends 43 gcell edges over its reserved capacity, none over the physical tracks
+     - flow logs of s10c
+   * - DRC, LVS
+     - no class of error beyond a stock block's
+     - both pass (87,704 markers in 15 rules that stock blocks break too, on 177 sampled windows)
+     - sign-off
+   * - scan
+     - 32 balanced chains, one clock each
+     - 31 chains of 868 or 869 flops on core_clk, one of 497 on reg_clk; every chain shifts on the routed netlist; the 186 spare flops are in no chain
+     - ``make check-scan``
+   * - testbench
+     - BENCH PASS
+     - 12 of 12 runs pass (16 of 16 items)
+     - sign-off
+   * - coverage
+     - 90% lines and branches
+     - 100% lines, 99.7% branches
+     - sign-off
+   * - mutants
+     - 26 of 30, 14 of 20 in control
+     - 28 of 30, 20 of 20
+     - sign-off
+   * - equivalence
+     - proved
+     - final netlist proved equal to the RTL
+     - sign-off, ``make equiv``
+   * - power
+     - none set
+     - 260.8 mW on the workload at TT (estimate, SRAM power counted twice)
+     - sign-off
