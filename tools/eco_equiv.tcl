@@ -34,18 +34,7 @@ foreach library $::env(EQUIV_LIBS) {
   lappend libraries '[file normalize $library]'
 }
 
-proc run {log args} {
-  set status 0
-  if {[catch {exec {*}$args >& $log} message options]} {
-    set code [dict get $options -errorcode]
-    if {[lindex $code 0] ne "CHILDSTATUS"} {
-      puts stderr "eco-equiv: [lindex $args 0] could not run: $message"
-      exit 1
-    }
-    set status [lindex $code 2]
-  }
-  return $status
-}
+source [file join [file dirname [info script]] equiv_run.tcl]
 
 # netlist NAME, file: the netlist without the scan outputs, in in/NAME.v
 proc netlist {name path} {

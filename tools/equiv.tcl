@@ -31,18 +31,7 @@ foreach library $::env(EQUIV_LIBS) {
 set synth_netlist [file normalize $::env(EQUIV_SYNTH_NETLIST)]
 set project_dir [pwd]
 
-proc run {log args} {
-  set status 0
-  if {[catch {exec {*}$args >& $log} message options]} {
-    set code [dict get $options -errorcode]
-    if {[lindex $code 0] ne "CHILDSTATUS"} {
-      puts stderr "equiv: [lindex $args 0] could not run: $message"
-      exit 1
-    }
-    set status [lindex $code 2]
-  }
-  return $status
-}
+source [file join [file dirname [info script]] equiv_run.tcl]
 
 proc require {path} {
   if {![file exists $path]} {
