@@ -38,7 +38,7 @@ SYNTH_SDC_DIR  = /opt/signoff
 CORE_PERIOD    = 689.655
 
 .PHONY: all synth floorplan place cts grt route eco final ci-flow picture
-all: final picture check-floorplan
+all: eco-layout picture check-floorplan
 
 # SYNTHESIS
 synth: SYNTH_TOP     = newquay_bin
@@ -218,8 +218,8 @@ LAYOUT_LEFS = $(wildcard $(PLATFORM_DIR)/lef/*tech*.lef) \
               $(foreach vt,L SL,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_*.lef)) \
               $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
 
-picture: final
-	env LEF_FILES='$(LAYOUT_LEFS)' DEF_FILE=$(FLOW_DIR)/6_final.def IMAGE=$(FLOW_DIR)/layout.png \
+picture: eco-layout
+	env LEF_FILES='$(LAYOUT_LEFS)' DEF_FILE=$(FINAL_DEF) IMAGE=$(FLOW_DIR)/layout.png \
 	  $(OPENROAD_RUN) scripts/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail $(FLOW_DIR)/picture.log; exit 1; }
 	@echo "picture: $(FLOW_DIR)/layout.png"
 
@@ -280,7 +280,7 @@ PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: doc-picture
 doc-picture: eco-layout
-	$(PICTURE_PYTHON) scripts/floorplan_picture.py --def $(ECO_FLOW_DIR)/6_final.def --lef $(LAYOUT_LEFS) \
+	$(PICTURE_PYTHON) scripts/floorplan_picture.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) \
 	  --image doc/layout.png > $(FLOW_DIR)/floorplan_picture.log 2>&1 || { tail $(FLOW_DIR)/floorplan_picture.log; exit 1; }
 	@cat $(FLOW_DIR)/floorplan_picture.log
 
