@@ -259,12 +259,14 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
 # PROJECT CHECKS AND EQUIVALENCE
+# The ECO's folders come first, because the final layout that the checks
+# and views take is the ECO's, and a prerequisite is expanded as it is read.
+include scripts/eco.mk
 include scripts/checks.mk
 include scripts/signoff.mk
 include tools/checks.mk
 include tools/equiv.mk
 include scripts/route_checks.mk
-include scripts/eco.mk
 
 # CONTINUOUS INTEGRATION
 # The test command of the README: function, layout through placement,
