@@ -6,11 +6,15 @@ The GPU places two copies, one behind each geometry front end. These
 notes list what the chip must provide and what it receives. Ports,
 registers and port budgets are in the interface specification.
 
-The figures below come from release 1.1: the layout that a clean
-checkout of commit ``61e87dd`` builds at ``NUM_CORES=8`` (run s10c),
-which is identical to that of run s10b and was signed off by ``make
-signoff`` with the release bars, with the parasitics that the sign-off
-command extracted from it. Release 1.0's figures are in runs/s09.
+The block is at release 1.2, a metal-only ECO on the base layers of
+release 1.1 (runs/s11). Its cells, their places, the clock tree, the pins
+and the outline are those of 1.1, and only 40 of its nets were routed
+again. The figures below come from release 1.1, the layout that a clean
+checkout of commit ``61e87dd`` builds at ``NUM_CORES=8`` (run s10c), with
+the parasitics that the sign-off command extracted from it, unless a
+figure names run s11d, the release run of 1.2. Where s11d measured the
+same figure again it came out equal, as the tables of runs/s11 show.
+Release 1.0's figures are in runs/s09.
 
 Clocks
 ------
