@@ -214,3 +214,34 @@ What failed or went unchecked
   layout shifts all 32 chains (27,424 flops, 1,125 cycles), as at 1.1.
 * The resynthesised netlist is not structurally close to 1.1's outside
   the changed cones; only the proofs hold it to 1.1.
+
+Release run s11d
+----------------
+
+A clean checkout of ``72df0d8``, placed beside the lock, ran ``make
+signoff SIGNOFF_FLAGS=--release`` at ``NUM_CORES=8``. An earlier start on
+``07a6846`` was stopped after its views and check-views steps failed: the
+ECO's make include was read after the includes whose rules name the
+final files as prerequisites, so they read ``/6_final.gds``. The include
+now comes first.
+
+The layout repeated s10c's 1.1 database stage by stage (every DEF
+identical) and s11c's ECO (final DEF identical), in 40 minutes. The
+sign-off command started in the background, and all 21 of the project's
+own steps passed beside it within 96 minutes: both proofs, the mask
+comparison, views, the six insertion runs, SRAM taps and hold cells, hold
+correlation, stack, layers, SLVT share, scan shift, four-state runs of
+the 1.2 RTL and netlist, floorplan stages and the self-tests::
+
+    PASS insertion core_clk func slow max 323.0 ps (limit 380), min 218.5, mean 288.5 over 27137 pins
+    PASS insertion reg_clk func slow max 272.9 ps (limit 450), min 267.7, mean 271.2 over 499 pins
+    taps lead min 26.3 ps, mean 44.9 ps, max 71.9 ps over 26 macros
+    hold delay cells 2726: sram 663, scan 1003, data 887, other 178; 5 feed more than one kind and count under each
+    PASS slvt_share 17.00% of 136855 cells (limit 28%)
+    INFO scan core_clk: 31 chains of 868 to 869 flops
+    INFO scan reg_clk: 1 chains of 497 to 497 flops
+
+Insertion, taps and hold cells are those of 1.1 to the last digit, as an
+untouched tree should give. When this record was written the command had
+passed 26 checks (frozen, equiv, rtl, gatesim, slack, routing, LVS among
+them) and was still running mutants and DRC.
