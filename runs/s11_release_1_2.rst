@@ -17,8 +17,8 @@ Runs:
   structure,frozen,equiv,slack,electrical``.
 * s11c: the same patch with every other wire held (``make eco-layout`` as
   committed); sign-off with ``--only frozen,equiv,slack,electrical,routing``.
-* s11d: the release run, a clean checkout of ``07a6846`` with ``make
-  signoff SIGNOFF_FLAGS=--release`` at ``NUM_CORES=8``.
+* s11d: the release run, a clean checkout of ``72df0d8`` with ``make
+  signoff SIGNOFF_FLAGS=--release`` at ``NUM_CORES=8``: SIGNOFF PASS.
 
 Patch
 -----
@@ -242,6 +242,24 @@ the 1.2 RTL and netlist, floorplan stages and the self-tests::
     INFO scan reg_clk: 1 chains of 497 to 497 flops
 
 Insertion, taps and hold cells are those of 1.1 to the last digit, as an
-untouched tree should give. When this record was written the command had
-passed 26 checks (frozen, equiv, rtl, gatesim, slack, routing, LVS among
-them) and was still running mutants and DRC.
+untouched tree should give. The command ended after 15,583 s, beside a CI
+run for its first hour::
+
+    PASS  frozen       5 of 5 items passed, 1700 s
+    PASS  equiv        6 of 6 items passed, 2661 s
+    PASS  rtl          7 of 7 items passed, 7148 s
+    PASS  gatesim      24 of 24 items passed, 10908 s
+    PASS  drc          3 of 3 items passed, 15527 s
+    PASS  mutants      2 of 2 items passed, 15550 s
+    PASS  record       27 of 27 items passed, 0 s
+    SIGNOFF PASS newquay_bin: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff: 0 of 22 steps failed; logs in /var/cache/nqb/r12/main/build/checks/signoff
+
+Its figures: setup +20.4 ps at SS, hold +6.4 / +11.5 / +14.9 ps at FF /
+TT / SS in both modes, power 260.8 mW, drop 2.23% / 2.12%, wire
+1,590,706 um with no router violation, DRC 0 violations (87,704 stock
+markers), coverage 100% / 99.7%, mutants 28 of 30 and 20 of 20,
+``[frozen]`` 1 cell added by its count, 0 removed, resized or moved, 40
+nets rerouted. ``runs/signoff.csv`` still holds release 1.1's figures,
+against which the record check passed; no ``--record`` run was made for
+1.2.

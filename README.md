@@ -56,8 +56,13 @@ SIGNOFF_FLAGS=--release` at `NUM_CORES=8`. It rebuilt the 1.1 database
 exactly (every stage's DEF identical to run s10c's) and then the ECO,
 identical to run s11c's. All 21 of the project's own steps passed while
 the sign-off command ran, and the command's checks passed one after
-another: when this was written, 26 had passed (frozen, equiv, rtl, gatesim, slack, routing, LVS and the rest), rebuilt and antenna were not applicable, and mutants, DRC, goals and record were still running, so release 1.2 is not yet signed off. The commits after `72df0d8` change only
-documents and records.
+another. The command ended in SIGNOFF PASS under the release bars: 30
+checks passed, none open, antenna, rebuilt, levels and faults not
+applicable, `[frozen]` passed with the base layers kept and record 27 of
+27 against release 1.1's figures. The target ended with `signoff: 0 of
+22 steps failed` and exit 0, in one invocation. The block is signed off
+as release 1.2. The commits after `72df0d8` change only documents and
+records.
 
 Every figure below comes from run s11d unless the source names another
 run.
@@ -73,22 +78,22 @@ run.
 | primitives per 1,000 cycles | 950 | 982.5 | testbench `workload` run |
 | entries per lane per 1,000 cycles | 950 | 982.5 (1,964.9 at two lanes) | testbench `workload` run |
 | lane count | 2 to 5, nearest 80,000 cells | 2 | runs s02, specification section Size |
-| size | about 80,000 cells planned | 115,871 cells in the resynthesised 1.2 netlist, 117,351 in the 1.1 netlist that the layout holds (planned size corrected to 117,000) | `make eco-synth`, `make synth` |
+| size | about 80,000 cells planned | 115,845 cells in the resynthesised 1.2 netlist by sign-off's count (115,871 by synthesis), 117,351 in the 1.1 netlist that the layout holds (planned size corrected to 117,000) | sign-off size, `make eco-synth`, `make synth` |
 | outline | 1.3:1, 58% starting utilization, fixed at RTL freeze | die 333.234 x 257.310 um (85,744 um2, limit 85,745), core 329.022 x 252.990 um (1.3005:1), 58.01% | `make check-floorplan-stages`, sign-off goals |
-| metal-only change | no cell added, removed, moved or resized; base layers, tree, ports, pins and outline kept | sign-off's `[frozen]`: base layers, clock tree, ports, pins and outline unchanged; it counts 1 cell added while its base-layer item finds no change, and 0 removed, resized or moved, with 40 nets rerouted (run s11c, whose layout s11d repeats exactly) | sign-off |
+| metal-only change | no cell added, removed, moved or resized; base layers, tree, ports, pins and outline kept | sign-off's `[frozen]`: base layers, clock tree, ports, pins and outline unchanged; it counts 1 cell added while its base-layer item finds no change, and 0 removed, resized or moved, with 40 nets rerouted | sign-off |
 | masks changed | those that the patch's nets need | M2 to M4 and V1 to V3 for the new wiring; M5 to M7 and V4 to V6 only where five reconnected nets lost their upper wires; none of the base layers or M1 | `make check-masks` |
 | SLVT share | at most 28% of cells | 17.00% of 136,855 cells | `make check-vt` on the final DEF |
 | power straps | M7 25%, M5 and M6 15% of tracks | M5 8.81%, M6 9.13%, M7 12.96% | `make check-stack` on the GDS |
 | static IR drop | at most 3% per rail | 2.23% VDD, 2.12% VSS (estimate, SRAM power counted twice) | sign-off |
 | stack | no shape on M8, M9, V7, V8 | none, nor on V9 or Pad | `make check-stack` on the GDS |
 | routing | no overflow, no DRC | router: 0 violations after the ECO, which routed 38 nets on M2 to M4 | flow logs, sign-off routing |
-| DRC, LVS | no class of error beyond a stock block's | LVS passes; DRC had not ended when this was written (run s10c: 87,704 markers in 15 rules that stock blocks break too, on 177 sampled windows) | sign-off |
+| DRC, LVS | no class of error beyond a stock block's | both pass (87,704 markers in 15 rules that stock blocks break too, on 177 sampled windows, as at 1.1) | sign-off |
 | scan | 32 balanced chains, one clock each | 31 chains of 868 or 869 flops on core_clk, one of 497 on reg_clk, as at 1.1; every chain shifts on the routed 1.2 netlist; the 186 spare flops, the two that hold `REFUSED` and its enable among them, are in no chain | `make check-scan` |
 | testbench | BENCH PASS | 12 of 12 runs pass (16 of 16 items), with the 1.2 checks | sign-off |
-| coverage | 90% lines and branches | 100% lines, 99.7% branches (one branch of `nqb_frame_ctrl` missed), from CI's run on `72df0d8` | sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20, from CI's run on `72df0d8`; the two survivors are release 1.1's | sign-off |
+| coverage | 90% lines and branches | 100% lines, 99.7% branches (one branch of `nqb_frame_ctrl` missed) | sign-off |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the two survivors are release 1.1's | sign-off |
 | equivalence | proved | the patched 1.1 netlist equal to the resynthesised 1.2 netlist (`make eco-equiv`); the final netlist equal to it (sign-off equiv) and to the 1.2 RTL (sign-off rtl) | sign-off, `make equiv` |
-| power | none set | 260.8 mW on the workload at TT at release 1.1 (run s10c, estimate, SRAM power counted twice); s11d's figure had not come in | sign-off |
+| power | none set | 260.8 mW on the workload at TT (estimate, SRAM power counted twice), as at 1.1 | sign-off |
 
 All SRAM figures rest on the macros' typical-only Liberty and abstract
 views, so they are estimates. Sign-off adds the specification's SRAM
@@ -241,7 +246,7 @@ build, 3 hours 56 minutes of it in the sign-off command (14,183 s).
 |---|---|---|---|
 | s09b (1.0) | 3 h 7 min | 2 h 21 min (8,469 s) | about 8 min |
 | s10c (1.1) | 4 h 35 min to the command's verdict | 4 h 0 min (14,400 s), beside other runs for its first hour | 35 min, 25 of them in the ECO's timing run |
-| s11d (1.2) | the command had run 4 h 5 min when this was written | still running | 40 min, 25 of them in the 1.1 hold ECO's timing run; the ECO of 1.2 took 98 s |
+| s11d (1.2) | 4 h 57 min in one invocation, its own steps beside the command | 4 h 20 min (15,583 s), beside a CI run for its first hour | 40 min, 25 of them in the 1.1 hold ECO's timing run; the ECO of 1.2 took 98 s |
 
 The layout of 1.1 includes the hold ECO, whose timing run by the sign-off
 command takes about 25 minutes at `-j 4`.
