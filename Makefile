@@ -38,7 +38,7 @@ SYNTH_SDC_DIR  = /opt/signoff
 CORE_PERIOD    = 689.655
 
 .PHONY: all synth floorplan place cts grt route eco final ci-flow picture
-all: eco-layout picture check-floorplan
+all: final picture check-floorplan
 
 # SYNTHESIS
 synth: SYNTH_TOP     = newquay_bin
@@ -209,16 +209,16 @@ ir-estimate: place
 	  $(LAYOUT_RUN) scripts/ir_estimate.tcl > $(FLOW_DIR)/ir_estimate.log 2>&1 || { tail $(FLOW_DIR)/ir_estimate.log; exit 1; }
 	@grep -E '^(Net|Total power|Worstcase IR|Percentage)' $(FLOW_DIR)/ir_estimate.log
 
-# CI runs the full-size flow through detailed routing, and on to the ECO
-# of the current release, which starts from the final database.
-ci-flow: route check-floorplan eco-layout
+# CI runs the full-size flow through detailed routing, and on through the
+# routed hold repair to the final database.
+ci-flow: route check-floorplan final
 
 # PICTURE
 LAYOUT_LEFS = $(wildcard $(PLATFORM_DIR)/lef/*tech*.lef) \
               $(foreach vt,L SL,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_*.lef)) \
               $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
 
-picture: eco-layout
+picture: final
 	env LEF_FILES='$(LAYOUT_LEFS)' DEF_FILE=$(FINAL_DEF) IMAGE=$(FLOW_DIR)/layout.png \
 	  $(OPENROAD_RUN) scripts/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail $(FLOW_DIR)/picture.log; exit 1; }
 	@echo "picture: $(FLOW_DIR)/layout.png"
@@ -259,8 +259,6 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 
 # PROJECT CHECKS AND EQUIVALENCE
-# The ECO's folders come first, because the final layout that the checks
-# and views take is the ECO's, and a prerequisite is expanded as it is read.
 include scripts/eco.mk
 include scripts/checks.mk
 include scripts/signoff.mk
@@ -275,13 +273,13 @@ include scripts/route_checks.mk
 ci:
 	scripts/ci.sh
 
-# The README's picture: the floorplan of the current release's final
-# layout, with the cells coloured by unit, the macros named, the spare
-# clusters that the ECO wired marked, and no routing.
+# The README's picture: the floorplan of the final layout, with the cells
+# coloured by unit, the macros named, the spare clusters marked, and no
+# routing.
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: doc-picture
-doc-picture: eco-layout
+doc-picture: final
 	$(PICTURE_PYTHON) scripts/floorplan_picture.py --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) \
 	  --image doc/layout.png > $(FLOW_DIR)/floorplan_picture.log 2>&1 || { tail $(FLOW_DIR)/floorplan_picture.log; exit 1; }
 	@cat $(FLOW_DIR)/floorplan_picture.log

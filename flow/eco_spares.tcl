@@ -1,7 +1,7 @@
 # SPARE-CELL PATCH
-# Applies the tables of eco/patch.tcl to the loaded database: each spare
-# leaves its cluster's tie net and takes the nets given, and each listed pin
-# of a 1.1 cell moves to its new net. No cell is created, removed, moved or
+# Applies the tables of the patch file in ECO_PATCH to the loaded database:
+# each spare leaves its cluster's tie net and takes the nets given, and each
+# listed pin of a placed cell moves to its new net. No cell is created, removed, moved or
 # resized. Nets named eco_* are created; every other net must exist.
 source $::env(ECO_PATCH)
 
@@ -26,10 +26,10 @@ proc eco_center {inst} {
 }
 
 # SPARES
-# The register block's cluster is the reference for the distances.
-set home [$block findInst spare_c092_dff_0]
+# The first spare of the patch is the reference for the distances.
+set home [$block findInst [lindex $eco_spares 0]]
 if {$home eq "NULL"} {
-  error "the register block's spare cluster c092 is missing"
+  error "the patch's first spare [lindex $eco_spares 0] is missing"
 }
 lassign [eco_center $home] home_x home_y
 
@@ -77,11 +77,11 @@ foreach {name pins} $eco_spares {
     [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {(abs($x - $home_x) + abs($y - $home_y)) / $dbu}]]
 }
 
-# PINS OF 1.1 CELLS
+# PINS OF PLACED CELLS
 foreach {name pin net_name} $eco_rewires {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [string match spare_* $name]} {
-    error "$name is not a cell of the 1.1 logic"
+    error "$name is not a placed cell of the logic"
   }
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {

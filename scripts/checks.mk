@@ -8,14 +8,13 @@ CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_OPENROAD ?= openroad -no_splash -exit
 CHECK_STA    ?= sta -no_splash -exit
 
-# The final layout of the current release, which is release 1.2's ECO on
-# the 1.1 database: the final stage's own outputs, and its DEF as the
+# The final layout: the final stage's own outputs, and its DEF as the
 # Makefile writes it.
-FINAL_ODB     ?= $(ECO_RESULTS)/6_final.odb
-FINAL_DEF     ?= $(ECO_FLOW_DIR)/6_final.def
-FINAL_GDS     ?= $(ECO_RESULTS)/6_final.gds
-FINAL_NETLIST ?= $(ECO_RESULTS)/6_final.v
-FINAL_SPEF    ?= $(ECO_RESULTS)/6_final.spef
+FINAL_ODB     ?= $(RESULTS)/6_final.odb
+FINAL_DEF     ?= $(FLOW_DIR)/6_final.def
+FINAL_GDS     ?= $(RESULTS)/6_final.gds
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+FINAL_SPEF    ?= $(RESULTS)/6_final.spef
 
 CHECK_LEF_DIR  = $(PLATFORM_DIR)/lef
 CHECK_TECH_LEF = $(CHECK_LEF_DIR)/asap7_tech_1x_201209.lef
@@ -47,11 +46,11 @@ check-vt: platform
 
 # MASKS
 # A metal-only ECO may change only metal and via layers. The layers that
-# differ between the released GDS and the ECO's are listed with the area of
-# their difference, and any other layer that differs fails. Layers are
-# named from the derived platform's layer map.
+# differ between this layout's GDS and the ECO's (MASKS_NEW) are listed
+# with the area of their difference, and any other layer that differs
+# fails. Layers are named from the derived platform's layer map.
 MASKS_BASE ?= $(RESULTS)/6_final.gds
-MASKS_NEW  ?= $(FINAL_GDS)
+MASKS_NEW  ?=
 MASKS_TECH  = $(PLATFORM_DIR)/KLayout
 
 # masks_run base GDS, new GDS
@@ -59,6 +58,7 @@ masks_run = $(CHECK_PYTHON) scripts/check_masks.py --tech $(MASKS_TECH) --base $
 
 .PHONY: check-masks
 check-masks: platform
+	@test -n "$(MASKS_NEW)" || { echo "check-masks: give the ECO's GDS as MASKS_NEW=FILE"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
 	@$(call check_run,$(CHECKS_DIR)/masks.log,$(call masks_run,$(MASKS_BASE),$(MASKS_NEW)) --report $(CHECKS_DIR)/masks.txt)
 

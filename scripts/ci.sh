@@ -21,19 +21,18 @@ check() {
 }
 
 # FUNCTION
-# The testbench, coverage and mutants of the current release, whose RTL and
-# bench are the 1.1 sources with the ECO's patches applied. They need only
-# the sources, so they run beside the layout.
-make --no-print-directory platform eco-src > "$out/platform.log" 2>&1 || { tail -20 "$out/platform.log"; exit 1; }
-check function signoff run signoff/newquay_bin_eco.toml --only lock,design,bench,coverage,mutants --out "$out/function"
+# The testbench, coverage and mutants need only the sources, so they run
+# beside the layout.
+make --no-print-directory platform > "$out/platform.log" 2>&1 || { tail -20 "$out/platform.log"; exit 1; }
+check function signoff run signoff/newquay_bin.toml --only lock,design,bench,coverage,mutants --out "$out/function"
 check model make --no-print-directory test-model
-check xstate make --no-print-directory check-xstate XSTATE_DESIGN=eco/design.json
+check xstate make --no-print-directory check-xstate
 check probe make --no-print-directory check-park-probe
 
 # LAYOUT
 # Synthesis, floorplan, placement, clock tree and routing at full size, the
-# 1.1 hold ECO and final stage, and the metal-only ECO of 1.2 on that final
-# database, then what holds the routed design to its targets. Where the
+# routed hold repair and the final stage, then what holds the routed design
+# to its targets. Where the
 # flow stops short of routing, the later checks take the placed design and
 # the route check fails.
 check flow make --no-print-directory ci-flow NUM_CORES="$cores"
@@ -60,7 +59,7 @@ fi
 check selftest make --no-print-directory check-selftest check-floorplan-test check-scan-selftest \
   check-route-selftest
 wait
-check equiv-selftest make --no-print-directory equiv-selftest eco-equiv-selftest
+check equiv-selftest make --no-print-directory equiv-selftest
 wait
 
 # SUMMARY

@@ -75,11 +75,9 @@ $(VIEWS_DIR)/$(VIEW_TOP)_%.sdc: $(FINAL_ODB) $(VIEW_SPEF) constraints/%.sdc cons
 # command never wrote fails. No step starts a layout stage, so
 # signoff-steps alone judges a layout that is already built, also one in
 # another FLOW_DIR.
-# The current release is 1.2, the metal-only ECO on the 1.1 layout, so the
-# command reads the ECO's configuration and layout folder. Releases 1.0
-# and 1.1 are signed off from their own commits.
-SIGNOFF_CONFIG   = signoff/newquay_bin_eco.toml
-SIGNOFF_FLOW_DIR = $(ECO_FLOW_DIR)
+# Releases 1.0, 1.1 and 1.2 are signed off from their own commits.
+SIGNOFF_CONFIG   = signoff/newquay_bin.toml
+SIGNOFF_FLOW_DIR = $(FLOW_DIR)
 SIGNOFF_LOG_DIR = $(CHECKS_DIR)/signoff
 
 # The command's memory grows with the cells and with the tools that it runs
@@ -100,11 +98,11 @@ SIGNOFF_SPEF_slow    = $(SIGNOFF_OUT)/parasitics/SS.spef
 SIGNOFF_SPEF_typical = $(SIGNOFF_OUT)/parasitics/TT.spef
 SIGNOFF_SPEF_fast    = $(SIGNOFF_OUT)/parasitics/FF.spef
 
-SIGNOFF_LAYOUT_STEPS    = equiv eco-equiv-selftest check-masks check-stack check-layers check-vt check-scan \
+SIGNOFF_LAYOUT_STEPS    = equiv check-stack check-layers check-vt check-scan \
                           check-xstate check-floorplan-stages check-selftest check-scan-selftest
 SIGNOFF_PARASITIC_STEPS = views check-views $(addprefix check-insertion-,$(INSERTION_RUNS)) clock-taps hold-correlation
 SIGNOFF_STEPS = $(SIGNOFF_LAYOUT_STEPS) $(SIGNOFF_PARASITIC_STEPS)
-SIGNOFF_CHECK_VARS = SCAN_LAYOUT=$(FINAL_ODB) XSTATE_NETLIST=$(FINAL_NETLIST) XSTATE_DESIGN=eco/design.json \
+SIGNOFF_CHECK_VARS = SCAN_LAYOUT=$(FINAL_ODB) XSTATE_NETLIST=$(FINAL_NETLIST) \
                      $(foreach corner,$(INSERTION_CORNERS),INSERTION_SPEF_$(corner)=$(SIGNOFF_SPEF_$(corner)))
 
 # The sign-off parasitics that each step reads
@@ -124,7 +122,7 @@ SIGNOFF_WAIT_STABLE ?= 30
 SIGNOFF_WAIT_POLL   ?= 10
 
 .PHONY: signoff signoff-steps signoff-run check-floorplan-stages
-signoff: eco-layout eco-synth
+signoff: final synth
 	@$(MAKE) --no-print-directory signoff-steps
 
 signoff-steps:

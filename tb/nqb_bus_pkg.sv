@@ -285,6 +285,7 @@ package nqb_bus_pkg;
     longint       read_cycle = 0;            // reg cycle of the last AR handshake
     bit           write_aborted = 0;         // the last write met a register reset
     bit           read_aborted = 0;
+    bit           reset_next = 0;            // reg_rst_n falls at the next edge
 
     // Monitor
     int           reset_low = 0;
@@ -298,6 +299,26 @@ package nqb_bus_pkg;
     logic [1:0]   b_held = '0;
     logic         r_wait = 0;
     logic [33:0]  r_held = '0;
+
+    // Interrupt model
+    longint       sample = 0;
+    logic [11:0]  aw_addr = '0;
+    logic [31:0]  w_data = '0;
+    bit           aw_seen = 0;
+    bit           w_seen = 0;
+    logic [11:0]  ar_addr = '0;
+    longint       ar_sample = 0;
+    longint       aw_sample = 0;             // samples of the last AW and W handshakes
+    longint       w_sample = 0;
+    longint       reset_sample = 0;          // first sample of the last register reset
+    bit           refused_model = 0;
+    logic [4:0]   enable_model = '0;
+    longint       model_changed = 0;         // last sample with a write in flight or a reset
+    logic         irq_last = 0;
+    bit           irq_reported = 0;          // one report for each time irq stays low
+    int           refusals = 0;              // START writes answered with SLVERR
+    logic         refusal_irq = 0;           // irq in the cycle of the last refusal's response
+    logic         refusal_irq_before = 0;    // and in the cycle before it
 
     function new(virtual nqb_tb_if tb_bus, input longint unsigned seed);
       bus = tb_bus;
@@ -343,6 +364,10 @@ package nqb_bus_pkg;
           resp = bus.s_axil_bresp;
           break;
         end
+        if (reset_next) begin
+          write_aborted = 1;
+          break;
+        end
         if (aw_delay > 0)
           aw_delay--;
         if (w_delay > 0)
@@ -378,6 +403,10 @@ package nqb_bus_pkg;
           resp = bus.s_axil_rresp;
           break;
         end
+        if (reset_next) begin
+          read_aborted = 1;
+          break;
+        end
         if (ar_delay > 0)
           ar_delay--;
       end
@@ -394,9 +423,21 @@ package nqb_bus_pkg;
       logic [1:0] bresp = bus.s_axil_bresp;
       logic [1:0] rresp = bus.s_axil_rresp;
 
+      sample++;
       if (!bus.reg_rst_n) begin
+        if (bus.s_axil_awvalid !== 1'b0 || bus.s_axil_wvalid !== 1'b0 || bus.s_axil_arvalid !== 1'b0)
+          fail($sformatf("AXI4-Lite master valid during register reset: awvalid %b, wvalid %b, arvalid %b",
+                         bus.s_axil_awvalid, bus.s_axil_wvalid, bus.s_axil_arvalid));
+        if (reset_low == 0)
+          reset_sample = sample;
         reset_high = 0;
         reset_low++;
+        refused_model = 0;
+        enable_model = '0;
+        model_changed = sample;
+        aw_seen = 0;
+        w_seen = 0;
+        irq_last = bus.irq;
         aw_count = 0;
         w_count = 0;
         b_count = 0;
@@ -416,14 +457,28 @@ package nqb_bus_pkg;
       if (reset_high <= 4) begin
         if (awready !== 1'b0 || wready !== 1'b0 || arready !== 1'b0 || bvalid !== 1'b0 || rvalid !== 1'b0)
           fail($sformatf("AXI4-Lite slave active %0d cycles after register reset", reset_high));
+        model_changed = sample;
+        irq_last = bus.irq;
         return;
       end
-      if (bus.s_axil_awvalid && awready)
+      if (bus.s_axil_awvalid && awready) begin
         aw_count++;
-      if (bus.s_axil_wvalid && wready)
+        aw_addr = bus.s_axil_awaddr;
+        aw_seen = 1;
+        aw_sample = sample;
+      end
+      if (bus.s_axil_wvalid && wready) begin
         w_count++;
-      if (bus.s_axil_arvalid && arready)
+        w_data = bus.s_axil_wdata;
+        w_seen = 1;
+        w_sample = sample;
+      end
+      if (bus.s_axil_arvalid && arready) begin
         ar_count++;
+        ar_addr = bus.s_axil_araddr;
+        ar_sample = sample;
+      end
+      interrupt_model(bvalid && !b_wait, bresp, rvalid && bus.s_axil_rready, rresp);
       if ($isunknown({awready, wready, arready, bvalid, rvalid}))
         fail("AXI4-Lite ready or valid output unknown");
       if (b_wait && (!bvalid || bresp !== b_held))
@@ -446,6 +501,51 @@ package nqb_bus_pkg;
       b_held = bresp;
       r_wait = rvalid && !bus.s_axil_rready;
       r_held = {rresp, bus.s_axil_rdata};
+    endfunction
+
+    // REFUSED and IRQ_ENABLE follow from the writes on the bus alone. A
+    // write takes effect in the model in the cycle of its response, and a
+    // read is judged only if no write was in flight from the cycle of its
+    // AR handshake on, since a read and a write to one register in one cycle
+    // return the old value.
+    function void interrupt_model(input bit b_new, input logic [1:0] bresp, input bit r_done,
+                                  input logic [1:0] rresp);
+      logic [31:0] data = bus.s_axil_rdata;
+
+      if (aw_seen && w_seen)
+        model_changed = sample;
+      if (b_new && aw_seen && w_seen) begin
+        if (aw_addr[11:2] == REG_CTRL[11:2] && w_data[0] && bresp == RESP_SLVERR) begin
+          refused_model = 1;
+          refusals++;
+          refusal_irq = bus.irq;
+          refusal_irq_before = irq_last;
+          if (enable_model[IRQ_REFUSED] && bus.irq !== 1'b1)
+            fail("irq low in the cycle of a refused START's response, with REFUSED enabled");
+        end
+        if (aw_addr[11:2] == REG_IRQ_STATUS[11:2] && bresp == RESP_OKAY && w_data[IRQ_REFUSED])
+          refused_model = 0;
+        if (aw_addr[11:2] == REG_IRQ_ENABLE[11:2] && bresp == RESP_OKAY)
+          enable_model = w_data[4:0];
+        aw_seen = 0;
+        w_seen = 0;
+      end
+
+      if (!(aw_seen && w_seen) && refused_model && enable_model[IRQ_REFUSED] && bus.irq !== 1'b1) begin
+        if (!irq_reported)
+          fail($sformatf("irq %b with REFUSED set and enabled", bus.irq));
+        irq_reported = 1;
+      end
+      else
+        irq_reported = 0;
+      irq_last = bus.irq;
+
+      if (r_done && rresp == RESP_OKAY && model_changed < ar_sample) begin
+        if (ar_addr[11:2] == REG_IRQ_STATUS[11:2] && (data[IRQ_REFUSED] !== refused_model || data[31:5] !== '0))
+          fail($sformatf("IRQ_STATUS reads %h, REFUSED expected %b", data, refused_model));
+        if (ar_addr[11:2] == REG_IRQ_ENABLE[11:2] && data !== {27'd0, enable_model})
+          fail($sformatf("IRQ_ENABLE reads %h, expected %h", data, enable_model));
+      end
     endfunction
 
     task run();

@@ -20,6 +20,8 @@ package nqb_tb_pkg;
   localparam logic [11:0] REG_ERROR_ADDR_LO   = 12'h038;
   localparam logic [11:0] REG_ERROR_ADDR_HI   = 12'h03C;
 
+  localparam logic [23:0] ID_FIXED = 24'h4E5102;   // ID bits 31:8, the mark and version 0x02
+
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
   localparam logic [1:0] RESP_DECERR = 2'b11;
@@ -28,6 +30,8 @@ package nqb_tb_pkg;
   localparam int IRQ_OVERFLOW = 1;
   localparam int IRQ_ERROR    = 2;
   localparam int IRQ_ABORTED  = 3;
+  localparam int IRQ_REFUSED  = 4;
+  localparam logic [31:0] IRQ_ALL = 32'h1F;
 
   localparam int STATUS_BUSY       = 0;
   localparam int STATUS_CORE_RESET = 1;
