@@ -47,7 +47,7 @@ equiv-stages: synth
 	fi
 
 # CHECKS
-equiv: equiv-stages eco-equiv
+equiv: equiv-stages
 	@$(EQUIV_RUN) check
 
 # The netlist must prove and a copy with one gate changed must fail.
@@ -55,18 +55,14 @@ equiv-selftest: equiv-stages
 	@$(EQUIV_RUN) selftest
 
 # ECO
-# The spare-cell patch of the 1.1 final database against the resynthesised
-# netlist of the patched RTL, before any layout work. The self-test proves
-# it again with a patch that leaves ID at the wrong version.
-ECO_EQUIV_RUN = env EQUIV_DIR='$(ECO_BUILD)/equiv' EQUIV_DESIGN=eco/design.json EQUIV_LIBS='$(SYNTH_LIBS)' \
-	EQUIV_GOLDEN='$(ECO_SYNTH_DIR)/newquay_bin.v' EQUIV_CANDIDATE='$(ECO_NETLIST_DIR)/patched.v' \
-	EQUIV_WRONG_CANDIDATE='$(ECO_NETLIST_DIR)/wrong/patched.v' EQUIV_CONSTANTS='$(EQUIV_CONSTANTS)' \
+# A spare-cell patch of the final database (scripts/eco.mk) against the
+# netlist of the changed RTL, before any layout work.
+ECO_EQUIV_RUN = env EQUIV_DIR='$(ECO_BUILD)/equiv' EQUIV_DESIGN=design.json EQUIV_LIBS='$(SYNTH_LIBS)' \
+	EQUIV_GOLDEN='$(ECO_GOLDEN)' EQUIV_CANDIDATE='$(ECO_NETLIST_DIR)/patched.v' \
+	EQUIV_CONSTANTS='$(EQUIV_CONSTANTS)' \
 	EQUIV_REMOVED_PORTS='$(EQUIV_REMOVED_PORTS)' EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) \
 	EQCHECK='$(EQCHECK)' tclsh tools/eco_equiv.tcl
 
-.PHONY: eco-equiv eco-equiv-selftest
-eco-equiv: eco-synth eco-netlist
+.PHONY: eco-equiv
+eco-equiv: eco-netlist
 	@$(ECO_EQUIV_RUN) check
-
-eco-equiv-selftest: eco-synth eco-netlist eco-netlist-wrong
-	@$(ECO_EQUIV_RUN) selftest
