@@ -73,7 +73,7 @@ foreach {name pins} $eco_spares {
   $inst setDoNotTouch $kept
   lassign [eco_center $inst] x y
   regexp {^spare_(c[0-9]+)_} $name -> cluster
-  puts [format "eco spare %-20s %-22s cluster %s at (%.3f, %.3f) um, %.1f um from c092" $name $master $cluster \
+  puts [format "eco spare %-20s %-22s cluster %s at (%.3f, %.3f) um, %.1f um from the first spare" $name $master $cluster \
     [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {(abs($x - $home_x) + abs($y - $home_y)) / $dbu}]]
 }
 

@@ -59,7 +59,7 @@ fi
 check selftest make --no-print-directory check-selftest check-floorplan-test check-scan-selftest \
   check-route-selftest
 wait
-check equiv-selftest make --no-print-directory equiv-selftest
+check equiv-selftest make --no-print-directory equiv-selftest eco-equiv-selftest
 wait
 
 # SUMMARY

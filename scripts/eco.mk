@@ -29,3 +29,19 @@ eco-netlist: final
 	  grep -E '^eco (cut|net|patch)' $(ECO_NETLIST_DIR)/patch.log; \
 	  $(STAMP) write $(ECO_NETLIST_DIR)/netlist.stamp $(FLOW_DIR)/6_final.def $(ECO_PATCH_FILES); \
 	fi
+
+# SELF-TEST
+# Two patches found by query on the final database: a spare buffer on the D
+# pin of an IRQ_STATUS flop, whose proof must pass, and a spare inverter in
+# the same place, whose proof must end in a counterexample.
+ECO_SELFTEST_DIR   = $(ECO_BUILD)/selftest
+ECO_SELFTEST_CASES = tests/cases/eco/pick.tcl tests/cases/eco/patch_buffer.tcl tests/cases/eco/patch_inverter.tcl
+
+.PHONY: eco-netlist-selftest
+eco-netlist-selftest: final
+	@mkdir -p $(ECO_SELFTEST_DIR)/buffer $(ECO_SELFTEST_DIR)/inverter
+	@for case in buffer inverter; do \
+	  $(call eco_netlist,tests/cases/eco/patch_$$case.tcl,$(ECO_SELFTEST_DIR)/$$case/patched.odb,$(ECO_SELFTEST_DIR)/$$case/patched.v,$(ECO_SELFTEST_DIR)/$$case/patch.log) \
+	    || { tail -20 $(ECO_SELFTEST_DIR)/$$case/patch.log; exit 1; }; \
+	  grep -E '^eco (spare|cut)' $(ECO_SELFTEST_DIR)/$$case/patch.log; \
+	done
