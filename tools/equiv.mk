@@ -66,3 +66,10 @@ ECO_EQUIV_RUN = env EQUIV_DIR='$(ECO_BUILD)/equiv' EQUIV_DESIGN=design.json EQUI
 .PHONY: eco-equiv
 eco-equiv: eco-netlist
 	@$(ECO_EQUIV_RUN) check
+
+# The buffer patch must prove and the inverter patch must fail.
+ECO_EQUIV_SELFTEST_RUN = $(subst $(ECO_NETLIST_DIR)/patched.v,$(ECO_SELFTEST_DIR)/buffer/patched.v,$(ECO_EQUIV_RUN))
+
+.PHONY: eco-equiv-selftest
+eco-equiv-selftest: synth eco-netlist-selftest
+	@env EQUIV_WRONG_CANDIDATE='$(ECO_SELFTEST_DIR)/inverter/patched.v' $(ECO_EQUIV_SELFTEST_RUN) selftest
