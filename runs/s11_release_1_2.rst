@@ -205,6 +205,18 @@ the ECO stage compares every cell's master, place and orientation before
 and after the patch and finds none changed, and the start and final
 instance lists that the check writes hold the same 313,584 names.
 
+tool: ``[frozen]`` counts ``cells_added`` = 1 on release 1.2, and the
+count is not true. The check's own report (``report.json``) gives only
+the figure and names no cell. The files that the check itself writes in
+its folder of run s11d were read: ``start.txt`` and ``final.txt`` list
+the same 313,584 instances with the same master, location and
+orientation line for line, the COMPONENTS sections of its ``start.def``
+and ``final.def`` are identical (313,584 each), and the instance
+statements of its ``start.v`` and ``final.v`` name the same cells with
+the same masters. The only difference in its files is 19 more nets in the
+final design (143,851 against 143,832), the new nets on the spares'
+outputs. No cell was added.
+
 What failed or went unchecked
 -----------------------------
 
