@@ -826,3 +826,65 @@ LVT cells are used throughout, flops included. SLVT cells are allowed
 only where timing needs them and for the clock tree's buffers, and must
 stay at or below 28% of the cells. Synthesis maps with both and lets
 repair choose.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 gets new base layers inside release 1.2's outline, pins and
+constraints, with 1.2's function. It recovers area and power and cuts the
+hold delay cells, and keeps the release margins. Each target below has
+one main lever and is decided by one figure, taken as stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - 1.2
+     - lever
+     - deciding figure
+   * - at most 108,500 cells
+     - 115,871
+     - Setup and the walker are rewritten for area with every output
+       unchanged (the changes of runs/s05, about 8,200 cells), and any
+       other unit whose synthesis report shows area that the function
+       does not need.
+     - cells after ``make synth`` at 1.2's settings
+   * - at most 1,500 hold delay cells
+     - 2,726
+     - Scan chains are ordered along the tree's leaves after the tree,
+       within each clock and clock-gate group, with a lockup latch where
+       a chain crosses groups (scan: 1,003). The leaves with the worst
+       skew behind the D-pin cells are found and the tree is mended where
+       it is the cause (D pins: 887). The SRAM taps keep their lead of
+       about 45 ps (SRAM inputs: 663).
+     - ``make clock-taps`` on sign-off's parasitics, split by what the
+       cells feed, with FF hold at +6 ps or better in both modes
+   * - at most 70.0 mW of logic power at the workload
+     - 77.7
+     - Clock gates on registers that hold their value for most of the
+       workload: the queue's address tags (3.4 mW in 1.2), the write
+       master's outstanding addresses (1.9 mW) and the merge banks'
+       enable registers. Fewer hold cells, fewer cells in setup and the
+       walker, and fewer ungated sinks on the tree come on top.
+     - sign-off's power report of the workload in ``func`` at the typical
+       corner, as clock network, registers and other logic
+   * - setup at SS +10 ps or better, FF hold +6 ps or better
+     - +20.4, +6.4
+     - The flow and its margins of release 1.1, on the new netlist.
+     - sign-off's slack check on its own parasitics, both modes
+
+Every changed unit passes the testbench, which is the 1.2 testbench
+unchanged. It is also compared with its 1.2 version in one simulation that
+drives both with the same inputs and compares every output in every cycle,
+over at least 20 million cycles, and proved equal to it where a proof
+decides within its time limit. The power report also gives the idle power
+(clocks running, registers programmed, no primitive for 10,000 cycles)
+and the fraction of workload cycles in which each clock gate is enabled.
+
+What the chip sees stays as in 1.2: the outline, the ports, every pin's
+shape and their order on each edge, the modes and the constraints. The
+sign-off configuration holds the layout to 1.2's die, core and pins,
+written from 1.2's final DEF. Insertion delay stays within 380 ps and
+450 ps, and the integration notes give its change from 1.2 for the chip's
+tree balance. About 1% of the cells are spares again, and the register
+block's cluster holds at least four spare flops on ``reg_clk``.
