@@ -186,3 +186,16 @@ clock-taps: platform
 	  SDC_FILE=constraints/func.sdc $(CHECK_STA) scripts/clock_taps.tcl > $(CHECKS_DIR)/clock_taps.log 2>&1 \
 	  || { tail -5 $(CHECKS_DIR)/clock_taps.log; exit 1; }
 	@grep -E '^(tap|taps|hold delay cells) ' $(CHECKS_DIR)/clock_taps.log | tee $(CHECKS_DIR)/clock_taps.txt
+
+# FROZEN START
+# signoff/release_1_2.def holds release 1.2's die, core rows, macros and
+# pins, the start of the [frozen] check. It was written from the final DEF
+# of 1.2's release run, which commit 72df0d8 rebuilds:
+#   make frozen-start FROZEN_SOURCE_DEF=.../6_final.def
+FROZEN_SOURCE_DEF ?=
+
+.PHONY: frozen-start
+frozen-start:
+	@test -f "$(FROZEN_SOURCE_DEF)" || { echo "frozen-start: give 1.2's final DEF as FROZEN_SOURCE_DEF"; exit 1; }
+	$(CHECK_PYTHON) scripts/frozen_start.py --def $(FROZEN_SOURCE_DEF) --out signoff/release_1_2.def \
+	  --source "the final DEF of release 1.2 (run s11d, commit 72df0d8)"
