@@ -336,3 +336,112 @@ patch was laid out.
      - ``check-floorplan-stages`` and the scan shift run on the 1.2
        layout.
 
+
+Release 2.0
+-----------
+
+The plan of release 2.0 (section Release 2.0 of the specification) was
+read from the requirements, the plan, the RTL, the flow scripts and the
+figures of release 1.2 alone, hunting faults across the change: gating
+and reset, scan and mode changes, the hold of reordered chains, the
+testbench's reach into rewritten units, and the budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The merge banks' line valid and closed bits are cleared by
+       ``rst || frame_start``. Behind a gate that opens only on a write
+       and on reset, a START leaves frame 1's valid bit of macro-tile
+       (0,0) set, so frame 2's first entry there reads frame 1's swept
+       tail line and appends to a frame-1 block index.
+     - function
+     - A gated register's gate opens on every condition that writes it,
+       its synchronous clears included, and on reset. The specification
+       says so in place of "valid, tag and count flops are never gated".
+     - ``random`` runs (frames back to back), ``overflow`` followed by a
+       frame, sign-off's gate-level runs from random starts.
+   * - V2
+     - The scan ports are placed above the chain ends that the flow picks
+       on each new placement, and the 2.0 layout must keep 1.2's pins.
+       Any new placement moves them, and 61 of 1.2's 64 chain ends are
+       flops that 2.0 gates.
+     - sign-off
+     - The scan ports stay at 1.2's places, read from the frozen start,
+       and each chain ends on the ungated flop nearest its ports.
+     - Sign-off ``[frozen]`` (pins, pin order), ``check-scan``,
+       ``check-floorplan-stages``.
+   * - V3
+     - A lockup latch is a latch, which sign-off's structure check fails
+       unless listed, and the scan trace and the reorder script know no
+       latch output. A latch transparent at the launching edge, or one on
+       the capturing clock, passes new data in the same cycle.
+     - sign-off
+     - A latch transparent while its clock is low (DLLx1), clocked from
+       the launching flop's own leaf, listed in the configuration, and
+       known to the scan trace, the reorder and the scan self-test.
+     - Sign-off structure and equiv, ``check-scan`` and its self-test,
+       shift hold at FF.
+   * - V4
+     - Leaf order after the tree is already in 1.2, and 894 of the 1,003
+       scan hold cells sit on 1,661 links between clock-gate groups. A
+       latch on every crossing adds more cells than it saves, and with
+       663 SRAM and 178 other cells kept the D pins would have to fall
+       from 887 to about 550.
+     - target
+     - Within a chain, groups and leaves go in order of falling clock
+       arrival, so that a link runs from a later to an earlier clock and
+       needs no hold cell. Latches stand only where that order can't be
+       kept, and are counted beside the hold cells.
+     - ``make clock-taps`` split by kind, with the latch count, on
+       sign-off's parasitics.
+   * - V5
+     - At 1.83 uW for each held flop, gating the queue's tags, the write
+       master's outstanding addresses and the banks' enable registers
+       saves about 5.9 mW, short of the 7.7 mW cut. Setup, walker and
+       lane registers change every workload cycle and save nothing.
+     - target
+     - Each gate's grain is chosen from its enable fraction, the valid
+       and closed bits are gated as V1 allows, and the tree's and the
+       smaller logic's share is measured on a trial layout.
+     - Sign-off's power report on the layout, by part, and the enable
+       fractions of the project's power script.
+   * - V6
+     - The only synthesis of the s05 rewrite gave 109,112 cells, above
+       108,500, and the 1,480 cells between the 1.1 and 1.2 netlists come
+       from synthesis drawing the design anew.
+     - target
+     - The budget is taken from ``make synth`` of the rewritten RTL with
+       its gates, not from the difference.
+     - ``make synth`` and sign-off's size check.
+   * - V7
+     - The testbench never drives coordinates at the ends of the accepted
+       range (-2^21, 2^21-1, 2^21), areas from 1 to 255, an edge with
+       ``A`` exactly -2048 * 2^s, or a screen of width or height 0. A
+       fault of a rewritten setup there passes every run.
+     - function
+     - The side-by-side comparison drives random inputs over the full
+       24-bit coordinates, those directed cases, random ready patterns,
+       resets and frame starts in any cycle, and compares valid and ready
+       in every cycle and the payload whenever valid.
+     - The comparison harness and its seeded-fault self-test.
+   * - V8
+     - Sign-off's power check reads the one ``workload`` run. The bench
+       has no idle run and sign-off gives no enable fraction.
+     - test
+     - The project's power script runs its own idle stimulus, kept in
+       ``tests/``, and counts each gate's enable over the workload run.
+     - The power script's targets.
+   * - V9
+     - The spare script gives every cluster two flops, and the register
+       block has one cluster, so it gets two ``reg_clk`` flops, not four.
+     - target
+     - The register block's region gets a second cluster or a larger
+       flop count.
+     - ``make spare-list`` and the floorplan check's spare flop count.
