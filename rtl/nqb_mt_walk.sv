@@ -7,7 +7,9 @@ module nqb_mt_walk
   input  logic                                  test_enable,
   input  logic                                  setup_valid,
   input  walk_prim_t                            setup_prim,
-  input  walk_window_t [2:0]                    setup_window,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  walk_window_t [2:0]                    setup_window,        // row 0, bits 37:7
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                                  prim_take,           // setup moves
   output logic                                  lane_advance,
   output logic [LANES-1:0]                      lane_valid,
@@ -24,33 +26,90 @@ module nqb_mt_walk
   output logic                                  grp_eof
 );
 
-  localparam int SUM_W   = WALK_OFF_W + 3;
-  localparam int A_RED_W = 12;
+  // Scaled edge values are kept as bits 37:7. Every value that a visited
+  // window tests fits 38 bits, and every step and offset is a multiple of
+  // 128, so the low seven bits never reach a test or a reduced value.
+  localparam int VALUE_W  = 31;
+  localparam int OFFSET_W = WALK_OFF_W - 7;
+  localparam int A_RED_W  = 12;
 
-  function automatic logic [COARSE_R_W-1:0] saturate_reduced(input logic [SUM_W-16:0] value);
-    if (value[SUM_W-16:COARSE_R_W-1] == '0 || value[SUM_W-16:COARSE_R_W-1] == '1) begin
+  function automatic logic [COARSE_R_W-1:0] saturate_reduced(input logic [VALUE_W-9:0] value);
+    if (value[VALUE_W-9:COARSE_R_W-1] == '0 || value[VALUE_W-9:COARSE_R_W-1] == '1) begin
       return value[COARSE_R_W-1:0];
     end
-    return {value[SUM_W-16], {(COARSE_R_W-1){~value[SUM_W-16]}}};
+    return {value[VALUE_W-9], {(COARSE_R_W-1){~value[VALUE_W-9]}}};
+  endfunction
+
+  // Primitive register, with the offsets divided by 128.
+  typedef struct packed {
+    logic [SCALED_W-1:0]        au;
+    logic [SCALED_W-1:0]        bu;
+    logic                       shifted;
+    logic [3:0][OFFSET_W-1:0]   test_offset;
+    logic [3:1][OFFSET_W-1:0]   value_offset;
+  } edge_state_t;
+
+  typedef struct packed {
+    logic                 eof;
+    logic [PRIM_ID_W-1:0] prim_id;
+    logic [2:0]           wx_lo;
+    logic [2:0]           wx_hi;
+    logic [2:0]           wy_lo;
+    logic [2:0]           wy_hi;
+    logic [1:0]           mx_lo;
+    logic [1:0]           mx_hi;
+    logic                 my_lo;
+    logic                 my_hi;
+    logic                 single_column;
+    edge_state_t [2:0]    edges;
+  } prim_state_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic prim_state_t state_of(input walk_prim_t walk);  // single_window is read before the register
+  /* verilator lint_on UNUSEDSIGNAL */
+    prim_state_t state;
+    state.eof           = walk.eof;
+    state.prim_id       = walk.prim_id;
+    state.wx_lo         = walk.wx_lo;
+    state.wx_hi         = walk.wx_hi;
+    state.wy_lo         = walk.wy_lo;
+    state.wy_hi         = walk.wy_hi;
+    state.mx_lo         = walk.mx_lo;
+    state.mx_hi         = walk.mx_hi;
+    state.my_lo         = walk.my_lo;
+    state.my_hi         = walk.my_hi;
+    state.single_column = walk.single_column;
+    for (int e = 0; e < 3; e++) begin
+      state.edges[e].au      = walk.edges[e].au;
+      state.edges[e].bu      = walk.edges[e].bu;
+      state.edges[e].shifted = walk.edges[e].shifted;
+      for (int dx = 0; dx < 4; dx++) begin
+        state.edges[e].test_offset[dx] = walk.edges[e].test_offset[dx][WALK_OFF_W-1:7];
+      end
+      for (int dx = 1; dx < 4; dx++) begin
+        state.edges[e].value_offset[dx] = walk.edges[e].value_offset[dx][WALK_OFF_W-1:7];
+      end
+    end
+    return state;
   endfunction
 
   // Odd multiples of a reduced coefficient, registered in place of its eight
-  // tile terms; the terms are picked from them after the register.
+  // tile terms; the terms are picked from them after the register. Each is
+  // held at the width that it needs (a is 12 bits), and its sign is the sign
+  // of a.
   typedef struct packed {
-    logic                  positive;
-    logic [COARSE_T_W-1:0] one;
-    logic [COARSE_T_W-1:0] three;
-    logic [COARSE_T_W-1:0] five;
-    logic [COARSE_T_W-1:0] seven;
+    logic [A_RED_W-1:0]   one;
+    logic [A_RED_W+1:0]   three;
+    logic [A_RED_W+2:0]   five;
+    logic [A_RED_W+2:0]   seven;
   } multiples_t;
 
   function automatic multiples_t multiples_of(input logic [A_RED_W-1:0] a);
     multiples_t m;
-    m.positive = ~a[A_RED_W-1];
-    m.one      = COARSE_T_W'($signed(a));
-    m.three    = COARSE_T_W'($signed({a, 1'b0})) + COARSE_T_W'($signed(a));
-    m.five     = COARSE_T_W'($signed({a, 2'b0})) + COARSE_T_W'($signed(a));
-    m.seven    = COARSE_T_W'($signed({a, 3'b0})) - COARSE_T_W'($signed(a));
+    m.one   = a;
+    m.three = (A_RED_W+2)'($signed({a, 1'b0})) + (A_RED_W+2)'($signed(a));
+    m.five  = (A_RED_W+3)'($signed({a, 2'b0})) + (A_RED_W+3)'($signed(a));
+    m.seven = (A_RED_W+3)'($signed({a, 3'b0})) - (A_RED_W+3)'($signed(a));
     return m;
   endfunction
 
@@ -59,16 +118,16 @@ module nqb_mt_walk
     logic [8:0][COARSE_T_W-1:0] multiple;
     logic [7:0][COARSE_T_W-1:0] terms;
     multiple[0] = '0;
-    multiple[1] = m.one;
-    multiple[2] = {m.one[COARSE_T_W-2:0], 1'b0};
-    multiple[3] = m.three;
-    multiple[4] = {m.one[COARSE_T_W-3:0], 2'b0};
-    multiple[5] = m.five;
-    multiple[6] = {m.three[COARSE_T_W-2:0], 1'b0};
-    multiple[7] = m.seven;
-    multiple[8] = {m.one[COARSE_T_W-4:0], 3'b0};
+    multiple[1] = COARSE_T_W'($signed(m.one));
+    multiple[2] = COARSE_T_W'($signed({m.one, 1'b0}));
+    multiple[3] = COARSE_T_W'($signed(m.three));
+    multiple[4] = COARSE_T_W'($signed({m.one, 2'b0}));
+    multiple[5] = COARSE_T_W'($signed(m.five));
+    multiple[6] = COARSE_T_W'($signed({m.three, 1'b0}));
+    multiple[7] = COARSE_T_W'($signed(m.seven));
+    multiple[8] = COARSE_T_W'($signed({m.one, 3'b0}));
     for (int i = 0; i < 8; i++) begin
-      terms[i] = m.positive ? multiple[i+1] : multiple[i];
+      terms[i] = m.one[A_RED_W-1] ? multiple[i] : multiple[i+1];
     end
     return terms;
   endfunction
@@ -79,11 +138,9 @@ module nqb_mt_walk
   logic       upstream_advance;
   logic       w2_more;
   logic       skid_valid;
-  logic       prim_valid;
-  /* verilator lint_off UNUSEDSIGNAL */
-  walk_prim_t prim;                          // single_window is read before the register
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic       last_window;
+  logic        prim_valid;
+  prim_state_t prim;
+  logic        last_window;
   logic       busy;
   logic       step;
 
@@ -129,42 +186,33 @@ module nqb_mt_walk
   end
 
   // PRIMITIVE AND WINDOW EDGE VALUES
-  // The window registers follow the current window. The row registers take
-  // the first window of the primitive and move down one row during the first
-  // step along it, so that they hold the first window of the next row by the
-  // first row end. A primitive one window wide steps down with the along adder.
-  walk_window_t [2:0]             window;
-  walk_window_t [2:0]             window_next;
-  logic [2:0][1:0][WALK_U_W-1:0]  next_row;
-  logic                           row_pending;
-  logic [2:0][WALK_U_W-1:0]       along_step;
-  logic [2:0][1:0][WALK_U_W-1:0]  along_u;
-  logic [2:0][1:0][WALK_H_W-1:0]  along_h;
-  logic [2:0][1:0][WALK_H_W-1:0]  next_row_h;
-  logic                           use_next_row;
+  // The window register follows row 0 of the current window. The row
+  // register takes the first window of the primitive and moves down one row
+  // during the first step along it, so that it holds the first window of the
+  // next row by the first row end. A primitive one window wide steps down
+  // with the along adder.
+  logic [2:0][VALUE_W-1:0] window;
+  logic [2:0][VALUE_W-1:0] window_next;
+  logic [2:0][VALUE_W-1:0] next_row;
+  logic                    row_pending;
+  logic [2:0][VALUE_W-1:0] along_step;
+  logic                    use_next_row;
 
   assign use_next_row = row_end & ~prim.single_column;
 
   always_comb begin
     for (int e = 0; e < 3; e++) begin
       if (prim.single_column) begin
-        along_step[e] = WALK_U_W'($signed({prim.edges[e].bu, 8'd0}));
+        along_step[e] = VALUE_W'($signed({prim.edges[e].bu, 1'b0}));
       end else begin
-        along_step[e] = WALK_U_W'($signed({prim.edges[e].au, 9'd0}));
-      end
-      along_u[e][0] = window[e].u0 + along_step[e];
-      along_u[e][1] = window[e].u1 + along_step[e];
-      for (int dy = 0; dy < 2; dy++) begin
-        along_h[e][dy]    = walk_clamp(along_u[e][dy][WALK_U_W-1:11]);
-        next_row_h[e][dy] = walk_clamp(next_row[e][dy][WALK_U_W-1:11]);
+        along_step[e] = VALUE_W'($signed({prim.edges[e].au, 2'b0}));
       end
       if (prim_take) begin
-        window_next[e] = setup_window[e];
+        window_next[e] = setup_window[e].u0[VALUE_W+6:7];
+      end else if (use_next_row) begin
+        window_next[e] = next_row[e];
       end else begin
-        window_next[e].u0 = use_next_row ? next_row[e][0] : along_u[e][0];
-        window_next[e].u1 = use_next_row ? next_row[e][1] : along_u[e][1];
-        window_next[e].h0 = use_next_row ? next_row_h[e][0] : along_h[e][0];
-        window_next[e].h1 = use_next_row ? next_row_h[e][1] : along_h[e][1];
+        window_next[e] = window[e] + along_step[e];
       end
     end
   end
@@ -198,7 +246,7 @@ module nqb_mt_walk
   );
 
   always_ff @(posedge prim_clk) begin
-    prim <= setup_prim;
+    prim <= state_of(setup_prim);
   end
 
   always_ff @(posedge window_clk) begin
@@ -208,11 +256,9 @@ module nqb_mt_walk
   always_ff @(posedge row_clk) begin
     for (int e = 0; e < 3; e++) begin
       if (prim_take) begin
-        next_row[e][0] <= setup_window[e].u0;
-        next_row[e][1] <= setup_window[e].u1;
+        next_row[e] <= setup_window[e].u0[VALUE_W+6:7];
       end else begin
-        next_row[e][0] <= next_row[e][0] + WALK_U_W'($signed({prim.edges[e].bu, 8'd0}));
-        next_row[e][1] <= next_row[e][1] + WALK_U_W'($signed({prim.edges[e].bu, 8'd0}));
+        next_row[e] <= next_row[e] + VALUE_W'($signed({prim.edges[e].bu, 1'b0}));
       end
     end
   end
@@ -227,18 +273,18 @@ module nqb_mt_walk
 
   // FIRST-LEVEL TEST
   // Position p = 4*dy + dx of the window is macro-tile (4*wx + dx, 2*wy + dy).
+  // Row 1 lies one macro-tile below row 0, 128 * bu further on.
   logic [3:0]                               inside_x;
   logic [1:0]                               inside_y;
   logic [WINDOWS-1:0]                       pass;
   logic [WINDOWS-1:0][2:0][COARSE_R_W-1:0]  reduced;
-  logic [WALK_OFF_W+1:0]                    scaled;
-  logic [WALK_OFF_W-1:0]                    value_offset;
-  logic [SUM_W-1:0]                         test_sum;
+  logic [2:0][1:0][VALUE_W-1:0]             row_value;
+  logic [OFFSET_W-1:0]                      value_offset;
+  logic [VALUE_W-1:0]                       test_sum;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [SUM_W-1:0]                         value_sum;       // bits 14:0 only carry
+  logic [VALUE_W-1:0]                       value_sum;       // bits 7:0 only carry
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]                               pass_count;
-  logic [WINDOWS-1:0][2:0]                  rank;            // passing positions before p
 
   always_comb begin
     for (int dx = 0; dx < 4; dx++) begin
@@ -247,32 +293,29 @@ module nqb_mt_walk
     for (int dy = 0; dy < 2; dy++) begin
       inside_y[dy] = (wy != prim.wy_lo || 1'(dy) >= prim.my_lo) && (wy != prim.wy_hi || 1'(dy) <= prim.my_hi);
     end
-    scaled       = '0;
+    for (int e = 0; e < 3; e++) begin
+      row_value[e][0] = window[e];
+      row_value[e][1] = window[e] + VALUE_W'($signed(prim.edges[e].bu));
+    end
     value_offset = '0;
     test_sum     = '0;
     value_sum    = '0;
     for (int p = 0; p < WINDOWS; p++) begin
       pass[p] = inside_x[p%4] & inside_y[p/4] & ~prim.eof;
       for (int e = 0; e < 3; e++) begin
-        if (p / 4 == 0) begin
-          scaled = {window[e].h0, window[e].u0[10:0]};
-        end else begin
-          scaled = {window[e].h1, window[e].u1[10:0]};
-        end
         if (p % 4 == 0) begin
-          value_offset = WALK_OFF_W'({prim.edges[e].shifted, 19'd0});
+          value_offset = OFFSET_W'({prim.edges[e].shifted, 12'd0});
         end else begin
           value_offset = prim.edges[e].value_offset[p%4];
         end
-        test_sum      = SUM_W'($signed(scaled)) + SUM_W'($signed(prim.edges[e].test_offset[p%4]));
-        value_sum     = SUM_W'($signed(scaled)) + SUM_W'($signed(value_offset));
-        pass[p]       = pass[p] & ~test_sum[SUM_W-1];
-        reduced[p][e] = saturate_reduced(value_sum[SUM_W-1:15]);
+        test_sum      = row_value[e][p/4] + VALUE_W'($signed(prim.edges[e].test_offset[p%4]));
+        value_sum     = row_value[e][p/4] + VALUE_W'($signed(value_offset));
+        pass[p]       = pass[p] & ~test_sum[VALUE_W-1];
+        reduced[p][e] = saturate_reduced(value_sum[VALUE_W-1:8]);
       end
     end
     pass_count = '0;
     for (int p = 0; p < WINDOWS; p++) begin
-      rank[p]    = pass_count[2:0];
       pass_count = pass_count + 4'(pass[p]);
     end
   end
@@ -284,7 +327,6 @@ module nqb_mt_walk
   logic [2:0]                               w2_wx;
   logic [2:0]                               w2_wy;
   logic [WINDOWS-1:0]                       w2_remaining;
-  logic [WINDOWS-1:0][2:0]                  w2_rank;
   logic [WINDOWS-1:0][2:0][COARSE_R_W-1:0]  w2_reduced;
   logic [2:0][A_RED_W-1:0]                  w2_a;
   logic [2:0][A_RED_W-1:0]                  w2_b;
@@ -328,19 +370,10 @@ module nqb_mt_walk
     end
   end
 
-  // Ranks move down by LANES with each partial issue.
-  always_ff @(posedge clk) begin
-    if (upstream_advance) begin
-      w2_rank <= rank;
-    end else if (advance) begin
-      for (int p = 0; p < WINDOWS; p++) begin
-        w2_rank[p] <= w2_rank[p] - 3'(LANES);
-      end
-    end
-  end
-
   // ISSUE
-  // Lane l takes the l-th passing position in raster order.
+  // Lane l takes the l-th remaining position in raster order. The positions
+  // issued earlier are the first ones, so the rank counts the remaining ones.
+  logic [WINDOWS-1:0][2:0]                  rank;            // remaining positions before p
   logic [LANES-1:0][WINDOWS-1:0]            select;
   logic [LANES-1:0]                         issue_valid;
   logic [LANES-1:0][MT_W-1:0]               issue_mt;
@@ -348,6 +381,12 @@ module nqb_mt_walk
   logic                                     group_valid;
 
   always_comb begin
+    for (int p = 0; p < WINDOWS; p++) begin
+      rank[p] = '0;
+      for (int q = 0; q < p; q++) begin
+        rank[p] = rank[p] + 3'(w2_remaining[q]);
+      end
+    end
     select        = '0;
     issued        = '0;
     issue_mt      = '0;
@@ -355,10 +394,10 @@ module nqb_mt_walk
     more_left     = 1'b0;
     for (int p = 0; p < WINDOWS; p++) begin
       for (int l = 0; l < LANES; l++) begin
-        select[l][p] = w2_remaining[p] && w2_rank[p] == 3'(l);
+        select[l][p] = w2_remaining[p] && rank[p] == 3'(l);
       end
-      issued[p] = w2_remaining[p] && w2_rank[p] < 3'(LANES);
-      if (w2_remaining[p] && 4'(w2_rank[p]) >= 4'(2 * LANES)) begin
+      issued[p] = w2_remaining[p] && rank[p] < 3'(LANES);
+      if (w2_remaining[p] && 4'(rank[p]) >= 4'(2 * LANES)) begin
         more_left = 1'b1;
       end
     end
