@@ -19,6 +19,7 @@ module nqb_edge_setup
   localparam int C_W = 45;
   localparam int D_W = 47;
   localparam int M_W = EDGE_M_W;
+  localparam int P_W = 33;                   // a coordinate times half of another
 
   // Vertex a and b of edge e are (e+1)%3 and (e+2)%3.
   function automatic int vertex_a(input int e);
@@ -45,13 +46,11 @@ module nqb_edge_setup
     return s;
   endfunction
 
-  // STAGE 1: EDGES AND EXTENTS
+  // STAGE 1: VERTICES AND EXTENTS
   logic [5:0][23:0] coord;
   logic             range_ok;
-  logic [2:0][22:0] edge_a;
-  logic [2:0][22:0] edge_b;
-  logic [2:0][21:0] start_x;
-  logic [2:0][21:0] start_y;
+  logic [2:0][21:0] vertex_x;
+  logic [2:0][21:0] vertex_y;
   logic [6:0]       column_min;
   logic [6:0]       column_max;
   logic [6:0]       row_min;
@@ -65,11 +64,9 @@ module nqb_edge_setup
         range_ok = 1'b0;
       end
     end
-    for (int e = 0; e < 3; e++) begin
-      edge_a[e]  = 23'($signed(coord[2*vertex_a(e)+1][21:0]) - $signed(coord[2*vertex_b(e)+1][21:0]));
-      edge_b[e]  = 23'($signed(coord[2*vertex_b(e)][21:0]) - $signed(coord[2*vertex_a(e)][21:0]));
-      start_x[e] = coord[2*vertex_a(e)][21:0];
-      start_y[e] = coord[2*vertex_a(e)+1][21:0];
+    for (int v = 0; v < 3; v++) begin
+      vertex_x[v] = coord[2*v][21:0];
+      vertex_y[v] = coord[2*v+1][21:0];
     end
     column_min = coord[0][21:15];
     column_max = coord[0][21:15];
@@ -95,8 +92,6 @@ module nqb_edge_setup
   logic                 s1_eof;
   logic [PRIM_ID_W-1:0] s1_id;
   logic                 s1_range_ok;
-  logic [2:0][22:0]     s1_a;
-  logic [2:0][22:0]     s1_b;
   logic [2:0][21:0]     s1_x;
   logic [2:0][21:0]     s1_y;
   logic [6:0]           s1_column_min;
@@ -117,41 +112,35 @@ module nqb_edge_setup
     s1_eof        <= in_data[PRIM_EOF_BIT];
     s1_id         <= in_data[PRIM_ID_W-1:0];
     s1_range_ok   <= range_ok;
-    s1_a          <= edge_a;
-    s1_b          <= edge_b;
-    s1_x          <= start_x;
-    s1_y          <= start_y;
+    s1_x          <= vertex_x;
+    s1_y          <= vertex_y;
     s1_column_min <= column_min;
     s1_column_max <= column_max;
     s1_row_min    <= row_min;
     s1_row_max    <= row_max;
   end
 
-  // STAGE 2: PARTIAL PRODUCTS BY BYTE, SCREEN CLAMP, SHIFTS
-  logic [2:0][31:0] ax_low;
-  logic [2:0][31:0] ax_mid;
-  logic [2:0][28:0] ax_high;
-  logic [2:0][31:0] by_low;
-  logic [2:0][31:0] by_mid;
-  logic [2:0][28:0] by_high;
-  logic [2:0][3:0]  shift_plus;
-  logic [2:0][3:0]  shift_minus;
-  logic [6:0]       column_lo;
-  logic [6:0]       column_hi;
-  logic [6:0]       row_lo;
-  logic [6:0]       row_hi;
-  logic             off_screen;
+  // STAGE 2: EDGE COEFFICIENTS, CROSS PRODUCTS BY HALF, SCREEN CLAMP
+  // C = x_a*y_b - x_b*y_a. Each product is split at bit 11 of y and
+  // registered by half, which keeps the sum of the four halves to stage 3.
+  logic [2:0][22:0]         edge_a;
+  logic [2:0][22:0]         edge_b;
+  logic [2:0][1:0][P_W-1:0] low_product;      // x_a * y_b[10:0], x_b * y_a[10:0]
+  logic [2:0][1:0][P_W-1:0] high_product;     // x_a * y_b[21:11], x_b * y_a[21:11]
+  logic [6:0]               column_lo;
+  logic [6:0]               column_hi;
+  logic [6:0]               row_lo;
+  logic [6:0]               row_hi;
+  logic                     off_screen;
 
   always_comb begin
     for (int e = 0; e < 3; e++) begin
-      ax_low[e]      = 32'($signed(s1_a[e]) * $signed({1'b0, s1_x[e][7:0]}));
-      ax_mid[e]      = 32'($signed(s1_a[e]) * $signed({1'b0, s1_x[e][15:8]}));
-      ax_high[e]     = 29'($signed(s1_a[e]) * $signed(s1_x[e][21:16]));
-      by_low[e]      = 32'($signed(s1_b[e]) * $signed({1'b0, s1_y[e][7:0]}));
-      by_mid[e]      = 32'($signed(s1_b[e]) * $signed({1'b0, s1_y[e][15:8]}));
-      by_high[e]     = 29'($signed(s1_b[e]) * $signed(s1_y[e][21:16]));
-      shift_plus[e]  = shift_of(24'($signed(s1_a[e])), 24'($signed(s1_b[e])));
-      shift_minus[e] = shift_of(24'(-$signed(s1_a[e])), 24'(-$signed(s1_b[e])));
+      edge_a[e]          = 23'($signed(s1_y[vertex_a(e)]) - $signed(s1_y[vertex_b(e)]));
+      edge_b[e]          = 23'($signed(s1_x[vertex_b(e)]) - $signed(s1_x[vertex_a(e)]));
+      low_product[e][0]  = P_W'($signed(s1_x[vertex_a(e)]) * $signed({1'b0, s1_y[vertex_b(e)][10:0]}));
+      low_product[e][1]  = P_W'($signed(s1_x[vertex_b(e)]) * $signed({1'b0, s1_y[vertex_a(e)][10:0]}));
+      high_product[e][0] = P_W'($signed(s1_x[vertex_a(e)]) * $signed(s1_y[vertex_b(e)][21:11]));
+      high_product[e][1] = P_W'($signed(s1_x[vertex_b(e)]) * $signed(s1_y[vertex_a(e)][21:11]));
     end
     column_lo  = $signed(s1_column_min) < 0 ? 7'd0 : s1_column_min;
     row_lo     = $signed(s1_row_min) < 0 ? 7'd0 : s1_row_min;
@@ -166,14 +155,8 @@ module nqb_edge_setup
   logic                 s2_range_ok;
   logic [2:0][22:0]     s2_a;
   logic [2:0][22:0]     s2_b;
-  logic [2:0][31:0]     s2_ax_low;
-  logic [2:0][31:0]     s2_ax_mid;
-  logic [2:0][28:0]     s2_ax_high;
-  logic [2:0][31:0]     s2_by_low;
-  logic [2:0][31:0]     s2_by_mid;
-  logic [2:0][28:0]     s2_by_high;
-  logic [2:0][3:0]      s2_shift_plus;
-  logic [2:0][3:0]      s2_shift_minus;
+  logic [2:0][1:0][P_W-1:0] s2_low;
+  logic [2:0][1:0][P_W-1:0] s2_high;
   logic [4:0]           s2_column_lo;
   logic [4:0]           s2_column_hi;
   logic [3:0]           s2_row_lo;
@@ -193,16 +176,10 @@ module nqb_edge_setup
     s2_eof         <= s1_eof;
     s2_id          <= s1_id;
     s2_range_ok    <= s1_range_ok;
-    s2_a           <= s1_a;
-    s2_b           <= s1_b;
-    s2_ax_low      <= ax_low;
-    s2_ax_mid      <= ax_mid;
-    s2_ax_high     <= ax_high;
-    s2_by_low      <= by_low;
-    s2_by_mid      <= by_mid;
-    s2_by_high     <= by_high;
-    s2_shift_plus  <= shift_plus;
-    s2_shift_minus <= shift_minus;
+    s2_a           <= edge_a;
+    s2_b           <= edge_b;
+    s2_low         <= low_product;
+    s2_high        <= high_product;
     s2_column_lo   <= column_lo[4:0];
     s2_column_hi   <= column_hi[4:0];
     s2_row_lo      <= row_lo[3:0];
@@ -210,18 +187,13 @@ module nqb_edge_setup
     s2_off_screen  <= off_screen;
   end
 
-  // STAGE 3: CONSTANT TERMS AND WINDOW ORIGIN PRODUCTS
+  // STAGE 3: CONSTANT TERMS
   logic [2:0][C_W-1:0] edge_c;
-  logic [2:0][25:0]    a_window;
-  logic [2:0][25:0]    b_window;
 
   always_comb begin
     for (int e = 0; e < 3; e++) begin
-      edge_c[e]   = C_W'(-(C_W'($signed({s2_ax_high[e], 16'd0})) + C_W'($signed({s2_ax_mid[e], 8'd0}))
-                          + C_W'($signed(s2_ax_low[e])) + C_W'($signed({s2_by_high[e], 16'd0}))
-                          + C_W'($signed({s2_by_mid[e], 8'd0})) + C_W'($signed(s2_by_low[e]))));
-      a_window[e] = 26'($signed(s2_a[e]) * $signed({1'b0, s2_column_lo[4:2]}));
-      b_window[e] = 26'($signed(s2_b[e]) * $signed({1'b0, s2_row_lo[3:1]}));
+      edge_c[e]   = C_W'($signed({s2_high[e][0], 11'd0})) - C_W'($signed({s2_high[e][1], 11'd0}))
+                    + C_W'($signed(s2_low[e][0])) - C_W'($signed(s2_low[e][1]));
     end
   end
 
@@ -232,10 +204,6 @@ module nqb_edge_setup
   logic [2:0][22:0]     s3_a;
   logic [2:0][22:0]     s3_b;
   logic [2:0][C_W-1:0]  s3_c;
-  logic [2:0][25:0]     s3_a_window;
-  logic [2:0][25:0]     s3_b_window;
-  logic [2:0][3:0]      s3_shift_plus;
-  logic [2:0][3:0]      s3_shift_minus;
   logic [4:0]           s3_column_lo;
   logic [4:0]           s3_column_hi;
   logic [3:0]           s3_row_lo;
@@ -258,10 +226,6 @@ module nqb_edge_setup
     s3_a           <= s2_a;
     s3_b           <= s2_b;
     s3_c           <= edge_c;
-    s3_a_window    <= a_window;
-    s3_b_window    <= b_window;
-    s3_shift_plus  <= s2_shift_plus;
-    s3_shift_minus <= s2_shift_minus;
     s3_column_lo   <= s2_column_lo;
     s3_column_hi   <= s2_column_hi;
     s3_row_lo      <= s2_row_lo;
@@ -269,10 +233,9 @@ module nqb_edge_setup
     s3_off_screen  <= s2_off_screen;
   end
 
-  // STAGE 4: SIGNED AREA AND EDGE VALUES AT THE FIRST WINDOW
+  // STAGE 4: SIGNED AREA, SHIFTS AND EDGE VALUES AT THE FIRST WINDOW
   logic [D_W-1:0]      area;
   logic [2:0][M_W-1:0] origin_row0;
-  logic [2:0][M_W-1:0] origin_row1;
   logic [2:0]          c_fraction;
   logic [2:0][3:0]     shift;
 
@@ -280,13 +243,13 @@ module nqb_edge_setup
   always_comb begin
     area = D_W'($signed(s3_c[0])) + D_W'($signed(s3_c[1])) + D_W'($signed(s3_c[2]));
     for (int e = 0; e < 3; e++) begin
-      shift[e] = area[D_W-1] ? s3_shift_minus[e] : s3_shift_plus[e];
+      shift[e] = area[D_W-1] ? shift_of(24'(-$signed(s3_a[e])), 24'(-$signed(s3_b[e])))
+                             : shift_of(24'($signed(s3_a[e])), 24'($signed(s3_b[e])));
     end
     for (int e = 0; e < 3; e++) begin
-      origin_row0[e] = M_W'($signed({s3_a_window[e], 9'd0})) + M_W'($signed({s3_b_window[e], 8'd0}))
+      origin_row0[e] = M_W'($signed({26'($signed(s3_a[e]) * $signed({1'b0, s3_column_lo[4:2]})), 9'd0}))
+                       + M_W'($signed({26'($signed(s3_b[e]) * $signed({1'b0, s3_row_lo[3:1]})), 8'd0}))
                        + M_W'($signed(s3_c[e][C_W-1:8]));
-      origin_row1[e] = M_W'($signed({s3_a_window[e], 9'd0})) + M_W'($signed({s3_b_window[e], 8'd0}))
-                       + M_W'($signed({s3_b[e], 7'd0})) + M_W'($signed(s3_c[e][C_W-1:8]));
       c_fraction[e]  = s3_c[e][7:0] != 8'd0;
     end
   end
@@ -300,7 +263,6 @@ module nqb_edge_setup
   logic [2:0][22:0]     s4_a;
   logic [2:0][22:0]     s4_b;
   logic [2:0][M_W-1:0]  s4_row0;
-  logic [2:0][M_W-1:0]  s4_row1;
   logic [2:0]           s4_c_fraction;
   logic [2:0][3:0]      s4_left_shift;        // 11 - s
   logic [2:0]           s4_shifted;
@@ -328,7 +290,6 @@ module nqb_edge_setup
     s4_a           <= s3_a;
     s4_b           <= s3_b;
     s4_row0        <= origin_row0;
-    s4_row1        <= origin_row1;
     s4_c_fraction  <= c_fraction;
     for (int e = 0; e < 3; e++) begin
       s4_left_shift[e] <= 4'd11 - shift[e];
@@ -346,11 +307,9 @@ module nqb_edge_setup
   logic [2:0][22:0]         oriented_a;
   logic [2:0][22:0]         oriented_b;
   logic [2:0][M_W-1:0]      oriented_row0;
-  logic [2:0][M_W-1:0]      oriented_row1;
   logic [2:0][SCALED_W-1:0] scaled_a;
   logic [2:0][SCALED_W-1:0] scaled_b;
   logic [2:0][WALK_U_W-1:0] scaled_row0;
-  logic [2:0][WALK_U_W-1:0] scaled_row1;
   logic                     discard;
   logic                     keep;
 
@@ -359,11 +318,9 @@ module nqb_edge_setup
       oriented_a[e]    = s4_negative ? 23'(-$signed(s4_a[e])) : s4_a[e];
       oriented_b[e]    = s4_negative ? 23'(-$signed(s4_b[e])) : s4_b[e];
       oriented_row0[e] = s4_negative ? ~s4_row0[e] + M_W'(!s4_c_fraction[e]) : s4_row0[e];
-      oriented_row1[e] = s4_negative ? ~s4_row1[e] + M_W'(!s4_c_fraction[e]) : s4_row1[e];
       scaled_a[e]      = SCALED_W'(oriented_a[e] << s4_left_shift[e]);
       scaled_b[e]      = SCALED_W'(oriented_b[e] << s4_left_shift[e]);
       scaled_row0[e]   = WALK_U_W'($signed(oriented_row0[e])) << s4_left_shift[e];
-      scaled_row1[e]   = WALK_U_W'($signed(oriented_row1[e])) << s4_left_shift[e];
     end
     discard = ~s4_eof & (~s4_range_ok | s4_zero);
     keep    = s4_eof | (~discard & ~s4_off_screen);
@@ -375,7 +332,6 @@ module nqb_edge_setup
   logic [2:0][SCALED_W-1:0] s5_au;
   logic [2:0][SCALED_W-1:0] s5_bu;
   logic [2:0][WALK_U_W-1:0] s5_u0;
-  logic [2:0][WALK_U_W-1:0] s5_u1;
   logic [2:0]               s5_shifted;
   logic [4:0]               s5_column_lo;
   logic [4:0]               s5_column_hi;
@@ -397,7 +353,6 @@ module nqb_edge_setup
     s5_au        <= scaled_a;
     s5_bu        <= scaled_b;
     s5_u0        <= scaled_row0;
-    s5_u1        <= scaled_row1;
     s5_shifted   <= s4_shifted;
     s5_column_lo <= s4_column_lo;
     s5_column_hi <= s4_column_hi;
@@ -419,7 +374,10 @@ module nqb_edge_setup
 
   assign out_valid = s5_valid;
 
-  logic [2:0][24:0] corner;
+  logic [2:0][24:0]          corner;
+  logic [2:0][WALK_U_W-1:0]  row1;
+
+  // Row 1 of the window is one macro-tile below row 0: u1 = u0 + 128 * bu.
 
   always_comb begin
     walk.eof           = s5_eof;
@@ -436,10 +394,11 @@ module nqb_edge_setup
     walk.single_window = s5_eof | (s5_column_lo[4:2] == s5_column_hi[4:2] && s5_row_lo[3:1] == s5_row_hi[3:1]);
     for (int e = 0; e < 3; e++) begin
       corner[e] = 25'($signed(s5_au[e][SCALED_W-1] ? '0 : s5_au[e]) + $signed(s5_bu[e][SCALED_W-1] ? '0 : s5_bu[e]));
+      row1[e]               = s5_u0[e] + WALK_U_W'($signed({s5_bu[e], 7'd0}));
       out_window[e].u0      = s5_u0[e];
-      out_window[e].u1      = s5_u1[e];
+      out_window[e].u1      = row1[e];
       out_window[e].h0      = walk_clamp(s5_u0[e][WALK_U_W-1:11]);
-      out_window[e].h1      = walk_clamp(s5_u1[e][WALK_U_W-1:11]);
+      out_window[e].h1      = walk_clamp(row1[e][WALK_U_W-1:11]);
       walk.edges[e].au      = s5_au[e];
       walk.edges[e].bu      = s5_bu[e];
       walk.edges[e].shifted = s5_shifted[e];
