@@ -19,15 +19,26 @@ module nqb_lane
   output entry_t                                 entry
 );
 
-  localparam int ROW_W = COARSE_R_W + 1;
+  localparam int ROW_W = COARSE_R_W;
 
   // ROW SUMS
+  // R + Y takes 18 bits, but a column term lies in [-2**15, 2**15), so every
+  // row sum at or above 2**15 passes and every one below -2**15 fails. A sum
+  // that needs bit 17 keeps its sign in bit 16 and gets the opposite of its
+  // sign in bit 15, which leaves it beyond 2**15 on the same side, so the
+  // register holds 17 bits with the same outcome for every tile.
+  logic [2:0][7:0][ROW_W:0]   full_sum;
   logic [2:0][7:0][ROW_W-1:0] row_sum;
 
   always_comb begin
     for (int e = 0; e < 3; e++) begin
       for (int j = 0; j < 8; j++) begin
-        row_sum[e][j] = ROW_W'($signed(in_reduced[e]) + $signed(row_terms[e][j]));
+        full_sum[e][j] = (ROW_W+1)'($signed(in_reduced[e]) + $signed(row_terms[e][j]));
+        row_sum[e][j]  = {full_sum[e][j][ROW_W],
+                          (full_sum[e][j][ROW_W-2] & full_sum[e][j][ROW_W-1])
+                          | (full_sum[e][j][ROW_W-2] & ~full_sum[e][j][ROW_W])
+                          | (full_sum[e][j][ROW_W-1] & ~full_sum[e][j][ROW_W]),
+                          full_sum[e][j][ROW_W-3:0]};
       end
     end
   end
