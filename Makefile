@@ -265,6 +265,8 @@ include scripts/signoff.mk
 include tools/checks.mk
 include tools/equiv.mk
 include scripts/route_checks.mk
+include scripts/compare.mk
+include tools/unit_equiv.mk
 
 # CONTINUOUS INTEGRATION
 # The test command of the README: function, layout through placement,
