@@ -10,6 +10,11 @@ UNIT_EQUIV_WALL    ?= 1800
 UNIT_EQUIV_THREADS ?= 2
 UNIT_EQUIV_REFERENCE ?= 08842b1
 
+# Registers that no reset sets power up as they are (fixed), unless
+# UNIT_EQUIV_UNSET names another rule, such as chosen_after_reset, which
+# the verdict then names as let off.
+UNIT_EQUIV_UNSET ?=
+
 # Units of each proof, and the project files around them.
 UNIT_EQUIV_UNITS_nqb_edge_setup = nqb_edge_setup
 UNIT_EQUIV_UNITS_nqb_mt_walk    = nqb_mt_walk
@@ -37,5 +42,19 @@ unit-equiv: unit-equiv-netlist
 	  UNIT_EQUIV_UNITS='$(UNIT_EQUIV_UNITS_$(UNIT))' UNIT_EQUIV_WRAPPER='$(UNIT_EQUIV_WRAPPER_$(UNIT))' \
 	  UNIT_EQUIV_SUPPORT='$(UNIT_EQUIV_SUPPORT)' UNIT_EQUIV_REFERENCE='$(UNIT_EQUIV_REFERENCE)' \
 	  UNIT_EQUIV_LIBS='$(SYNTH_LIBS)' UNIT_EQUIV_WALL=$(UNIT_EQUIV_WALL) UNIT_EQUIV_THREADS=$(UNIT_EQUIV_THREADS) \
-	  UNIT_EQUIV_MUTANT='$(UNIT_EQUIV_MUTANT)' GATESYN='$(GATESYN)' EQCHECK='$(EQCHECK)' \
+	  UNIT_EQUIV_MUTANT='$(UNIT_EQUIV_MUTANT)' UNIT_EQUIV_UNSET='$(UNIT_EQUIV_UNSET)' GATESYN='$(GATESYN)' EQCHECK='$(EQCHECK)' \
 	  tclsh tools/unit_equiv.tcl
+
+# SELFTEST
+# The netlist with one two-input gate in the fan-in of UNIT_EQUIV_MUTATE_AT
+# turned into its dual must fail, by a difference or by no answer.
+UNIT_EQUIV_MUTATE_AT_nqb_lane = entry[5] D
+
+.PHONY: unit-equiv-selftest
+unit-equiv-selftest:
+	@test -n "$(UNIT_EQUIV_MUTATE_AT_$(UNIT))" || { echo "unit-equiv-selftest: no gate is named for $(UNIT)"; exit 1; }
+	@mkdir -p $(UNIT_EQUIV_DIR)
+	@$(MAKE) --no-print-directory unit-equiv UNIT=$(UNIT) UNIT_EQUIV_MUTANT='$(UNIT_EQUIV_MUTATE_AT_$(UNIT))' \
+	  > $(UNIT_EQUIV_DIR)/$(UNIT)_selftest.log 2>&1; \
+	grep -E '^unit-equiv: $(UNIT) (not equal|no answer)' $(UNIT_EQUIV_DIR)/$(UNIT)_selftest.log \
+	  || { tail -5 $(UNIT_EQUIV_DIR)/$(UNIT)_selftest.log; echo "unit-equiv-selftest: the changed netlist was not caught"; exit 1; }

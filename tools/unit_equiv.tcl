@@ -85,6 +85,9 @@ puts $job "liberty_files: [quoted $libraries]"
 puts $job "mode: replace"
 puts $job "reset: {rst: 1}"
 puts $job "reset_cycles: 2"
+if {$::env(UNIT_EQUIV_UNSET) ne ""} {
+  puts $job "unset_registers: $::env(UNIT_EQUIV_UNSET)"
+}
 puts $job "golden_x: free"
 puts $job "coarse_cells: true"
 puts $job "clock: \['clk'\]"
