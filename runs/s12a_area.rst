@@ -16,9 +16,10 @@ Changes
   Every value that a visited window tests fits 38 bits, and every step
   and offset is a multiple of 128, so the low seven bits never reach a
   test. The sums are exact at that width and need no clamp. The bound:
-  the scaled A and B lie in [-2**22, 2**22), and a position that a window
-  tests lies at most 3,968 + 8,192 pixels in x and 1,920 + 8,192 in y
-  from vertex a, so every value is below 2**22 * 22,272, about 2**36.5.
+  the scaled A and B lie in [-2**22, 2**22), and a point that a window
+  tests (a macro-tile corner on the screen) lies at most 4,096 + 8,192
+  pixels in x and 2,048 + 8,192 in y from vertex a, so every value is
+  below 2**22 * 22,528, about 2**36.5.
 * Walker: the primitive register drops the seven zero bits of each
   offset, and the tile multiples are held at the width that a 12-bit
   coefficient needs, with their sign taken from the coefficient. Under
