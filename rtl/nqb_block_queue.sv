@@ -184,16 +184,51 @@ module nqb_block_queue
     );
   end
 
-  // Tags stay in flops because the block fills both macros.
+  // Tags stay in flops because the block fills both macros. The queue is
+  // written only while the write master is stalled, so each group of eight
+  // entries has a clock gate that opens when one of them is written.
+  localparam int TAG_GROUP  = 8;
+  localparam int TAG_GROUPS = DEPTH / TAG_GROUP;
+
   logic [DEPTH-1:0][TAG_W-1:0] tag_memory;
   logic [TAG_W-1:0]            tag_pending;
+  logic                        pending_clk;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (sram_write && queue_write == 6'(i)) begin
-        tag_memory[i] <= new_tag;
+  for (genvar g = 0; g < TAG_GROUPS; g++) begin : g_tag_group
+    logic                            group_write;
+    logic                            group_clk;
+    logic [TAG_GROUP-1:0][TAG_W-1:0] entry;
+
+    assign group_write = sram_write & (queue_write[5:3] == 3'(g));
+
+    nqb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_write),
+      .reset       (rst),
+      .test_enable (test_enable),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      for (int i = 0; i < TAG_GROUP; i++) begin
+        if (sram_write && queue_write == 6'(TAG_GROUP * g + i)) begin
+          entry[i] <= new_tag;
+        end
       end
     end
+
+    assign tag_memory[TAG_GROUP * g +: TAG_GROUP] = entry;
+  end
+
+  nqb_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (sram_read),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     if (sram_read) begin
       tag_pending <= tag_memory[queue_read];
     end
@@ -226,18 +261,17 @@ module nqb_block_queue
     );
 
     logic [BLOCK_W-1:0] data;
+    logic [ADDR_W-7:0]  addr;
 
     always_ff @(posedge stage_clk) begin
       data <= stage_from_sram ? sram_data : new_block;
+      if (load) begin
+        addr <= stage_addr_in;
+      end
     end
 
     assign stage_block[s] = data;
-
-    always_ff @(posedge clk) begin
-      if (load) begin
-        stage_addr[s] <= stage_addr_in;
-      end
-    end
+    assign stage_addr[s]  = addr;
   end
 
   assign blk_valid = (stage_count != '0);
