@@ -207,12 +207,36 @@ module nqb_axi_wr
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < MAX_OUTSTANDING; i++) begin
-      if (take && pending_write == 5'(i)) begin
-        pending_addr[i] <= blk_addr;
+  // Each group of four addresses has a clock gate that opens when one of
+  // them is written. Writes go round the entries in order, so a group takes
+  // at most four of every 32.
+  localparam int PENDING_GROUP  = 4;
+  localparam int PENDING_GROUPS = MAX_OUTSTANDING / PENDING_GROUP;
+
+  for (genvar g = 0; g < PENDING_GROUPS; g++) begin : g_pending_group
+    logic                                 group_write;
+    logic                                 group_clk;
+    logic [PENDING_GROUP-1:0][ADDR_W-7:0] entry;
+
+    assign group_write = take & (pending_write[4:2] == 3'(g));
+
+    nqb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_write),
+      .reset       (rst),
+      .test_enable (test_enable),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      for (int i = 0; i < PENDING_GROUP; i++) begin
+        if (take && pending_write == 5'(PENDING_GROUP * g + i)) begin
+          entry[i] <= blk_addr;
+        end
       end
     end
+
+    assign pending_addr[PENDING_GROUP * g +: PENDING_GROUP] = entry;
   end
 
   // ERROR CAPTURE
