@@ -358,6 +358,19 @@ module nqb_merge_bank
     end else if (phase == SWEEP) begin
       s2_source <= SRC_SRAM;               // sweep reads pass through the insert
     end
+  end
+
+  logic fresh_clk;
+
+  nqb_clock_gate u_fresh_gate (
+    .clk         (clk),
+    .enable      (s2_first),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (fresh_clk)
+  );
+
+  always_ff @(posedge fresh_clk) begin
     if (s2_first) begin
       fresh_index <= new_index;
     end
@@ -392,6 +405,21 @@ module nqb_merge_bank
     end
     if (m_load) begin
       m_line <= s2_line;
+    end
+  end
+
+  logic m_next_clk;
+
+  nqb_clock_gate u_merge_next_gate (
+    .clk         (clk),
+    .enable      (m_load | m_patch),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (m_next_clk)
+  );
+
+  always_ff @(posedge m_next_clk) begin
+    if (m_load) begin
       m_next <= own_index;
     end else if (m_patch) begin
       m_next <= link_index;
@@ -472,7 +500,21 @@ module nqb_merge_bank
   assign flush_index = o_index;
 
   // LINE STATE
-  always_ff @(posedge clk) begin
+  // The valid and closed flops change only at a new list, a closing list,
+  // a frame start and a reset, so their gate opens on exactly these. Reset
+  // and frame start open it for every line, which clears them from any
+  // start state.
+  logic line_clk;
+
+  nqb_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (frame_start | s1_take | closing),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
     if (rst || frame_start) begin
       line_valid  <= '0;
       line_closed <= '0;
