@@ -61,7 +61,17 @@ module nqb_frame_ctrl
 
   // The screen size is reset so that the front end never sees an unknown
   // range; the bases and the limit are used only inside a frame.
-  always_ff @(posedge clk) begin
+  logic params_clk;
+
+  nqb_clock_gate u_params_gate (
+    .clk         (clk),
+    .enable      (take),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (params_clk)
+  );
+
+  always_ff @(posedge params_clk) begin
     if (rst) begin
       frame_mtw <= '0;
       frame_mth <= '0;
