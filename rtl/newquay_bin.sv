@@ -364,6 +364,7 @@ module newquay_bin
     .clk            (reg_clk),
     .rst            (reg_rst),
     .port_rst       (reg_port_rst),
+    .test_enable    (scan_en),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),

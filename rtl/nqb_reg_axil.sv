@@ -5,6 +5,7 @@ module nqb_reg_axil
   input  logic         clk,
   input  logic         rst,
   input  logic         port_rst,           // one cycle ahead of rst
+  input  logic         test_enable,
 
   // AXI4-LITE SLAVE
   input  logic [11:0]  s_axil_awaddr,
@@ -197,8 +198,17 @@ module nqb_reg_axil
   logic [12:0]        screen_width;
   logic [12:0]        screen_height;
   logic [4:0]         irq_enable;
+  logic               registers_clk;
 
-  always_ff @(posedge clk) begin
+  nqb_clock_gate u_registers_gate (
+    .clk         (clk),
+    .enable      (write_apply),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (registers_clk)
+  );
+
+  always_ff @(posedge registers_clk) begin
     if (rst) begin
       list_base     <= '0;
       list_limit    <= '0;
@@ -230,9 +240,19 @@ module nqb_reg_axil
   logic          start_accept;
   frame_params_t params;
 
+  logic          params_clk;
+
   assign start_accept = write_apply & start_write;
 
-  always_ff @(posedge clk) begin
+  nqb_clock_gate u_params_gate (
+    .clk         (clk),
+    .enable      (start_accept),
+    .reset       (rst),
+    .test_enable (test_enable),
+    .gated_clk   (params_clk)
+  );
+
+  always_ff @(posedge params_clk) begin
     if (start_accept) begin
       params.list_base  <= list_base;
       params.list_limit <= list_limit;
