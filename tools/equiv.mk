@@ -66,3 +66,49 @@ ECO_EQUIV_RUN = env EQUIV_DIR='$(ECO_BUILD)/equiv' EQUIV_DESIGN=design.json EQUI
 .PHONY: eco-equiv
 eco-equiv: eco-netlist
 	@$(ECO_EQUIV_RUN) check
+
+# CHANGE PROOF
+# A netlist of the changed RTL against the RTL of CHANGE_BASE, for changes
+# that keep function and cycle timing: the block's synthesized netlist, or
+# with UNIT=name one unit synthesized alone (CLOCK_PORT, default clk). The
+# self-test changes one gate of the block's netlist.
+CHANGE_BASE     ?= 08842b1
+CHANGE_WALL     ?= 1200
+CHANGE_UNIT_DIR  = $(BUILD)/change_equiv/$(UNIT)
+CLOCK_PORT      ?= clk
+
+CHANGE_RUN = env EQUIV_DIR='$(CHANGE_DIR)' EQUIV_LIBS='$(SYNTH_LIBS)' \
+	EQUIV_REMOVED_PORTS='$(EQUIV_REMOVED_PORTS)' EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(CHANGE_WALL) \
+	CHANGE_BASE='$(CHANGE_BASE)' CHANGE_TOP='$(CHANGE_TOP)' CHANGE_NETLIST='$(CHANGE_NETLIST)' \
+	CHANGE_STAGES='$(CHANGE_STAGES)' CHANGE_CLOCKS='$(CHANGE_CLOCKS)' CHANGE_CONSTANTS='$(CHANGE_CONSTANTS)' \
+	CHANGE_MUTATE_AT='$(CHANGE_MUTATE_AT)' GATESYN='$(GATESYN)' EQCHECK='$(EQCHECK)' \
+	tclsh tools/change_equiv.tcl
+
+.PHONY: change-equiv change-equiv-selftest change-unit-stages
+change-equiv change-equiv-selftest: CHANGE_DIR       = $(BUILD)/change_equiv/$(or $(UNIT),newquay_bin)
+change-equiv change-equiv-selftest: CHANGE_TOP       = $(or $(UNIT),newquay_bin)
+change-equiv change-equiv-selftest: CHANGE_NETLIST   = $(if $(UNIT),$(CHANGE_UNIT_DIR)/synth/$(UNIT).v,$(SYNTH_DIR)/newquay_bin.v)
+change-equiv change-equiv-selftest: CHANGE_STAGES    = $(if $(UNIT),$(CHANGE_UNIT_DIR)/synth/st,$(EQUIV_STAGES)/st)
+change-equiv change-equiv-selftest: CHANGE_CLOCKS    = $(if $(UNIT),$(CLOCK_PORT),core_clk reg_clk)
+change-equiv change-equiv-selftest: CHANGE_CONSTANTS = $(if $(UNIT),test_enable 0,$(EQUIV_CONSTANTS))
+change-equiv change-equiv-selftest: CHANGE_MUTATE_AT = $(EQUIV_MUTATE_AT)
+change-equiv: $(if $(UNIT),change-unit-stages,equiv-stages)
+	@$(CHANGE_RUN) check
+
+change-equiv-selftest: $(if $(UNIT),change-unit-stages,equiv-stages)
+	@$(CHANGE_RUN) selftest
+
+# The unit alone at the full clock, with its synthesis stages for the search.
+change-unit-stages: SYNTH_TOP        = $(UNIT)
+change-unit-stages: SYNTH_NETLIST    = $(CHANGE_UNIT_DIR)/synth/$(UNIT).v
+change-unit-stages: SYNTH_REPORTS    = $(CHANGE_UNIT_DIR)/synth/reports
+change-unit-stages: SYNTH_RTL        = $(RTL_FILES)
+change-unit-stages: SYNTH_SDC        =
+change-unit-stages: SYNTH_PERIOD     = $(CORE_PERIOD)
+change-unit-stages: SYNTH_CLOCK_PORT = $(CLOCK_PORT)
+change-unit-stages: platform
+	@test -n "$(UNIT)" || { echo "change-unit-stages: UNIT is not set"; exit 1; }
+	@rm -rf $(CHANGE_UNIT_DIR)/synth; mkdir -p $(CHANGE_UNIT_DIR)/synth
+	@env EQUIV_STAGES=$(CHANGE_UNIT_DIR)/synth/st $(subst tools/synth.tcl,tools/equiv_stages.tcl,$(SYNTH_RUN)) \
+	  > $(CHANGE_UNIT_DIR)/synth/synth.log 2>&1 || { tail -20 $(CHANGE_UNIT_DIR)/synth/synth.log; exit 1; }
+	@grep -E '^(cells|registers)' $(CHANGE_UNIT_DIR)/synth/synth.log

@@ -53,3 +53,14 @@ TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
 .PHONY: tools-missing
 tools-missing:
 	@for tool in $(TOOL_COMMANDS); do command -v $$tool > /dev/null 2>&1 || printf '%s ' $$tool; done
+
+# POWER ACTIVITY
+# The simulator runs a netlist, with the kit's cell models and without
+# their specify blocks, and writes the design's switching activity from
+# {start_ps} on. The clock-gate probe runs on the RTL. scripts/power_sim.py
+# fills in the braces.
+POWER_SIM_THREADS ?= $(NUM_CORES)
+POWER_SIMULATOR = $(POPPY) sim --threads $(POWER_SIM_THREADS) --timescale 1ns/1ps -f {files} --top {top} --seed 1 \
+	--activity {saif} --activity-scope {scope} --activity-from {start_ps}
+POWER_NETLIST_OPTIONS = -nospecify
+GATE_SIMULATOR = $(POPPY) sim --threads $(POWER_SIM_THREADS) --timescale 1ns/1ps -f {files} --top {top} --seed 1
