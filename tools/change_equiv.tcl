@@ -85,6 +85,24 @@ if {$status != 0} {
   exit 1
 }
 
+# An input that the change adds, such as a test enable of new clock gates,
+# joins the reference's ports with nothing reading it. The job holds it at
+# its constant.
+if {$::env(CHANGE_NEW_INPUTS) ne ""} {
+  set channel [open $work_dir/ref/ref.v r]
+  set text [read $channel]
+  close $channel
+  foreach port $::env(CHANGE_NEW_INPUTS) {
+    if {![regsub "(\\mmodule $top\\s*\\()(\[^;\]*)\\);" $text "\\1\\2, $port);\n  input $port;" text]} {
+      puts stderr "change-equiv: no header of $top in the reference"
+      exit 1
+    }
+  }
+  set channel [open $work_dir/ref/ref.v w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
 # NETLIST UNDER CHECK
 # eqcheck refuses inputs in its working folder and paths through links, so
 # the netlist and the stages are copied one folder below it.

@@ -70,18 +70,21 @@ eco-equiv: eco-netlist
 # CHANGE PROOF
 # A netlist of the changed RTL against the RTL of CHANGE_BASE, for changes
 # that keep function and cycle timing: the block's synthesized netlist, or
-# with UNIT=name one unit synthesized alone (CLOCK_PORT, default clk). The
-# self-test changes one gate of the block's netlist.
+# with UNIT=name one unit synthesized alone (CLOCK_PORT, default clk).
+# CHANGE_NEW_INPUTS names inputs that the change adds to the unit. The
+# self-test changes one gate near CHANGE_MUTATE_AT (instance and pin, by
+# default the block's read data).
 CHANGE_BASE     ?= 08842b1
 CHANGE_WALL     ?= 1200
 CHANGE_UNIT_DIR  = $(BUILD)/change_equiv/$(UNIT)
 CLOCK_PORT      ?= clk
+CHANGE_NEW_INPUTS ?=
 
 CHANGE_RUN = env EQUIV_DIR='$(CHANGE_DIR)' EQUIV_LIBS='$(SYNTH_LIBS)' \
 	EQUIV_REMOVED_PORTS='$(EQUIV_REMOVED_PORTS)' EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(CHANGE_WALL) \
 	CHANGE_BASE='$(CHANGE_BASE)' CHANGE_TOP='$(CHANGE_TOP)' CHANGE_NETLIST='$(CHANGE_NETLIST)' \
 	CHANGE_STAGES='$(CHANGE_STAGES)' CHANGE_CLOCKS='$(CHANGE_CLOCKS)' CHANGE_CONSTANTS='$(CHANGE_CONSTANTS)' \
-	CHANGE_MUTATE_AT='$(CHANGE_MUTATE_AT)' GATESYN='$(GATESYN)' EQCHECK='$(EQCHECK)' \
+	CHANGE_MUTATE_AT='$(CHANGE_MUTATE_AT)' CHANGE_NEW_INPUTS='$(CHANGE_NEW_INPUTS)' GATESYN='$(GATESYN)' EQCHECK='$(EQCHECK)' \
 	tclsh tools/change_equiv.tcl
 
 .PHONY: change-equiv change-equiv-selftest change-unit-stages
