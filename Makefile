@@ -265,6 +265,7 @@ include scripts/signoff.mk
 include tools/checks.mk
 include tools/equiv.mk
 include scripts/route_checks.mk
+include scripts/power.mk
 
 # CONTINUOUS INTEGRATION
 # The test command of the README: function, layout through placement,
