@@ -791,7 +791,9 @@ Clock plan
 * Each clock has one root at the south pins, a trunk on M6 and M7 with the
   clock wire resistance set for those layers, and clock gates near the
   root of each gated group (setup stages, lane pipelines, merge registers,
-  queue and write-master staging, head capture).
+  queue and write-master staging, head capture, the queue's address tags,
+  the write master's outstanding addresses, each bank's line state, link
+  and fresh index, the frame parameters and the register file).
 * Insertion delay is at most 380 ps on ``core_clk`` and 450 ps on
   ``reg_clk``, measured at every corner and mode on the final layout.
 * The tree is built of SLVT buffers with at most 40 ps of skew. With the
@@ -815,9 +817,14 @@ Clock plan
 * The scan chains are ordered after the tree so that each shift link stays
   within one leaf of the tree where it can, which keeps shift-mode hold
   buffers to about 1,100.
-* A clock gate is held open while its domain's reset is asserted, and
-  valid, tag and count flops are never gated, so every register is reset
-  from any start state.
+* A clock gate is held open while its domain's reset is asserted, so
+  every gated register is reset from any start state. A gated register
+  keeps its own load condition, and its gate opens in every cycle in which
+  the register may change, so it takes the same value in every cycle as
+  without the gate. Valid, tag and count flops are not gated, with one
+  exception: each bank's line valid and closed flops change only at a new
+  list, a closing list, frame start and reset, and their gate opens on
+  exactly these. The queue's address tags are data, not valid tags.
 
 Vt plan
 ~~~~~~~
