@@ -122,6 +122,9 @@ file copy [file normalize $::env(CHANGE_STAGES)] $work_dir/stages
 # stands for an enable, so a register moved behind a gate compares with its
 # enable flop of the earlier RTL. The test enables are held low, which
 # compares the functional mode, and with two clocks control_rule is off.
+# CHANGE_RESET names resets and their active levels, held for
+# CHANGE_RESET_CYCLES ticks, for a design whose registers pair only from
+# reset on.
 proc write_job {name candidate} {
   global work_dir libraries top
   set constants {}
@@ -142,6 +145,14 @@ proc write_job {name candidate} {
   puts $job "clock: [quoted $::env(CHANGE_CLOCKS)]"
   puts $job "control_rule: off"
   puts $job "constants: {[join $constants {, }]}"
+  if {$::env(CHANGE_RESET) ne ""} {
+    set reset {}
+    foreach {port value} $::env(CHANGE_RESET) {
+      lappend reset "$port: $value"
+    }
+    puts $job "reset: {[join $reset {, }]}"
+    puts $job "reset_cycles: $::env(CHANGE_RESET_CYCLES)"
+  }
   puts $job {hints: ['stages']}
   puts $job "threads: $::env(EQUIV_THREADS)"
   puts $job "budget_wall_s: $::env(EQUIV_WALL)"
