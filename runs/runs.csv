@@ -47,3 +47,4 @@ s11a_patch1,2026-12-25,60de7f1 with the first patch (not kept),ECO layout with t
 s11b_eco,2026-12-25,9926802,ECO layout with the flow's defaults; sign-off frozen equiv slack electrical,20.4,0,6.4,,0,,115871
 s11c_eco_held,2026-12-25,05012fd,ECO layout with held wires on M2-M4; sign-off frozen equiv slack electrical routing,20.4,0,6.4,,0,,115871
 s11d_release,2026-12-25,72df0d8,signoff --release (SIGNOFF PASS),20.4,0,6.4,43,0,20706,115845
+s12b_power,2026-12-25,cfb2a1f,synth (clock gates on idle registers; power on the synthesized netlist),,,,,,45025,114069
