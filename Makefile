@@ -267,6 +267,7 @@ include tools/equiv.mk
 include scripts/route_checks.mk
 include scripts/compare.mk
 include tools/unit_equiv.mk
+include scripts/power.mk
 
 # CONTINUOUS INTEGRATION
 # The test command of the README: function, layout through placement,
