@@ -99,7 +99,7 @@ synth-copy:
 
 # LAYOUT
 RESULTS     = $(FLOW_DIR)/results/asap7/newquay_bin/base
-FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/macros.tcl \
+FLOORPLAN_SCRIPTS = flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/scan.tcl flow/pins.tcl signoff/release_1_2.def flow/macros.tcl \
                     flow/pdn.tcl flow/pdn_array.tcl flow/fastroute.tcl
 PLACE_SCRIPTS = $(FLOORPLAN_SCRIPTS) flow/scan_nets.tcl flow/scan_chains.tcl flow/spares.tcl flow/place.tcl
 CTS_SCRIPTS   = $(PLACE_SCRIPTS) flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl

@@ -3,18 +3,31 @@
 # buffer and fit in the new nets. Each clock's flops are cut by x into
 # strips of equal count, one strip a chain. A chain runs south down the
 # west half of its strip and back north up the east half, in bands that
-# alternate their direction, and its scan ports are then placed above its
-# ends. SDFH has QN only, so every flop inverts and a chain of odd length
+# alternate their direction, and it ends on the ungated flops nearest its
+# scan ports, which stand where release 1.2 had them. SDFH has QN only, so every flop inverts and a chain of odd length
 # returns the complement of what was shifted in.
 set block [ord::get_db_block]
 set chain_count 32
 set north_edge [[$block getDieArea] yMax]
 set units [$block getDefUnits]
-set pin_layer $::env(IO_PLACER_V)
 set band_height [expr {5 * $units}]
 set clock_ports {core_clk reg_clk}
 set port_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 source [file join [file dirname [info script]] scan_nets.tcl]
+
+# SCAN PORTS
+# Every pin stands where release 1.2 had it (flow/pins.tcl), so each chain
+# ends on the ungated flops nearest its own scan ports.
+set port_x [dict create]
+for {set number 0} {$number < $chain_count} {incr number} {
+  foreach name [list "scan_in\[$number\]" "scan_out\[$number\]"] {
+    set box [[$block findBTerm $name] getBBox]
+    if {[$box yMax] != $north_edge} {
+      error "scan port $name is not on the north edge"
+    }
+    dict set port_x $name [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
 
 # CLOCK OF EACH FLOP
 # Traced back from the CLK pin through buffers and clock gates to the port,
@@ -142,19 +155,19 @@ set chain 0
 foreach clock $clock_ports {
   set strip_count [dict get $chains_of_clock $clock]
 
-  # Chain ends first: for each strip, the ungated flops nearest to the
-  # north edge above its west and east quarters. Gated flops can fill the
-  # west strips, so an end may come from a neighbouring strip.
+  # Chain ends first: for each strip, the ungated flops nearest to its
+  # chain's scan input and output on the north edge. Gated flops can fill
+  # the west strips, so an end may come from a neighbouring strip.
   set ends {}
   set used {}
+  set number $chain
   foreach strip [strips $flops($clock) $strip_count] {
-    set west_x [lindex $strip 0 1]
-    set east_x [lindex $strip end 1]
-    set head [nearest_end $flops($clock) $used [expr {(3 * $west_x + $east_x) / 4}] $north_edge]
+    set head [nearest_end $flops($clock) $used [dict get $port_x "scan_in\[$number\]"] $north_edge]
     dict set used [lindex $head 0] 1
-    set tail [nearest_end $flops($clock) $used [expr {($west_x + 3 * $east_x) / 4}] $north_edge]
+    set tail [nearest_end $flops($clock) $used [dict get $port_x "scan_out\[$number\]"] $north_edge]
     dict set used [lindex $tail 0] 1
     lappend ends [list $head $tail]
+    incr number
   }
   set body {}
   foreach flop $flops($clock) {
@@ -204,15 +217,6 @@ foreach clock $clock_ports {
     $buffer setLocation $tail_x $tail_y
     $buffer setPlacementStatus PLACED
     set_dont_touch [get_cells "scan_out_buffer_$chain"]
-
-    # PORTS ABOVE THE ENDS
-    foreach {name flop} [list "scan_in\[$chain\]" [lindex $order 0] "scan_out\[$chain\]" [lindex $order end]] {
-      set box [[$block findBTerm $name] getBBox]
-      set size [list [expr {[$box dx] / $units}] [expr {[$box dy] / $units}]]
-      set location [list [expr {[lindex $flop 1] / $units}] [expr {$north_edge / $units}]]
-      place_pin -pin_name $name -layer $pin_layer -location $location -pin_size $size \
-        -force_to_die_boundary -placed_status
-    }
 
     set length [llength $order]
     puts [format "scan chain %2d: %s, %d flops, scan_out %s" $chain $clock $length \
