@@ -16,7 +16,15 @@ source [file join [file dirname [info script]] spares.tcl]
 unset_dont_use {*xp*_ASAP7*}
 set_dont_use {*x1p*_ASAP7* SDF* ICG* DFFHQx4*}
 estimate_parasitics -placement
-repair_timing -setup -hold_margin -100 -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 100 -verbose
+
+# The setup repair also pads the hold misses that it sees under ideal
+# clocks, 429 of them on SRAM inputs, which the early taps meet once the
+# tree is built. Its delay cells are taken out again.
+set hold_cells [lmap cell [get_cells -quiet -regexp {hold[0-9]+}] {get_full_name $cell}]
+if {[llength $hold_cells]} {
+  remove_buffers {*}$hold_cells
+}
 detailed_placement
 optimize_mirroring
 check_placement
