@@ -21,6 +21,7 @@ set cluster_cells {
 }
 set cell_suffix _ASAP7_75t_L
 set cluster_count 93 ;# 1,302 spares, about 1% of the final layout's cells
+set clock_spare_flops 4 ;# at least, on each clock
 
 # UNITS
 # Registers and macros carry their unit in their names, the banks and lanes
@@ -165,6 +166,24 @@ foreach entry [lrange [lsort -real -decreasing -index 1 $remainders] 0 [expr {$c
   incr clusters([lindex $entry 0])
 }
 
+# FLOPS OF EACH CLOCK
+# A clock whose units hold few clusters gets more flops in each of them, so
+# that every clock has clock_spare_flops at least. The register block has
+# one cluster, and a change on reg_clk had already used both of its flops.
+foreach {kind cell count} $cluster_cells {
+  if {$kind eq "dff"} {
+    set cluster_flops $count
+  }
+}
+foreach unit $unit_list {
+  dict incr clock_clusters $unit_clock($unit) $clusters($unit)
+}
+foreach unit $unit_list {
+  set clock_clusters_of_unit [dict get $clock_clusters $unit_clock($unit)]
+  set missing [expr {$clock_spare_flops - $cluster_flops * $clock_clusters_of_unit}]
+  set extra_flops($unit) [expr {max(0, ($missing + $clock_clusters_of_unit - 1) / $clock_clusters_of_unit)}]
+}
+
 # Each unit's cells are cut in turn across the longer side of their box,
 # in the ratio of the clusters on either side, so that every cluster serves
 # the same number of cells. A cluster stands on the cell nearest to the
@@ -228,6 +247,9 @@ foreach unit $unit_list {
       if {$master eq "NULL"} {
         error "no cell $cell$cell_suffix for the spares"
       }
+      if {$kind eq "dff"} {
+        incr count $extra_flops($unit)
+      }
       for {set copy 0} {$copy < $count} {incr copy} {
         set name ${prefix}_${kind}_$copy
         set inst [odb::dbInst_create $block $master $name]
@@ -261,6 +283,12 @@ set_dont_touch [get_cells $fixed_names]
 foreach unit $unit_list {
   puts [format "spares %-14s %6d cells, %2d clusters on %s" $unit [llength $points($unit)] $clusters($unit) \
     $unit_clock($unit)]
+}
+foreach unit $unit_list {
+  dict incr clock_flops $unit_clock($unit) [expr {$clusters($unit) * ($cluster_flops + $extra_flops($unit))}]
+}
+dict for {clock flops} $clock_flops {
+  puts [format "spares flops on %s: %d" $clock $flops]
 }
 set spare_total 0
 foreach {kind cell count} $cluster_cells {
