@@ -15,6 +15,7 @@ MODELS = ["sim/ICGx1_ASAP7_75t_L.sv", "sim/fakeram7_64x256.sv", "sim/fakeram7_64
 CLOCKS = ["core_clk", "reg_clk"]
 INVERTING = re.compile(r"^(CK)?INV")
 BUFFERING = re.compile(r"^(CK)?(BUF|HB)")
+LOCKUP = re.compile(r"^DLL")
 
 
 # NETLIST
@@ -106,12 +107,16 @@ def is_output_pin(cell, pin):
         return pin == "GCLK"
     if cell.startswith("fakeram"):
         return pin.startswith("rd_out")
+    if LOCKUP.match(cell):
+        return pin == "Q"
     return pin in ("Y", "QN", "CON", "SN", "H", "L")
 
 
 # CHAINS
 # Each chain is traced back from its scan output through the scan flops'
-# SI pins, and through the buffers and inverters that repair put on the way.
+# SI pins, through the buffers and inverters that repair put on the way, and
+# through the lockup latches between clock groups, which pass the bit on
+# within the cycle and count as no stage.
 def trace_chains(instances, assigns, count):
     driver = {}
     for cell, name, connections in instances:
@@ -155,6 +160,8 @@ def trace_chains(instances, assigns, count):
             elif INVERTING.match(cell) or BUFFERING.match(cell):
                 inverted ^= bool(INVERTING.match(cell))
                 net = connections["A"]
+            elif LOCKUP.match(cell):
+                net = connections["D"]
             else:
                 problem = "%s %s drives %s" % (cell, name, net)
                 break
