@@ -47,3 +47,11 @@ s11a_patch1,2026-12-25,60de7f1 with the first patch (not kept),ECO layout with t
 s11b_eco,2026-12-25,9926802,ECO layout with the flow's defaults; sign-off frozen equiv slack electrical,20.4,0,6.4,,0,,115871
 s11c_eco_held,2026-12-25,05012fd,ECO layout with held wires on M2-M4; sign-off frozen equiv slack electrical routing,20.4,0,6.4,,0,,115871
 s11d_release,2026-12-25,72df0d8,signoff --release (SIGNOFF PASS),20.4,0,6.4,43,0,20706,115845
+s12c0_rebuild,2026-12-25,08842b1,global route (1.2 sources rebuilt; 1632 hold cells),7.1,0,2.3,28,,,
+s12c1_place_hold,2026-12-25,991adcd,global route (1046 hold cells),8.3,0,2.3,24,,,
+s12c2_scan_lockup,2026-12-25,380852f,global route (703 hold cells; 527 lockup latches),7.4,0,2.5,16,,,
+s12c3a_max_skew_25,2026-12-25,380852f with -max_skew 25 (not kept),global route (2208 hold cells),3.7,0,2.4,,,,
+s12c3b_may_skew_10,2026-12-25,380852f with -may_skew 10 (not kept),global route (703 hold cells),7.4,0,2.5,,,,
+s12c3c_gates_to_mean,2026-12-25,380852f with gate retaps (not kept),global route (691 hold cells),9.1,0,2.4,21,,,
+s12c3d_gates_to_feeders,2026-12-25,380852f with gate retaps (not kept),global route (819 hold cells),7.4,0,2.4,15,,,
+s12c3e_gate_buffers,2026-12-25,380852f with buffered gate retaps (not kept),global route (701 hold cells),8.2,0,2.4,26,,,
