@@ -2,8 +2,9 @@
 # Proof of a netlist of the changed RTL against the RTL of an earlier
 # commit, for a change that must keep function and cycle timing, such as a
 # clock gate added in front of an enable. Every input comes from the
-# environment that tools/equiv.mk sets: CHANGE_TOP is the block or one unit,
-# CHANGE_NETLIST its netlist and CHANGE_STAGES the stages of that synthesis.
+# environment that tools/equiv.mk sets: CHANGE_TOP is the block, one unit or
+# a wrapper of units, CHANGE_NETLIST its netlist and CHANGE_STAGES the
+# stages of that synthesis.
 
 set action [lindex $argv 0]
 if {$action ni {check selftest}} {
@@ -60,6 +61,12 @@ foreach path [dict get $design files] {
     exit 1
   }
   lappend rtl_files [file join $work_dir base $path]
+}
+
+# A wrapper of several units comes from the tree and holds the earlier units.
+foreach path $::env(CHANGE_WRAPPER) {
+  require $path
+  lappend rtl_files [file join $project_dir $path]
 }
 
 # REFERENCE
@@ -124,7 +131,7 @@ file copy [file normalize $::env(CHANGE_STAGES)] $work_dir/stages
 # compares the functional mode, and with two clocks control_rule is off.
 # CHANGE_RESET names resets and their active levels, held for
 # CHANGE_RESET_CYCLES ticks, for a design whose registers pair only from
-# reset on.
+# reset on. CHANGE_UNSET sets what registers without a reset power up as.
 proc write_job {name candidate} {
   global work_dir libraries top
   set constants {}
@@ -143,7 +150,9 @@ proc write_job {name candidate} {
   puts $job "coarse_cells: true"
   puts $job "clock_gates: as_enables"
   puts $job "clock: [quoted $::env(CHANGE_CLOCKS)]"
-  puts $job "control_rule: off"
+  if {[llength $::env(CHANGE_CLOCKS)] > 1} {
+    puts $job "control_rule: off"
+  }
   puts $job "constants: {[join $constants {, }]}"
   if {$::env(CHANGE_RESET) ne ""} {
     set reset {}
@@ -152,6 +161,9 @@ proc write_job {name candidate} {
     }
     puts $job "reset: {[join $reset {, }]}"
     puts $job "reset_cycles: $::env(CHANGE_RESET_CYCLES)"
+  }
+  if {$::env(CHANGE_UNSET) ne ""} {
+    puts $job "unset_registers: $::env(CHANGE_UNSET)"
   }
   puts $job {hints: ['stages']}
   puts $job "threads: $::env(EQUIV_THREADS)"
@@ -174,7 +186,11 @@ proc check {name} {
     }
   }
   close $channel
-  puts "change-equiv: $top $name exit $status after $seconds s"
+  set outcome "refused or failed to run (exit $status)"
+  if {$status <= 2} {
+    set outcome [lindex {"proved equal" "not equal" "no answer"} $status]
+  }
+  puts "change-equiv: $top $name $outcome after $seconds s of $::env(EQUIV_WALL)"
   return $status
 }
 
@@ -186,7 +202,8 @@ if {$action eq "check"} {
 
 # SELFTEST
 # The same job on a copy of the netlist with one gate turned into its dual
-# must not prove.
+# must end in a difference or in no answer. A copy that eqcheck refuses
+# says nothing, so it fails the self-test.
 file mkdir $work_dir/selftest
 set mutant $work_dir/selftest/$top.v
 set result [run $work_dir/selftest/mutate.log tclsh $project_dir/scripts/netlist_mutate.tcl \
@@ -199,7 +216,7 @@ if {$result != 0} {
 }
 write_job mutant selftest/$top.v
 set mutant_status [check mutant]
-if {$status == 0 && $mutant_status != 0} {
+if {$status == 0 && $mutant_status in {1 2}} {
   puts "change-equiv-selftest: PASS (the netlist proves, the changed copy exits $mutant_status)"
   exit 0
 }

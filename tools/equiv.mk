@@ -77,23 +77,48 @@ eco-equiv-selftest: synth eco-netlist-selftest
 # CHANGE PROOF
 # A netlist of the changed RTL against the RTL of CHANGE_BASE, for changes
 # that keep function and cycle timing: the block's synthesized netlist, or
-# with UNIT=name one unit synthesized alone (CLOCK_PORT, default clk).
-# CHANGE_NEW_INPUTS names inputs that the change adds to the unit. The
-# self-test changes one gate near CHANGE_MUTATE_AT (instance and pin, by
-# default the block's read data).
+# with UNIT=name one unit synthesized alone with its stages. A wrapper of
+# several units (nqb_front_end) is synthesized and read on both sides.
+# Only a proof passes: no answer within CHANGE_WALL seconds fails.
 CHANGE_BASE     ?= 08842b1
-CHANGE_WALL     ?= 1200
+CHANGE_WALL     ?= 1800
+CHANGE_THREADS  ?= 2
 CHANGE_UNIT_DIR  = $(BUILD)/change_equiv/$(UNIT)
 CLOCK_PORT      ?= clk
-CHANGE_NEW_INPUTS ?=
-CHANGE_RESET    ?=
-CHANGE_RESET_CYCLES ?= 20
+
+# Wrappers of several units, from the tree on both sides.
+CHANGE_WRAPPER_nqb_front_end = tests/compare/nqb_front_end.sv
+
+# Inputs that the change adds to a unit, which the reference takes unread.
+CHANGE_NEW_INPUTS_nqb_reg_axil = test_enable
+CHANGE_NEW_INPUTS ?= $(CHANGE_NEW_INPUTS_$(UNIT))
+
+# Resets and their length, for units whose registers pair only from reset
+# on. Without the reset the lane's row sums, whose width changed, had no
+# relation to start from and the search gave no answer.
+CHANGE_RESET_nqb_lane       = rst 1
+CHANGE_RESET_nqb_edge_setup = rst 1
+CHANGE_RESET_nqb_mt_walk    = rst 1
+CHANGE_RESET_nqb_front_end  = rst 1
+CHANGE_RESET        ?= $(CHANGE_RESET_$(UNIT))
+CHANGE_RESET_CYCLES ?= $(if $(UNIT),2,20)
+
+# Registers that no reset sets power up as they are (fixed), unless
+# CHANGE_UNSET names another rule, such as chosen_after_reset, which the
+# verdict then names as let off.
+CHANGE_UNSET ?=
+
+# Self-test points, an instance prefix and pin, for the gate to change.
+CHANGE_MUTATE_AT_nqb_lane     = entry[5] D
+CHANGE_MUTATE_AT_nqb_reg_axil = s_axil_rdata D
+CHANGE_MUTATE_AT ?= $(if $(UNIT),$(CHANGE_MUTATE_AT_$(UNIT)),$(EQUIV_MUTATE_AT))
 
 CHANGE_RUN = env EQUIV_DIR='$(CHANGE_DIR)' EQUIV_LIBS='$(SYNTH_LIBS)' \
-	EQUIV_REMOVED_PORTS='$(EQUIV_REMOVED_PORTS)' EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(CHANGE_WALL) \
+	EQUIV_REMOVED_PORTS='$(EQUIV_REMOVED_PORTS)' EQUIV_THREADS=$(CHANGE_THREADS) EQUIV_WALL=$(CHANGE_WALL) \
 	CHANGE_BASE='$(CHANGE_BASE)' CHANGE_TOP='$(CHANGE_TOP)' CHANGE_NETLIST='$(CHANGE_NETLIST)' \
-	CHANGE_STAGES='$(CHANGE_STAGES)' CHANGE_CLOCKS='$(CHANGE_CLOCKS)' CHANGE_CONSTANTS='$(CHANGE_CONSTANTS)' \
-	CHANGE_MUTATE_AT='$(CHANGE_MUTATE_AT)' CHANGE_NEW_INPUTS='$(CHANGE_NEW_INPUTS)' \
+	CHANGE_STAGES='$(CHANGE_STAGES)' CHANGE_WRAPPER='$(CHANGE_WRAPPER_$(UNIT))' \
+	CHANGE_CLOCKS='$(CHANGE_CLOCKS)' CHANGE_CONSTANTS='$(CHANGE_CONSTANTS)' \
+	CHANGE_MUTATE_AT='$(CHANGE_MUTATE_AT)' CHANGE_NEW_INPUTS='$(CHANGE_NEW_INPUTS)' CHANGE_UNSET='$(CHANGE_UNSET)' \
 	CHANGE_RESET='$(CHANGE_RESET)' CHANGE_RESET_CYCLES=$(CHANGE_RESET_CYCLES) GATESYN='$(GATESYN)' EQCHECK='$(EQCHECK)' \
 	tclsh tools/change_equiv.tcl
 
@@ -104,18 +129,20 @@ change-equiv change-equiv-selftest: CHANGE_NETLIST   = $(if $(UNIT),$(CHANGE_UNI
 change-equiv change-equiv-selftest: CHANGE_STAGES    = $(if $(UNIT),$(CHANGE_UNIT_DIR)/synth/st,$(EQUIV_STAGES)/st)
 change-equiv change-equiv-selftest: CHANGE_CLOCKS    = $(if $(UNIT),$(CLOCK_PORT),core_clk reg_clk)
 change-equiv change-equiv-selftest: CHANGE_CONSTANTS = $(if $(UNIT),test_enable 0,$(EQUIV_CONSTANTS))
-change-equiv change-equiv-selftest: CHANGE_MUTATE_AT = $(EQUIV_MUTATE_AT)
 change-equiv: $(if $(UNIT),change-unit-stages,equiv-stages)
 	@$(CHANGE_RUN) check
 
+# The netlist must prove and a copy with one gate turned into its dual
+# must not.
 change-equiv-selftest: $(if $(UNIT),change-unit-stages,equiv-stages)
+	@test -n "$(CHANGE_MUTATE_AT)" || { echo "change-equiv-selftest: no gate is named for $(UNIT)"; exit 1; }
 	@$(CHANGE_RUN) selftest
 
 # The unit alone at the full clock, with its synthesis stages for the search.
 change-unit-stages: SYNTH_TOP        = $(UNIT)
 change-unit-stages: SYNTH_NETLIST    = $(CHANGE_UNIT_DIR)/synth/$(UNIT).v
 change-unit-stages: SYNTH_REPORTS    = $(CHANGE_UNIT_DIR)/synth/reports
-change-unit-stages: SYNTH_RTL        = $(RTL_FILES)
+change-unit-stages: SYNTH_RTL        = $(RTL_FILES) $(CHANGE_WRAPPER_$(UNIT))
 change-unit-stages: SYNTH_SDC        =
 change-unit-stages: SYNTH_PERIOD     = $(CORE_PERIOD)
 change-unit-stages: SYNTH_CLOCK_PORT = $(CLOCK_PORT)
