@@ -266,7 +266,6 @@ include tools/checks.mk
 include tools/equiv.mk
 include scripts/route_checks.mk
 include scripts/compare.mk
-include tools/unit_equiv.mk
 include scripts/power.mk
 
 # CONTINUOUS INTEGRATION

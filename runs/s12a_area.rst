@@ -199,7 +199,9 @@ Checks
 * ``make compare-selftest``: a cut width and a forced output bit in each
   unit, all six caught, the latest at cycle 1,519.
 * Proofs (``make unit-equiv``, about 30 minutes each), with registers
-  free, from a reset of two cycles and with the test enable held low:
+  free, from a reset of two cycles and with the test enable held low.
+  That target has since been merged into ``make change-equiv UNIT=...``,
+  which runs the same proofs:
 
   .. list-table::
      :header-rows: 1
@@ -225,7 +227,8 @@ Checks
   therefore rest on the comparison alone. The walker cannot be proved by
   itself, because its new form holds only for the values that setup gives
   it. A lane netlist with one gate turned into its dual failed in 2 s
-  (``make unit-equiv-selftest UNIT=nqb_lane``).
+  (``make unit-equiv-selftest UNIT=nqb_lane``, now
+  ``make change-equiv-selftest UNIT=nqb_lane``).
 
 Not checked
 -----------

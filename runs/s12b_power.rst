@@ -86,7 +86,8 @@ Checks
   ``nqb_merge_bank`` 9 s, ``nqb_frame_ctrl`` 2 s and ``nqb_reg_axil`` 3 s,
   all EQUIVALENT. ``nqb_reg_axil`` gained the input ``test_enable``, which
   the reference takes unread. The self-test of the register block's proof
-  failed a copy with one gate changed, as it must.
+  failed a copy with one gate changed, as it must. The unit proofs of run
+  s12a (``make unit-equiv``) have since been merged into this target.
 * The whole block against the 1.2 RTL gave no answer, in 1,000 s
   (exit 2, 5,721 registers without a partner) and again in 1,200 s with
   both resets named (``CHANGE_RESET``). ``newquay_bin.sv``, whose only
