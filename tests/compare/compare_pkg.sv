@@ -201,4 +201,31 @@ package compare_pkg;
     rows    = chance(70) ? 5'd16 : 5'(below(17));
   endfunction
 
+  // RESETS
+  // A reset length of exactly the minimum in a third of the resets, else
+  // up to four times the minimum, now and then far longer.
+  function automatic int unsigned reset_length(input int unsigned minimum);
+    if (chance(33)) begin
+      return minimum;
+    end
+    if (chance(5)) begin
+      return int'(between(minimum, 64 * minimum));
+    end
+    return int'(between(minimum, 4 * minimum));
+  endfunction
+
+  // TEST ENABLE
+  // Every fourth seed runs with the test enable toggling, the rest hold it
+  // low as in func.
+  function automatic bit scan_run(input int unsigned seed);
+    return seed % 4 == 0;
+  endfunction
+
+  function automatic bit scan_level(input bit toggling, ref pattern_t state);
+    if (!toggling) begin
+      return 1'b0;
+    end
+    return !pattern_level(state);
+  endfunction
+
 endpackage
