@@ -96,6 +96,140 @@ package compare_pkg;
     return data;
   endfunction
 
+  // DIRECTED PRIMITIVES
+  // Cases that the draws above reach too rarely: a coordinate just out of
+  // range (2**21 or -2**21-1), twice the area |D| from 1 to 255, and an
+  // edge whose A is exactly -2048 * 2**s at its own shift s.
+  typedef enum int {
+    CASE_ABOVE_RANGE,
+    CASE_BELOW_RANGE,
+    CASE_SMALL_AREA,
+    CASE_A_LIMIT,
+    CASES
+  } primitive_case_t;
+
+  // Rotating the vertices keeps the orientation and moves each edge.
+  function automatic void rotate_vertices(ref longint coord[6], input int turns);
+    longint x;
+    longint y;
+    for (int t = 0; t < turns; t++) begin
+      x = coord[0];
+      y = coord[1];
+      for (int k = 0; k < 4; k++) begin
+        coord[k] = coord[k + 2];
+      end
+      coord[4] = x;
+      coord[5] = y;
+    end
+  endfunction
+
+  int directed_percent = 4;
+
+  function automatic logic [PRIM_BITS-1:0] directed_primitive(input logic [31:0] prim_id);
+    longint coord[6];
+    longint centre_x;
+    longint centre_y;
+    longint reach;
+    longint area;
+    longint a;
+    longint b;
+    longint c;
+    longint d;
+    longint limit;
+    longint margin;
+    longint side;
+    longint swap;
+
+    case (below(3))
+      0: begin
+        centre_point(centre_x, centre_y);
+        reach = 64'sd1 <<< between(2, 22);
+        for (int v = 0; v < 3; v++) begin
+          coord[2*v]   = clamp_coordinate(centre_x + between(-reach, reach));
+          coord[2*v+1] = clamp_coordinate(centre_y + between(-reach, reach));
+        end
+        coord[below(6)] = chance(50) ? RANGE : -RANGE - 1;
+      end
+      1: begin
+        area = between(1, 255);
+        a = chance(50) ? 64'sd1 : -64'sd1;
+        b = between(-3, 3);
+        c = between(-(64'sd1 <<< between(0, 16)), 64'sd1 <<< between(0, 16));
+        d = a * (area + b * c);
+        centre_x = between(-RANGE + 400000, RANGE - 400000);
+        centre_y = between(-RANGE + 400000, RANGE - 400000);
+        coord = '{centre_x, centre_y, centre_x + a, centre_y + b, centre_x + c, centre_y + d};
+        if (chance(50)) begin
+          for (int v = 0; v < 3; v++) begin
+            swap = coord[2*v];
+            coord[2*v] = coord[2*v+1];
+            coord[2*v+1] = swap;
+          end
+        end
+      end
+      default: begin
+        // edge 0 from vertex 1 to vertex 2 with A = y1 - y2 = -limit and
+        // |B| within the limit, vertex 0 on its inside so that D > 0
+        limit  = 64'sd2048 <<< between(0, 10);
+        margin = limit > 64'sd1048576 ? 64'sd1048576 : limit;
+        coord[2] = between(-RANGE + margin, RANGE - margin - 1);
+        coord[3] = between(-RANGE, RANGE - limit - 1);
+        coord[5] = coord[3] + limit;
+        coord[4] = coord[2] + between(-margin, margin - 1);
+        side = between(1, margin);
+        coord[0] = coord[2] - side;
+        coord[1] = clamp_coordinate(coord[3] + between(-limit, limit));
+        if (-limit * (coord[0] - coord[2]) + (coord[4] - coord[2]) * (coord[1] - coord[3]) <= 0) begin
+          coord[1] = coord[3];
+        end
+      end
+    endcase
+    rotate_vertices(coord, int'(below(3)));
+    return pack_primitive(prim_id, coord);
+  endfunction
+
+  // Which directed cases a primitive holds, worked out from its fields as
+  // the edge setup defines them.
+  function automatic logic [CASES-1:0] primitive_cases(input logic [PRIM_BITS-1:0] data);
+    logic [CASES-1:0] cases;
+    longint           x[3];
+    longint           y[3];
+    longint           a[3];
+    longint           b[3];
+    longint           area;
+    int               shift;
+
+    cases = '0;
+    if (data[176]) begin
+      return cases;
+    end
+    for (int v = 0; v < 3; v++) begin
+      x[v] = longint'($signed(data[32+48*v +: 24]));
+      y[v] = longint'($signed(data[56+48*v +: 24]));
+      cases[CASE_ABOVE_RANGE] |= x[v] == RANGE || y[v] == RANGE;
+      cases[CASE_BELOW_RANGE] |= x[v] == -RANGE - 1 || y[v] == -RANGE - 1;
+    end
+    for (int e = 0; e < 3; e++) begin
+      a[e] = y[(e + 1) % 3] - y[(e + 2) % 3];
+      b[e] = x[(e + 2) % 3] - x[(e + 1) % 3];
+    end
+    area = a[0] * (x[0] - x[1]) + b[0] * (y[0] - y[1]);
+    cases[CASE_SMALL_AREA] = (area >= 1 && area <= 255) || (area <= -1 && area >= -255);
+    for (int e = 0; e < 3; e++) begin
+      if (area < 0) begin
+        a[e] = -a[e];
+        b[e] = -b[e];
+      end
+      shift = 0;
+      while (shift < 11 && ((a[e] >>> shift) < -2048 || (a[e] >>> shift) > 2047 ||
+                            (b[e] >>> shift) < -2048 || (b[e] >>> shift) > 2047)) begin
+        shift++;
+      end
+      cases[CASE_A_LIMIT] |= area != 0 && a[e] == -(64'sd2048 <<< shift);
+    end
+    return cases;
+  endfunction
+
   // PRIMITIVES
   // eof_percent sets the share of end-of-frame tokens; the rest is a mix of
   // local triangles of every size, degenerate ones, edge values and
@@ -114,6 +248,9 @@ package compare_pkg;
       data = random_bits();
       data[176] = 1'b1;
       return data;
+    end
+    if (chance(directed_percent)) begin
+      return directed_primitive(prim_id);
     end
     kind = int'(below(100));
     if (kind < 3) begin
@@ -195,10 +332,16 @@ package compare_pkg;
   endfunction
 
   // SCREEN SIZE
-  // Macro-tile columns and rows of the frame, 0 for an empty screen.
+  // Macro-tile columns and rows of the frame. An empty screen (0 columns
+  // or 0 rows) has its own weight, because a uniform draw gives it in
+  // about one screen of a hundred.
   function automatic void random_screen(output logic [5:0] columns, output logic [4:0] rows);
     columns = chance(70) ? 6'd32 : 6'(below(33));
     rows    = chance(70) ? 5'd16 : 5'(below(17));
+    if (chance(8)) begin
+      columns = chance(50) ? 6'd0 : columns;
+      rows    = columns == 0 && chance(70) ? rows : 5'd0;
+    end
   endfunction
 
   // RESETS

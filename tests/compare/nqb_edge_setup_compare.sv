@@ -63,7 +63,19 @@ module nqb_edge_setup_compare;
   longint unsigned discarded;
   longint unsigned tokens;
   longint unsigned resets;
+  longint unsigned case_count[CASES];
+  longint unsigned empty_screen;
   longint unsigned shift_count[12];
+
+  // Directed cases taken, and primitives taken on an empty screen.
+  task automatic count_cases(input logic [PRIM_EOF_BIT:0] data);
+    logic [CASES-1:0] cases;
+    cases = primitive_cases(data);
+    for (int k = 0; k < CASES; k++) begin
+      case_count[k] += cases[k];
+    end
+    empty_screen += !data[PRIM_EOF_BIT] && (frame_mtw == 0 || frame_mth == 0);
+  endtask
 
   task automatic check(input longint unsigned cycle);
     string name;
@@ -86,6 +98,7 @@ module nqb_edge_setup_compare;
   initial begin
     void'($value$plusargs("cycles=%d", cycles));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("directed=%d", directed_percent));
     seed_random(seed);
     for (longint unsigned cycle = 0; cycle < cycles; cycle++) begin
       // inputs for this cycle
@@ -106,6 +119,7 @@ module nqb_edge_setup_compare;
       if (!rst && advance && in_valid) begin
         taken++;
         tokens += in_data[PRIM_EOF_BIT];
+        count_cases(in_data);
       end
       if (!rst && advance && u_ref.s4_valid && !u_ref.s4_eof && u_ref.keep) begin
         kept++;
@@ -125,6 +139,9 @@ module nqb_edge_setup_compare;
       $write(" %0d", shift_count[s]);
     end
     $display("");
+    $display("compare: directed cases taken: %0d at 2**21, %0d at -2**21-1, %0d with |D| 1..255, %0d with A = -2048 * 2**s, %0d on an empty screen",
+             case_count[CASE_ABOVE_RANGE], case_count[CASE_BELOW_RANGE], case_count[CASE_SMALL_AREA],
+             case_count[CASE_A_LIMIT], empty_screen);
     $finish;
   end
 

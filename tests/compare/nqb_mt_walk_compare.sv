@@ -113,6 +113,18 @@ module nqb_mt_walk_compare;
   longint unsigned stalled;
   longint unsigned tokens;
   longint unsigned resets;
+  longint unsigned case_count[CASES];
+  longint unsigned empty_screen;
+
+  // Directed cases taken, and primitives taken on an empty screen.
+  task automatic count_cases(input logic [PRIM_EOF_BIT:0] data);
+    logic [CASES-1:0] cases;
+    cases = primitive_cases(data);
+    for (int k = 0; k < CASES; k++) begin
+      case_count[k] += cases[k];
+    end
+    empty_screen += !data[PRIM_EOF_BIT] && (frame_mtw == 0 || frame_mth == 0);
+  endtask
 
   task automatic check(input longint unsigned cycle);
     if (ref_out !== new_out) begin
@@ -130,6 +142,7 @@ module nqb_mt_walk_compare;
   initial begin
     void'($value$plusargs("cycles=%d", cycles));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("directed=%d", directed_percent));
     seed_random(seed);
     for (longint unsigned cycle = 0; cycle < cycles; cycle++) begin
       // inputs for this cycle
@@ -150,6 +163,9 @@ module nqb_mt_walk_compare;
       grp_ready = pattern_level(ready_pattern);
       #1;
       check(cycle);
+      if (!rst && in_valid && ref_out.prim_take) begin
+        count_cases(in_data);
+      end
       if (!rst) begin
         walked  += ref_out.prim_take & u_ref.prim_valid;
         tokens  += ref_out.prim_take & u_ref.prim_valid & u_ref.prim.eof;
@@ -167,6 +183,9 @@ module nqb_mt_walk_compare;
     $display("compare: %0d primitives walked (%0d tokens), %0d further windows, %0d groups, %0d macro-tiles issued",
              walked, tokens, windows, groups, entries);
     $display("compare: %0d cycles of partial issue, %0d cycles of a stalled group, %0d resets", partial, stalled, resets);
+    $display("compare: directed cases taken: %0d at 2**21, %0d at -2**21-1, %0d with |D| 1..255, %0d with A = -2048 * 2**s, %0d on an empty screen",
+             case_count[CASE_ABOVE_RANGE], case_count[CASE_BELOW_RANGE], case_count[CASE_SMALL_AREA],
+             case_count[CASE_A_LIMIT], empty_screen);
     $finish;
   end
 
