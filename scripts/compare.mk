@@ -58,6 +58,10 @@ COMPARE_FAULTS_nqb_frame_ctrl  = '/u_params_gate/,/gated_clk/s/\.reset       \(r
                                  's/status.prims_discarded = prims_discarded;/status.prims_discarded = prims_discarded | 32'"'"'h100;/'
 COMPARE_FAULTS_nqb_reg_axil    = '/u_params_gate/,/gated_clk/s/\.enable      \(start_accept\),/.enable      (start_accept \& ~w_data[1]),/' \
                                  's/assign cmd.params    = params;/assign cmd.params    = params ^ 1;/'
+# Whole block: the write master's early port reset dropped, then a scan
+# output forced.
+COMPARE_FAULTS_newquay_bin     = 's/    \.port_rst      \(core_port_rst\),/    .port_rst      (1'"'"'b0),/' \
+                                 's/assign scan_out = '"'"'0;/assign scan_out = 32'"'"'h80;/'
 
 COMPARE_SUPPORT = $(RTL_PACKAGE) rtl/nqb_clock_gate.sv sim/ICGx1_ASAP7_75t_L.sv sim/fakeram7_64x256.sv \
                   sim/fakeram7_64x28.sv tests/compare/compare_pkg.sv

@@ -170,6 +170,9 @@ module newquay_bin_compare;
   longint unsigned lite_writes;
   longint unsigned starts;
   longint unsigned frames_done;
+  longint unsigned frames_aborted;
+  longint unsigned overflow_frames;
+  longint unsigned error_frames;
   longint unsigned core_resets;
   longint unsigned reg_resets;
   longint unsigned both_resets;
@@ -195,6 +198,8 @@ module newquay_bin_compare;
   int unsigned     core_reset_left = 24;
   int unsigned     reg_reset_left = 12;
   logic            busy_before = 1'b0;
+  logic            overflow_before = 1'b0;
+  logic            error_before = 1'b0;
   bit              reg_edge;
   bit              prim_done;
   bit              aw_done;
@@ -244,7 +249,7 @@ module newquay_bin_compare;
         prim_valid = 1'b0;
       end else if (!prim_valid && pattern_level(prim_pattern)) begin
         if (below(20000) == 0) begin
-          eof_share = chance(50) ? int'(between(1, 5)) : int'(between(5, 300));
+          eof_share = chance(50) ? int'(between(1, 5)) : int'(between(5, 60));
         end
         prim_valid = 1'b1;
         prim_data  = 256'(random_primitive(0));
@@ -310,7 +315,12 @@ module newquay_bin_compare;
       lite_writes += s_w_done;
       starts += reg_edge && u_new.u_regs.start_accept;
       frames_done += busy_before && !u_new.u_frame.busy && !u_new.core_rst;
-      busy_before = u_new.u_frame.busy;
+      frames_aborted += busy_before && u_new.core_rst;
+      overflow_frames += u_new.u_frame.overflow && !overflow_before;
+      error_frames += u_new.u_axi.error && !error_before;
+      busy_before = u_new.u_frame.busy && !u_new.core_rst;
+      overflow_before = u_new.u_frame.overflow;
+      error_before = u_new.u_axi.error;
       core_clk = 1'b1;
       reg_clk  = reg_edge;
       #1;
@@ -325,8 +335,9 @@ module newquay_bin_compare;
       s_arvalid &= !s_ar_done;
     end
     $display("compare: newquay_bin %0d cycles compared, no mismatch", cycles);
-    $display("compare: %0d primitives, %0d end-of-frame tokens, %0d START accepted, %0d frames completed",
-             primitives, eof_tokens, starts, frames_done);
+    $display("compare: %0d primitives, %0d end-of-frame tokens, %0d START accepted, %0d frames completed, %0d aborted",
+             primitives, eof_tokens, starts, frames_done, frames_aborted);
+    $display("compare: %0d frames with an overflow, %0d with an error response", overflow_frames, error_frames);
     $display("compare: %0d blocks written, %0d error responses, %0d register writes", blocks, error_responses, lite_writes);
     $display("compare: %0d core resets, %0d register resets, %0d of them together", core_resets, reg_resets, both_resets);
     $finish;
