@@ -49,3 +49,4 @@ s11c_eco_held,2026-12-25,05012fd,ECO layout with held wires on M2-M4; sign-off f
 s11d_release,2026-12-25,72df0d8,signoff --release (SIGNOFF PASS),20.4,0,6.4,43,0,20706,115845
 s12a_area,2026-12-25,edb4a7e,synth (whole block; setup walker lane rewritten),-206.9,-155871,,,,43937,107199
 s12b_power,2026-12-25,cfb2a1f,synth (clock gates on idle registers; power on the synthesized netlist),,,,,,45025,114069
+s12d_compare,2026-12-25,bce5165,RTL side by side (five gated units 20 M cycles each and the whole block 120 M; no mismatch),,,,,,,

@@ -30,10 +30,10 @@ COMPARE_OLD_newquay_bin     = $(basename $(notdir $(filter-out $(RTL_PACKAGE),$(
 COMPARE_NEW_nqb_edge_setup  =
 COMPARE_NEW_nqb_mt_walk     = nqb_edge_setup
 COMPARE_NEW_nqb_lane        =
-COMPARE_NEW_nqb_block_queue = nqb_sram_64x256
+COMPARE_NEW_nqb_block_queue = nqb_sram_64x256 nqb_reset_pipe
 COMPARE_NEW_nqb_axi_wr      = nqb_reset_pipe
-COMPARE_NEW_nqb_merge_bank  = nqb_sram_64x256 nqb_sram_64x28 nqb_block_alloc
-COMPARE_NEW_nqb_frame_ctrl  =
+COMPARE_NEW_nqb_merge_bank  = nqb_sram_64x256 nqb_sram_64x28 nqb_block_alloc nqb_reset_pipe
+COMPARE_NEW_nqb_frame_ctrl  = nqb_reset_pipe
 COMPARE_NEW_nqb_reg_axil    = nqb_reset_pipe
 COMPARE_NEW_newquay_bin     = $(filter-out newquay_bin nqb_clock_gate,$(COMPARE_OLD_newquay_bin))
 
