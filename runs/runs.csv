@@ -57,3 +57,4 @@ s12c3b_may_skew_10,2026-12-25,380852f with -may_skew 10 (not kept),global route 
 s12c3c_gates_to_mean,2026-12-25,380852f with gate retaps (not kept),global route (691 hold cells),9.1,0,2.4,21,,,
 s12c3d_gates_to_feeders,2026-12-25,380852f with gate retaps (not kept),global route (819 hold cells),7.4,0,2.4,15,,,
 s12c3e_gate_buffers,2026-12-25,380852f with buffered gate retaps (not kept),global route (701 hold cells),8.2,0,2.4,26,,,
+s12d_compare,2026-12-25,bce5165,RTL side by side (five gated units 20 M cycles each and the whole block 120 M; no mismatch),,,,,,,
