@@ -11,13 +11,21 @@ load_design 5_3_fillcell.odb 5_route.sdc
 # slower than its own estimate did.
 set eco_hold_margin 8
 
+# The port delays count from a register whose clock arrives at the mean,
+# which the constraints pick from the arrivals that they find, so they are
+# read once the extracted parasitics are. Read before them, they gave the
+# primitive inputs 3 ps more hold than sign-off reads. The parasitics are
+# read again so that the constraints' loads are timed with them.
+set parasitics $::env(ECO_PARASITICS)
+proc read_parasitics {folder} {
+  read_spef -corner slow [file join $folder SS.spef]
+  read_spef -corner fast [file join $folder FF.spef]
+}
+read_parasitics $parasitics
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 unset_case_analysis [get_ports scan_en]
-
-set parasitics $::env(ECO_PARASITICS)
-read_spef -corner slow [file join $parasitics SS.spef]
-read_spef -corner fast [file join $parasitics FF.spef]
+read_parasitics $parasitics
 set_cmd_units -time ps
 report_worst_slack -max
 report_worst_slack -min
