@@ -811,10 +811,15 @@ Clock plan
 * About 1% of the cells are spares for a metal-only ECO: 93 clusters of
   LVT gates, flops and tie cells over every unit's region, in proportion
   to its cells. Their flops are clocked like the registers around them
-  and are in no scan chain (integration notes, section Spare cells).
-* The scan chains are ordered after the tree so that each shift link stays
-  within one leaf of the tree where it can, which keeps shift-mode hold
-  buffers to about 1,100.
+  and are in no scan chain (integration notes, section Spare cells). Each
+  clock has at least four spare flops, so the register block's cluster
+  on ``reg_clk`` holds four.
+* The scan chains are ordered after the tree clock group by clock group
+  (the flops behind one clock gate, or the ungated flops of a clock), and
+  inside a group leaf by leaf, so that a shift link stays within one leaf
+  where it can. A link from one group to another passes a lockup latch
+  that is open while the launching clock is low, so the link needs no hold
+  cells whatever the skew between the groups.
 * A clock gate is held open while its domain's reset is asserted, and
   valid, tag and count flops are never gated, so every register is reset
   from any start state.

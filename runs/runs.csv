@@ -55,3 +55,4 @@ s12c3b_may_skew_10,2026-12-25,380852f with -may_skew 10 (not kept),global route 
 s12c3c_gates_to_mean,2026-12-25,380852f with gate retaps (not kept),global route (691 hold cells),9.1,0,2.4,21,,,
 s12c3d_gates_to_feeders,2026-12-25,380852f with gate retaps (not kept),global route (819 hold cells),7.4,0,2.4,15,,,
 s12c3e_gate_buffers,2026-12-25,380852f with buffered gate retaps (not kept),global route (701 hold cells),8.2,0,2.4,26,,,
+s12c5_layout,2026-12-25,4724236,final with hold ECO; sign-off slack only (1056 hold cells; 527 lockup latches),16.4,0,5.3,16,0,,134182
