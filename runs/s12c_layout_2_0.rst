@@ -32,7 +32,7 @@ layout once more (``--only slack``, its own output folder), and
      - setup, hold (ps)
      - overflow (gcell edges)
    * - tree
-     - 556 (4 / 77 / 463 / 31)
+     - 556 (3 / 77 / 463 / 31)
      - +14.3, +2.3
      -
    * - global route
