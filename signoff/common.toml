@@ -77,6 +77,11 @@ output_ns = [0.0, 0.620]
 
 # STRUCTURE
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches on the scan links between clock groups, open while the launching clock is low, so that a shift link between groups needs no hold cells"
+
+[[allow]]
 what = "unread_input"
 names = [
     "prim_data[177]", "prim_data[178]", "prim_data[179]", "prim_data[180]", "prim_data[181]", "prim_data[182]", "prim_data[183]", "prim_data[184]",
