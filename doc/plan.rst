@@ -372,46 +372,44 @@ come nearest that figure. Synthesis of the whole design at the full clock
      - 48,994
 
 ``LANES`` is 2, the value nearest the planned size. The table is at
-medium effort. The frozen RTL is synthesized at high effort with a 10%
-late derate (runs/s04), which gives 117,351 cells, and the planned size
-of the block is corrected to about 117,000 synthesized cells. The lanes
-came out smaller than estimated and the rest larger:
+medium effort. The frozen RTL of release 1.0 was synthesized at high
+effort with a 10% late derate (runs/s04) to 117,351 cells. Release 2.0
+rewrote setup, the walker and the lane for area with every output
+unchanged (runs/s12a) and added clock gates to idle registers
+(runs/s12b). At the same settings it synthesizes to 109,239 cells, and
+the planned size of the block is corrected to about 109,000 synthesized
+cells. Each unit synthesized alone at the full clock:
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells, each unit synthesized alone
+     - release 1.2
+     - release 2.0
      - planned
    * - ``nqb_lane``
-     - 7,600
+     - 6,701
+     - 6,594
      - 13,000
    * - ``nqb_edge_setup``
-     - 22,000
+     - 22,034
+     - 17,884
      - 12,000
    * - ``nqb_mt_walk``
-     - 13,500
+     - 12,289
+     - 9,810
      - 5,000
-   * - ``nqb_merge_bank``
-     - 5,700
-     - 2,600
-   * - ``nqb_block_queue``
-     - 14,500
-     - 5,000
-   * - ``nqb_xbar`` (two lanes)
-     - 3,300
-     - 2,000
-   * - ``nqb_axi_wr``
-     - 6,900
-     - 2,000
 
-Most of the difference is in wide registers that the plan did not count.
+The other units are as release 1.1 left them, apart from their clock
+gates: about 5,700 cells for each merge bank, 14,500 for the queue, 3,300
+for the crossbar and 6,900 for the write master. Most of the difference
+from the plan is in wide registers that the plan did not count.
 Each bank keeps a 512-bit merge register and a 540-bit out register, the
 queue keeps 64 tags of 29 bits in flops and two 512-bit staging registers,
 and the write master keeps 32 outstanding addresses and a register and
-skid register on each channel. Setup carries six 23 x 22-bit products
-over its stages, and the walker tests eight macro-tiles a cycle at the
-exact first level.
+skid register on each channel. Setup carries the four halves of its two
+vertex products over its stages, and the walker tests eight macro-tiles a
+cycle at the exact first level.
 
 Windows and banks
 ~~~~~~~~~~~~~~~~~

@@ -84,12 +84,14 @@ foreach inst [concat $macros $cells] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$core_area > 0 ? 100.0 * $instance_area / $core_area : 0}]
-set detail [format "%.2f%% (%.0f of %.0f um2; target %.0f%% within %.0f point)" $utilization \
+# The outline was sized to the target at the RTL freeze and is kept for
+# the chip, so a later, smaller netlist starts below it, never above.
+set detail [format "%.2f%% (%.0f of %.0f um2; at most %.0f%% + %.0f point in the kept outline)" $utilization \
   $instance_area $core_area $utilization_target $utilization_tolerance]
 if {$placed} {
   puts "INFO utilization $detail, after placement"
 } else {
-  verdict [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] utilization $detail
+  verdict [expr {$utilization <= $utilization_target + $utilization_tolerance}] utilization $detail
   set wanted_area [expr {100.0 * $instance_area / $utilization_target}]
   puts [format "INFO outline_for_target core %.1f x %.1f um at %.2f:1" \
     [expr {sqrt($wanted_area * $aspect_target)}] [expr {sqrt($wanted_area / $aspect_target)}] $aspect_target]
