@@ -365,8 +365,10 @@ testbench's reach into rewritten units, and the budgets.
      - A gated register's gate opens on every condition that writes it,
        its synchronous clears included, and on reset. The specification
        says so in place of "valid, tag and count flops are never gated".
-     - ``random`` runs (frames back to back), ``overflow`` followed by a
-       frame, sign-off's gate-level runs from random starts.
+     - ``random`` runs (frames back to back) and ``overflow`` followed by a
+       frame: passing. The merge bank's comparison with 1.2 catches this
+       gate without ``frame_start`` at cycle 259 (runs/s12d). Sign-off's
+       gate-level runs from random starts: not run on 2.0 yet.
    * - V2
      - The scan ports are placed above the chain ends that the flow picks
        on each new placement, and the 2.0 layout must keep 1.2's pins.
@@ -375,8 +377,9 @@ testbench's reach into rewritten units, and the budgets.
      - sign-off
      - The scan ports stay at 1.2's places, read from the frozen start,
        and each chain ends on the ungated flop nearest its ports.
-     - Sign-off ``[frozen]`` (pins, pin order), ``check-scan``,
-       ``check-floorplan-stages``.
+     - Every pin of the s12e placement equals 1.2's in layer, shape and
+       place; ``check-scan`` passes. Sign-off ``[frozen]``: passes on 1.2's
+       own layout, not run on 2.0 yet.
    * - V3
      - A lockup latch is a latch, which sign-off's structure check fails
        unless listed, and the scan trace and the reorder script know no
@@ -386,8 +389,9 @@ testbench's reach into rewritten units, and the budgets.
      - A latch transparent while its clock is low (DLLx1), clocked from
        the launching flop's own leaf, listed in the configuration, and
        known to the scan trace, the reorder and the scan self-test.
-     - Sign-off structure and equiv, ``check-scan`` and its self-test,
-       shift hold at FF.
+     - ``check-scan`` through the latches, on the final database (s12c5).
+       The configuration lists ``scan_lockup_*``. Sign-off structure and
+       equiv on 2.0: not run yet.
    * - V4
      - Leaf order after the tree is already in 1.2, and 894 of the 1,003
        scan hold cells sit on 1,661 links between clock-gate groups. A
@@ -399,8 +403,9 @@ testbench's reach into rewritten units, and the budgets.
        arrival, so that a link runs from a later to an earlier clock and
        needs no hold cell. Latches stand only where that order can't be
        kept, and are counted beside the hold cells.
-     - ``make clock-taps`` split by kind, with the latch count, on
-       sign-off's parasitics.
+     - ``make clock-taps``: 1,416 hold cells and 452 latches in s12e, with
+       100 on scan inputs. Links were ordered by group and leaf, not by
+       falling arrival; the D-pin cells (935) did not fall.
    * - V5
      - At 1.83 uW for each held flop, gating the queue's tags, the write
        master's outstanding addresses and the banks' enable registers
@@ -410,8 +415,9 @@ testbench's reach into rewritten units, and the budgets.
      - Each gate's grain is chosen from its enable fraction, the valid
        and closed bits are gated as V1 allows, and the tree's and the
        smaller logic's share is measured on a trial layout.
-     - Sign-off's power report on the layout, by part, and the enable
-       fractions of the project's power script.
+     - The project's power script: 7.8 mW less logic power on the
+       synthesized netlists (runs/s12b). Sign-off's report on a 2.0
+       layout: not run yet.
    * - V6
      - The only synthesis of the s05 rewrite gave 109,112 cells, above
        108,500, and the 1,480 cells between the 1.1 and 1.2 netlists come
@@ -419,7 +425,7 @@ testbench's reach into rewritten units, and the budgets.
      - target
      - The budget is taken from ``make synth`` of the rewritten RTL with
        its gates, not from the difference.
-     - ``make synth`` and sign-off's size check.
+     - ``make synth``: 109,239 cells, over the target (runs/s12).
    * - V7
      - The testbench never drives coordinates at the ends of the accepted
        range (-2^21, 2^21-1, 2^21), areas from 1 to 255, an edge with
@@ -430,18 +436,20 @@ testbench's reach into rewritten units, and the budgets.
        24-bit coordinates, those directed cases, random ready patterns,
        resets and frame starts in any cycle, and compares valid and ready
        in every cycle and the payload whenever valid.
-     - The comparison harness and its seeded-fault self-test.
+     - ``make compare UNIT=nqb_edge_setup``: every case reached, 2^21
+       48,538 times in 20 M cycles (runs/s12d).
    * - V8
      - Sign-off's power check reads the one ``workload`` run. The bench
        has no idle run and sign-off gives no enable fraction.
      - test
      - The project's power script runs its own idle stimulus, kept in
        ``tests/``, and counts each gate's enable over the workload run.
-     - The power script's targets.
+     - ``make power-idle`` and ``make power-gates`` (runs/s12b).
    * - V9
      - The spare script gives every cluster two flops, and the register
        block has one cluster, so it gets two ``reg_clk`` flops, not four.
      - target
      - The register block's region gets a second cluster or a larger
        flop count.
-     - ``make spare-list`` and the floorplan check's spare flop count.
+     - ``make spare-list``: four flops on ``reg_clk`` in ``spare_c092``
+       (runs/s12c).

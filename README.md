@@ -11,8 +11,8 @@ with the metal stack cut to M7, at 1.45 GHz, with 26 SRAM macros.
 
 ![Floorplan of the final layout](doc/layout.png)
 
-The picture is the floorplan of the final layout of release 1.2 without
-its wiring (`make doc-picture`). The eight tail-cache banks stand in two
+The picture is the floorplan of the final layout of release 1.2, the
+last signed-off release, without its wiring (`make doc-picture`). The eight tail-cache banks stand in two
 rows, each with its low and high halves in one column (T0 low, T0 high).
 The head macros (H) and the merge slices sit in the channels between the
 banks of each pair, and the crossbar runs in the gap between the rows.
@@ -22,6 +22,53 @@ other cell by the unit that most of its neighbours belong to. The rings
 mark the 93 clusters of spare cells, filled where the ECO of release 1.2
 wired them.
 
+## Release 2.0 (in progress, not signed off)
+
+Main now holds release 2.0: release 1.2's function, outline, pins, modes
+and constraints on new base layers, with area and power recovered
+(specification, section Release 2.0; design review, rows V1 to V9). The
+1.2 change is folded into `rtl/` and `tb/`, and the testbench is 1.2's,
+unchanged. Release 2.0 is not signed off: the figures below come from
+run s12e, the first layout of every change (runs/s12), timed once by
+the sign-off command before its hold ECO. The signed-off release is 1.2.
+
+- Setup, the walker and the lane are rewritten for area with every
+  output unchanged (runs/s12a). Each changed unit is compared with its
+  1.2 version in one simulation, every output in every cycle, over 20 to
+  120 million cycles, and proved equal where the proof decides within
+  its time (`make compare`, `make change-equiv`; runs/s12d).
+- Clock gates hold the queue's address tags, the write master's
+  outstanding addresses, each bank's line state, link and fresh index,
+  the frame parameters and the register file while they are idle; each
+  gate opens in every cycle in which its registers may change, and in
+  reset and scan (runs/s12b).
+- The scan chains are ordered after the tree by clock group and leaf,
+  with a lockup latch where a chain leaves its group, and every clock has
+  at least four spare flops (runs/s12c).
+- Every signal pin is placed where release 1.2 had it, and sign-off's
+  `[frozen]` check compares ports, pins, pin order and outline with
+  release 1.2's die, core, macros and pins (`signoff/release_1_2.def`,
+  written by `make frozen-start`).
+
+| target | required | run s12e | source |
+|---|---|---|---|
+| size | at most 108,500 cells after synthesis at 1.2's settings | 109,239 (1.2: 115,871), missed | `make synth` |
+| hold delay cells | at most 1,500 | 1,416: 282 SRAM inputs, 100 scan inputs, 935 D pins, 109 other (1.2: 2,726); 452 lockup latches | `make clock-taps` |
+| setup | +10 ps at SS | +9.7 ps before the hold ECO (sign-off), not read after it | sign-off `--only slack` |
+| hold | +6 ps at FF in both modes | +4.1 ps before the hold ECO (sign-off), not read after it | sign-off `--only slack` |
+| logic power | at most 70.0 mW at the workload | not measured by sign-off on 2.0 | see below |
+| insertion delay | 380 ps core, 450 ps register | 322.1 ps, 304.3 ps at SS (1.2: 323.0, 272.9) | `make check-insertion-func-slow` |
+| SRAM taps | about 45 ps ahead | 23.6 to 74.3 ps, 42.6 ps on average | `make clock-taps` |
+| SLVT share | at most 28% | 21.84% of 128,140 cells | `make check-vt` |
+| pins | as 1.2 | every signal pin's layer, shape and place as 1.2's | `flow/pins.tcl` |
+| testbench, coverage, mutants | as 1.2 | 12 of 12 runs, 100% lines, 99.2% branches, 28 of 30 and 20 of 20 mutants | sign-off |
+
+POWER_LINE
+
+The next steps are the sign-off figures after the hold ECO, the setup
+margin, the cell count, a `--record` run of 2.0's figures and the
+release run (runs/s12, section What failed or went unchecked).
+
 ## Release 1.2
 
 Release 1.2 makes a refused `START` an interrupt event: `IRQ_STATUS`
@@ -29,7 +76,8 @@ bit 4 `REFUSED` is set by every write of `START` that is answered with
 SLVERR, `IRQ_ENABLE` bit 4 enables it, and `ID` reads version 0x02
 (interface specification, sections Registers and Interrupt). Nothing else
 changes. It is a metal-only ECO on the base layers of release 1.1
-(runs/s11):
+(runs/s11), and is rebuilt and signed off from a checkout of commit
+`72df0d8`, where the following holds:
 
 - The 1.1 sources and layout scripts stay as they were, so `make final`
   rebuilds the 1.1 database exactly. The change is kept as patches in
@@ -128,77 +176,46 @@ are runs/s08 and runs/s09.
 
 ## Open items
 
-None of these is a miss of a target.
+Of release 2.0, on main (runs/s12):
 
-- The block keeps 6.4 ps of hold at FF in both modes, on the one
-  worst end of each mode; the next end reads 7.7 ps. The chip's
-  flat run can read hold inside a block a few picoseconds worse than the
-  block alone (integration notes, section Hold at the fast corner).
-- DRC ran on the command's sample of 177 of the die's 884 windows.
-- The SRAM taps lead by 26.3 to 71.9 ps, 44.9 ps on average. Each tap
-  takes the net of the tree within 80 um that comes nearest to the 45 ps
-  aim, and the
-  tree offers few arrivals there: bank 6's two halves find nothing
-  earlier than a trunk net, its head macro nothing later than a leaf
-  that gives 72 ps (runs/s10).
-- The final layout holds 2,726 hold delay cells, more than
-  release 1.0's 2,467, and release 1.2 leaves them as they were. By what
-  they feed (`make clock-taps`): 663 SRAM inputs, 1,003 scan inputs, 887
-  flop D pins and 178 other pins, mostly the port input buffers; 5 cells
-  feed two kinds and count under each. The new taps of 1.1 cut those on
-  SRAM inputs by about a quarter, but most hold cells sit on scan inputs
-  and D pins, set by the tree's skew between leaves, and the spare flops'
-  184 extra sinks raised the tree stage's padding (runs/s10).
-- The two registers of release 1.2 (`REFUSED` and its enable bit) are
-  spare flops and are not scanned. Every spare flop counts in the mean
-  clock arrival of the port budgets.
-- Release 1.2 changes the masks of V4 to V6 and M5 to M7 as well as those
-  that its wiring needs (M2 to M4, V1 to V3): five 1.1 nets that the patch
-  reconnects lose their wires there and come back on M2 to M4. The router
-  cannot keep part of a net's wires once its pins change (runs/s11).
-- The resynthesised netlist of release 1.2, sign-off's `files.synth`,
-  has 115,871 cells against 117,351 at 1.1, because synthesis draws the
-  whole design anew after any change of the text; the proofs, not the
-  structure, tie it to 1.1 outside the changed cones.
+- The block synthesizes to 109,239 cells, 739 over the 108,500 of
+  release 2.0. The area rewrite alone gave 107,199 and the clock gates
+  alone 114,069; together synthesis spends more on the merge bank's path
+  to the SRAM address, and the gated registers keep their enable
+  multiplexers. This is the first of the attempts.
+- Setup reads +9.7 ps and FF hold +4.1 ps on sign-off's parasitics of
+  the routed layout, before the hold ECO; neither has been read after
+  it. The release keeps +10 ps and +6 ps.
+- The D-pin hold cells did not fall (935 against 1.2's 887), and the
+  lockup latches (452) stand beside the 1,416 hold cells. Five tree
+  settings tried at global route did not cut the D-pin cells (runs/s12c).
+- Logic power on a 2.0 layout has not been measured by sign-off.
+- The proofs of setup, the walker and the whole block give no answer
+  within 30 minutes, so those rest on the side-by-side comparisons.
+- The starting utilization is 56.57% in the kept outline, below the
+  58% at which the outline was sized, because the netlist is smaller.
+- The integration notes, views, pin map and picture are still those of
+  release 1.2.
+
+Of the design, since release 1.0:
+
+- Two mutants survive (28 of 30 caught, against a bar of 26), the same
+  as at 1.2. The allocator's recall with `plenty` held low
+  (`nqb_block_alloc.sv`) delays a new list by a cycle without failing
+  any check, because the specification leaves the order of indices free
+  and bounds no rate outside the steady window. The clear of the
+  dropped-entry sum (`nqb_frame_ctrl.sv`) is redundant at the specified
+  reset length. Run s10's README section at commit `72df0d8` gives the
+  runs behind both.
 - The software of release 1.1 may have written ones to unlisted bits of
-  `IRQ_ENABLE`; on 1.2 that enables `REFUSED`. The interface now requires
-  zeros there (design review, row E1).
+  `IRQ_ENABLE`; from 1.2 on that enables `REFUSED`. The interface
+  requires zeros there (design review, row E1).
 - `flow/spares.tcl` and `scripts/spare_list.tcl` each trace a flop's
   clock to its port with a similar procedure of about ten lines. They are
   kept apart so that the list's check does not share the generator's code.
 - Metal fill is not inserted: the kit's deck has no density rule and the
   platform no fill rules. Filler and decap cells fill the rows.
-- The block is 47% over its planned size (117,351 cells against 80,000).
-  A trial of setup and the walker saved 8,200 cells with every output
-  unchanged in simulation, and is not in the frozen RTL (runs/s05).
-- Two mutants survive (28 of 30 caught, against a bar of
-  26). Each was applied by hand to a scratch copy of the RTL, which is not
-  kept, and run against the committed testbench runs, with a scratch
-  monitor of the port handshakes that is not kept either.
-  - The allocator's recall with `plenty` held low (`nqb_block_alloc.sv`
-    line 76) leaves a bank one token instead of two, so a new list that
-    starts in a bank in the cycle in which one of its blocks fills waits
-    one cycle. The bank-pipeline model of the protocol notes allows every
-    token to be recalled whenever the bank did not ask in the cycle
-    before. In run `line_change` the mutant accepted 126 primitives one
-    cycle later, all in the first pass over the 64 lines, and handed out
-    indices in another order. Every list matched the model, every frame
-    ended in the same cycle, and the steady rates stayed at 625.0, 769.2
-    and 1,000.0 primitives a thousand cycles. In the other eleven runs
-    every primitive handshake and every write (cycle and address) came
-    out the same. The specification leaves the order of indices free and
-    bounds no rate outside the steady window, so no run fails.
-  - The clear of the dropped-entry sum (`nqb_frame_ctrl.sv` line 213) is
-    redundant at the specified reset length. The banks' drop flags are
-    cleared by the same reset, so the sum reloads zero one cycle later.
-    Run `overflow` resets the core for the minimum of 16 cycles while
-    entries are being dropped and passes on the mutant. Only a one-cycle
-    core reset showed it, on a scratch copy of that run, and the design
-    itself is not specified for resets that short.
-- The walker's mutant that let empty groups take crossbar cycles is
-  caught by run `line_change` (937.4 primitives a thousand cycles on the
-  mutant against the specification's bound of 990; 1,000.0 on the
-  design).
+- DRC runs on the command's sample of the die's windows.
 
 ## Building and testing
 
@@ -206,39 +223,40 @@ The test command, which CI runs:
 
     make ci
 
-It runs the testbench, coverage and mutants of release 1.2 (the patched
-sources) through the sign-off command, the model's exactness test, the
-four-state check of the 1.2 RTL, synthesis and the layout at full size
-through detailed routing, the 1.1 hold ECO and final stage and the ECO of
-1.2, the route check (unconstrained endpoints, constraints that match
-nothing, macros, supplies, unrouted nets, router DRC, slack against
-`signoff/pending`) in both modes, early sign-off in both modes, the
-equivalence checks of the routed netlist and of the 1.2 patch, the SLVT
-share, the layer rules, the scan shift simulation, the floorplan check,
-and the self-tests of every own check, and ends with a count of passes
-and failures. On a clean clone of commit `72df0d8` with an empty `HOME`
-it passed all 13 checks in 68 minutes at `NUM_CORES=4`, beside the
-release run s11d on the same machine. `.ci/run`
-installs the Debian packages that the checks call where they are missing,
-and stops with the names of the machine's tools that are absent.
+It runs the testbench, coverage and mutants through the sign-off command
+(with the lock, which holds the testbench byte for byte), the model's
+exactness test, the four-state check of the RTL, the park probe,
+synthesis and the layout at full size through detailed routing, the
+routed hold ECO and the final stage, the route check (unconstrained
+endpoints, constraints that match nothing, macros, supplies, unrouted
+nets, router DRC, slack against `signoff/pending`) in both modes, early
+sign-off in both modes, the equivalence check of the routed netlist, the
+SLVT share, the layer rules, the scan shift simulation, the floorplan
+check, and the self-tests of every own check, the spare-cell patch's
+proof among them, and ends with a count of passes and failures.
+CI_LINE
+`.ci/run` installs the Debian packages that the checks call where they
+are missing, and stops with the names of the machine's tools that are
+absent.
 
 ## Sign-off and hand-off
 
-`make signoff` builds the 1.1 layout to GDS, with the hold ECO (`make
-eco`) between routing and the final stage, then the ECO of release 1.2
-(`make eco-layout`) and the resynthesised netlist, and judges release
-1.2. The sign-off command (`signoff run signoff/newquay_bin_eco.toml --out
-build/signoff -j 2`) starts in the background, and the project's own steps
-run one at a time beside it: the layout-only ones at once, and the views,
-insertion delay, SRAM taps and hold correlation as soon as the command
-has written the parasitics that they read (a step whose parasitics never
-come fails). `SIGNOFF_FLAGS=--release` adds the release bars, and
-`SIGNOFF_ONLY=slack` gives a trial of about half an hour. Every step
-prints one PASS or FAIL line with its own results below it. The target
-fails if any step fails, and the command counts as passed only with
-SIGNOFF PASS. `make signoff-steps` does the same on a layout that is
+`make signoff` builds the layout of main to GDS, with the hold ECO
+(`make eco`) between routing and the final stage, and judges it. The
+sign-off command (`signoff run signoff/newquay_bin.toml --out
+build/signoff -j 2`) starts in the background, and the project's own
+steps run one at a time beside it: the layout-only ones at once, and the
+views, insertion delay, SRAM taps and hold correlation as soon as the
+command has written the parasitics that they read (a step whose
+parasitics never come fails). `SIGNOFF_FLAGS=--release` adds the release
+bars, and `SIGNOFF_ONLY=slack` gives a trial of about half an hour. Every
+step prints one PASS or FAIL line with its own results below it. The
+target fails if any step fails, and the command counts as passed only
+with SIGNOFF PASS. `make signoff-steps` does the same on a layout that is
 already built and starts no layout stage. It runs outside CI. Only one
-such run fits the machine's memory at a time. The times below are those of one machine each, and another
+such run fits the machine's memory at a time. Releases 1.0, 1.1 and 1.2
+are signed off from their own commits (`95d8fb0`, `61e87dd`, `72df0d8`)
+with the same command. The times below are those of one machine each, and another
 machine of the same kind took 5 hours 22 minutes for release 1.0's
 build, 3 hours 56 minutes of it in the sign-off command (14,183 s).
 
@@ -269,10 +287,14 @@ insertion delay, hold margins, pin map, power and drop for the chip.
 
 ## Other targets
 
-Other targets: `make
-synth`, `make place`, `make final`, `make views`, `make picture`, `make
-doc-picture`, `make pin-map`, `make spare-list`, `make hold-correlation`, `make clock-taps`, `make eco`, `make
-eco-src`, `make eco-synth`, `make eco-netlist`, `make eco-equiv`, `make eco-layout`, `make check-masks`, `make
+Other targets: `make synth`, `make place`, `make final`, `make views`,
+`make picture`, `make doc-picture`, `make pin-map`, `make spare-list`,
+`make hold-correlation`, `make clock-taps`, `make eco`, `make compare
+UNIT=...` and `make compare-selftest UNIT=...` (side-by-side comparison
+with the 1.2 units), `make change-equiv [UNIT=...]` (proof against the
+1.2 RTL), `make power-workload`, `make power-idle`, `make power-gates`,
+`make frozen-start`, `make eco-netlist ECO_PATCH=...`, `make eco-equiv`,
+`make eco-equiv-selftest`, `make check-masks MASKS_NEW=...`, `make
 check-floorplan`, `make model` (the protocol models, outside CI; needs
 Debian's rumur), `make test-model`, `make equiv`, `make check-park-probe`.
 
@@ -293,17 +315,16 @@ elsewhere; CI starts with an empty one.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the RTL of release 1.1, one module per file, package `nqb_pkg` |
-| `eco/` | release 1.2: the patches of the RTL and testbench, the spare-cell patch and the design description of the patched sources |
+| `rtl/` | the RTL of release 2.0, one module per file, package `nqb_pkg` |
 | `sim/` | simulation models of the SRAM macros and the clock gate cell |
 | `tb/` | the testbench, the reference model and the merge-bank probe |
-| `tests/` | the model's exactness test, and cases for the project's checks |
+| `tests/` | the model's exactness test, the side-by-side comparisons with the 1.2 units, the power runs, and cases for the project's checks |
 | `model/` | Murphi models of the bank pipeline and the frame messages |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `platform/` | the script that derives the M7 technology from the kit |
-| `flow/` | floorplan, macro, pin, power grid, scan, spare cell, placement, clock tree, routing, hold ECO and functional ECO scripts |
+| `flow/` | floorplan, macro, pin, power grid, scan, spare cell, placement, clock tree, routing, hold ECO and spare-cell patch scripts |
 | `scripts/` | the project's own checks, the CI script and netlist utilities |
 | `tools/` | the tools' make include, synthesis script, routed repair hook and notes |
-| `signoff/` | sign-off configurations of 1.1 and 1.2 with their shared settings, and the locked limits; the pending misses when there are any |
+| `signoff/` | the sign-off configuration with its shared settings, release 1.2's die and pins for the frozen check, and the locked limits; the pending misses when there are any |
 | `doc/` | specification, interface, floorplan, technology, review, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
