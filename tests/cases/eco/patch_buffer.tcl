@@ -1,3 +1,3 @@
-# A spare buffer on the D pin of an IRQ_STATUS flop: the proof must pass.
+# A spare buffer on the input of the irq port's driver: the proof must pass.
 source [file join [file dirname [info script]] pick.tcl]
 pick_patch buf

@@ -1,23 +1,31 @@
 # A patch for the self-test of the patch proof, on any final database: the
-# D pin of the lowest-named bit of IRQ_STATUS moves to a new net, driven
+# input of the cell that drives the irq port moves to a new net, driven
 # from its old net through a spare of the nearest cluster that has one of
-# the given kind. A buffer keeps the function and an inverter changes it.
+# the given kind. A buffer keeps the function and an inverter turns irq
+# over in every state, which no pairing of registers can hide.
 proc pick_patch {kind} {
   set block [ord::get_db_block]
-  set flops {}
-  foreach inst [$block getInsts] {
-    if {[string match {u_regs.irq_status*} [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
-      lappend flops [$inst getName]
+  set port_net [[$block findBTerm irq] getNet]
+  set flop ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set flop [$iterm getInst]
     }
   }
-  if {![llength $flops]} {
-    error "no scan flop of u_regs.irq_status in the database"
+  if {$flop eq ""} {
+    error "no cell drives the irq port"
   }
-  set flop [$block findInst [lindex [lsort $flops] 0]]
-  set data [[$flop findITerm D] getNet]
-  if {$data eq "NULL"} {
-    error "[$flop getName]/D is not connected"
+  set input ""
+  foreach iterm [$flop getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      set input $iterm
+    }
   }
+  if {$input eq "" || [llength [$flop getITerms]] < 2} {
+    error "the irq port's driver [$flop getName] has no signal input"
+  }
+  set data [$input getNet]
+  set pin [[$input getMTerm] getName]
 
   set flop_box [$flop getBBox]
   set best ""
@@ -36,5 +44,5 @@ proc pick_patch {kind} {
   }
 
   set ::eco_spares [list [lindex $best 0] [list A [$data getName] Y eco_selftest]]
-  set ::eco_rewires [list [$flop getName] D eco_selftest]
+  set ::eco_rewires [list [$flop getName] $pin eco_selftest]
 }

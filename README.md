@@ -56,14 +56,24 @@ the sign-off command before its hold ECO. The signed-off release is 1.2.
 | hold delay cells | at most 1,500 | 1,416: 282 SRAM inputs, 100 scan inputs, 935 D pins, 109 other (1.2: 2,726); 452 lockup latches | `make clock-taps` |
 | setup | +10 ps at SS | +9.7 ps before the hold ECO (sign-off), not read after it | sign-off `--only slack` |
 | hold | +6 ps at FF in both modes | +4.1 ps before the hold ECO (sign-off), not read after it | sign-off `--only slack` |
-| logic power | at most 70.0 mW at the workload | not measured by sign-off on 2.0 | see below |
+| logic power | at most 70.0 mW at the workload | 56.6 mW by the project's script (1.2: 76.0 by the script, 77.7 by sign-off); sign-off not run on 2.0 | `make power-workload` |
 | insertion delay | 380 ps core, 450 ps register | 322.1 ps, 304.3 ps at SS (1.2: 323.0, 272.9) | `make check-insertion-func-slow` |
 | SRAM taps | about 45 ps ahead | 23.6 to 74.3 ps, 42.6 ps on average | `make clock-taps` |
 | SLVT share | at most 28% | 21.84% of 128,140 cells | `make check-vt` |
 | pins | as 1.2 | every signal pin's layer, shape and place as 1.2's | `flow/pins.tcl` |
 | testbench, coverage, mutants | as 1.2 | 12 of 12 runs, 100% lines, 99.2% branches, 28 of 30 and 20 of 20 mutants | sign-off |
 
-POWER_LINE
+Power comes from the project's own script until sign-off measures 2.0:
+OpenROAD's power report at the typical corner, with activity from a
+simulation of the final netlist and the TT parasitics that sign-off
+extracted before the hold ECO. The same script gives 76.0 mW of logic
+for 1.2's final netlist, against sign-off's 77.7 mW. At the workload the
+2.0 logic takes 56.6 mW (clock network 9.6, registers 23.2, other logic
+23.7), against 76.0 mW (13.4, 35.5, 27.2) for 1.2. Idle, with the
+registers programmed and no primitive for 10,000 cycles, it takes 5.8 mW
+against 15.9 mW. The 124 clock gates are enabled in 25.4% of the
+workload's cycles on average (`make power-gates`). These figures are
+estimates, and the SRAMs' share rests on their typical-only views.
 
 The next steps are the sign-off figures after the hold ECO, the setup
 margin, the cell count, a `--record` run of 2.0's figures and the
@@ -234,7 +244,13 @@ sign-off in both modes, the equivalence check of the routed netlist, the
 SLVT share, the layer rules, the scan shift simulation, the floorplan
 check, and the self-tests of every own check, the spare-cell patch's
 proof among them, and ends with a count of passes and failures.
-CI_LINE
+A clean clone of commit `dd0b8fd` with an empty `HOME` at
+`NUM_CORES=6` passed 12 of the 13 checks in 74 minutes. The equivalence
+self-test failed: its inverter on an `IRQ_STATUS` flop's D pin gave no
+answer on the 2.0 netlist where it must give a counterexample. The
+self-test's patches now sit on the input of the cell that drives `irq`,
+where the buffer proves and the inverter gives a counterexample (38 s and
+47 s on the s12e layout); the whole CI has not run again since.
 `.ci/run` installs the Debian packages that the checks call where they
 are missing, and stops with the names of the machine's tools that are
 absent.
