@@ -280,11 +280,12 @@ Resets defines it.
 AXI4 write master
 -----------------
 
-Each write is one beat of 64 bytes. The master raises ``m_axi_awvalid``
-and ``m_axi_wvalid`` together for each block, and each channel completes
-on its own handshake. At most 32 writes are outstanding, that is, issued
-on AW and not yet answered on B. ``m_axi_bready`` is high except during a
-core reset. Responses return in order, as AXI4 requires for one ID. The
+Each write is one beat of 64 bytes. The master offers each block on AW
+and W, and each channel completes on its own handshake, so either channel
+can run up to two blocks ahead of the other. At most 32 writes are
+outstanding, that is, issued on AW and not yet answered on B.
+``m_axi_bready`` is low while the core logic is in reset and in the first
+cycle after it, and high otherwise. Responses return in order, as AXI4 requires for one ID. The
 order of block writes is free, because every block has its own address
 and completion waits for every response.
 
@@ -379,9 +380,10 @@ Write and read responses
 
 The slave takes a write when both ``s_axil_awvalid`` and
 ``s_axil_wvalid`` are high, and answers it on B. It has one write and one
-read in flight at most. A write or read to an address beyond 0x03C, and a
+read in flight at most. A write or read to an address beyond 0x03F, and a
 write to a read-only register, gets SLVERR and changes nothing. A read of
-``CTRL`` returns zero with OKAY.
+``CTRL`` returns zero with OKAY. A write takes effect, and ``irq``
+follows it, in the cycle in which its B response is raised.
 
 ``START`` is accepted with OKAY when ``STATUS.BUSY`` and
 ``STATUS.CORE_RESET`` are both zero. It then sets ``BUSY``, and the core
@@ -407,9 +409,9 @@ bits of ``IRQ_STATUS`` are set by events and cleared by writing 1.
      - a frame has completed: every block and the head table are written
        and every B response has returned
    * - ``OVERFLOW``
-     - the list region ran out in the current frame
+     - the list region first ran out in the frame
    * - ``ERROR``
-     - a B response other than OKAY
+     - the first B response other than OKAY in the frame
    * - ``ABORTED``
      - a core reset ended a frame that had been accepted, whether or not
        the core had taken it
@@ -418,7 +420,11 @@ bits of ``IRQ_STATUS`` are set by events and cleared by writing 1.
        under Write and read responses
 
 When an event and a write that clears its bit fall in one cycle, the event
-wins and the bit stays set. ``reg_rst_n`` clears every bit of
+wins and the bit stays set. ``DONE`` is raised and ``BUSY`` reads zero
+within 8 ``core_clk`` cycles of the frame's last B response, ``ERROR``
+within 8 of the frame's first failing response, ``ABORTED`` and
+``CORE_RESET`` within 8 of the core logic entering reset, and
+``CORE_RESET`` clears within 8 of it leaving reset. ``reg_rst_n`` clears every bit of
 ``IRQ_STATUS`` and ``IRQ_ENABLE``, and holds ``irq`` low.
 
 ``REFUSED`` lets a command path that posts its writes, and never reads the
@@ -507,6 +513,8 @@ Where requests meet
        continues on its copied parameters; when it completes after the
        register reset has ended, ``BUSY`` falls and ``DONE`` is raised;
        a frame that completes while ``reg_rst_n`` is asserted raises no
-       ``DONE``, and ``BUSY`` reads zero afterwards
+       ``DONE``, and ``BUSY`` reads zero afterwards; a write whose
+       handshake completed before ``reg_rst_n`` was asserted takes
+       effect, although its response can be lost in the reset
    * - both resets together
      - the block returns to its reset state

@@ -298,8 +298,8 @@ Two things lower that rate, and the throughput claim leaves them out:
   the out register, which costs cycles when lines change often in the
   same banks. The workload keeps 32 primitives on each footprint, as
   geometry does. Each move to another line of the same banks cost about
-  three cycles in the streams of section Line changes and empty
-  primitives.
+  three cycles at ``LANES`` = 2 in the streams of section Line changes and
+  empty primitives.
 * The walker spends one cycle on each window of the clamped bounding box,
   so a primitive with a vertex far off the screen can take more than one
   cycle although its covered macro-tiles lie in one window.
@@ -532,7 +532,8 @@ The streams below use workload footprints for ``LANES`` whose origins stay
 in the banks of macro-tile (0,0) and step through the 64 lines of those
 banks in order, moving on after a fixed number of footprints and starting
 again after the last line. Rates are measured over a steady window as for
-the workload, with every primitive counted, and must reach the bound.
+the workload, with every primitive counted, and at ``LANES`` = 2 must
+reach the bound.
 
 A primitive that covers no macro-tile takes one cycle at the input and in
 setup. Setup drops it there when it is discarded or off the screen. When
@@ -613,9 +614,9 @@ number of blocks used equals ``LIST_LIMIT``, and the entries written plus
 Write errors
 ~~~~~~~~~~~~
 
-A B response other than OKAY sets ``ERROR``, records the address of the
-first failing write of the frame and its response in ``ERROR_ADDR``, and
-raises the interrupt. The frame still completes and raises ``DONE``.
+The first B response other than OKAY in a frame sets ``ERROR``, records
+its address and response in ``ERROR_ADDR``, and raises the interrupt.
+Later ones change nothing. The frame still completes and raises ``DONE``.
 
 Memories
 --------
