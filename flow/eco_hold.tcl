@@ -86,8 +86,29 @@ dict for {name net} $nets {
 }
 puts "ECO nets to route: [dict size $nets]"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -verbose 1
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# ROUTER DRC
+# The router lists each violation that it left, and leaves the report
+# empty when there is none. The database is written only from a clean
+# report.
+if {![file readable $drc_report]} {
+  error "ECO router wrote no DRC report at $drc_report"
+}
+set channel [open $drc_report]
+set drc_text [read $channel]
+close $channel
+set drc_count [regexp -all -line {^violation type:} $drc_text]
+if {$drc_count == 0 && [string trim $drc_text] ne ""} {
+  error "ECO DRC report $drc_report holds text but no violation that could be read"
+}
+if {$drc_count > 0} {
+  error "ECO routing left $drc_count DRC violations, listed in $drc_report"
+}
+puts "ECO router DRC: 0 violations"
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

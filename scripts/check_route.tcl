@@ -409,20 +409,32 @@ verdict [expr {[llength $bare_nets] == 0 && [llength $open_nets] == 0 && $signal
   [concat $bare_nets $open_nets]
 
 # ROUTER DRC
+# The router checks the database itself, so that the wires of the routed
+# repair and of the ECO are judged as well as those of the first route. An
+# empty report is clean only when the check has written it.
 set drc_report $::env(DRC_REPORT)
-if {![file readable $drc_report]} {
-  verdict 0 drc "no report at $drc_report"
+if {[catch {
+  file delete -force $drc_report
+  drt::check_drc -output_file $drc_report
+} drc_error]} {
+  verdict 0 drc "no verdict, the router's check stopped: [lindex [split $drc_error "\n"] 0]"
+} elseif {![file readable $drc_report]} {
+  verdict 0 drc "no verdict, the router's check wrote no report at $drc_report"
 } else {
   set channel [open $drc_report]
   set lines [split [read $channel] "\n"]
   close $channel
   set violations {}
   set kind ""
+  set sources ""
   foreach line $lines {
     if {[regexp {^violation type:\s*(.*)$} $line -> kind]} {
       lappend violations $kind
+      set sources ""
+    } elseif {[regexp {srcs:\s*(.*)$} $line -> sources]} {
+      set sources " of [string trim $sources]"
     } elseif {[regexp {bbox = (.*) on Layer (\S+)} $line -> box layer] && [llength $violations] > 0} {
-      lset violations end "$kind on $layer at $box"
+      lset violations end "$kind$sources on $layer at $box"
     }
   }
   # A report with text but no violation that could be read is not taken as clean
@@ -430,7 +442,7 @@ if {![file readable $drc_report]} {
   if {[llength $violations] == 0 && $text_lines > 0} {
     verdict 0 drc "$text_lines lines of [file tail $drc_report] but no violation read from them"
   } else {
-    verdict [expr {[llength $violations] == 0}] drc "[llength $violations] violations in [file tail $drc_report]" \
+    verdict [expr {[llength $violations] == 0}] drc "[llength $violations] violations in the routed database" \
       $violations
   }
 }

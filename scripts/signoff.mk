@@ -98,7 +98,7 @@ SIGNOFF_SPEF_slow    = $(SIGNOFF_OUT)/parasitics/SS.spef
 SIGNOFF_SPEF_typical = $(SIGNOFF_OUT)/parasitics/TT.spef
 SIGNOFF_SPEF_fast    = $(SIGNOFF_OUT)/parasitics/FF.spef
 
-SIGNOFF_LAYOUT_STEPS    = equiv eco-equiv-selftest check-stack check-layers check-vt check-scan \
+SIGNOFF_LAYOUT_STEPS    = equiv eco-equiv-selftest check-route check-stack check-layers check-vt check-scan \
                           check-xstate check-floorplan-stages check-selftest check-scan-selftest
 SIGNOFF_PARASITIC_STEPS = views check-views $(addprefix check-insertion-,$(INSERTION_RUNS)) clock-taps hold-correlation
 SIGNOFF_STEPS = $(SIGNOFF_LAYOUT_STEPS) $(SIGNOFF_PARASITIC_STEPS)

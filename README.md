@@ -239,7 +239,8 @@ exactness test, the four-state check of the RTL, the park probe,
 synthesis and the layout at full size through detailed routing, the
 routed hold ECO and the final stage, the route check (unconstrained
 endpoints, constraints that match nothing, macros, supplies, unrouted
-nets, router DRC, slack against `signoff/pending`) in both modes, early
+nets, the router's DRC check of the database that the final stage takes,
+slack against `signoff/pending`) in both modes, early
 sign-off in both modes, the equivalence check of the routed netlist, the
 SLVT share, the layer rules, the scan shift simulation, the floorplan
 check, and the self-tests of every own check, the spare-cell patch's
@@ -258,8 +259,12 @@ absent.
 ## Sign-off and hand-off
 
 `make signoff` builds the layout of main to GDS, with the hold ECO
-(`make eco`) between routing and the final stage, and judges it. The
-sign-off command (`signoff run signoff/newquay_bin.toml --out
+(`make eco`) between routing and the final stage, and judges it. The ECO
+stops without writing its database when the router's report of its
+routing lists a violation or is missing, and the route check
+(`make check-route`) runs the router's DRC check on the database that
+the final stage takes, in CI and as one of the steps below. The sign-off
+command (`signoff run signoff/newquay_bin.toml --out
 build/signoff -j 2`) starts in the background, and the project's own
 steps run one at a time beside it: the layout-only ones at once, and the
 views, insertion delay, SRAM taps and hold correlation as soon as the
