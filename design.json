@@ -64,12 +64,12 @@
       "+test=random +seed=3",
       "+test=recovery",
       "+test=line_change",
-      "+test=limits",
-      "+test=park",
+      "+test=limits,park",
       "+test=overflow",
       "+test=errors",
       "+test=core_reset",
-      "+test=reg_reset"
+      "+test=reg_reset",
+      "+test=row_burst,reset_valids"
     ]
   },
   "spec": "doc/plan.rst",

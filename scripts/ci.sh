@@ -29,6 +29,10 @@ check model make --no-print-directory test-model
 check xstate make --no-print-directory check-xstate
 check probe make --no-print-directory check-park-probe
 
+# Sign-off runs the bench at the built lane count, so the rates are also
+# measured at the other accepted counts
+check lanes make --no-print-directory bench-lanes LANES="3 4 5" TESTS="workload row_burst"
+
 # LAYOUT
 # Synthesis, floorplan, placement, clock tree and routing at full size, the
 # routed hold repair and the final stage, then what holds the routed design
@@ -65,7 +69,7 @@ wait
 # SUMMARY
 passed=0
 failed=0
-for name in function model xstate probe flow route early equiv vt layers scan selftest equiv-selftest; do
+for name in function model xstate probe lanes flow route early equiv vt layers scan selftest equiv-selftest; do
   if [ ! -f "$out/$name.status" ]; then
     echo "FAIL $name (not run)"
     failed=$((failed + 1))

@@ -1825,8 +1825,336 @@ package nqb_tests_pkg;
       end
     endtask
 
+    // TEST: ROW BURSTS
+    // Footprints inside the throughput claim that put as many of their
+    // macro-tiles as one window allows into one row of banks. A shape is
+    // named by its macro-tiles in the origin's row and in the row below,
+    // each run from the origin's column to the right.
+    function logic [255:0] burst_prim(input int id, input int top, input int bottom, input int mx, input int my);
+      int x = 128 * mx;
+      int y = 128 * my;
+      int a = int'(random.below(8));
+      int b = int'(random.below(8));
+      int c = int'(random.below(8));
+      int d = int'(random.below(8));
+      int pixels[6];
+      int v[6];
+
+      // The row below is reached only left of x = 128, so (1,1) fails the first level
+      if (bottom == 1)
+        pixels = '{x + 20 + a, y + 20 + b, x + 430 - c, y + 20 + d, x + 100, y + 134};
+      else if (bottom == 2)
+        pixels = '{x + 20 + a, y + 20 + b, x + 360 - a, y + 20, x + 20, y + 236 - b};
+      else
+        pixels = '{x + 20 + a, y + 20 + b, x + 128 * top - 22 - c, y + 25 + d, x + 25 + d, y + 110 - c};
+      for (int k = 0; k < 6; k++)
+        v[k] = raw(pixels[k]);
+      if (id % 2 == 1)
+        return make_prim(id, v[0], v[1], v[4], v[5], v[2], v[3]);
+      return make_prim(id, v[0], v[1], v[2], v[3], v[4], v[5]);
+    endfunction
+
+    // Macro-tiles that a burst primitive at (mx, my) must touch, as m = 32*my + mx
+    function bit burst_hits_match(input logic [255:0] item, input int top, input int bottom, input int mx,
+                                  input int my);
+      ref_hit_t hits[$];
+      bit       discard;
+      bit       wanted[MACRO_TILES];
+
+      foreach (wanted[mt])
+        wanted[mt] = 0;
+      for (int dx = 0; dx < top; dx++)
+        wanted[32 * my + mx + dx] = 1;
+      for (int dx = 0; dx < bottom; dx++)
+        wanted[32 * (my + 1) + mx + dx] = 1;
+      bin_primitive(item, 4096, 2048, discard, hits);
+      if (discard || hits.size() != top + bottom)
+        return 0;
+      foreach (hits[h])
+        if (!wanted[hits[h].mt])
+          return 0;
+      return first_level_count(item, 4096, 2048) == top + bottom;
+    endfunction
+
+    // One stream of a shape, held on one window or moved in raster order
+    // with 32 primitives on each footprint
+    task burst_stream(input int top, input int bottom, input bit moving);
+      frame   f;
+      string  tag = $sformatf("row_burst_%0d_%0d_held", top, bottom);
+      int     step_x = (top + bottom <= 2) ? 2 : 4;
+      int     step_y = (bottom == 0) ? 1 : 2;
+      int     across = 32 / step_x;
+      int     origins = across * (16 / step_y);
+      int     held_mx = step_x * int'(random.below(across));
+      int     held_my = 2 * int'(random.below(8));
+      int     misses = 0;
+      real    prims_rate;
+      real    entries_rate;
+      longint first;
+      longint last;
+
+      if (moving)
+        tag = $sformatf("row_burst_%0d_%0d_moving", top, bottom);
+      f = new_frame($sformatf("%s (%0d in one row, %0d in the other)", tag, top, bottom));
+      f.list_limit = 28'hFFFFFFF;
+      for (int p = 0; p < 12288; p++) begin
+        int           mx = held_mx;
+        int           my = held_my;
+        logic [255:0] item;
+
+        if (moving) begin
+          int k = (p / 32) % origins;
+          mx = (k % across) * step_x;
+          my = (k / across) * step_y;
+        end
+        item = burst_prim(p + 1, top, bottom, mx, my);
+        if (!burst_hits_match(item, top, bottom, mx, my)) begin
+          if (misses == 0)
+            fail($sformatf("%s: primitive %0d at (%0d, %0d) does not touch exactly its footprint", f.name, p, mx, my));
+          misses++;
+        end
+        f.add(item);
+      end
+      f.predict();
+
+      configure(f);
+      prim_mark = prim.accepted;
+      start_frame(f);
+      push_frame(f);
+      wait_done(f.name, 200000);
+      check_frame(f);
+
+      first = prim.accepted_cycles[prim_mark];
+      last = prim.accepted_cycles[prim_mark + f.prims.size()];
+      if (last - first - 2048 < 8192)
+        fail($sformatf("%s: stream lasted %0d cycles, too short for the window", f.name, last - first));
+      measure(f, first + 1024, last - 1024, 0, prims_rate, entries_rate);
+      $display("FIGURE %s_prims_per_kcycle %0.1f", tag, prims_rate);
+      $display("FIGURE %s_entries_per_kcycle %0.1f", tag, entries_rate);
+      if (prims_rate < 950.0 || entries_rate < 950.0 * lanes)
+        fail($sformatf("%s: %0.1f primitives and %0.1f entries for each of %0d lanes a kcycle, below 950", f.name,
+                       prims_rate, entries_rate / lanes, lanes));
+    endtask
+
+    task test_row_burst();
+      int tops[$];
+      int bottoms[$];
+
+      open_run();
+      if (lanes == 5) begin
+        tops = '{4, 3};
+        bottoms = '{1, 2};
+      end
+      else begin
+        tops = '{lanes};
+        bottoms = '{0};
+      end
+      foreach (tops[s]) begin
+        burst_stream(tops[s], bottoms[s], 0);
+        burst_stream(tops[s], bottoms[s], 1);
+      end
+    endtask
+
+    // TEST: VALIDS AT RESET ENTRY
+    // Edge 0 is the clock edge after which the reset port falls, so edge 1
+    // is the first to sample it low. The valids of the AXI4 master and of
+    // the AXI4-Lite slave are sampled in the cycle that begins at each edge
+    // of the reset.
+
+    // A frame whose block writes meet WREADY low, and AWREADY low as well
+    // when aw_percent is 0
+    task core_reset_valids(input string name, input int aw_percent);
+      frame        f;
+      frame        next;
+      int          held = 0;
+      longint      start;
+      string       aw_high = "";
+      string       w_high = "";
+      logic [31:0] data;
+
+      f = new_frame(name);
+      next = new_frame($sformatf("frame after %s", name));
+      for (int p = 0; p < 400; p++)
+        f.add(tile_prim(p, 0, 0));
+      for (int p = 0; p < 60; p++)
+        next.add(random_prim(7000 + p, 4096, 2048));
+      f.predict();
+      next.predict();
+      configure(f);
+      memory.set_pressure(aw_percent, 0, 0, 0);
+      start_frame(f);
+      push_frame(f);
+
+      // Valids held for eight cycles
+      start = bus.core_cycle;
+      while (held < 8 && bus.core_cycle - start < 20000) begin
+        @(negedge bus.core_clk);
+        if (bus.m_axi_wvalid === 1'b1 && (aw_percent > 0 || bus.m_axi_awvalid === 1'b1))
+          held++;
+        else
+          held = 0;
+      end
+      if (held < 8)
+        fail($sformatf("%s: the write valids were not held before the reset", name));
+
+      fork
+        core_reset(16, 1, next);
+        begin
+          @(posedge bus.core_clk);
+          for (int edge_number = 1; edge_number <= 16; edge_number++) begin
+            @(posedge bus.core_clk);
+            @(negedge bus.core_clk);
+            if (edge_number == 1 && bus.core_rst_n !== 1'b0)
+              fail($sformatf("%s: core_rst_n %b after the first edge of the reset", name, bus.core_rst_n));
+            if (bus.m_axi_awvalid !== 1'b0)
+              aw_high = {aw_high, $sformatf(" E%0d", edge_number)};
+            if (bus.m_axi_wvalid !== 1'b0)
+              w_high = {w_high, $sformatf(" E%0d", edge_number)};
+          end
+        end
+      join
+      memory.set_pressure(100, 100, 0, 0);
+      frame_mark = memory.log.size();
+      if (aw_high != "")
+        fail($sformatf("%s: m_axi_awvalid high in the cycles that begin at%s, E1 being the first edge that samples core_rst_n low",
+                       name, aw_high));
+      if (w_high != "")
+        fail($sformatf("%s: m_axi_wvalid high in the cycles that begin at%s, E1 being the first edge that samples core_rst_n low",
+                       name, w_high));
+      $display("[%0t] %s: core reset of 16 cycles, awvalid high at [%s ], wvalid high at [%s ]", $time, name,
+               aw_high, w_high);
+
+      // The aborted frame is reported and a fresh one runs
+      repeat (8) @(posedge bus.reg_clk);
+      reg_read(REG_IRQ_STATUS, data);
+      if (data[4:0] !== 5'b01000)
+        fail($sformatf("%s: IRQ_STATUS %h after the reset, expected ABORTED alone", name, data));
+      reg_write(REG_IRQ_STATUS, IRQ_ALL);
+      configure(next);
+      prim_mark = prim.accepted;
+      start_frame(next);
+      prim.push(make_eof());
+      wait_done(next.name, 100000);
+      check_frame(next);
+    endtask
+
+    // A register write or read answered while the master holds BREADY or
+    // RREADY low
+    task reg_reset_valids(input bit is_write);
+      string       name = "s_axil_rvalid";
+      string       high = "";
+      bit          aw_done = 0;
+      bit          w_done = 0;
+      bit          ar_done = 0;
+      int          held = 0;
+      int          waited = 0;
+      logic [31:0] data;
+
+      if (is_write) begin
+        name = "s_axil_bvalid";
+        bus.s_axil_awaddr <= REG_LIST_LIMIT;
+        bus.s_axil_wdata <= 32'h0ABCDEF;
+        bus.s_axil_wstrb <= 4'hF;
+        bus.s_axil_awvalid <= 1;
+        bus.s_axil_wvalid <= 1;
+        bus.s_axil_bready <= 0;
+      end
+      else begin
+        bus.s_axil_araddr <= REG_ID;
+        bus.s_axil_arvalid <= 1;
+        bus.s_axil_rready <= 0;
+      end
+
+      // Response held for three cycles
+      while (held < 3 && waited < 50) begin
+        @(posedge bus.reg_clk);
+        waited++;
+        if (bus.s_axil_awvalid && bus.s_axil_awready) begin
+          aw_done = 1;
+          bus.s_axil_awvalid <= 0;
+        end
+        if (bus.s_axil_wvalid && bus.s_axil_wready) begin
+          w_done = 1;
+          bus.s_axil_wvalid <= 0;
+        end
+        if (bus.s_axil_arvalid && bus.s_axil_arready) begin
+          ar_done = 1;
+          bus.s_axil_arvalid <= 0;
+        end
+        if ((is_write ? bus.s_axil_bvalid : bus.s_axil_rvalid) === 1'b1)
+          held++;
+        else
+          held = 0;
+      end
+      if (held < 3)
+        fail($sformatf("%s was not held before the register reset (AW %b, W %b, AR %b)", name, aw_done, w_done,
+                       ar_done));
+      bus.s_axil_awvalid <= 0;
+      bus.s_axil_wvalid <= 0;
+      bus.s_axil_arvalid <= 0;
+
+      fork
+        reg_reset(8);
+        begin
+          @(posedge bus.reg_clk);
+          for (int edge_number = 1; edge_number <= 8; edge_number++) begin
+            @(posedge bus.reg_clk);
+            @(negedge bus.core_clk);
+            if (edge_number == 1 && bus.reg_rst_n !== 1'b0)
+              fail($sformatf("reg_rst_n %b after the first edge of the register reset", bus.reg_rst_n));
+            if ((is_write ? bus.s_axil_bvalid : bus.s_axil_rvalid) !== 1'b0)
+              high = {high, $sformatf(" R%0d", edge_number)};
+          end
+        end
+      join
+      if (high != "")
+        fail($sformatf("%s high in the reg_clk cycles that begin at%s, R1 being the first edge that samples reg_rst_n low",
+                       name, high));
+      $display("[%0t] register reset of 8 cycles with %s held: high at [%s ]", $time, name, high);
+
+      // Accesses in the first cycles after the reset
+      reg_read(REG_ID, data);
+      if (data[31:8] !== ID_FIXED)
+        fail($sformatf("ID read after a register reset with %s held returned %h", name, data));
+      reg_expect(REG_LIST_LIMIT, 0, $sformatf("LIST_LIMIT after a register reset with %s held", name));
+      reg_write(REG_LIST_LIMIT, 32'h0123456);
+      reg_expect(REG_LIST_LIMIT, 32'h0123456, $sformatf("LIST_LIMIT written after a register reset with %s held",
+                                                        name));
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+    endtask
+
+    task test_reset_valids();
+      open_run(16, 8);
+      core_reset_valids("core reset with WREADY low", 100);
+      core_reset_valids("core reset with AWREADY and WREADY low", 0);
+      reg_reset_valids(1);
+      reg_reset_valids(0);
+    endtask
+
+    // Settings that a test may leave changed, put back before the next
+    // test of the same run
+    function void restore_defaults();
+      memory.set_pressure(100, 100, 0, 0);
+      memory.error_percent = 0;
+      memory.error_addresses.delete();
+      memory.error_index = -1;
+      prim.gap_percent = 0;
+      prim.gap_max = 1;
+      prim.flush();
+      regs.gap_percent = 0;
+    endfunction
+
     // SEQUENCE
-    task run(input string test_name);
+    // A run takes one test or several, separated by commas, in turn
+    task run(input string test_names);
+      string names[$];
+      int    from = 0;
+
+      for (int k = 0; k <= test_names.len(); k++)
+        if (k == test_names.len() || test_names[k] == ",") begin
+          names.push_back(test_names.substr(from, k - 1));
+          from = k + 1;
+        end
       bus.core_rst_n <= 0;
       bus.reg_rst_n <= 0;
       fork
@@ -1835,19 +2163,27 @@ package nqb_tests_pkg;
         regs.run();
         watch_irq();
       join_none
-      case (test_name)
-        "workload":   test_workload();
-        "random":     test_random();
-        "recovery":   test_recovery();
-        "line_change": test_line_change();
-        "limits":     test_limits();
-        "park":       test_park();
-        "overflow":   test_overflow();
-        "errors":     test_errors();
-        "core_reset": test_core_reset();
-        "reg_reset":  test_reg_reset();
-        default:      fail($sformatf("unknown test %s", test_name));
-      endcase
+      foreach (names[k]) begin
+        if (k > 0) begin
+          restore_defaults();
+          $display("[%0t] test %s", $time, names[k]);
+        end
+        case (names[k])
+          "workload":   test_workload();
+          "random":     test_random();
+          "recovery":   test_recovery();
+          "line_change": test_line_change();
+          "limits":     test_limits();
+          "park":       test_park();
+          "overflow":   test_overflow();
+          "errors":     test_errors();
+          "core_reset": test_core_reset();
+          "reg_reset":  test_reg_reset();
+          "row_burst":  test_row_burst();
+          "reset_valids": test_reset_valids();
+          default:      fail($sformatf("unknown test %s", names[k]));
+        endcase
+      end
     endtask
   endclass
 
