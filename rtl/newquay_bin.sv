@@ -304,6 +304,7 @@ module newquay_bin
 
   nqb_axi_wr u_axi (
     .clk           (core_clk),
+    .rst_n         (core_rst_n),
     .rst           (core_rst),
     .port_rst      (core_port_rst),
     .test_enable   (scan_en),
@@ -362,6 +363,7 @@ module newquay_bin
   // REGISTERS
   nqb_reg_axil u_regs (
     .clk            (reg_clk),
+    .rst_n          (reg_rst_n),
     .rst            (reg_rst),
     .port_rst       (reg_port_rst),
     .test_enable    (scan_en),

@@ -3,6 +3,7 @@ module nqb_axi_wr
   import nqb_pkg::*;
 (
   input  logic                  clk,
+  input  logic                  rst_n,               // reset port, not registered
   input  logic                  rst,
   input  logic                  port_rst,            // one cycle ahead of rst
   input  logic                  test_enable,
@@ -82,9 +83,12 @@ module nqb_axi_wr
   assign w_skid_load  = take & w_valid_q & ~m_axi_wready;
 
   // The valid and ready flops at the port also take port_rst, so that none
-  // is high in the first cycle of the reset.
+  // is high in the first cycle of the reset. AXI asks a master to drive its
+  // valids low during reset, so the two valid flops also take the reset
+  // port itself, unregistered, and fall at the first edge that samples it
+  // low.
   always_ff @(posedge clk) begin
-    if (port_rst || rst) begin
+    if (!rst_n || port_rst || rst) begin
       aw_valid_q <= 1'b0;
       w_valid_q  <= 1'b0;
     end else begin

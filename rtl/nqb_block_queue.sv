@@ -31,17 +31,25 @@ module nqb_block_queue
   // ROW BUSES
   // Each row's four banks drive one AND-OR bus, chained through the west
   // channel (banks 0, 1 or 4, 5) and the east channel into a row register
-  // at the east edge. The grant comes from flops and a round robin.
+  // at the east edge. The grant is decided a cycle ahead into flops, and
+  // only when the row register is sure to be free in that cycle, so a
+  // granted bank knows from the start of the cycle that its block leaves
+  // and can load the out register again in the same cycle.
   logic [ROWS-1:0]                b_valid;
+  logic [ROWS-1:0]                b_valid_next;
   logic [ROWS-1:0][BLOCK_W-1:0]   b_block;
   logic [ROWS-1:0][INDEX_W-1:0]   b_index;
   logic [ROWS-1:0]                b_take;
+  logic [ROWS-1:0]                b_take_next;   // row register certainly taken in the next cycle
+  logic [ROWS-1:0][2:0]           waiting;       // blocks left in a row's out registers
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     logic [3:0]         request;
-    logic [3:0]         grant;
+    logic [3:0]         grant;             // bank whose block moves in this cycle
+    logic [3:0]         staying;
+    logic [3:0]         grant_next;
     logic [1:0]         last;              // bank granted last
-    logic               row_free;
+    logic [1:0]         last_next;
     logic               row_load;
     logic               row_clk;
     logic [BLOCK_W-1:0] west_bus;
@@ -52,21 +60,24 @@ module nqb_block_queue
     logic [INDEX_W-1:0] tag;
 
     assign request  = flush_valid[4*r +: 4];
-    assign row_free = ~b_valid[r] | b_take[r];
+    assign row_load = |(grant & request);
+    assign staying  = request & ~grant;
+    assign flush_ready[4*r +: 4] = grant;
 
-    // Round robin over the four banks, starting after the last grant.
+    assign waiting[r]      = 3'(staying[0]) + 3'(staying[1]) + 3'(staying[2]) + 3'(staying[3]);
+    assign b_valid_next[r] = row_load | (b_valid[r] & ~b_take[r]);
+    assign last_next       = row_load ? {grant[3] | grant[2], grant[3] | grant[1]} : last;
+
+    // Round robin over the blocks that stay, starting after the last grant.
     always_comb begin
-      grant = '0;
+      grant_next = '0;
       for (int k = 3; k >= 0; k--) begin
-        if (request[2'(last + 2'(k) + 2'd1)]) begin
-          grant = '0;
-          grant[2'(last + 2'(k) + 2'd1)] = 1'b1;
+        if (staying[2'(last_next + 2'(k) + 2'd1)]) begin
+          grant_next = '0;
+          grant_next[2'(last_next + 2'(k) + 2'd1)] = 1'b1;
         end
       end
     end
-
-    assign row_load = row_free & (|request);
-    assign flush_ready[4*r +: 4] = grant & {4{row_free}};
 
     always_comb begin
       west_bus   = ({BLOCK_W{grant[0]}} & flush_block[4*r])     | ({BLOCK_W{grant[1]}} & flush_block[4*r + 1]);
@@ -95,12 +106,30 @@ module nqb_block_queue
       if (rst) begin
         b_valid[r] <= 1'b0;
         last       <= 2'd3;
+        grant      <= '0;
       end else begin
-        b_valid[r] <= row_load | (b_valid[r] & ~b_take[r]);
-        if (row_load) begin
-          last <= {grant[3] | grant[2], grant[3] | grant[1]};
-        end
+        b_valid[r] <= b_valid_next[r];
+        last       <= last_next;
+        grant      <= (~b_valid_next[r] | b_take_next[r]) ? grant_next : '0;
       end
+    end
+  end
+
+  // ROW CHOICE
+  // When both row registers hold a block, the row with more blocks waiting
+  // in its banks goes first, so that a row whose banks fill together does
+  // not wait on strict turns. Ties alternate. The choice is made a cycle
+  // early into flops, because it steers the 512-bit block mux.
+  logic [ROWS-1:0] row_ahead;              // row had more blocks waiting
+  logic [ROWS-1:0] row_ahead_next;
+
+  assign row_ahead_next = {waiting[1] > waiting[0], waiting[0] > waiting[1]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_ahead <= '0;
+    end else begin
+      row_ahead <= row_ahead_next;
     end
   end
 
@@ -114,11 +143,19 @@ module nqb_block_queue
   logic [BLOCK_W-1:0] new_block;
   logic [TAG_W-1:0]   new_tag;
 
-  assign new_row     = (b_valid[0] & b_valid[1]) ? ~row_last : b_valid[1];
+  assign new_row     = (b_valid[0] & b_valid[1]) ? (row_ahead[1] | (~row_ahead[0] & ~row_last)) : b_valid[1];
   assign new_is_head = ~b_valid[0] & ~b_valid[1];
   assign new_valid   = b_valid[0] | b_valid[1] | head_valid;
   assign new_block   = new_is_head ? head_block : b_block[new_row];
   assign new_tag     = new_is_head ? {1'b1, 23'd0, head_number} : {1'b0, b_index[new_row]};
+
+  // When the chosen block goes straight to the stage, the other row's block
+  // can be written to the SRAM queue in the same cycle, so that both rows
+  // drain and neither holds its banks' out registers.
+  logic               second_write;
+  logic               write_row;
+  logic [BLOCK_W-1:0] write_block;
+  logic [TAG_W-1:0]   write_tag;
 
   // QUEUE CONTROL
   logic [1:0] stage_count;
@@ -131,6 +168,9 @@ module nqb_block_queue
   logic       room;
   logic       stage_from_sram;
   logic       stage_from_new;
+  logic [1:0] stage_count_next;
+  logic       read_pending_next;
+  logic       first_write;
   logic       sram_write;
   logic       sram_read;
   logic       take_new;
@@ -138,12 +178,14 @@ module nqb_block_queue
   assign room            = (stage_count != 2'd2);
   assign stage_from_sram = read_pending & room;
   assign stage_from_new  = new_valid & room & ~read_pending;
-  assign sram_write      = new_valid & ~stage_from_new & (queue_count != 7'(DEPTH));
-  assign take_new        = stage_from_new | sram_write;
-  assign sram_read       = ~new_valid & (queue_count != '0) & (~read_pending | stage_from_sram);
+  assign first_write     = new_valid & ~stage_from_new & (queue_count != 7'(DEPTH));
+  assign second_write    = b_valid[0] & b_valid[1] & stage_from_new & (queue_count != 7'(DEPTH));
+  assign sram_write      = first_write | second_write;
+  assign take_new        = stage_from_new | first_write;
+  assign sram_read       = ~sram_write & (queue_count != '0) & (~read_pending | stage_from_sram);
 
-  assign b_take[0]  = take_new & ~new_is_head & ~new_row;
-  assign b_take[1]  = take_new & ~new_is_head & new_row;
+  assign b_take[0]  = (take_new & ~new_is_head & ~new_row) | (second_write & new_row);
+  assign b_take[1]  = (take_new & ~new_is_head & new_row) | (second_write & ~new_row);
   assign head_ready = take_new & new_is_head;
 
   always_ff @(posedge clk) begin
@@ -160,15 +202,43 @@ module nqb_block_queue
       if (take_new && !new_is_head) begin
         row_last <= new_row;
       end
-      stage_count  <= stage_count + 2'(stage_from_sram | stage_from_new) - 2'(blk_take);
+      stage_count  <= stage_count_next;
       stage_write  <= stage_write ^ (stage_from_sram | stage_from_new);
       stage_read   <= stage_read ^ blk_take;
-      read_pending <= sram_read | (read_pending & ~stage_from_sram);
+      read_pending <= read_pending_next;
       queue_write  <= queue_write + 6'(sram_write);
       queue_read   <= queue_read + 6'(sram_read);
       queue_count  <= queue_count + 7'(sram_write) - 7'(sram_read);
     end
   end
+
+  // NEXT CYCLE'S TAKES
+  // The rows that the queue takes in the next cycle follow from this
+  // cycle's next state, which comes from flops and this cycle's decisions
+  // alone.
+  logic       row_last_next;
+  logic       new_row_next;
+  logic       space_next;
+  logic       stage_next;
+  logic       first_next;
+  logic       second_next;
+
+  assign row_last_next     = (take_new & ~new_is_head) ? new_row : row_last;
+  assign new_row_next      = (b_valid_next[0] & b_valid_next[1]) ? (row_ahead_next[1] | (~row_ahead_next[0] & ~row_last_next))
+                                                                  : b_valid_next[1];
+  assign stage_count_next  = stage_count + 2'(stage_from_sram | stage_from_new) - 2'(blk_take);
+  assign read_pending_next = sram_read | (read_pending & ~stage_from_sram);
+  assign space_next        = (queue_count + 7'(sram_write) - 7'(sram_read)) != 7'(DEPTH);
+  assign stage_next        = (stage_count_next != 2'd2) & ~read_pending_next;
+  assign first_next        = stage_next | space_next;
+  assign second_next       = b_valid_next[0] & b_valid_next[1] & stage_next & space_next;
+  assign b_take_next[0]    = b_valid_next[0] & ((~new_row_next & first_next) | (new_row_next & second_next));
+  assign b_take_next[1]    = b_valid_next[1] & ((new_row_next & first_next) | (~new_row_next & second_next));
+
+  // SRAM QUEUE INPUT
+  assign write_row   = second_write ? ~new_row : new_row;
+  assign write_block = new_is_head ? head_block : b_block[write_row];
+  assign write_tag   = new_is_head ? {1'b1, 23'd0, head_number} : {1'b0, b_index[write_row]};
 
   // QUEUE MEMORY
   logic [BLOCK_W-1:0] sram_data;
@@ -179,7 +249,7 @@ module nqb_block_queue
       .ce    (sram_write | sram_read),
       .we    (sram_write),
       .addr  (sram_write ? queue_write : queue_read),
-      .wdata (new_block[256*h +: 256]),
+      .wdata (write_block[256*h +: 256]),
       .rdata (sram_data[256*h +: 256])
     );
   end
@@ -212,7 +282,7 @@ module nqb_block_queue
     always_ff @(posedge group_clk) begin
       for (int i = 0; i < TAG_GROUP; i++) begin
         if (sram_write && queue_write == 6'(TAG_GROUP * g + i)) begin
-          entry[i] <= new_tag;
+          entry[i] <= write_tag;
         end
       end
     end

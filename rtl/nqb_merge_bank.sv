@@ -148,8 +148,10 @@ module nqb_merge_bank
   end
 
   // STAGE 2 CONTROL
-  // The out register is loaded only when it was empty at the start of the
-  // cycle. An insert that needs it twice (eviction and full block) evicts
+  // The out register is loaded only when it is empty at the start of the
+  // cycle, or when its block leaves on the flush bus in the cycle. The
+  // queue grants the bus a cycle ahead, so flush_ready comes from a flop.
+  // An insert that needs it twice (eviction and full block) evicts
   // first and inserts once the out register is free again. The eviction
   // does not wait for the fill to be known, which also evicts ahead of a
   // full block that finds no index; that costs a cycle only at overflow.
@@ -167,14 +169,17 @@ module nqb_merge_bank
   logic s2_full_out;
   logic closing;
   logic park;
+  logic o_free;                              // out register can be loaded
+  logic evict_direct;
 
+  assign o_free       = ~o_valid | (flush_valid & flush_ready);
   assign have_token   = (alloc_token != 2'd0);
   assign live         = s2_valid & ~s2_eof & ~s2_closed;
   assign s2_drop      = s2_valid & ~s2_eof & s2_closed;
   assign evict_needed = m_valid & (s2_eof | (s2_source != SRC_MERGE));
-  assign evict        = s2_valid & ~s2_drop & evict_needed & ~o_valid;
-  assign done_partial = s2_valid & (s2_drop | ~evict_needed | ~o_valid);
-  assign done_full    = ~evict_needed & ~o_valid & (have_token | alloc_exhausted);
+  assign evict        = s2_valid & ~s2_drop & evict_needed & o_free;
+  assign done_partial = s2_valid & (s2_drop | ~evict_needed | o_free | evict_direct);
+  assign done_full    = ~evict_needed & o_free & (have_token | alloc_exhausted);
   assign fill         = live & full;
   assign fail         = fill & ~have_token & alloc_exhausted;
   assign s2_done      = fill ? done_full : done_partial;
@@ -182,6 +187,14 @@ module nqb_merge_bank
   assign s2_full_out  = fill & done_full;
   assign s2_load_m    = live & s2_done & ~fail;
   assign closing      = s2_full_out & fail;
+
+  // A line that must leave while a full block waits in the out register is
+  // written back from the merge register itself, in a cycle in which
+  // stage 1 cannot read: it is empty or holds the line that stage 2 keeps.
+  // A line whose link is still arriving waits, so that the late index does
+  // not reach the SRAM's data pins.
+  assign evict_direct = s2_valid & ~s2_drop & ~s2_eof & evict_needed & (phase == RUN) & o_valid & ~o_writeback
+                      & ~flush_ready & ~m_patch & (~s1_valid | (s1_line == s2_line));
 
   // A line forwarded from the out register is read there in stage 2. When
   // it fills behind a line that must be evicted first, the eviction takes
@@ -265,16 +278,19 @@ module nqb_merge_bank
   // empty, so it never meets a write-back.
   logic sweep_read;
   logic write_back;
+  logic [BLOCK_W-1:0] direct_line;
+
+  assign direct_line = {1'b0, m_count, m_next, m_slots};
 
   assign write_back = o_valid & o_writeback & ~s1_read;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     nqb_sram_64x256 u_tail (
       .clk   (clk),
-      .ce    (s1_read | write_back | sweep_read),
-      .we    (write_back),
-      .addr  (s1_read ? s1_line : (sweep_read ? sweep_line[5:0] : o_line)),
-      .wdata (o_current[256*h +: 256]),
+      .ce    (s1_read | write_back | sweep_read | evict_direct),
+      .we    (write_back | evict_direct),
+      .addr  (s1_read ? s1_line : (sweep_read ? sweep_line[5:0] : (evict_direct ? m_line : o_line))),
+      .wdata (evict_direct ? direct_line[256*h +: 256] : o_current[256*h +: 256]),
       .rdata (sram_data[256*h +: 256])
     );
   end
@@ -400,7 +416,7 @@ module nqb_merge_bank
       m_valid <= 1'b0;
       m_patch <= 1'b0;
     end else begin
-      m_valid <= m_load | (m_valid & ~evict & ~closing);
+      m_valid <= m_load | (m_valid & ~evict & ~evict_direct & ~closing);
       m_patch <= s2_take;
     end
     if (m_load) begin
@@ -495,7 +511,7 @@ module nqb_merge_bank
     end
   end
 
-  assign flush_valid = o_valid & ~o_writeback & ~o_patch;
+  assign flush_valid = o_valid & ~o_writeback;
   assign flush_block = o_current;
   assign flush_index = o_index;
 

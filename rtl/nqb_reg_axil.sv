@@ -3,6 +3,7 @@ module nqb_reg_axil
   import nqb_pkg::*;
 (
   input  logic         clk,
+  input  logic         rst_n,              // reset port, not registered
   input  logic         rst,
   input  logic         port_rst,           // one cycle ahead of rst
   input  logic         test_enable,
@@ -308,16 +309,25 @@ module nqb_reg_axil
 
   // WRITE RESPONSE
   // bready and rready feed only the valid flop of their channel, because a
-  // registered valid must fall in the cycle after its handshake.
+  // registered valid must fall in the cycle after its handshake. AXI asks a
+  // slave to drive bvalid and rvalid low during reset, so these two flops
+  // also take the reset port itself, unregistered, and fall at the first
+  // edge that samples it low.
   always_ff @(posedge clk) begin
-    if (port_rst || rst) begin
+    if (!rst_n || port_rst || rst) begin
       s_axil_bvalid <= 1'b0;
-      s_axil_bresp  <= OKAY;
     end else if (write_taken) begin
       s_axil_bvalid <= 1'b1;
-      s_axil_bresp  <= write_error ? SLVERR : OKAY;
     end else if (s_axil_bready) begin
       s_axil_bvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_rst || rst) begin
+      s_axil_bresp <= OKAY;
+    end else if (write_taken) begin
+      s_axil_bresp <= write_error ? SLVERR : OKAY;
     end
   end
 
@@ -361,14 +371,20 @@ module nqb_reg_axil
   end
 
   always_ff @(posedge clk) begin
-    if (port_rst || rst) begin
+    if (!rst_n || port_rst || rst) begin
       s_axil_rvalid <= 1'b0;
-      s_axil_rresp  <= OKAY;
     end else if (read_taken) begin
       s_axil_rvalid <= 1'b1;
-      s_axil_rresp  <= read_in_range ? OKAY : SLVERR;
     end else if (s_axil_rready) begin
       s_axil_rvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_rst || rst) begin
+      s_axil_rresp <= OKAY;
+    end else if (read_taken) begin
+      s_axil_rresp <= read_in_range ? OKAY : SLVERR;
     end
   end
 
