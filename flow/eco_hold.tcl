@@ -30,6 +30,39 @@ set_cmd_units -time ps
 report_worst_slack -max
 report_worst_slack -min
 
+# ROUTER DRC OF THE ROUTED DATABASE
+# The router's check lists each violation that routing left, with the
+# cells beside it. drc_cells reads a report and returns its count of
+# violations and the standard cells that it names. A report with text but
+# no violation that could be read stops the ECO.
+proc drc_cells {report} {
+  if {![file readable $report]} {
+    error "ECO: no DRC report at $report"
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set count [regexp -all -line {^violation type:} $text]
+  if {$count == 0 && [string trim $text] ne ""} {
+    error "ECO: DRC report $report holds text but no violation that could be read"
+  }
+  set cells {}
+  foreach {match name} [regexp -all -inline {inst:(\S+)} $text] {
+    set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
+    if {$inst ne "NULL" && [[$inst getMaster] getType] eq "CORE"
+        && [lsearch -exact $cells $inst] < 0} {
+      lappend cells $inst
+    }
+  }
+  return [list $count $cells]
+}
+
+set routed_report $::env(REPORTS_DIR)/5_4_eco_drc_routed.rpt
+file delete -force $routed_report
+drt::check_drc -output_file $routed_report
+lassign [drc_cells $routed_report] routed_violations drc_moved
+puts "ECO router DRC before the ECO: $routed_violations violations beside [llength $drc_moved] cells"
+
 # Masters before the repair, to find what it adds or resizes
 set block [ord::get_db_block]
 set masters_before [dict create]
@@ -52,6 +85,19 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO cells added or resized: [llength $changed]"
+
+# A cell beside a violation that routing left is moved two sites along
+# its row, and its nets are routed again with the ECO's. The pins that
+# were hemmed in then meet the supply rails and their neighbours afresh.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach inst $drc_moved {
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + 2 * $site_width}] $y
+  if {$inst ni $changed} {
+    lappend changed $inst
+  }
+  puts "ECO moves [$inst getName] by two sites for the router's DRC"
+}
 
 # PLACEMENT OF THE NEW CELLS
 # Every other cell is locked while the detailed placer fits them in.
@@ -107,7 +153,18 @@ if {$drc_count == 0 && [string trim $drc_text] ne ""} {
 if {$drc_count > 0} {
   error "ECO routing left $drc_count DRC violations, listed in $drc_report"
 }
-puts "ECO router DRC: 0 violations"
+puts "ECO router DRC of its own routing: 0 violations"
+
+# The whole database is checked again, so that no violation left by the
+# first route or by the routed repair passes unseen.
+set final_report $::env(REPORTS_DIR)/5_4_eco_drc_final.rpt
+file delete -force $final_report
+drt::check_drc -output_file $final_report
+lassign [drc_cells $final_report] final_violations final_cells
+if {$final_violations > 0} {
+  error "ECO: the routed database still holds $final_violations DRC violations, listed in $final_report"
+}
+puts "ECO router DRC of the database: 0 violations"
 
 filler_placement $::env(FILL_CELLS)
 global_connect
