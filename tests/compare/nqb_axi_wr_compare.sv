@@ -74,6 +74,7 @@ module nqb_axi_wr_compare;
 
   nqb_axi_wr u_new (
     .clk           (clk),
+    .rst_n         (rst_n),
     .rst           (rst),
     .port_rst      (port_rst),
     .test_enable   (test_enable),

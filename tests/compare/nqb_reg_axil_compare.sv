@@ -75,6 +75,7 @@ module nqb_reg_axil_compare;
 
   nqb_reg_axil u_new (
     .clk            (clk),
+    .rst_n          (rst_n),
     .rst            (rst),
     .port_rst       (port_rst),
     .test_enable    (test_enable),
