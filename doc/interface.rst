@@ -13,7 +13,10 @@ Every input is registered at its edge, except ``m_axi_awready`` and
 ``m_axi_wready``, which drive only the enables of their output register
 slices, and ``s_axil_bready`` and ``s_axil_rready``, which pass one gate
 into their channel's valid flop, so that a valid falls in the cycle after
-its handshake. Every output is driven by a register at its edge.
+its handshake. ``core_rst_n`` and ``reg_rst_n`` are registered as well,
+and also reach the valid flops of their AXI channels unregistered (the
+specification's section Resets). Every output is driven by a register at
+its edge.
 
 .. list-table::
    :header-rows: 1

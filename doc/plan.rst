@@ -294,12 +294,11 @@ a cycle fall in different banks.
 
 Two things lower that rate, and the throughput claim leaves them out:
 
-* A bank that moves to another line must evict its merge register through
-  the out register, which costs cycles when lines change often in the
-  same banks. The workload keeps 32 primitives on each footprint, as
-  geometry does. Each move to another line of the same banks cost about
-  three cycles at ``LANES`` = 2 in the streams of section Line changes and
-  empty primitives.
+* A bank that moves to another line must evict its merge register, which
+  costs cycles when lines change often in the same banks. The workload
+  keeps 32 primitives on each footprint, as geometry does. Each move to
+  another line of the same banks costs about one cycle at ``LANES`` = 2 in
+  the streams of section Line changes and empty primitives.
 * The walker spends one cycle on each window of the clamped bounding box,
   so a primitive with a vertex far off the screen can take more than one
   cycle although its covered macro-tiles lie in one window.
@@ -376,9 +375,12 @@ medium effort. The frozen RTL of release 1.0 was synthesized at high
 effort with a 10% late derate (runs/s04) to 117,351 cells. Release 2.0
 rewrote setup, the walker and the lane for area with every output
 unchanged (runs/s12a) and added clock gates to idle registers
-(runs/s12b). At the same settings it synthesizes to 109,239 cells, and
-the planned size of the block is corrected to about 109,000 synthesized
-cells. Each unit synthesized alone at the full clock:
+(runs/s12b). The flush path was then mended so that full blocks leave a
+row fast enough at every lane count (runs/s13), which gives each merge
+bank a second source for its write-back data. At the same settings the
+block synthesizes to 113,635 cells, and the planned size is corrected to
+about 114,000 synthesized cells. Each unit synthesized alone at the full
+clock:
 
 .. list-table::
    :header-rows: 1
@@ -401,7 +403,8 @@ cells. Each unit synthesized alone at the full clock:
      - 5,000
 
 The other units are as release 1.1 left them, apart from their clock
-gates: about 5,700 cells for each merge bank, 14,500 for the queue, 3,300
+gates: about 6,100 cells for each merge bank (5,500 before the flush
+mend), 14,400 for the queue, 3,300
 for the crossbar and 6,900 for the write master. Most of the difference
 from the plan is in wide registers that the plan did not count.
 Each bank keeps a 512-bit merge register and a 540-bit out register, the
@@ -448,11 +451,21 @@ note Protocol models):
 * Stage 2 selects the SRAM data, the merge register or the out register,
   inserts the entry into the slot that the count gives, and registers the
   line. A line that leaves the merge register goes to the out register.
-* The out register is loaded only if it was empty at the start of the
-  cycle. Stage 2 stalls when it must load a busy out register, and when a
-  full block has no token (see below). While it stalls it keeps its line,
-  and stage 1 holds and makes no read. When a full block and an eviction
-  both need the out register, the eviction goes first.
+* The out register is loaded when it is empty at the start of the cycle,
+  and also in the cycle in which its full block leaves on the flush bus,
+  because that grant comes from a flop. Stage 2 stalls when it must load a
+  busy out register, and when a full block has no token (see below). While
+  it stalls it keeps its line, and stage 1 holds and makes no read. When a
+  full block and an eviction both need the out register, the eviction goes
+  first.
+* When the merge register must be evicted while a full block waits in the
+  out register and is not granted in this cycle, the line is written to
+  the SRAM straight from the merge register instead (direct write-back),
+  and stage 2 goes on as after an eviction. This is done only in the RUN
+  phase, for an entry and not the end-of-frame token, once the merge
+  register's link has arrived (not in the cycle after a full block took
+  its index), and when stage 1 is empty or holds the line of stage 2, so
+  that stage 1 makes no SRAM read in that cycle.
 * A line that stage 2 reads from the out register can fill while the
   merge register holds another line. The eviction goes first and would
   overwrite the filling line, so in the cycle of the eviction that line is
@@ -480,6 +493,27 @@ note Protocol models):
   write-back. The sweep starts once the merge register is empty, and reads
   each valid line only when the out register is empty. It sends empty tails
   as well.
+
+Row buses and block queue
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row of four banks drives one flush bus into a row register at the
+east edge. The queue takes a block from a row register, or a head block
+when both are empty, and moves it to one of the two staging registers of
+the write master or writes it to the 64-block SRAM queue.
+
+* A row's grant is decided a cycle ahead into flops, round robin over the
+  banks whose full block stays in the out register, and only when the row
+  register is sure to be free in that cycle (empty, or certainly taken by
+  the queue). A block is granted no earlier than the cycle after its link
+  is written.
+* When both row registers hold a block, the row with more blocks waiting
+  in its banks goes first, by a registered comparison. Ties alternate.
+* When the chosen block goes straight to a staging register, the other
+  row's block is written to the SRAM queue in the same cycle, so that both
+  rows drain.
+* The SRAM queue is read in every cycle without a write while it holds a
+  block, so that a block is ready for the staging registers.
 
 Allocation
 ~~~~~~~~~~
@@ -553,10 +587,10 @@ macro-tile (0,0) and which no macro-tile passes.
      - measured, testbench run ``line_change``
    * - new line every 5 footprints
      - 620
-     - 625.0
+     - 833.3
    * - new line every 10 footprints
      - 760
-     - 769.2
+     - 909.1
    * - new line every 10 footprints, an empty primitive after every two
      - 990
      - 1,000.0
@@ -711,7 +745,11 @@ time: the ready and valid outputs behind it (``prim_ready``,
 ``s_axil_rvalid``) are low in every cycle in which that logic is in
 reset. Their flops therefore take the reset one stage early from the
 reset pipeline, and rise again no earlier than the first cycle after the
-logic has left reset.
+logic has left reset. The valid flops of ``m_axi_awvalid``,
+``m_axi_wvalid``, ``s_axil_bvalid`` and ``s_axil_rvalid`` also take the
+reset port itself, unregistered, so these four are low from the first
+cycle after the edge that first samples their reset low, as AXI requires
+during reset (AMBA AXI and ACE Protocol Specification, section A3.1.2).
 
 A ``START`` that the register side has accepted but the core has not yet
 taken is cleared when the register side sees the core in reset, and that

@@ -9,24 +9,25 @@ two models in ``model/``:
 
 * ``bank_pipeline.m`` models one merge bank cycle by cycle as the RTL
   builds it, with the two stages and their in-place reads of the merge and
-  out registers, the tail-cache port and its read data, the valid and
-  closed flops, the bank's tokens for block indices and the end-of-frame
-  sweep.
+  out registers, the tail-cache port and its read data, the direct
+  write-back from the merge register, the valid and closed flops, the
+  bank's tokens for block indices and the end-of-frame sweep.
 * ``frame_messages.m`` models a frame as messages and levels: ``START`` and
   its acknowledge, frame start, entries, allocation with per-bank pools,
   overflow, AXI writes and B responses, the sweep, the head table,
   completion and core reset.
 
 The rules below that the RTL must follow come out of these models. The
-Newquay-BIN specification (sections Frames, Overflow and Resets) carries
-the same rules, and each counterexample below is a testbench test.
+Newquay-BIN specification (sections Merge bank, Frames, Overflow and
+Resets) carries the same rules, and counterexamples 1 to 6 below are
+testbench tests.
 
 Running
 -------
 
 ``make model`` runs rumur, compiles each verifier with ``cc -O2 -mcx16`` and
 runs it in ``build/model/``. It fails when a model finds an error, misses a
-cover point or runs past five minutes. It also builds four variants with
+cover point or runs past five minutes. It also builds five variants with
 one constant switched off and requires each to find its recorded
 counterexample, so that those traces stay reproducible. The target is not
 part of CI. Verifiers are generated with two threads. The state counts of
@@ -46,42 +47,52 @@ error.
      - wall time
    * - ``bank_pipeline``
      - none
-     - pass, all 15 cover points hit
-     - 2,483,887
-     - 11,585,720
-     - 136 s
+     - pass, all 19 cover points hit
+     - 2,703,237
+     - 14,911,924
+     - 246 to 265 s
    * - ``frame_messages``
      - none
      - pass, all 11 cover points hit
      - 4,599,986
      - 27,915,559
-     - 85 s
+     - 104 to 108 s
    * - ``bank_pipeline_first_plan``
      - ``EXTENDED_COMPARE`` false
      - counterexample 1
-     - 1,408 to 5,821
-     - 5,450 to 12,402
+     - 998 to 5,821
+     - 3,792 to 12,402
      - below 1 s
    * - ``bank_pipeline_park``
      - ``PARK_FROM_OUT`` false
      - counterexample 6
      - 3,083 to 36,264
-     - 10,389 to 95,644
+     - 10,389 to 116,414
      - 1 s
+   * - ``bank_pipeline_direct``
+     - ``DIRECT_GUARD`` false
+     - counterexample 7
+     - 2,989 to 14,162
+     - 12,425 to 34,301
+     - 1 s or less
    * - ``frame_messages_pools``
      - ``POOL_RECLAIM`` false
      - counterexample 4
-     - 485 to 3,047
+     - 485 to 3,476
      - 1,068 to 9,283
      - below 1 s
    * - ``frame_messages_reset``
      - ``RESET_COVERS_HANDSHAKE`` false
      - counterexample 5
      - 67
-     - 101
+     - 101 to 117
      - below 1 s
 
-The bank pipeline verifier peaks at about 190 MB.
+The bank pipeline verifier peaks at about 210 MB. These wall times were
+taken at load averages of 6 to 12 on 15 cores. At about 12 the bank
+pipeline model as it was before the direct write-back (2,483,887 states)
+took 224 s, against 136 s on a quieter machine, so the 246 to 265 s of
+the current model leave little margin under the five-minute limit.
 
 Bank pipeline model
 -------------------
@@ -151,15 +162,24 @@ the RTL's terms (``evict``, ``done_partial``, ``done_full``, ``fill``,
   full block goes with its last flag set and the list closes. With no
   token otherwise, stage 2 waits.
 * A line that leaves the merge register goes to the out register, which
-  is loaded only when it was empty at the start of the cycle. Stage 2
-  stalls when it needs a busy out register. When it needs the out register
-  twice, the eviction goes first. If the filling line was read from the out
-  register itself, the eviction would overwrite it, so the line is parked
-  unchanged in the merge register and stage 2 then reads it from there.
+  is loaded when it is empty at the start of the cycle or when its full
+  block is flushed in that cycle. Stage 2 stalls when it needs a busy out
+  register. When it needs the out register twice, the eviction goes first.
+  If the filling line was read from the out register itself, the eviction
+  would overwrite it, so the line is parked unchanged in the merge
+  register and stage 2 then reads it from there.
+* When the out register holds a full block that is not flushed in the
+  cycle, the leaving line is written to the SRAM from the merge register
+  instead, with the RTL's conditions (``evict_direct``): the RUN phase, an
+  entry in stage 2, no link arriving for the merge register, and stage 1
+  empty or holding the line of stage 2. The end-of-frame token carries
+  line 0, as the crossbar sends it. Stage 2 then goes on as after an
+  eviction.
 * A partial line in the out register is written back in the first cycle
   without a stage-1 read. A full block cannot be flushed in the cycle after
-  it is loaded, while its link is patched. Full and last blocks then wait
-  for the flush bus.
+  it is loaded, while its link is patched, because the queue grants a
+  cycle ahead to a block already present. Full and last blocks then wait
+  for the flush bus, whose grant is a free choice in every other cycle.
 * The end-of-frame token leaves stage 2 with the eviction of the merge
   register, or at once when it is empty. The sweep looks up each line's
   valid flop a cycle ahead, reads a valid line only when the out register
@@ -181,7 +201,8 @@ and no entry is written twice. Assertions flag anything a stage does not
 expect: stage 2 reading a merge register or an out register that holds
 another line, SRAM read data of another line or of a line never written in
 the frame, two live versions of one tail line meeting in stage 2, an
-insert into a full line, a load of a busy out register, a stage-1 lookup
+insert into a full line, a load of a busy out register, a direct
+write-back that meets another access on the SRAM port, a stage-1 lookup
 of the line flops that is out of date, and a drop while indices remain.
 No token is held once the indices have run out. The liveness property
 requires that the drained state can be reached from every state, so
@@ -202,13 +223,18 @@ Left out
   the list.
 * The SRAM read data is held through a write, as the specification states
   for the macro. The RTL relies on it, because a write-back can take the
-  port while stage 2 waits on its read data (cover point hit 363,222
+  port while stage 2 waits on its read data (cover point hit 363,456
   times).
 * The out register's line is kept for full and last blocks so that the
   scoreboard knows their list. The RTL loads it from the merge register on
   every load and compares it only for write-backs.
 * The block queue, the write master and the head table are outside the
-  model, and the flush grant is a free choice.
+  model, and the flush grant is a free choice, so the queue's order of
+  rows and banks is not checked.
+* The cover point for a read after a direct write-back counts only a
+  stage-1 read of that line in the next cycle. A flag for every line
+  that tracked later reads too cost 41% more states and took the model
+  past five minutes.
 * One frame is modelled. ``START`` and resets are in the frame model.
 
 Frame message model
@@ -277,8 +303,16 @@ Bank pipeline:
 * Stage 2 keeps its line data while it stalls, because stage 1 makes no
   further read until stage 2 moves, and a write-back does not change the
   SRAM read data.
-* The out register is loaded only when it was empty at the start of the
-  cycle. A grant or a write-back frees it for the next cycle.
+* The out register is loaded when it is empty at the start of the cycle,
+  or when its full block leaves on the flush bus in that cycle. A
+  write-back frees it for the next cycle. A full block is granted no
+  earlier than the cycle after its link is written.
+* When the merge register must be evicted while a full block stays in the
+  out register, the line is written to the SRAM from the merge register,
+  only in a cycle in which stage 1 cannot read (stage 1 empty or holding
+  the line of stage 2). The merge register's link must not be arriving in
+  that cycle, and the end-of-frame token still evicts through the out
+  register.
 * Stage 2 stalls when it must load the out register and it is busy. When it
   needs the out register twice (eviction and a full block in one cycle),
   the eviction goes first and the insert follows once the out register is
@@ -421,3 +455,27 @@ the model of the in-place form.
    cycles, then the end-of-frame token. A's first block must hold its five
    entries in order and link to an empty tail, and B's list holds its one
    entry.
+
+7. Direct write-back without its stage-1 guard (``DIRECT_GUARD`` false).
+
+   * Cycles 1 to 3: e0 (A) waits in stage 1 for a token and starts A's
+     list with index 0. e1 (A) follows it.
+   * Cycle 4: e0 is in the merge register as A {e0}, and e1 reads it there
+     in stage 2.
+   * Cycle 5: e1 fills A. The full block A {e0, e1} goes to the out
+     register with link 1, and the merge register takes A's empty tail.
+     e2 (B) arrives.
+   * Cycle 6: e2 starts B's list with index 2, and e3 (A) arrives. The
+     link of A's full block arrives in this cycle, so the block is not
+     granted.
+   * Cycle 7: e2 in stage 2 must evict A's empty tail while the full block
+     waits without a grant, so the tail is written to the SRAM from the
+     merge register. In the same cycle e3 (A) in stage 1 misses, because
+     the merge register will hold B and a full block is not compared, and
+     reads A from the SRAM. The single port cannot serve both.
+
+   Rule: a direct write-back is made only when stage 1 is empty or holds
+   the line of stage 2. Test: in one bank, entries for macro-tiles A, A, B
+   and A on consecutive cycles while A's full block waits for the flush bus,
+   then the end-of-frame token. A's list must hold e0, e1 and e3 in order,
+   and B's list e2. The testbench does not have this test yet.

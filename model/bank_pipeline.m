@@ -9,6 +9,14 @@ const
   -- eviction overwrite the out register under stage 2.
   PARK_FROM_OUT: true;
 
+  -- A line is written back straight from the merge register only when
+  -- stage 1 is empty or holds the line of stage 2, so that stage 1 makes no
+  -- read in that cycle. Set it false to drop that guard.
+  DIRECT_GUARD: true;
+
+  -- The crossbar sends the end-of-frame token with line 0.
+  END_LINE: 0;
+
   -- Three lines, because with two the merge and out registers hold both and
   -- a write-back never meets a read on the SRAM port.
   LINES: 3;
@@ -86,6 +94,7 @@ var
 
   -- MERGE REGISTER
   m_valid: boolean;
+  m_patch: boolean;                 -- link arrives this cycle
   merge: tail_t;
 
   -- OUT REGISTER
@@ -94,13 +103,15 @@ var
   o_valid: boolean;
   o_writeback: boolean;
   o_last: boolean;
-  o_patch: boolean;                 -- link arrives this cycle, flush held
+  o_patch: boolean;                 -- link arrives this cycle, never granted
   o_index: index_t;
   out: tail_t;
 
   -- TAIL CACHE
   sram: array [line_t] of tail_t;
   sram_stale: array [line_t] of boolean;
+  direct_done: boolean;             -- direct write-back in the last cycle
+  direct_line: line_t;
   read_data: tail_t;
   read_stale: boolean;
 
@@ -161,6 +172,9 @@ var
   have_token: boolean;
   evict_needed: boolean;
   evict: boolean;
+  evict_direct: boolean;
+  s1_other: boolean;
+  o_free: boolean;
   done_partial: boolean;
   done_full: boolean;
   fill: boolean;
@@ -239,11 +253,29 @@ begin
   end;
 
   -- STAGE 2 CONTROL
+  -- A granted block leaves at the start of the cycle, so the out register
+  -- can be loaded again in the same cycle.
+  flush := grant & o_valid & !o_writeback & !o_patch;
+  o_free := !o_valid | flush;
   have_token := tokens != 0;
   evict_needed := m_valid & (s2_kind = STAGE_END | (s2_kind = STAGE_ENTRY & s2_source != FROM_MERGE));
-  evict := s2_kind != STAGE_EMPTY & !s2_drop & evict_needed & !o_valid;
-  done_partial := s2_kind != STAGE_EMPTY & (s2_drop | !evict_needed | !o_valid);
-  done_full := !evict_needed & !o_valid & (have_token | exhausted);
+  evict := s2_kind != STAGE_EMPTY & !s2_drop & evict_needed & o_free;
+
+  -- direct write-back past a full block that stays
+  evict_direct := false;
+  if s2_live & evict_needed & phase = PHASE_RUN & o_valid & !o_writeback & !flush & !m_patch then
+    if s1_kind = STAGE_ENTRY then
+      s1_other := s1_line != s2_line;
+    elsif s1_kind = STAGE_END then
+      s1_other := END_LINE != s2_line;
+    else
+      s1_other := false;
+    end;
+    evict_direct := !(DIRECT_GUARD & s1_other);
+  end;
+
+  done_partial := s2_kind != STAGE_EMPTY & (s2_drop | !evict_needed | o_free | evict_direct);
+  done_full := !evict_needed & o_free & (have_token | exhausted);
   fill := s2_live & full;
   fail := fill & !have_token & exhausted;
   s2_done := fill ? done_full : done_partial;
@@ -256,15 +288,24 @@ begin
   finishing := phase = PHASE_SWEEP & sweep_line = LINES & !sweep_pending & !o_valid;
 
   if s2_kind != STAGE_EMPTY & !s2_done then
-    if o_valid & (evict_needed | fill) then
+    if !o_free & (evict_needed | fill) then
       cover "stage 2 stalls on a busy out register" true;
     end;
     if fill & evict then
       cover "out register needed twice" true;
     end;
-    if fill & !evict_needed & !o_valid then
+    if fill & !evict_needed & o_free then
       cover "full block waits for a token" true;
     end;
+  end;
+  if evict_direct then
+    cover "merge register written back directly" true;
+    if fill then
+      cover "direct write-back ahead of a full block" true;
+    end;
+  end;
+  if flush & (evict | s2_full_out) then
+    cover "out register reloaded in the cycle its block is flushed" true;
   end;
   if park then
     cover "stage 2 parks a line read in place from the out register" true;
@@ -360,7 +401,8 @@ begin
   sweep_step := phase = PHASE_SWEEP & sweep_line < LINES & !sweep_pending & sweep_checked
                 & (!sweep_hit | !o_valid);
   sweep_read := sweep_step & sweep_hit;
-  flush := grant & o_valid & !o_writeback & !o_patch;
+  assert !(evict_direct & (s1_read | write_back | sweep_read))
+    "direct write-back meets another access on the SRAM port";
 
   -- EVENTS
   if s2_drop then
@@ -403,6 +445,10 @@ begin
   -- OUT REGISTER
   old_merge := merge;
   old_out := out;
+  if flush then
+    write_block(old_out, o_index, o_last);
+    o_valid := false;
+  end;
   if sweep_pending | evict | s2_full_out then
     assert !o_valid "out register loaded while full";
     o_valid := true;
@@ -436,11 +482,14 @@ begin
     sram[old_out.line] := old_out;
     sram_stale[old_out.line] := false;
     o_valid := false;
-  elsif flush then
-    write_block(old_out, o_index, o_last);
-    o_valid := false;
   end;
   o_patch := s2_take;
+
+  -- DIRECT WRITE-BACK
+  if evict_direct then
+    sram[old_merge.line] := old_merge;
+    sram_stale[old_merge.line] := false;
+  end;
 
   -- MERGE REGISTER
   if park then
@@ -456,12 +505,16 @@ begin
       merge := inserted;
     end;
     m_valid := true;
-  elsif evict | closing then
+  elsif evict | evict_direct | closing then
     m_valid := false;
   end;
+  m_patch := s2_take;
 
   -- READ DATA
   if s1_read then
+    if direct_done & direct_line = s1_line then
+      cover "stage 1 reads a line in the cycle after its direct write-back" true;
+    end;
     read_data.line := s1_line;
     read_stale := sram_stale[s1_line];
     if read_stale then
@@ -475,6 +528,11 @@ begin
     read_stale := sram_stale[sweep_line];
     read_data := sram[sweep_line];
     read_data.line := sweep_line;
+  end;
+
+  direct_done := evict_direct;
+  if evict_direct then
+    direct_line := old_merge.line;
   end;
 
   -- LINE FLOPS
@@ -579,6 +637,9 @@ begin
   if !sweep_pending & !(s2_kind = STAGE_ENTRY & s2_source = FROM_SRAM) then
     undefine read_data;
     read_stale := false;
+  end;
+  if !direct_done then
+    undefine direct_line;
   end;
 end;
 
@@ -720,6 +781,7 @@ begin
   s1_kind := STAGE_EMPTY;
   s2_kind := STAGE_EMPTY;
   m_valid := false;
+  m_patch := false;
   o_valid := false;
   o_patch := false;
 
@@ -728,6 +790,7 @@ begin
   for line: line_t do
     sram_stale[line] := true;
   end;
+  direct_done := false;
 
   phase := PHASE_RUN;
   sweep_line := 0;

@@ -12,12 +12,13 @@ MODEL_TIMEOUT ?= 300
 MODEL_PASS := bank_pipeline frame_messages
 
 # VARIANTS THAT MUST FIND THEIR COUNTEREXAMPLE
-MODEL_FAIL := bank_pipeline_first_plan bank_pipeline_park frame_messages_pools frame_messages_reset
+MODEL_FAIL := bank_pipeline_first_plan bank_pipeline_park bank_pipeline_direct frame_messages_pools frame_messages_reset
 
 MODEL_NAMES := $(MODEL_PASS) $(MODEL_FAIL)
 
 MODEL_EXPECT_bank_pipeline_first_plan := stage 2 uses a tail line that was never written to the SRAM
 MODEL_EXPECT_bank_pipeline_park       := stage 2 reads an out register holding another line
+MODEL_EXPECT_bank_pipeline_direct     := direct write-back meets another access on the SRAM port
 MODEL_EXPECT_frame_messages_pools     := OVERFLOW raised while an index of the frame is still unused
 MODEL_EXPECT_frame_messages_reset     := START accepted before a core reset is taken after it
 
@@ -38,6 +39,7 @@ model: $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 	  case $$name in \
 	    bank_pipeline_first_plan) expect='$(MODEL_EXPECT_bank_pipeline_first_plan)';; \
 	    bank_pipeline_park) expect='$(MODEL_EXPECT_bank_pipeline_park)';; \
+	    bank_pipeline_direct) expect='$(MODEL_EXPECT_bank_pipeline_direct)';; \
 	    frame_messages_pools) expect='$(MODEL_EXPECT_frame_messages_pools)';; \
 	    frame_messages_reset) expect='$(MODEL_EXPECT_frame_messages_reset)';; \
 	  esac; \
@@ -65,6 +67,10 @@ $(MODEL_BUILD)/bank_pipeline_first_plan.m: $(MODEL_SOURCE)/bank_pipeline.m | $(M
 $(MODEL_BUILD)/bank_pipeline_park.m: $(MODEL_SOURCE)/bank_pipeline.m | $(MODEL_BUILD)
 	sed 's/^  PARK_FROM_OUT: true;/  PARK_FROM_OUT: false;/' $< > $@
 	grep -q '^  PARK_FROM_OUT: false;' $@
+
+$(MODEL_BUILD)/bank_pipeline_direct.m: $(MODEL_SOURCE)/bank_pipeline.m | $(MODEL_BUILD)
+	sed 's/^  DIRECT_GUARD: true;/  DIRECT_GUARD: false;/' $< > $@
+	grep -q '^  DIRECT_GUARD: false;' $@
 
 $(MODEL_BUILD)/frame_messages_pools.m: $(MODEL_SOURCE)/frame_messages.m | $(MODEL_BUILD)
 	sed 's/^  POOL_RECLAIM: true;/  POOL_RECLAIM: false;/' $< > $@
