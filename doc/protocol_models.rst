@@ -19,7 +19,7 @@ two models in ``model/``:
 
 The rules below that the RTL must follow come out of these models. The
 Newquay-BIN specification (sections Merge bank, Frames, Overflow and
-Resets) carries the same rules, and counterexamples 1 to 6 below are
+Resets) carries the same rules, and counterexamples 1 to 7 below are
 testbench tests.
 
 Running
@@ -478,4 +478,4 @@ the model of the in-place form.
    the line of stage 2. Test: in one bank, entries for macro-tiles A, A, B
    and A on consecutive cycles while A's full block waits for the flush bus,
    then the end-of-frame token. A's list must hold e0, e1 and e3 in order,
-   and B's list e2. The testbench does not have this test yet.
+   and B's list e2.

@@ -31,7 +31,7 @@ check probe make --no-print-directory check-park-probe
 
 # Sign-off runs the bench at the built lane count, so the rates are also
 # measured at the other accepted counts
-check lanes make --no-print-directory bench-lanes LANES="3 4 5" TESTS="workload row_burst"
+check lanes make --no-print-directory bench-lanes LANES="3 4 5" TESTS="workload row_burst direct_writeback"
 
 # LAYOUT
 # Synthesis, floorplan, placement, clock tree and routing at full size, the

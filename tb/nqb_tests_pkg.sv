@@ -915,6 +915,174 @@ package nqb_tests_pkg;
       check_frame(f);
     endtask
 
+    // TEST: DIRECT WRITE-BACK
+    // A thin triangle on the two macro-tiles of one window column, which
+    // are line `line` of bank `column` and of bank `column + 4`
+    function logic [255:0] column_prim(input int id, input int column, input int line);
+      int mx;
+      int my;
+      int pixels[6];
+      int v[6];
+
+      park_tile(column, line, mx, my);
+      pixels = '{128 * mx + 20, 128 * my + 10, 128 * mx + 100, 128 * my + 40, 128 * mx + 40, 128 * my + 236};
+      pixels[0] += int'(random.below(20));
+      pixels[1] += int'(random.below(20));
+      pixels[2] += int'(random.below(16));
+      pixels[3] += int'(random.below(40));
+      pixels[4] += int'(random.below(40));
+      pixels[5] += int'(random.below(10));
+      for (int k = 0; k < 6; k++)
+        v[k] = raw(pixels[k]);
+      if (id % 2 == 1)
+        return make_prim(id, v[0], v[1], v[4], v[5], v[2], v[3]);
+      return make_prim(id, v[0], v[1], v[2], v[3], v[4], v[5]);
+    endfunction
+
+    // Each stretch holds AWREADY and WREADY low. The two banks of one
+    // column make 72 full blocks on one line each, three more than the
+    // write master, the staging registers and the queue with its read
+    // register take (69), so both row registers stay loaded and no bank
+    // is granted the flush bus. Every other bank then gets one group for
+    // lines A and B: A as often as the stretch's phase, then A A B, and A
+    // again right after B, one or two cycles later, or after a second B.
+    // Phases 3 and 4 leave A's full block in the out register while B must
+    // evict A's tail and stage 1 holds A. The bank then waits for the
+    // release, so each bank takes one group a stretch.
+    task test_direct_writeback();
+      frame         f;
+      int           lines[4][$];
+      int           expected_hits[$];
+      int           stretch_end[$];
+      int           group_start[$];
+      int           group_length[$];
+      int           id = 0;
+      int           first = 0;
+      int           stretches = 20;
+      int           filler = 180;           // entries for each filler bank, 36 blocks
+
+      open_run();
+      f = new_frame("direct write-back");
+
+      // Lines of each column, shared by its two banks
+      for (int column = 0; column < 4; column++) begin
+        for (int line = 0; line < 64; line++)
+          lines[column].push_back(line);
+        lines[column].shuffle();
+      end
+
+      for (int stretch = 0; stretch < stretches; stretch++) begin
+        int filler_column = stretch % 4;
+        int phase = stretch % 5;
+        int filler_line = lines[filler_column].pop_front();
+        int a_line[4];
+        int b_line[4];
+        int group = 0;
+
+        for (int column = 0; column < 4; column++)
+          if (column != filler_column) begin
+            a_line[column] = lines[column].pop_front();
+            b_line[column] = lines[column].pop_front();
+          end
+        for (int p = 0; p < filler; p++) begin
+          f.add(column_prim(id++, filler_column, filler_line));
+          expected_hits.push_back(2);
+        end
+
+        // Forms: 0 is A A B A, 1 is A A B B A, 2 and 3 leave one or two idle cycles before the last A
+        for (int bank = 0; bank < 8; bank++) begin
+          int a_mx;
+          int a_my;
+          int b_mx;
+          int b_my;
+          int form;
+
+          if (bank % 4 == filler_column)
+            continue;
+          form = (stretch < 10) ? 0 : 1 + (stretch + group) % 3;
+          group++;
+          park_tile(bank, a_line[bank % 4], a_mx, a_my);
+          park_tile(bank, b_line[bank % 4], b_mx, b_my);
+          group_start.push_back(f.prims.size());
+          for (int k = 0; k < phase + 2; k++) begin
+            f.add(tile_prim(id++, a_mx, a_my));
+            expected_hits.push_back(1);
+          end
+          f.add(tile_prim(id++, b_mx, b_my));
+          expected_hits.push_back(1);
+          if (form == 1) begin
+            f.add(tile_prim(id++, b_mx, b_my));
+            expected_hits.push_back(1);
+          end
+          for (int k = 1; k < form; k++) begin
+            f.add(empty_prim(id++));
+            expected_hits.push_back(0);
+          end
+          f.add(tile_prim(id++, a_mx, a_my));
+          expected_hits.push_back(1);
+          group_length.push_back(f.prims.size() - group_start[group_start.size() - 1]);
+        end
+        stretch_end.push_back(f.prims.size());
+      end
+      f.predict();
+      foreach (f.hit_count[p])
+        if (f.hit_count[p] != expected_hits[p]) begin
+          fail($sformatf("direct write-back primitive %0d touches %0d macro-tiles, not %0d", p, f.hit_count[p],
+                         expected_hits[p]));
+          break;
+        end
+
+      configure(f);
+      prim_mark = prim.accepted;
+      start_frame(f);
+      foreach (stretch_end[stretch]) begin
+        longint start;
+        int     quiet = 0;
+
+        // Hold the write master, then offer the stretch
+        memory.set_pressure(0, 0, 0, 0);
+        repeat (2) @(posedge bus.core_clk);
+        for (int p = first; p < stretch_end[stretch]; p++)
+          prim.push(f.prims[p]);
+        start = bus.core_cycle;
+        while (prim.accepted < prim_mark + stretch_end[stretch] && bus.core_cycle - start < 2000)
+          @(posedge bus.core_clk);
+        if (prim.accepted < prim_mark + stretch_end[stretch])
+          fail($sformatf("direct write-back stretch %0d: %0d of %0d primitives taken while the write master was held",
+                         stretch, prim.accepted - prim_mark - first, stretch_end[stretch] - first));
+        repeat (64) @(posedge bus.core_clk);
+
+        // Release and drain
+        memory.set_pressure(100, 100, 0, 0);
+        start = bus.core_cycle;
+        while (quiet < 16 && bus.core_cycle - start < 4000) begin
+          @(posedge bus.core_clk);
+          if (bus.m_axi_awvalid === 1'b0 && bus.m_axi_wvalid === 1'b0)
+            quiet++;
+          else
+            quiet = 0;
+        end
+        if (quiet < 16)
+          fail($sformatf("direct write-back stretch %0d: the write master did not drain after the release", stretch));
+        first = stretch_end[stretch];
+      end
+      prim.push(make_eof());
+      wait_done(f.name, 20000);
+      check_frame(f);
+
+      // Each group taken on consecutive cycles
+      foreach (group_start[g])
+        for (int p = 1; p < group_length[g]; p++)
+          if (prim.accepted_cycles[prim_mark + group_start[g] + p] !=
+              prim.accepted_cycles[prim_mark + group_start[g]] + p) begin
+            fail($sformatf("direct write-back group %0d: primitive %0d taken %0d cycles after the first", g, p,
+                           prim.accepted_cycles[prim_mark + group_start[g] + p] -
+                           prim.accepted_cycles[prim_mark + group_start[g]]));
+            break;
+          end
+      $display("[%0t] %s: %0d stretches, %0d groups", $time, f.name, stretches, group_start.size());
+    endtask
+
     // TEST: OVERFLOW
     task test_overflow();
       frame f;
@@ -2175,6 +2343,7 @@ package nqb_tests_pkg;
           "line_change": test_line_change();
           "limits":     test_limits();
           "park":       test_park();
+          "direct_writeback": test_direct_writeback();
           "overflow":   test_overflow();
           "errors":     test_errors();
           "core_reset": test_core_reset();
