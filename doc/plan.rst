@@ -403,9 +403,10 @@ clock:
      - 5,000
 
 The other units are as release 1.1 left them, apart from their clock
-gates: about 6,100 cells for each merge bank (5,500 before the flush
-mend), 14,400 for the queue, 3,300
-for the crossbar and 6,900 for the write master. Most of the difference
+gates and the flush mend of the banks and the queue: about 6,100 cells
+for each merge bank (5,500 before the mend, at the same settings), 14,400
+for the queue, 3,300 for the crossbar and 6,900 for the write master.
+Most of the difference
 from the plan is in wide registers that the plan did not count.
 Each bank keeps a 512-bit merge register and a 540-bit out register, the
 queue keeps 64 tags of 29 bits in flops and two 512-bit staging registers,
@@ -532,7 +533,8 @@ The throughput workload is a stream of at least 14,000 triangles. Each
 triangle touches exactly ``LANES`` macro-tiles, all in one window and so in
 different banks. 32 triangles are sent on each footprint, and footprints
 follow in raster order over the 4096 x 2048 screen, starting again at the
-top left when the screen is used up. The AXI slave is always ready. The
+top left when the screen is used up. The AXI slave is always ready and
+raises each B response in the cycle after the write's handshakes. The
 footprints, as macro-tile offsets from the footprint's origin, are:
 
 .. list-table::
@@ -558,6 +560,12 @@ Both rates are measured over a steady window of at least 8,192 cycles
 that leaves out the first and last 1,024 cycles of the stream and the
 end-of-frame sweep. The primitive rate must reach 950 a thousand cycles,
 and the entry rate 950 a thousand cycles for each lane.
+
+At most 32 writes are outstanding, so a response latency of ``L`` core
+cycles from AW to B caps the write rate at 32 / ``L`` blocks a cycle.
+Each footprint gives six full blocks a bank, so the workload writes 0.37
+blocks a cycle at ``LANES`` = 2 and 0.91 at ``LANES`` = 5, and its rates
+hold while responses return within about 85 and 35 cycles.
 
 Line changes and empty primitives
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -937,3 +945,14 @@ written from 1.2's final DEF. Insertion delay stays within 380 ps and
 450 ps, and the integration notes give its change from 1.2 for the chip's
 tree balance. About 1% of the cells are spares again, and the register
 block's cluster holds at least four spare flops on ``reg_clk``.
+
+Two mends on top of release 2.0 change what the ports see cycle by
+cycle, and nothing else of the function (runs/s13). Full blocks leave a
+row fast enough at every lane count (sections Merge bank, Row buses and
+block queue), so ``prim_ready`` and the order and timing of block writes
+differ from 1.2 wherever a bank would have stalled. The four AXI valids
+fall one and two cycles earlier in a reset (section Resets). The
+comparisons with 1.2 therefore stand for the units of commit ``90160d3``.
+The mended units differ from 1.2 by design in those cycles, and the
+testbench judges them by their transactions: every list, block address,
+register and interrupt against the reference model.
