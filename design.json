@@ -68,7 +68,7 @@
       "+test=overflow",
       "+test=errors",
       "+test=core_reset",
-      "+test=reg_reset",
+      "+test=reg_reset,reset_refused",
       "+test=row_burst,reset_valids"
     ]
   },

@@ -2299,6 +2299,240 @@ package nqb_tests_pkg;
       reg_reset_valids(0);
     endtask
 
+    // TEST: WRITES MET BY A REGISTER RESET
+    // Each write completes its AW and W handshake at edge R0, and reg_rst_n
+    // is driven low just after R0 for 8 cycles, so that R1 to R8 sample it
+    // low. Cycle k begins at edge Rk. Counting as the bench's other reset
+    // checks do, the register logic is in reset in cycles 3 to 10.
+    localparam int SPAN = 16;                // cycles recorded, R0 to R15
+
+    task write_into_reset(input string name, input logic [11:0] addr, input logic [31:0] data,
+                          output logic [SPAN-1:0] bvalid_seen, output logic [SPAN-1:0] irq_seen,
+                          output logic [31:0] irq_status, output logic [31:0] status,
+                          output longint r0_cycle);
+      logic [SPAN-1:0] reset_seen;
+      int              waited = 0;
+      string           reset_text = "";
+      string           bvalid_text = "";
+      string           irq_text = "";
+      string           irq_high = "";
+      string           bvalid_bad = "";
+      string           irq_bad = "";
+
+      bvalid_seen = 'x;
+      irq_seen = 'x;
+      irq_status = 'x;
+      status = 'x;
+      r0_cycle = 0;
+
+      // Write offered with BREADY high
+      bus.s_axil_awaddr <= addr;
+      bus.s_axil_wdata <= data;
+      bus.s_axil_wstrb <= 4'hF;
+      bus.s_axil_awvalid <= 1;
+      bus.s_axil_wvalid <= 1;
+      bus.s_axil_bready <= 1;
+      do begin
+        @(posedge bus.reg_clk);
+        waited++;
+      end while (!(bus.s_axil_awready === 1'b1 && bus.s_axil_wready === 1'b1) && waited < 20);
+      if (bus.s_axil_awready !== 1'b1 || bus.s_axil_wready !== 1'b1) begin
+        fail($sformatf("%s: no AW and W handshake within 20 reg cycles", name));
+        bus.s_axil_awvalid <= 0;
+        bus.s_axil_wvalid <= 0;
+        bus.s_axil_bready <= 0;
+        return;
+      end
+
+      // The master is reset with the slave and drops its valids at once
+      r0_cycle = bus.core_cycle;
+      bus.reg_rst_n <= 0;
+      bus.s_axil_awvalid <= 0;
+      bus.s_axil_wvalid <= 0;
+      bus.s_axil_bready <= 0;
+
+      fork
+        for (int k = 0; k < SPAN; k++) begin
+          if (k > 0)
+            @(posedge bus.reg_clk);
+          if (k == 8)
+            bus.reg_rst_n <= 1;
+          @(negedge bus.core_clk);
+          reset_seen[k] = bus.reg_rst_n;
+          bvalid_seen[k] = bus.s_axil_bvalid;
+          irq_seen[k] = bus.irq;
+        end
+
+        // Reads from the first cycle after R9, the first edge that samples reg_rst_n high
+        begin
+          repeat (9) @(posedge bus.reg_clk);
+          reg_read(REG_IRQ_STATUS, irq_status);
+          reg_read(REG_STATUS, status);
+        end
+      join
+      irq_enable = 0;
+
+      for (int k = 0; k < SPAN; k++) begin
+        reset_text = {reset_text, $sformatf("%b", reset_seen[k])};
+        bvalid_text = {bvalid_text, $sformatf("%b", bvalid_seen[k])};
+        irq_text = {irq_text, $sformatf("%b", irq_seen[k])};
+        if (irq_seen[k] !== 1'b0)
+          irq_high = {irq_high, $sformatf(" R%0d", k)};
+        if (k >= 1 && k <= 10 && bvalid_seen[k] !== 1'b0)
+          bvalid_bad = {bvalid_bad, $sformatf(" R%0d", k)};
+        if (k >= 3 && k <= 10 && irq_seen[k] !== 1'b0)
+          irq_bad = {irq_bad, $sformatf(" R%0d", k)};
+      end
+      $display("[%0t] %s into a register reset, cycles R0 to R%0d: reg_rst_n %s, s_axil_bvalid %s, irq %s",
+               $time, name, SPAN - 1, reset_text, bvalid_text, irq_text);
+      $display("[%0t] %s into a register reset: irq high in [%s ], IRQ_STATUS %h and STATUS %h after it", $time,
+               name, irq_high, irq_status, status);
+
+      // Checks
+      if (reset_seen !== {{(SPAN - 8){1'b1}}, 8'h00})
+        fail($sformatf("%s: reg_rst_n %s in cycles R0 to R%0d, expected low in R0 to R7 only", name, reset_text,
+                       SPAN - 1));
+      if (bvalid_bad != "")
+        fail($sformatf("%s: s_axil_bvalid high in cycles%s of the register reset", name, bvalid_bad));
+      if (irq_bad != "")
+        fail($sformatf("%s: irq high in cycles%s, in which the register logic is in reset (R3 to R10)", name,
+                       irq_bad));
+      if (irq_status !== 32'h0)
+        fail($sformatf("%s: IRQ_STATUS %h after the register reset", name, irq_status));
+    endtask
+
+    // Core cycle of the running frame's given head table write, or -1 before it
+    function longint head_write_cycle(input frame f, input int number);
+      int seen = 0;
+      for (int w = frame_mark; w < memory.log.size(); w++)
+        if (f.in_head_region(memory.log[w].addr)) begin
+          seen++;
+          if (seen == number)
+            return (memory.log[w].aw_cycle > memory.log[w].w_cycle) ? memory.log[w].aw_cycle : memory.log[w].w_cycle;
+        end
+      return -1;
+    endfunction
+
+    task test_reset_refused();
+      frame            f;
+      frame            timing;
+      results_t        results;
+      logic [SPAN-1:0] bvalid_seen;
+      logic [SPAN-1:0] irq_seen;
+      logic [31:0]     irq_status;
+      logic [31:0]     status;
+      longint          r0_cycle;
+      longint          head_cycle;
+      longint          to_last_b;
+      longint          last_b;
+
+      open_run(16, 8);
+      memory.set_pressure(100, 100, 0, 0);
+
+      // Refused START, the frame ending after the reset
+      f = new_frame("frame through a refused START met by a register reset");
+      for (int p = 0; p < 8; p++)
+        f.add(random_prim(p, 4096, 2048));
+      f.predict();
+      configure(f);
+      reg_write(REG_IRQ_ENABLE, 32'h10);
+      start_frame(f);
+      foreach (f.prims[p])
+        prim.push(f.prims[p]);
+      write_into_reset("refused START", REG_CTRL, 32'h1, bvalid_seen, irq_seen, irq_status, status, r0_cycle);
+      if (status !== 32'h1)
+        fail($sformatf("refused START: STATUS %h after the register reset, the running frame should show BUSY alone",
+                       status));
+      reg_expect(REG_IRQ_ENABLE, 0, "IRQ_ENABLE after a register reset behind a refused START");
+      prim.push(make_eof());
+      wait_done(f.name, 20000);
+      check_frame(f);
+
+      // Time from the 16th head table write to the last B response, the
+      // same in every frame with an always-ready memory
+      timing = new_frame("frame timing the end of a frame");
+      for (int p = 0; p < 8; p++)
+        timing.add(random_prim(100 + p, 4096, 2048));
+      timing.predict();
+      configure(timing);
+      prim_mark = prim.accepted;
+      start_frame(timing);
+      push_frame(timing);
+      wait_done(timing.name, 20000);
+      to_last_b = memory.last_b_cycle - head_write_cycle(timing, 16);
+      check_frame(timing);
+      $display("[%0t] %0d core cycles from the 16th head table write to the last B response", $time, to_last_b);
+
+      // Refused START, the frame ending while reg_rst_n is low. The valids
+      // are offered 6 core cycles ahead of R0, and the last B response is
+      // aimed at 4 core cycles after R0, so that BUSY falls before R8.
+      f = new_frame("frame that ends in a register reset behind a refused START");
+      f.prims = timing.prims;
+      f.predict();
+      configure(f);
+      reg_write(REG_IRQ_ENABLE, 32'h1F);
+      start_frame(f);
+      push_frame(f);
+      do begin
+        @(posedge bus.core_clk);
+        head_cycle = head_write_cycle(f, 16);
+      end while (head_cycle < 0);
+      while (bus.core_cycle < head_cycle + to_last_b - 10)
+        @(posedge bus.reg_clk);
+      write_into_reset("refused START, frame ending in the reset", REG_CTRL, 32'h1, bvalid_seen, irq_seen,
+                       irq_status, status, r0_cycle);
+      last_b = memory.last_b_cycle - r0_cycle;
+      $display("[%0t] last B response of the frame %0d core cycles after R0", $time, last_b);
+      if (last_b < 1 || last_b > 8)
+        fail($sformatf("%s: last B response %0d core cycles after R0, not inside the register reset as planned",
+                       f.name, last_b));
+      if (status !== 32'h0)
+        fail($sformatf("%s: STATUS %h after the register reset, expected BUSY clear", f.name, status));
+      done_mark = memory.log.size();
+      if (!memory.idle())
+        fail($sformatf("%s: %0d writes outstanding after BUSY fell", f.name, memory.outstanding));
+      read_results(results);
+      if (results.irq_status !== 32'h0)
+        fail($sformatf("%s: IRQ_STATUS %h after the reset, DONE must not be raised", f.name, results.irq_status));
+      results.irq_status[IRQ_DONE] = 1;
+      void'(f.check(memory.log, frame_mark, done_mark, results));
+
+      // Accepted START while idle; the frame waits for its token
+      f = new_frame("frame started by a START met by a register reset");
+      for (int p = 0; p < 8; p++)
+        f.add(random_prim(200 + p, 4096, 2048));
+      f.predict();
+      configure(f);
+      reg_write(REG_IRQ_ENABLE, 32'h1F);
+      reg_expect(REG_STATUS, 0, "STATUS before a START met by a register reset");
+      frame_mark = memory.log.size();
+      foreach (f.prims[p])
+        prim.push(f.prims[p]);
+      write_into_reset("accepted START", REG_CTRL, 32'h1, bvalid_seen, irq_seen, irq_status, status, r0_cycle);
+      if (irq_seen !== '0)
+        fail($sformatf("accepted START: irq %b in cycles R0 to R%0d with no event", irq_seen, SPAN - 1));
+      if (status !== 32'h1)
+        fail($sformatf("accepted START: STATUS %h after the register reset; the START, taken before it, should show BUSY",
+                       status));
+
+      // IRQ_ENABLE written while REFUSED is set and masked
+      reg_write(REG_IRQ_ENABLE, 32'h0F);
+      reg_write(REG_CTRL, 32'h1, RESP_SLVERR);
+      reg_expect(REG_IRQ_STATUS, 32'h10, "IRQ_STATUS after a START refused with REFUSED masked");
+      if (bus.irq !== 1'b0)
+        fail("irq high with REFUSED masked");
+      write_into_reset("IRQ_ENABLE write", REG_IRQ_ENABLE, 32'h10, bvalid_seen, irq_seen, irq_status, status,
+                       r0_cycle);
+      reg_expect(REG_IRQ_ENABLE, 0, "IRQ_ENABLE after a register reset behind its own write");
+      if (status !== 32'h1)
+        fail($sformatf("IRQ_ENABLE write: STATUS %h after the register reset, the running frame should show BUSY alone",
+                       status));
+      prim.push(make_eof());
+      wait_done(f.name, 20000);
+      check_frame(f);
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+    endtask
+
     // Settings that a test may leave changed, put back before the next
     // test of the same run
     function void restore_defaults();
@@ -2350,6 +2584,7 @@ package nqb_tests_pkg;
           "reg_reset":  test_reg_reset();
           "row_burst":  test_row_burst();
           "reset_valids": test_reset_valids();
+          "reset_refused": test_reset_refused();
           default:      fail($sformatf("unknown test %s", names[k]));
         endcase
       end
