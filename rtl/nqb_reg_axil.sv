@@ -300,10 +300,19 @@ module nqb_reg_axil
   always_ff @(posedge clk) begin
     if (rst) begin
       irq_status <= '0;
-      irq        <= 1'b0;
     end else begin
       irq_status <= irq_status_next;
-      irq        <= |(irq_status_next & irq_enable_next);
+    end
+  end
+
+  // irq also takes the reset port, like the AXI valids, so that an event
+  // of a write whose response is lost at the entry of a register reset
+  // never shows on irq.
+  always_ff @(posedge clk) begin
+    if (!rst_n || rst) begin
+      irq <= 1'b0;
+    end else begin
+      irq <= |(irq_status_next & irq_enable_next);
     end
   end
 
