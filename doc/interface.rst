@@ -14,8 +14,9 @@ Every input is registered at its edge, except ``m_axi_awready`` and
 slices, and ``s_axil_bready`` and ``s_axil_rready``, which pass one gate
 into their channel's valid flop, so that a valid falls in the cycle after
 its handshake. ``core_rst_n`` and ``reg_rst_n`` are registered as well,
-and also reach the valid flops of their AXI channels unregistered (the
-specification's section Resets). Every output is driven by a register at
+and also reach the valid flops of their AXI channels and, for
+``reg_rst_n``, the ``irq`` flop unregistered (the specification's section
+Resets). Every output is driven by a register at
 its edge.
 
 .. list-table::
@@ -427,8 +428,9 @@ wins and the bit stays set. ``DONE`` is raised and ``BUSY`` reads zero
 within 8 ``core_clk`` cycles of the frame's last B response, ``ERROR``
 within 8 of the frame's first failing response, ``ABORTED`` and
 ``CORE_RESET`` within 8 of the core logic entering reset, and
-``CORE_RESET`` clears within 8 of it leaving reset. ``reg_rst_n`` clears every bit of
-``IRQ_STATUS`` and ``IRQ_ENABLE``, and holds ``irq`` low.
+``CORE_RESET`` clears within 8 of it leaving reset. ``reg_rst_n`` clears
+every bit of ``IRQ_STATUS`` and ``IRQ_ENABLE``, and holds ``irq`` low from
+the first ``reg_clk`` edge that samples it low.
 
 ``REFUSED`` lets a command path that posts its writes, and never reads the
 B response, see that a ``START`` was lost. It is set only by a write to
@@ -487,10 +489,11 @@ Where requests meet
      - both are served; the read returns the value from before the
        write, with ``REFUSED`` as it was
    * - ``REFUSED`` event and ``reg_rst_n``
-     - cannot meet: the AXI4-Lite master is reset with the slave and
-       holds its valids low from the first cycle of ``reg_rst_n``, the
-       slave takes no write while it is in reset, and the reset clears
-       the bit
+     - a ``START`` refused in the last cycle before ``reg_rst_n`` is
+       first sampled low loses its SLVERR response, sets ``REFUSED``
+       without raising ``irq``, and the reset clears the bit; once the
+       reset is sampled, the AXI4-Lite master, reset with the slave,
+       sends no write and the slave takes none
    * - ``START`` accepted, then a core reset before the core takes it
      - the start is cleared, ``ABORTED`` is raised, and the core stays
        idle after the reset

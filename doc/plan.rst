@@ -758,6 +758,9 @@ logic has left reset. The valid flops of ``m_axi_awvalid``,
 reset port itself, unregistered, so these four are low from the first
 cycle after the edge that first samples their reset low, as AXI requires
 during reset (AMBA AXI and ACE Protocol Specification, section A3.1.2).
+The ``irq`` flop takes ``reg_rst_n`` in the same way, so that an event of
+a write whose response is lost at the entry of the reset never shows on
+``irq``.
 
 A ``START`` that the register side has accepted but the core has not yet
 taken is cleared when the register side sees the core in reset, and that
@@ -789,9 +792,9 @@ The register side and the core exchange levels only:
 * A ``START`` that the register side refuses is answered with SLVERR and
   sets ``REFUSED`` (bit 4 of ``IRQ_STATUS``, from release 1.2), in the
   same cycle as the response. The event is formed from the write's own
-  decode and the same refusal terms as the response, so the two always
-  agree. Its status and enable flops are two more ``reg_clk`` registers
-  with no scan, because the release is a metal-only change on spare flops.
+  decode and the same refusal terms as the response, so the two agree,
+  except for a write taken in the last cycle before ``reg_rst_n`` is
+  sampled low, whose response is lost (section Resets).
 
 Modes
 ~~~~~
