@@ -64,7 +64,7 @@
       "+test=random +seed=3",
       "+test=recovery",
       "+test=line_change",
-      "+test=limits,park,direct_writeback",
+      "+test=limits,park,direct_writeback,round_robin",
       "+test=overflow",
       "+test=errors",
       "+test=core_reset",

@@ -602,6 +602,14 @@ macro-tile (0,0) and which no macro-tile passes.
    * - new line every 10 footprints, an empty primitive after every two
      - 990
      - 1,000.0
+   * - new line every 5 footprints, one empty primitive before the first,
+       second, third, fourth or fifth footprint of each line (five
+       streams)
+     - 990
+     - 1,000.0 in each
+
+At ``LANES`` = 2 the testbench also fails a stream in which a move to
+another line costs 1.5 cycles or more; the first two streams cost 1.00.
 
 Frames
 ------

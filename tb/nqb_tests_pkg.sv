@@ -641,11 +641,18 @@ package nqb_tests_pkg;
       return f;
     endfunction
 
-    task line_rate(input string tag, input frame f, input real bound);
+    // At LANES = 2 each move to another line costs about one cycle, so
+    // the cycles in the window that take no primitive are held to less
+    // than one and a half for each move; a second cycle for each move fails.
+    task line_rate(input string tag, input frame f, input real bound, input int per_line,
+                   input bit figures = 1);
       real    prims_rate;
       real    entries_rate;
       longint first;
       longint last;
+      longint idle;
+      int     footprints = 0;
+      real    move_cost;
 
       configure(f);
       prim_mark = prim.accepted;
@@ -659,17 +666,81 @@ package nqb_tests_pkg;
       if (last - first - 2048 < 8192)
         fail($sformatf("%s: stream lasted %0d cycles, too short for the window", f.name, last - first));
       measure(f, first + 1024, last - 1024, 0, prims_rate, entries_rate);
-      $display("FIGURE %s_prims_per_kcycle %0.1f", tag, prims_rate);
-      $display("FIGURE %s_entries_per_kcycle %0.1f", tag, entries_rate);
+      if (figures) begin
+        $display("FIGURE %s_prims_per_kcycle %0.1f", tag, prims_rate);
+        $display("FIGURE %s_entries_per_kcycle %0.1f", tag, entries_rate);
+      end
+      else
+        $display("[%0t] %s: %0.1f primitives and %0.1f entries a kcycle", $time, f.name, prims_rate, entries_rate);
       if (prims_rate < bound)
         fail($sformatf("%s: %0.1f primitives a kcycle, below %0.1f", f.name, prims_rate, bound));
+
+      // Cost of a move
+      idle = last - first - 2048;
+      for (int p = 0; p < f.prims.size(); p++) begin
+        longint when = prim.accepted_cycles[prim_mark + p];
+        if (when >= first + 1024 && when < last - 1024) begin
+          idle--;
+          if (f.hit_count[p] > 0)
+            footprints++;
+        end
+      end
+      if (footprints == 0) begin
+        fail($sformatf("%s: no footprint in the window", f.name));
+        return;
+      end
+      move_cost = real'(idle) * per_line / footprints;
+      $display("[%0t] %s: %0d cycles without a primitive for %0d footprints, %0.2f cycles a move", $time, f.name,
+               idle, footprints, move_cost);
+      if (lanes == 2 && move_cost >= 1.5)
+        fail($sformatf("%s: each move to another line costs %0.2f cycles at LANES = 2", f.name, move_cost));
+    endtask
+
+    // A move to another line costs about one cycle, and an empty primitive
+    // fills a cycle that the banks leave idle, so with one empty primitive
+    // among each line's five footprints the stream keeps one primitive a
+    // cycle. Each stream puts it in one place, before the first to the
+    // fifth footprint, and is held to the bound of the table's stream with
+    // empty primitives.
+    task fill_streams();
+      int lines = 1710;
+
+      for (int place = 0; place < 5; place++) begin
+        frame f = new_frame($sformatf("new line every 5 footprints, an empty primitive before footprint %0d",
+                                      place + 1));
+        int   id = 0;
+
+        for (int line = 0; line < lines; line++)
+          for (int k = 0; k < 5; k++) begin
+            if (k == place)
+              f.add(empty_prim(id++));
+            f.add(footprint_prim(id++, 4 * (line % 8), 2 * (line % 64 / 8)));
+          end
+        f.predict();
+        foreach (f.prims[p]) begin
+          bit is_empty = p % 6 == place;
+
+          if (is_empty && first_level_count(f.prims[p], f.width, f.height) != 0) begin
+            fail($sformatf("%s: empty primitive %0d passes a macro-tile at the first level", f.name, p));
+            break;
+          end
+          if (!is_empty && f.hit_count[p] != lanes) begin
+            fail($sformatf("%s: primitive %0d touches %0d macro-tiles, not %0d", f.name, p, f.hit_count[p], lanes));
+            break;
+          end
+        end
+        if (f.made != lines * 5 * lanes)
+          fail($sformatf("%s: %0d entries made, not %0d", f.name, f.made, lines * 5 * lanes));
+        line_rate($sformatf("line5_fill%0d", place + 1), f, 990.0, 5, 0);
+      end
     endtask
 
     task test_line_change();
       open_run();
-      line_rate("line5", line_frame(10240, 5, 0), 620.0);
-      line_rate("line10", line_frame(10240, 10, 0), 760.0);
-      line_rate("line10_empty", line_frame(12288, 10, 2), 990.0);
+      line_rate("line5", line_frame(10240, 5, 0), 620.0, 5);
+      line_rate("line10", line_frame(10240, 10, 0), 760.0, 10);
+      line_rate("line10_empty", line_frame(12288, 10, 2), 990.0, 10);
+      fill_streams();
 
       // Lists only, with the write master the slowest stage
       memory.set_pressure(20, 25, 0, 12);
@@ -1081,6 +1152,123 @@ package nqb_tests_pkg;
             break;
           end
       $display("[%0t] %s: %0d stretches, %0d groups", $time, f.name, stretches, group_start.size());
+    endtask
+
+    // TEST: ROUND ROBIN ON A ROW BUS
+    // In each row in turn, with AWREADY and WREADY low, bank 1 makes 72
+    // full blocks on one line, which fill the write master, the staging
+    // registers, the queue with its read register (69) and the row
+    // register, and leave two in the bank. Bank 3 then fills one block and
+    // bank 0 twelve, so that bank 3's block waits in its out register from
+    // before bank 0's first one. The write master is then released at about
+    // one write in twelve cycles, which keeps a block of bank 0 waiting at
+    // every grant. The row grants round robin over the waiting blocks, so
+    // bank 0 is granted at most once before bank 3, and the queue keeps the
+    // row's order.
+    task test_round_robin();
+      frame         f;
+      int           role[int];              // prim ID to bank, for the blocks' first entries
+      int           stretch_end[2];
+      int           waiting_id[2];
+      int           lines[8][$];
+      int           id = 0;
+      int           first = 0;
+
+      open_run();
+      f = new_frame("round robin on the row buses");
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int line = 0; line < 64; line++)
+          lines[bank].push_back(line);
+        lines[bank].shuffle();
+      end
+
+      // Filler of bank 1, one block of bank 3, twelve of bank 0
+      for (int row = 0; row < 2; row++) begin
+        int banks[3] = '{4 * row + 1, 4 * row + 3, 4 * row};
+        int counts[3] = '{360, 5, 60};
+
+        foreach (banks[k]) begin
+          int mx;
+          int my;
+
+          park_tile(banks[k], lines[banks[k]][row], mx, my);
+          if (k == 1)
+            waiting_id[row] = id;
+          for (int p = 0; p < counts[k]; p++) begin
+            role[id] = banks[k];
+            f.add(tile_prim(id++, mx, my));
+          end
+        end
+        stretch_end[row] = f.prims.size();
+      end
+      f.predict();
+      foreach (f.hit_count[p])
+        if (f.hit_count[p] != 1) begin
+          fail($sformatf("round robin primitive %0d touches %0d macro-tiles, not one", p, f.hit_count[p]));
+          break;
+        end
+
+      configure(f);
+      prim_mark = prim.accepted;
+      start_frame(f);
+      foreach (stretch_end[row]) begin
+        longint start;
+        longint released;
+        int     quiet = 0;
+        int     ahead = 0;
+        bit     found = 0;
+
+        // Hold the write master until bank 0 stalls the stream
+        memory.set_pressure(0, 0, 0, 0);
+        repeat (2) @(posedge bus.core_clk);
+        for (int p = first; p < stretch_end[row]; p++)
+          prim.push(f.prims[p]);
+        repeat (1000) @(posedge bus.core_clk);
+        if (prim.accepted - prim_mark >= stretch_end[row])
+          fail($sformatf("round robin row %0d: every primitive taken while the write master was held", row));
+
+        // Release slowly and drain
+        released = memory.log.size();
+        memory.set_pressure(8, 8, 0, 0);
+        start = bus.core_cycle;
+        while ((quiet < 16 || prim.accepted - prim_mark < stretch_end[row]) && bus.core_cycle - start < 6000) begin
+          @(posedge bus.core_clk);
+          if (bus.m_axi_awvalid === 1'b0 && bus.m_axi_wvalid === 1'b0)
+            quiet++;
+          else
+            quiet = 0;
+        end
+        if (quiet < 16)
+          fail($sformatf("round robin row %0d: the write master did not drain after the release", row));
+        memory.set_pressure(100, 100, 0, 0);
+
+        // Blocks of bank 0 written ahead of bank 3's
+        for (int w = released; w < memory.log.size(); w++) begin
+          logic [511:0] data = memory.log[w].data;
+          int           entry_id = int'(data[31:0]);
+
+          if (!f.in_list_region(memory.log[w].addr) || data[510:508] == 0 || !role.exists(entry_id))
+            continue;
+          if (entry_id == waiting_id[row]) begin
+            found = 1;
+            break;
+          end
+          if (role[entry_id] == 4 * row)
+            ahead++;
+        end
+        if (!found)
+          fail($sformatf("round robin row %0d: the block of bank %0d was not written after the release", row,
+                         4 * row + 3));
+        else if (ahead > 1)
+          fail($sformatf("round robin row %0d: bank %0d granted %0d times while the block of bank %0d waited", row,
+                         4 * row, ahead, 4 * row + 3));
+        $display("[%0t] %s, row %0d: %0d blocks of bank %0d ahead of the waiting block of bank %0d", $time, f.name,
+                 row, ahead, 4 * row, 4 * row + 3);
+        first = stretch_end[row];
+      end
+      prim.push(make_eof());
+      wait_done(f.name, 20000);
+      check_frame(f);
     endtask
 
     // TEST: OVERFLOW
@@ -2578,6 +2766,7 @@ package nqb_tests_pkg;
           "limits":     test_limits();
           "park":       test_park();
           "direct_writeback": test_direct_writeback();
+          "round_robin": test_round_robin();
           "overflow":   test_overflow();
           "errors":     test_errors();
           "core_reset": test_core_reset();
