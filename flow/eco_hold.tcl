@@ -140,16 +140,7 @@ detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_EN
 # The router lists each violation that it left, and leaves the report
 # empty when there is none. The database is written only from a clean
 # report.
-if {![file readable $drc_report]} {
-  error "ECO router wrote no DRC report at $drc_report"
-}
-set channel [open $drc_report]
-set drc_text [read $channel]
-close $channel
-set drc_count [regexp -all -line {^violation type:} $drc_text]
-if {$drc_count == 0 && [string trim $drc_text] ne ""} {
-  error "ECO DRC report $drc_report holds text but no violation that could be read"
-}
+lassign [drc_cells $drc_report] drc_count drc_neighbours
 if {$drc_count > 0} {
   error "ECO routing left $drc_count DRC violations, listed in $drc_report"
 }
