@@ -453,3 +453,81 @@ testbench's reach into rewritten units, and the budgets.
        flop count.
      - ``make spare-list``: four flops on ``reg_clk`` in ``spare_c092``
        (runs/s12c).
+
+Flush path and AXI reset mends
+------------------------------
+
+The mends of runs/s13 (sections Merge bank, Row buses and block queue,
+Throughput workload and Resets of the specification) were read from the
+requirements, the specification and the interface specification alone,
+working entries, blocks, resets and budgets through them cycle by cycle.
+The reading found no lost, duplicated or misaddressed block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 10 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - ``core_rst_n`` now reaches the write master's AW and W valid flops
+       at the east edge, about 400 um from its pin, unregistered. With
+       345 ps of input delay the path keeps about 268 ps, and repeated
+       LVT wire on M4 and M5 takes about 300 ps.
+     - sign-off
+     - The path is timed as any other input path and repaired by the
+       flow; it is reported on its own.
+     - Run s13b, timed with the func constraints on sign-off's SS
+       parasitics: +79.1 ps from ``core_rst_n`` to the AW and W valid
+       flops, +357.1 ps from ``reg_rst_n`` to the B and R valids and
+       +393.7 ps to ``irq`` (runs/s13).
+   * - W2
+     - At most 32 writes are outstanding, so a slave that answers B 40
+       cycles after AW caps the ``LANES`` = 5 workload at 800 primitives
+       a thousand cycles. The workload did not state its B latency.
+     - throughput
+     - The workload states that B follows one cycle after the write,
+       and the specification and integration notes give the latency that
+       the rates allow (about 85 cycles at ``LANES`` = 2, 35 at 5).
+     - Specification, section Throughput workload; the testbench's
+       ``workload`` runs at every lane count (``make bench-lanes``).
+   * - W3
+     - The mend synthesizes to 113,635 cells, above release 2.0's
+       108,500 and above the one-level fit of about 110,000, and the
+       specification called the other units unchanged since 1.1.
+     - target
+     - The size is stated with its cause (the banks' second write-back
+       source, about 550 cells a bank), and the sign-off run shows
+       whether the machine still fits the block.
+     - ``make synth`` and ``make synth-unit`` (runs/s13); the full
+       sign-off run of s13.
+   * - W4
+     - Release 2.0 promised 1.2's function, checked by cycle-exact
+       comparison, but the valids now fall at the first reset edge and
+       the banks reload the out register where 1.2 stalled.
+     - plan
+     - The specification names both mends as the only changes of what
+       the ports see, the comparisons stand for commit ``90160d3``, and
+       the testbench judges the mended units by their transactions.
+     - Specification, section Release 2.0; testbench (all runs).
+   * - W5
+     - A refused ``START`` whose handshake completes just before
+       ``reg_rst_n`` sets ``REFUSED`` and can raise ``irq`` although its
+       SLVERR response is never raised, which the interface called a
+       case that cannot occur.
+     - minor
+     - The ``irq`` flop takes ``reg_rst_n`` unregistered, like the
+       valids, so ``irq`` stays low; the interface states that the bit is
+       set and cleared by the reset.
+     - Test ``reset_refused``: fails before the mend (``irq`` high from
+       R1 to R3), passes after it.
+   * - W6
+     - Counterexample 7 of the bank pipeline model (a direct write-back
+       meeting a stage-1 read) had no testbench test.
+     - test
+     - Test ``direct_writeback``.
+     - Testbench: passes at ``LANES`` 2 to 5, fails on a copy without
+       the guard (runs/s13).
