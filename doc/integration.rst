@@ -6,15 +6,32 @@ The GPU places two copies, one behind each geometry front end. These
 notes list what the chip must provide and what it receives. Ports,
 registers and port budgets are in the interface specification.
 
-The block is at release 1.2, a metal-only ECO on the base layers of
-release 1.1 (runs/s11). Its cells, their places, the clock tree, the pins
-and the outline are those of 1.1, and only 40 of its nets were routed
-again. The figures below come from release 1.1, the layout that a clean
-checkout of commit ``61e87dd`` builds at ``NUM_CORES=8`` (run s10c), with
-the parasitics that the sign-off command extracted from it, unless a
-figure names run s11d, the release run of 1.2. Where s11d measured the
-same figure again it came out equal, as the tables of runs/s11 show.
-Release 1.0's figures are in runs/s09.
+The block is at release 2.0 with the three mends of runs/s13. Release 2.0
+keeps release 1.2's function, outline, pins, modes and constraints, and
+has new base layers (runs/s12). The mends are:
+
+* Full blocks leave a row of banks faster, so that ``LANES`` 4 and 5
+  keep the full rate. The block is built with ``LANES`` 2, where the
+  workload's rate stays at 982.5 primitives a thousand cycles, but
+  ``prim_ready`` and the order and timing of block writes can differ from
+  release 1.2 wherever a bank would have stalled. The order of block
+  writes is free, as before.
+* ``m_axi_awvalid``, ``m_axi_wvalid``, ``s_axil_bvalid``,
+  ``s_axil_rvalid`` and ``irq`` also take their reset port unregistered
+  (see Resets).
+* The route check judges the router's DRC of the final database, so the
+  wires of the routed repair and of the hold ECO are checked too. The
+  ports do not see this one.
+
+The figures below come from run s13b, the layout that commit ``2ed1dcf``
+builds at ``NUM_CORES=6``, with the parasitics that the sign-off command
+extracted from it. Each table names the command that
+made it. Release 1.2's figures (runs/s11) appear only where a comparison
+needs them, and are marked as such.
+
+The sign-off command gave SIGNOFF PASS on s13b, run on the built layout
+(runs/s13). Release 2.0 is not signed off, because the release run,
+``make signoff`` from a clean checkout, has not been made.
 
 Clocks
 ------
@@ -51,94 +68,155 @@ output. In ``shift`` every scan flop counts as a port register, because
    * - ``core_clk``
      - ``func``
      - slow
-     - 267.9
-     - 218.5 to 323.0
-     - 22.8
-     - 974
+     - 267.1
+     - 224.9 to 317.2
+     - 20.0
+     - 971
    * - ``core_clk``
      - ``func``
      - typical
-     - 210.6
-     - 174.0 to 246.9
-     - 20.2
-     - 974
+     - 207.4
+     - 173.5 to 245.3
+     - 16.2
+     - 971
    * - ``core_clk``
      - ``func``
      - fast
-     - 180.3
-     - 150.0 to 211.7
-     - 18.7
-     - 974
+     - 175.7
+     - 145.9 to 207.3
+     - 14.4
+     - 971
    * - ``reg_clk``
      - ``func``
      - slow
-     - 253.6
-     - 267.7 to 272.9
-     - 2.5
+     - 309.0
+     - 321.6 to 331.7
+     - 5.7
      - 99
    * - ``reg_clk``
      - ``func``
      - typical
-     - 197.4
-     - 206.9 to 212.7
-     - 3.1
+     - 234.4
+     - 244.2 to 254.2
+     - 5.6
      - 99
    * - ``reg_clk``
      - ``func``
      - fast
-     - 168.0
-     - 174.9 to 181.2
-     - 3.6
+     - 194.6
+     - 202.4 to 213.3
+     - 6.8
      - 99
    * - ``core_clk``
      - ``shift``
      - slow
-     - 267.9
-     - 218.5 to 323.0
-     - 34.1
-     - 26,927
+     - 267.1
+     - 224.9 to 317.2
+     - 28.0
+     - 25,299
    * - ``core_clk``
      - ``shift``
      - typical
-     - 210.6
-     - 174.0 to 246.9
-     - 20.5
-     - 26,927
+     - 207.4
+     - 173.5 to 245.3
+     - 21.4
+     - 25,299
    * - ``core_clk``
      - ``shift``
      - fast
-     - 180.3
-     - 150.0 to 211.7
-     - 18.7
-     - 26,927
+     - 175.7
+     - 145.9 to 207.3
+     - 17.9
+     - 25,299
    * - ``reg_clk``
      - ``shift``
      - slow
-     - 253.6
-     - 267.7 to 272.9
-     - 2.5
-     - 497
+     - 309.0
+     - 321.6 to 331.7
+     - 5.7
+     - 499
    * - ``reg_clk``
      - ``shift``
      - typical
-     - 197.4
-     - 206.9 to 212.7
-     - 3.1
-     - 497
+     - 234.4
+     - 244.2 to 254.2
+     - 5.6
+     - 499
    * - ``reg_clk``
      - ``shift``
      - fast
-     - 168.0
-     - 174.9 to 181.2
-     - 3.6
-     - 497
+     - 194.6
+     - 202.4 to 213.3
+     - 6.8
+     - 499
 
 The figures come from ``make check-insertion`` on sign-off's parasitics
-of the 1.1 layout, one timer session for each mode and corner (logs
-``build/checks/insertion_MODE-CORNER.log``). Sign-off's clock check
-passed on the same layout (16 of 16 items), against a limit of 5% of the
-period for the port skew. The 186 spare flops are clock sinks like the
-registers around them, so they count in the mean arrival.
+of s13b, one timer session for each mode and corner (logs
+``build/checks/insertion_MODE-CORNER.log``). The largest skew at the port
+registers, 28.0 ps in ``shift`` at the slow corner, is below the 34.5 ps
+(5% of the ``core_clk`` period) that sign-off's clock check allows, and
+that check passed on s13b (16 of 16 items). The 188 spare flops are clock sinks
+like the registers around them, so they count in the mean arrival.
+
+Change from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A top that was balanced against release 1.2 must move its own registers
+by the change of the mean arrival below. The ``core_clk`` tree arrives 1
+to 6 ps earlier than release 1.2's, and the ``reg_clk`` tree 27 to 59 ps
+later, because the tree builder delays it to spare hold cells on the
+paths between the two clocks (runs/s12). At the slow corner its mean
+arrival is now 42 ps after that of ``core_clk``, where release 1.2 had
+it 14 ps before. The mean arrival is the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean arrival, 1.2 / s13b (ps)
+     - change of the mean (ps)
+     - latest arrival, 1.2 / s13b (ps)
+     - change of the latest (ps)
+   * - ``core_clk``
+     - slow
+     - 267.9 / 267.1
+     - -0.8
+     - 323.0 / 317.2
+     - -5.8
+   * - ``core_clk``
+     - typical
+     - 210.6 / 207.4
+     - -3.2
+     - 246.9 / 245.3
+     - -1.6
+   * - ``core_clk``
+     - fast
+     - 180.3 / 175.7
+     - -4.6
+     - 211.7 / 207.3
+     - -4.4
+   * - ``reg_clk``
+     - slow
+     - 253.6 / 309.0
+     - +55.4
+     - 272.9 / 331.7
+     - +58.8
+   * - ``reg_clk``
+     - typical
+     - 197.4 / 234.4
+     - +37.0
+     - 212.7 / 254.2
+     - +41.5
+   * - ``reg_clk``
+     - fast
+     - 168.0 / 194.6
+     - +26.6
+     - 181.2 / 213.3
+     - +32.1
+
+Release 1.2's figures are those of its ``make check-insertion`` on its
+own sign-off parasitics (runs/s11), whose tree is release 1.1's.
 
 Resets
 ------
@@ -147,15 +225,48 @@ Resets
 is timed on its own clock, with input budgets of 345 ps and 690 ps from
 the mean arrival. The chip must drive each from a register on that clock,
 because the block's first reset stage is a plain flop without a
-synchronizer. The sequence is:
+synchronizer, and some valid flops take the port directly. The sequence
+is:
 
 #. Start both clocks, and keep them running through the reset.
 #. Assert ``core_rst_n`` for at least 16 ``core_clk`` cycles and
    ``reg_rst_n`` for at least 8 ``reg_clk`` cycles. Either can be
    asserted alone, or both together.
 #. Release them. The logic behind each leaves reset on the third rising
-   edge of its clock after the port is first sampled high. Until then the
-   ready and valid outputs behind it are low, so no transfer is accepted.
+   edge of its clock after the port is first sampled high.
+
+The ready and valid outputs behind each reset, and ``irq``, go low as
+follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - reset
+     - low from
+   * - ``m_axi_awvalid``, ``m_axi_wvalid``
+     - ``core_rst_n``
+     - the first cycle after the edge that first samples the reset low
+   * - ``s_axil_bvalid``, ``s_axil_rvalid``, ``irq``
+     - ``reg_rst_n``
+     - the first cycle after the edge that first samples the reset low
+   * - ``prim_ready``, ``m_axi_bready``
+     - ``core_rst_n``
+     - the third edge after the reset is first sampled low, when the
+       logic behind it enters reset
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``
+     - ``reg_rst_n``
+     - the third edge after the reset is first sampled low, when the
+       logic behind it enters reset
+
+Each stays low while the logic behind its reset is in reset, and rises no
+earlier than the first cycle after that logic has left reset.
+``m_axi_bready`` is also low in that first cycle. No transfer is therefore
+accepted while the logic behind a port is in reset. The four AXI valids
+follow AXI's rule for the reset (AMBA AXI and ACE Protocol Specification,
+section A3.1.2), and a write response that is lost at the entry of a
+register reset never shows on ``irq``. In release 1.2 the four valids fell
+one and two cycles later than now.
 
 ``core_rst_n`` is also ARESETn of the AXI4 write interface, so the
 interconnect must be reset with it. ``reg_rst_n`` is ARESETn of the
@@ -198,7 +309,7 @@ Software sequence
    aligned.
 #. Read ``ID``. From version 0x02 (release 1.2) on, set ``IRQ_ENABLE``
    bit 4 with the other enables, and write zero to every bit that is not
-   listed.
+   listed. Release 2.0 keeps version 0x02.
 #. Write ``LIST_BASE``, ``LIST_LIMIT``, ``HEAD_BASE`` and ``SCREEN``,
    then ``START``. A ``START`` that gets SLVERR was refused, because the
    block was busy or the core was in reset. From version 0x02 on, a
@@ -226,6 +337,12 @@ ranges of the pins in use. The supply pins are the M7 straps over the
 whole core. The table is generated from the final DEF by ``make pin-map``
 (``scripts/pin_map.py``), and ``FLOW_DIR`` names another layout.
 
+The table was generated from the final DEF of run s09 (release 1.0),
+whose pins releases 1.1 and 1.2 kept, and was not made again on s13b.
+Release 2.0 places every signal pin where release 1.2 had it, and
+sign-off's ``[frozen]`` check on s13b found the ports, pins, pin order
+and outline equal to release 1.2's (4 of 4 items).
+
 .. include:: pin_map.rst
 
 Hold at the fast corner
@@ -242,8 +359,8 @@ sign-off's fast-corner SPEF in the timer's default analysis, which is the
 same, and groups the endpoints by launch and capture clock. It leaves out
 the paths from ports and reads the kit's sequential Liberty, where
 sign-off drops the condition on the clock gates' clock arcs. Its worst
-``core_clk`` > ``core_clk`` endpoint reads 6.436 ps, which is the worst
-hold of sign-off's ``func`` session at FF of release 1.1 (0.006436 ns).
+``core_clk`` > ``core_clk`` endpoint reads 8.1 ps, which is the worst
+hold of sign-off's ``func`` session at FF on s13b (0.008057 ns).
 
 .. list-table::
    :header-rows: 1
@@ -254,37 +371,40 @@ hold of sign-off's ``func`` session at FF of release 1.1 (0.006436 ns).
      - endpoints within 30 ps
      - worst hold with the flow's SPEF (ps)
    * - ``core_clk`` > ``core_clk``
-     - 6.4
-     - ``u_bank_gen[6].u_bank.g_half[1].u_tail.u_ram/wd_in[29]``
-     - 31,457
+     - 8.1
+     - ``u_bank_gen[7].u_bank.m_slots[231]$_DFF_P_/SI``
+     - 29,098
      - 8.2
    * - ``core_clk`` > ``reg_clk``
-     - 14.6
-     - ``u_regs.core[0]$_DFF_P_/D``
-     - 105
-     - 16.6
+     - 10.5
+     - ``u_regs.core[121]$_DFF_P_/D``
+     - 138
+     - 17.2
    * - ``reg_clk`` > ``core_clk``
-     - 8.3
-     - ``u_frame.list_base[32]$_DFFE_PP_/D``
-     - 83
-     - 9.3
+     - 24.6
+     - ``u_frame.head_base[0]$_DFFE_PP_/D``
+     - 45
+     - 19.9
    * - ``reg_clk`` > ``reg_clk``
-     - 11.2
-     - ``u_regs.irq_enable[3]$_DFFE_PP_/SI``
-     - 491
-     - 12.1
+     - 11.3
+     - ``u_regs.params[30]$_DFFE_PP_/SI``
+     - 534
+     - 12.4
 
 The figures come from ``make hold-correlation`` on the netlist and the
-sign-off parasitics of release 1.1 (``build/checks/hold_correlation``).
-The last column reads the flow's own SPEF of the final layout. The
-routed repair pads hold to 8 ps on the router's extraction, and 16 ps
-into ``reg_clk``, and the hold ECO then pads every end that reads less
-than 8 ps on sign-off's own parasitics (runs/s10). The hand-off views
-carry sign-off's parasitics (see Physical views below).
+sign-off parasitics of s13b (``build/checks/hold_correlation``). The last
+column reads the flow's own SPEF of the final layout. The routed repair
+pads hold to 8 ps on the router's extraction, and 16 ps into ``reg_clk``,
+and the hold ECO then pads every end that reads less than 8 ps on
+sign-off's own parasitics (runs/s10). On s13b the ECO added 78 cells and
+routed 156 nets. The hand-off views carry sign-off's parasitics (see
+Physical views below).
 
-At the ports, sign-off's fast corner in ``func`` reads the hold below
-(``timing/func/FF``), with every minimum delay at zero from the mean
-arrival.
+At the ports, sign-off's fast corner in ``func`` reads the hold below,
+with every minimum delay at zero from the mean arrival. Each figure is the
+worst hold of an endpoint whose worst path starts at one of the inputs,
+or ends at one of the outputs, in sign-off's endpoint table of s13b
+(``timing/func/FF/sta.tsv`` in its output folder).
 
 .. list-table::
    :header-rows: 1
@@ -293,91 +413,87 @@ arrival.
      - inputs (ps)
      - outputs (ps)
    * - ``prim_*``
-     - 11.4
-     - 74.7
+     - 10.5
+     - 70.4
    * - ``m_axi_*``
-     - 12.5
-     - 51.6
+     - 9.7
+     - 47.4
    * - ``s_axil_*``, ``irq``
-     - 7.7
-     - 45.5
+     - 8.1
+     - 50.0
    * - ``core_rst_n``, ``reg_rst_n``
-     - 12.7
+     - 40.6
      -
    * - ``scan_in``, ``scan_out``
-     - 11.5
-     - 43.3
+     - 9.0
+     - 38.1
 
 Flat timing of the chip, with the block's netlist and parasitics inside
 the top's, can read hold inside a block a few picoseconds worse than the
-block alone. The block keeps 6.4 ps on ``core_clk`` > ``core_clk`` in
-both modes, on one SRAM data input, and 7.7 ps or more on every other
-end. A miss in the chip's flat run inside the block still needs a hold
-fix in the block, which a metal-only ECO can make with the spare
-buffers.
+block alone. Every end of the block keeps at least 8.0 ps at FF in both
+modes, since the hold ECO pads to 8 ps. The worst is 8.06 ps, on a scan
+link inside a merge bank, and many ends lie within 0.1 ps of it. Release
+1.2 kept 6.4 ps. A miss in the chip's flat run inside the block still
+needs a hold fix in the block, which a metal-only ECO can make with the
+spare buffers.
 
 Power and static drop
 ---------------------
 
-Sign-off's power check on the 1.1 layout takes the activity of the testbench's
-workload (32.3 us at the signed-off periods) on the final netlist with its
-parasitics, in ``func`` at the typical corner (0.7 V, 25 C). The
-simulation has no cell delays, so glitch power is left out. The SRAMs are
-the kit's generic macros, with a typical view only. For each of them,
-sign-off adds the specification's estimate at full rate (4 mW for each
-64x256 and 0.8 mW for each 64x28) to the power that the macro's own
-Liberty view gives, which is 4.03 mW for every macro of either size. Both
-parts are counted, so the SRAM share is an overestimate, and every figure
-here is an estimate.
+Sign-off's power check on s13b passed (4 of 4 items). It takes the
+activity of the testbench's workload (46,732 ``core_clk`` cycles, 32.2 us)
+on the final netlist with its parasitics, in ``func`` at the typical
+corner (0.7 V, 25 C). The simulation has no cell delays, so glitch power
+is left out. The SRAMs are the kit's generic macros, with a typical view
+only. For each of them, sign-off adds the specification's estimate at
+full rate (4 mW for each 64x256 and 0.8 mW for each 64x28) to the power
+that the macro's own Liberty view gives, which is 4.03 mW for every macro
+of either size. Both parts are counted, so the SRAM share is an
+overestimate, and every figure here is an estimate.
 
 .. list-table::
    :header-rows: 1
 
    * - part
-     - power (mW)
+     - s13b (mW)
+     - release 1.2 (mW)
    * - whole block
+     - 241.0
      - 260.8
    * - clock network
+     - 10.3
      - 13.9
-   * - registers, the spare flops among them
+   * - registers, the spare flops and lockup latches among them
+     - 23.6
      - 36.1
    * - other logic, the spare gates among them
+     - 24.0
      - 27.7
    * - SRAMs, specification's estimate (18 x 4.0 + 8 x 0.8)
      - 78.4
+     - 78.4
    * - SRAMs, their Liberty views (26 x 4.03)
      - 104.7
+     - 104.7
 
-Leakage is 3.7 mW of the total, 3.4 mW of it in the SRAMs' views.
-Without the SRAMs' Liberty part the block would take 156.1 mW. The
-parts are summed from sign-off's power report of each instance
-(``power/instances.tsv``), with the clock network taken as the tree's
-buffers, the SRAM taps and the clock gates. Release 1.0 took 259.6 mW.
+The parts are summed from sign-off's power report of each instance
+(``power/instances.tsv`` in its output folder), with the clock network
+taken as the tree's buffers, the SRAM taps and the clock gates. The whole
+block is their sum with the SRAMs' estimate, as sign-off counts it.
+The second sign-off run on s13b measured the same instance powers. The logic (clock network, registers and other logic) takes
+57.9 mW, against 77.7 mW in release 1.2 and the 70.0 mW that release 2.0
+allows. Leakage is 3.7 mW of the total, 3.4 mW of it in the SRAMs' views.
+Without the SRAMs' Liberty part the block would take 136.3 mW.
 
-The static drop is taken at the same corner with that power, with ideal
-supplies on the block's own M7 pins: the 30 ``VDD`` and 31 ``VSS``
-straps, each held at the supply over its whole length. The drop counts
-the SRAMs' power twice as well, so it is an overestimate. The
-specification's 3% for each rail is shared between the levels of the
-chip, because their drops add. The chip's grid may therefore drop what
-is left of the 3% up to the block's straps, at this power, and it must
-feed every strap over its length, as the figure assumes.
-
-.. list-table::
-   :header-rows: 1
-
-   * - rail
-     - block's drop
-     - worst at
-     - left for the chip
-   * - ``VDD``
-     - 2.23% (15.6 mV)
-     - ``u_bank_gen[5].u_bank.g_half[1].u_tail.u_ram``
-     - 0.77% (5.4 mV)
-   * - ``VSS``
-     - 2.12% (14.8 mV)
-     - ``u_bank_gen[6].u_bank.g_half[1].u_tail.u_ram``
-     - 0.88% (6.2 mV)
+Sign-off's static drop on s13b, at the same corner and power, with ideal
+supplies on the block's own M7 straps, each held at the supply over its
+whole length, is 2.23% (15.6 mV) on ``VDD`` and 2.12% (14.8 mV) on
+``VSS``, as at release 1.2, with the SRAMs' power counted twice as above.
+The specification's 3% for each rail is shared between the levels of the
+chip, because their drops add.
+The chip's grid may therefore drop what the block leaves of the 3% up to
+the block's straps, and it must feed every strap over its length, as the
+figure assumes.
 
 Scan
 ----
@@ -391,9 +507,17 @@ clock, at most 100 MHz. Capture runs on the functional clocks with
 The chains are shared between the clocks in proportion to their flops.
 They are stitched by location on the global placement, and their ports
 are placed above the chain ends. After the clock tree each chain takes
-the flops of one clock leaf one after another, with its ends and its
-length kept, and each ``scan_out`` is driven by a buffer of its own. In
-the frozen netlist they are:
+its flops clock group by clock group (the flops behind one clock gate, or
+the ungated flops of a clock), and inside a group leaf by leaf, with its
+ends and its length kept. Where a chain leaves its group, the link passes
+a lockup latch (``scan_lockup_*``, ``DLLx1``) on the launching flop's
+leaf, which is open while that clock is low, so the link gains half a
+period against the skew between the groups. The latches are not shift
+stages. Each ``scan_out`` is driven by a buffer of its own.
+
+The final netlist of s13b holds 25,798 scan flops in these chains, as
+traced from each ``scan_out`` back to its ``scan_in`` by the chain trace
+of ``make check-scan`` (``scripts/check_scan.py``) on the netlist view:
 
 .. list-table::
    :header-rows: 1
@@ -402,18 +526,24 @@ the frozen netlist they are:
      - clock
      - flops in each
      - ``scan_out``
-   * - 0 to 18
+   * - 0 to 2
      - ``core_clk``
-     - 869
+     - 817
      - inverted
-   * - 19 to 30
+   * - 3 to 30
      - ``core_clk``
-     - 868
+     - 816
      - true
    * - 31
      - ``reg_clk``
-     - 497
+     - 499
      - inverted
+
+The shift simulation of ``make check-scan``, which shifts a pattern
+through every chain and checks that it returns after exactly the chain's
+length, passed on every chain of the CI rehearsal of commit ``36c5186``,
+whose layout is the same build as s13b; it was not run on s13b's own
+files.
 
 Every scan flop drives the next one from its inverting output, so a chain
 of odd length shifts out the complement of what was shifted in. A bit
@@ -423,7 +553,7 @@ ungated flops, so their ports are timed on the clock port itself.
 
 In ``shift`` the tester's scan data and enable have 3 ns of the 10 ns
 period on each side for the chip's pads and test wiring. Sign-off reads
-these slacks in ``shift`` in release 1.1:
+these slacks in ``shift`` on s13b (``timing/shift/CORNER/sta.tsv``):
 
 .. list-table::
    :header-rows: 1
@@ -434,31 +564,36 @@ these slacks in ``shift`` in release 1.1:
      - path
    * - setup
      - slow
-     - 5.68 ns
+     - 4.73 ns
+     - a lockup latch to the next flop of its chain, which the latch
+       reaches half a period after the launch
+   * - setup from ``scan_en``
+     - slow
+     - 5.20 ns
      - ``scan_en`` to a clock gate's test enable
    * - setup at ``scan_out``
      - slow
-     - 6.84 ns
-     - last flop of chain 15 to ``scan_out[15]``
+     - 6.81 ns
+     - last flop of chain 1 to ``scan_out[1]``
    * - hold
      - fast
-     - 6.4 ps
-     - a flop to an SRAM's data input, as in ``func``
+     - 8.1 ps
+     - a scan link inside a merge bank, as in ``func``
    * - hold at ``scan_in``
      - fast
-     - 11.5 ps
-     - ``scan_in[6]`` to the first flop of chain 6
+     - 9.0 ps
+     - ``scan_in[22]`` to the first flop of chain 22
    * - hold at ``scan_out``
      - fast
-     - 43.3 ps
-     - last flop of chain 31 to ``scan_out[31]``
+     - 38.1 ps
+     - last flop of chain 28 to ``scan_out[28]``
 
 Spare cells
 -----------
 
 The block holds 93 clusters of spare cells for a later metal-only ECO,
-14 LVT cells in each, which is about 1% of the final layout's cells. A
-cluster contains:
+14 LVT cells in each and 16 in the register block's, which is about 1% of
+the final layout's cells. A cluster contains:
 
 .. list-table::
    :header-rows: 1
@@ -486,10 +621,18 @@ cluster contains:
      - 1
    * - flop
      - ``DFFHQNx1``
-     - 2
+     - 2, and 4 in the register block's cluster
 
 The kit has no mux cell, so the mux is the AO22 with one of the cluster's
 inverters giving the complement of the select.
+
+Every clock has at least four spare flops. The register block's cluster
+(``spare_c092``, beside the register file) is the only one on
+``reg_clk``, so it holds four flops, and the other clusters hold two each
+on ``core_clk``. The spare list was last made on the layout of run s12c5
+(runs/s12): 1,304 spares in 93 clusters, 0.97% of its 134,182 cells, with
+184 flops on ``core_clk`` and 4 on ``reg_clk``. ``make spare-list`` was
+not run again on s13b, so the list below is s12c5's.
 
 The clusters are shared out between the units in proportion to their
 cells, at least one each. Registers and SRAMs carry their unit in their
@@ -523,14 +666,10 @@ and clears their ``dont_touch``, since the database refuses to rewire a
 own nets, connects their outputs and routes only the nets that it
 touched, so the cells and the base layers stay where they are.
 
-Release 1.2 is such an ECO (``eco/patch.tcl``, ``flow/eco_spares.tcl``,
-``flow/eco_functional.tcl``). It wires 19 spares: 13 of the register
-block's cluster c092 (both flops among them), 5 of c088 and 1 of c089,
-both in the write master, 30.6 and 31.0 um from c092. The two flops hold
-``REFUSED`` and its enable bit. They keep their spare names, are in no
-scan chain, and were clocked from ``reg_clk``'s tree since release 1.1,
-so the tree is as it was. The spare list below marks each wired spare
-with the net that it drives.
+No spare is wired in release 2.0. Release 1.2's change, which was wired
+from spares (``REFUSED``, its enable bit and version 0x02 of ``ID``), is
+written into the RTL since release 2.0, and its two flops are ordinary
+registers in the scan chains.
 
 The list below is generated from the final database by ``make
 spare-list`` (``scripts/spare_list.tcl``). It finds the spares by name,
@@ -543,8 +682,9 @@ Physical views
 --------------
 
 ``make views`` writes the hand-off views into ``build/views`` from the
-final layout, and ``make check-views`` reads them back. The block uses no
-layer above M7, as the derivative without M8 and M9 requires.
+final layout, and ``make check-views`` reads them back. On s13b both
+passed among the steps of ``make signoff``. The block uses no layer above
+M7, as the derivative without M8 and M9 requires.
 
 .. list-table::
    :header-rows: 1
@@ -555,8 +695,8 @@ layer above M7, as the derivative without M8 and M9 requires.
    * - GDS
      - ``newquay_bin.gds``
      - the final GDS on the derived M7 stack, with no shape on V7, M8,
-       V8, M9, V9 or Pad. The straps take 8.81% of the M5 tracks, 9.13% of
-       M6 and 12.96% of M7 (``make check-stack``).
+       V8, M9, V9 or Pad. The straps take 8.81% of the M5 tracks, 9.13%
+       of M6 and 12.96% of M7 (``make check-stack`` on s13b).
    * - netlist
      - ``newquay_bin.v``
      - the final netlist without taps and filler cells, with the spare
@@ -580,14 +720,14 @@ layer above M7, as the derivative without M8 and M9 requires.
        slow corner, with the port delays' reference registers named
 
 The timing views and the SDC views are timed on sign-off's parasitics
-too. The flow's own extraction reads hold up to 8.8 ps better on an
+too. The flow's own extraction reads hold up to 11.9 ps better on an
 endpoint at the fast corner (see Hold at the fast corner), so a top that
 took the flow's SPEF would see more hold margin than sign-off did.
 
 ``make signoff`` proves the netlist of the final database equal to the
-RTL, with ``scan_en`` held at 0 and the scan outputs left out. The
-netlist view holds the same cell instances, which the flow writes from
-that database.
+RTL, with ``scan_en`` held at 0 and the scan outputs left out, which
+passed on s13b. The netlist view holds the same cell instances, which the
+flow writes from that database.
 
 The reference register of each port delay in the SDC views is the one
 nearest the mean arrival at the slow corner. At the typical and fast

@@ -59,3 +59,6 @@ s12c3d_gates_to_feeders,2026-12-25,380852f with gate retaps (not kept),global ro
 s12c3e_gate_buffers,2026-12-25,380852f with buffered gate retaps (not kept),global route (701 hold cells),8.2,0,2.4,26,,,
 s12d_compare,2026-12-25,bce5165,RTL side by side (five gated units 20 M cycles each and the whole block 120 M; no mismatch),,,,,,,
 s12c5_layout,2026-12-25,4724236,final with hold ECO; sign-off slack only (1056 hold cells; 527 lockup latches),16.4,0,5.3,16,0,,134182
+s13_bench_lanes,2026-12-26,7dffe2e,RTL bench at LANES 2 to 5 (LANES 5 workload 966.0 prims a kcycle; 791.1 at 90160d3),,,,,,,
+s13a_layout,2026-12-26,ec8d8b0,final with hold ECO; sign-off slack before the ECO (2 router violations after the first route; cleared by the ECO),20.9,0,3.8,,0,,
+s13b_layout,2026-12-26,2ed1dcf,final with hold ECO; full sign-off (runs/s13),11.1,0,8.1,28,0,19596,130679

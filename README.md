@@ -11,73 +11,79 @@ with the metal stack cut to M7, at 1.45 GHz, with 26 SRAM macros.
 
 ![Floorplan of the final layout](doc/layout.png)
 
-The picture is the floorplan of the final layout of release 1.2, the
-last signed-off release, without its wiring (`make doc-picture`). The eight tail-cache banks stand in two
-rows, each with its low and high halves in one column (T0 low, T0 high).
-The head macros (H) and the merge slices sit in the channels between the
-banks of each pair, and the crossbar runs in the gap between the rows.
-The front end lies to the west, the block queue (Q) and the write master
-to the east. Registers are coloured by the unit in their names, and every
-other cell by the unit that most of its neighbours belong to. The rings
-mark the 93 clusters of spare cells, filled where the ECO of release 1.2
-wired them.
+The picture is the floorplan of the final layout of run s13b (commit
+`2ed1dcf`), without its wiring (`make doc-picture`). The eight tail-cache
+banks stand in two rows, each with its low and high halves in one column
+(T0 low, T0 high). The head macros (H) and the merge slices sit in the
+channels between the banks of each pair, and the crossbar runs in the gap
+between the rows. The front end lies to the west, the block queue (Q)
+and the write master to the east. Registers are coloured by the unit in
+their names, and every other cell by the unit that most of its
+neighbours belong to. The rings mark the 93 clusters of spare cells.
 
-## Release 2.0 (in progress, not signed off)
+## Release 2.0 on main (not signed off)
 
-Main now holds release 2.0: release 1.2's function, outline, pins, modes
-and constraints on new base layers, with area and power recovered
-(specification, section Release 2.0; design review, rows V1 to V9). The
-1.2 change is folded into `rtl/` and `tb/`, and the testbench is 1.2's,
-unchanged. Release 2.0 is not signed off: the figures below come from
-run s12e, the first layout of every change (runs/s12), timed once by
-the sign-off command before its hold ECO. The signed-off release is 1.2.
+Main holds release 2.0: release 1.2's function, outline, pins, modes and
+constraints on new base layers, with area and power recovered
+(specification, section Release 2.0; runs/s12), and three mends laid out
+again in run s13b (runs/s13):
 
-- Setup, the walker and the lane are rewritten for area with every
-  output unchanged (runs/s12a). Each changed unit is compared with its
-  1.2 version in one simulation, every output in every cycle, over 20 to
-  120 million cycles, and proved equal where the proof decides within
-  its time (`make compare`, `make change-equiv`; runs/s12d).
-- Clock gates hold the queue's address tags, the write master's
-  outstanding addresses, each bank's line state, link and fresh index,
-  the frame parameters and the register file while they are idle; each
-  gate opens in every cycle in which its registers may change, and in
-  reset and scan (runs/s12b).
-- The scan chains are ordered after the tree by clock group and leaf,
-  with a lockup latch where a chain leaves its group, and every clock has
-  at least four spare flops (runs/s12c).
-- Every signal pin is placed where release 1.2 had it, and sign-off's
-  `[frozen]` check compares ports, pins, pin order and outline with
-  release 1.2's die, core, macros and pins (`signoff/release_1_2.def`,
-  written by `make frozen-start`).
+- Full blocks leave a row of banks fast enough at every lane count. Each
+  row's flush grant is decided a cycle ahead, so a bank reloads its out
+  register in the cycle in which its block leaves. The queue takes first
+  the row with more blocks waiting and can drain both rows in one cycle,
+  and a bank writes a partial line back from its merge register when the
+  out register is busy. Four banks of one row at `LANES` = 4 went from
+  909.0 to 1,000.0 primitives a thousand cycles, and the `LANES` = 5
+  workload from 791.1 to 966.0 (`make bench-lanes`).
+- `m_axi_awvalid`, `m_axi_wvalid`, `s_axil_bvalid`, `s_axil_rvalid` and
+  `irq` take their reset port, so they are low from the first cycle after
+  the edge that first samples the reset low, as AXI's reset rule asks.
+- The route check judges the router's DRC on the database that the final
+  stage takes, and the hold ECO stops on any violation. The first layout
+  of the mend (s13a) left two violations after the routed repair, which
+  the ECO now clears by moving the cell beside them.
 
-| target | required | run s12e | source |
+The testbench gained tests for each fault and for what the review of the
+mends found (design review, rows W1 to W6). The sign-off command gave
+SIGNOFF PASS on the s13b layout (29 checks passed; antenna, rebuilt,
+levels and faults not applicable; the run wrote runs/signoff.csv with
+`--record`). It was run on the built layout, after a first run beside a
+CI run had been killed for memory, and the project's own steps were
+taken from that layout and from a CI rehearsal of the same build
+(runs/s13), so this is not the release run: `make signoff` from a clean
+checkout has not been made on 2.0, and release 2.0 is not signed off.
+
+Every figure below comes from run s13b unless the source says otherwise.
+
+| target | required | run s13b | source |
 |---|---|---|---|
-| size | at most 108,500 cells after synthesis at 1.2's settings | 109,239 (1.2: 115,871), missed | `make synth` |
-| hold delay cells | at most 1,500 | 1,416: 282 SRAM inputs, 100 scan inputs, 935 D pins, 109 other (1.2: 2,726); 452 lockup latches | `make clock-taps` |
-| setup | +10 ps at SS | +9.7 ps before the hold ECO (sign-off), not read after it | sign-off `--only slack` |
-| hold | +6 ps at FF in both modes | +4.1 ps before the hold ECO (sign-off), not read after it | sign-off `--only slack` |
-| logic power | at most 70.0 mW at the workload | 56.6 mW by the project's script (1.2: 76.0 by the script, 77.7 by sign-off); sign-off not run on 2.0 | `make power-workload` |
-| insertion delay | 380 ps core, 450 ps register | 322.1 ps, 304.3 ps at SS (1.2: 323.0, 272.9) | `make check-insertion-func-slow` |
-| SRAM taps | about 45 ps ahead | 23.6 to 74.3 ps, 42.6 ps on average | `make clock-taps` |
-| SLVT share | at most 28% | 21.84% of 128,140 cells | `make check-vt` |
-| pins | as 1.2 | every signal pin's layer, shape and place as 1.2's | `flow/pins.tcl` |
-| testbench, coverage, mutants | as 1.2 | 12 of 12 runs, 100% lines, 99.2% branches, 28 of 30 and 20 of 20 mutants | sign-off |
+| core clock | 1.45 GHz | met: setup +11.1 ps at SS with extracted wires, 5% OCV and the SDC's uncertainty (release 2.0 aimed at +10) | sign-off |
+| hold | met at SS, TT and FF, both modes | met: +8.1 ps at FF, +14.3 ps at TT, +16.1 ps at SS, both modes (release 2.0: +6 at FF) | sign-off |
+| insertion delay | 380 ps core, 450 ps register | core_clk 317.2 ps, reg_clk 331.7 ps at SS (1.2: 323.0, 272.9) | `make check-insertion` on sign-off's parasitics |
+| SRAM clock taps | about 45 ps ahead of the flops that write the macros | 16.0 to 49.8 ps, 36.2 ps on average | `make clock-taps` |
+| hold delay cells | release 2.0: at most 1,500 | 1,115: 3 on SRAM inputs, 124 on scan inputs, 875 on D pins, 123 other (1.2: 2,726); 594 lockup latches beside them | `make clock-taps` |
+| primitives per 1,000 cycles | 950 at each lane count | 982.5 at `LANES` = 2 (985.6, 981.6 and 966.0 at 3, 4 and 5) | testbench `workload`, `make bench-lanes` |
+| entries per lane per 1,000 cycles | 950 | 982.5 (1,964.9 at two lanes) | testbench `workload` run |
+| lane count | 2 to 5, nearest 80,000 cells | 2 | runs s02, specification section Size |
+| size | about 80,000 cells planned; release 2.0: at most 108,500 | 112,978 cells after synthesis (113,635 at commit `7dffe2e`), missed; 130,679 in the final layout | `make synth`, `make check-vt` |
+| outline | 1.3:1, 58% starting utilization, fixed at RTL freeze | die 333.234 x 257.310 um, core 329.022 x 252.990 um (1.3005:1), kept from 1.2; 57.12% at the floorplan | `make check-floorplan-stages` |
+| SLVT share | at most 28% of cells | 18.34% of 130,679 cells | `make check-vt` |
+| power straps | M7 25%, M5 and M6 15% of tracks | M5 8.81%, M6 9.13%, M7 12.96% | `make check-stack` on the GDS |
+| stack | no shape on M8, M9, V7, V8 | none, nor on V9 or Pad | `make check-stack` on the GDS |
+| static IR drop | at most 3% per rail | 2.23% VDD, 2.12% VSS (estimate, SRAM power counted twice) | sign-off |
+| routing | no overflow, no DRC | 28 tracks over the router's adjusted capacity on 28 gcell edges, none short of tracks; 0 router violations in the final database | flow logs, `make check-route` |
+| DRC, LVS | no class of error beyond a stock block's | both pass (91,642 markers in 14 rules that stock blocks break too, on 177 sampled windows) | sign-off |
+| scan | 32 balanced chains, one clock each | 31 chains of 816 or 817 flops on core_clk, one of 499 on reg_clk; every chain shifts on the routed netlist | `make check-scan` (CI rehearsal, same layout) |
+| testbench | BENCH PASS | 12 of 12 runs pass (16 of 16 items) on s13b; the same on commit `663c7cf` with the tests added after it | sign-off |
+| coverage, mutants | 90% lines and branches; 85% of mutants, 70% in control | 100% lines, 99.5% branches; mutants 26 of 30 and 18 of 20 on s13b, 28 of 30 and 19 of 20 on commit `663c7cf` with the tests that answer three survivors | sign-off |
+| equivalence | proved | the final netlist equal to the synthesized one (sign-off equiv) and to the RTL (`make equiv`, CI rehearsal on the same layout); sign-off's RTL check passes with 580 of 83,260 compare points on 20,000 random cycles | sign-off, `make equiv` |
+| power | logic at most 70.0 mW at the workload (release 2.0) | 241.0 mW for the block at TT (estimate, SRAM power counted twice); logic 57.9 mW: clock network 10.3, registers 23.6, other logic 24.0 (1.2: 77.7) | sign-off's power per instance, summed as in the integration notes |
 
-Power comes from the project's own script until sign-off measures 2.0:
-OpenROAD's power report at the typical corner, with activity from a
-simulation of the final netlist and the TT parasitics that sign-off
-extracted before the hold ECO. The same script gives 76.0 mW of logic
-for 1.2's final netlist, against sign-off's 77.7 mW. At the workload the
-2.0 logic takes 56.6 mW (clock network 9.6, registers 23.2, other logic
-23.7), against 76.0 mW (13.4, 35.5, 27.2) for 1.2. Idle, with the
-registers programmed and no primitive for 10,000 cycles, it takes 5.8 mW
-against 15.9 mW. The 124 clock gates are enabled in 25.4% of the
-workload's cycles on average (`make power-gates`). These figures are
-estimates, and the SRAMs' share rests on their typical-only views.
-
-The next steps are the sign-off figures after the hold ECO, the setup
-margin, the cell count, a `--record` run of 2.0's figures and the
-release run (runs/s12, section What failed or went unchecked).
+All SRAM figures rest on the macros' typical-only Liberty and abstract
+views, so they are estimates. Sign-off adds the specification's SRAM
+power (4 mW for each 64x256, 0.8 mW for each 64x28) to the 4.03 mW that
+each macro's Liberty view gives, so power and drop are overestimates.
 
 ## Release 1.2
 
@@ -186,31 +192,38 @@ are runs/s08 and runs/s09.
 
 ## Open items
 
-Of release 2.0, on main (runs/s12):
+Of release 2.0, on main (runs/s12 and s13):
 
-- The block synthesizes to 109,239 cells, 739 over the 108,500 of
-  release 2.0. The area rewrite alone gave 107,199 and the clock gates
-  alone 114,069; together synthesis spends more on the merge bank's path
-  to the SRAM address, and the gated registers keep their enable
-  multiplexers. This is the first of the attempts.
-- Setup reads +9.7 ps and FF hold +4.1 ps on sign-off's parasitics of
-  the routed layout, before the hold ECO; neither has been read after
-  it. The release keeps +10 ps and +6 ps.
-- The D-pin hold cells did not fall (935 against 1.2's 887), and the
-  lockup latches (452) stand beside the 1,416 hold cells. Five tree
-  settings tried at global route did not cut the D-pin cells (runs/s12c).
-- Logic power on a 2.0 layout has not been measured by sign-off.
-- The proofs of setup, the walker and the whole block give no answer
-  within 30 minutes, so those rest on the side-by-side comparisons.
-- The starting utilization is 56.57% in the kept outline, below the
-  58% at which the outline was sized, because the netlist is smaller.
-- The integration notes, views, pin map and picture are still those of
-  release 1.2.
+- The block synthesizes to 112,978 cells, over the 108,500 of release
+  2.0 and above the planned size of about 109,000 before the mends. The
+  flush mend added about 550 cells to each merge bank, mostly the
+  second source of its write-back data (runs/s13, design review row W3).
+- The D-pin hold cells stay near 1.2's (875 against 887), and 594
+  lockup latches stand beside the 1,115 hold cells (runs/s12c).
+- The proofs of setup, the walker and the whole block against release
+  1.2 give no answer within 30 minutes, so those rest on the side-by-side
+  comparisons of commit `90160d3`. The mended bank, queue, write master
+  and register slave now differ from 1.2 by design in the cycles that
+  the mends change, so their comparisons and proofs stand for that
+  commit (specification, section Release 2.0).
+- `make signoff` has not run from a clean checkout on release 2.0, and
+  no release run has been made.
+- The refused `START` of design review row W5 and the other new tests
+  run at the built lane count in sign-off; `make bench-lanes` runs the
+  rate tests and the direct write-back test at 3, 4 and 5 lanes.
+- With a new line every 10 footprints and an empty primitive 6 to 9
+  footprints after the move, the rate is 916.6 primitives a thousand
+  cycles: empty primitives fill idle bank cycles only near a move. No
+  bound covers that stream.
 
 Of the design, since release 1.0:
 
-- Two mutants survive (28 of 30 caught, against a bar of 26), the same
-  as at 1.2. The allocator's recall with `plenty` held low
+- Two mutants of the whole design survive (28 of 30 caught, against a
+  bar of 26), the same as at 1.2, and one of the control mutants (19 of
+  20). The write master's AW skid register loaded while AWREADY is high
+  (`nqb_axi_wr.sv`) changes `m_axi_awaddr` only while `m_axi_awvalid`
+  is low in a core reset, which neither the specification nor AXI
+  defines (runs/s13). The allocator's recall with `plenty` held low
   (`nqb_block_alloc.sv`) delays a new list by a cycle without failing
   any check, because the specification leaves the order of indices free
   and bounds no rate outside the steady window. The clear of the
@@ -245,13 +258,12 @@ sign-off in both modes, the equivalence check of the routed netlist, the
 SLVT share, the layer rules, the scan shift simulation, the floorplan
 check, and the self-tests of every own check, the spare-cell patch's
 proof among them, and ends with a count of passes and failures.
-A clean clone of commit `dd0b8fd` with an empty `HOME` at
-`NUM_CORES=6` passed 12 of the 13 checks in 74 minutes. The equivalence
-self-test failed: its inverter on an `IRQ_STATUS` flop's D pin gave no
-answer on the 2.0 netlist where it must give a counterexample. The
-self-test's patches now sit on the input of the cell that drives `irq`,
-where the buffer proves and the inverter gives a counterexample (38 s and
-47 s on the s12e layout); the whole CI has not run again since.
+It also runs the throughput, row-burst and direct write-back tests at
+3, 4 and 5 lanes (`make bench-lanes`). A clean clone of commit `36c5186`
+with an empty `HOME` at `NUM_CORES=4` passed all 14 checks in about 65
+minutes, beside a sign-off run; the commits after it add tests and
+documents and change the hold ECO's report reading (which gives the same
+database on s13b).
 `.ci/run` installs the Debian packages that the checks call where they
 are missing, and stops with the names of the machine's tools that are
 absent.
@@ -274,8 +286,12 @@ bars, and `SIGNOFF_ONLY=slack` gives a trial of about half an hour. Every
 step prints one PASS or FAIL line with its own results below it. The
 target fails if any step fails, and the command counts as passed only
 with SIGNOFF PASS. `make signoff-steps` does the same on a layout that is
-already built and starts no layout stage. It runs outside CI. Only one
-such run fits the machine's memory at a time. Releases 1.0, 1.1 and 1.2
+already built and starts no layout stage, provided that it gets the
+`NUM_CORES` that built the layout: the stages' stamps hold the thread
+count, so another one starts the layout again (run s13b). It runs outside CI. Only one
+such run fits the machine's memory at a time, and nothing heavy beside
+it: at `-j 6` beside a CI run the command was killed for memory (run
+s13b). Releases 1.0, 1.1 and 1.2
 are signed off from their own commits (`95d8fb0`, `61e87dd`, `72df0d8`)
 with the same command. The times below are those of one machine each, and another
 machine of the same kind took 5 hours 22 minutes for release 1.0's
@@ -312,11 +328,12 @@ Other targets: `make synth`, `make place`, `make final`, `make views`,
 `make picture`, `make doc-picture`, `make pin-map`, `make spare-list`,
 `make hold-correlation`, `make clock-taps`, `make eco`, `make compare
 UNIT=...` and `make compare-selftest UNIT=...` (side-by-side comparison
-with the 1.2 units), `make change-equiv [UNIT=...]` (proof against the
-1.2 RTL), `make power-workload`, `make power-idle`, `make power-gates`,
+with the 1.2 units, which the flush and reset mends now differ from),
+`make change-equiv [UNIT=...]` (proof against the 1.2 RTL), `make power-workload`, `make power-idle`, `make power-gates`,
 `make frozen-start`, `make eco-netlist ECO_PATCH=...`, `make eco-equiv`,
 `make eco-equiv-selftest`, `make check-masks MASKS_NEW=...`, `make
-check-floorplan`, `make model` (the protocol models, outside CI; needs
+check-floorplan`, `make bench-lanes LANES="3 4 5" TESTS=...` (the
+testbench at other lane counts), `make model` (the protocol models, outside CI; needs
 Debian's rumur), `make test-model`, `make equiv`, `make check-park-probe`.
 
 The build folder is `build/`. A local checkout can link it to a folder
