@@ -1,5 +1,5 @@
 s13: flush rate at four and five lanes, AXI valids at reset entry, router DRC of the last pass
-=============================================================================================
+==============================================================================================
 
 Three faults were mended on release 2.0 and laid out again. Full blocks
 left a row of banks too slowly when three or four of its banks filled in
