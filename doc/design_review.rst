@@ -502,8 +502,9 @@ The reading found no lost, duplicated or misaddressed block.
      - The size is stated with its cause (the banks' second write-back
        source, about 550 cells a bank), and the sign-off run shows
        whether the machine still fits the block.
-     - ``make synth`` and ``make synth-unit`` (runs/s13); the full
-       sign-off run of s13.
+     - ``make synth``: 112,978 cells on s13b (runs/s13). Sign-off passed
+       on s13b alone at ``-j 6``; beside a CI run it was killed for
+       memory.
    * - W4
      - Release 2.0 promised 1.2's function, checked by cycle-exact
        comparison, but the valids now fall at the first reset edge and
