@@ -199,7 +199,9 @@ Of release 2.0, on main (runs/s12 and s13):
   flush mend added about 550 cells to each merge bank, mostly the
   second source of its write-back data (runs/s13, design review row W3).
 - The D-pin hold cells stay near 1.2's (875 against 887), and 594
-  lockup latches stand beside the 1,115 hold cells (runs/s12c).
+  lockup latches stand beside the 1,115 hold cells (runs/s12c). The
+  SRAM taps lead by 36.2 ps on average (16.0 to 49.8), short of the
+  planned 45 ps, although only 3 hold cells sit on SRAM inputs.
 - The proofs of setup, the walker and the whole block against release
   1.2 give no answer within 30 minutes, so those rest on the side-by-side
   comparisons of commit `90160d3`. The mended bank, queue, write master
