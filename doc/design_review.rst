@@ -486,14 +486,15 @@ The reading found no lost, duplicated or misaddressed block.
        +393.7 ps to ``irq`` (runs/s13).
    * - W2
      - At most 32 writes are outstanding, so a slave that answers B 40
-       cycles after AW caps the ``LANES`` = 5 workload at 800 primitives
+       cycles after AW caps the ``LANES`` = 5 workload below 800 primitives
        a thousand cycles. The workload did not state its B latency.
      - throughput
      - The workload states that B follows one cycle after the write,
-       and the specification and integration notes give the latency that
-       the rates allow (about 85 cycles at ``LANES`` = 2, 35 at 5).
+       and the specification gives the response latency that the rates
+       allow.
      - Specification, section Throughput workload; the testbench's
-       ``workload`` runs at every lane count (``make bench-lanes``).
+       ``workload`` runs at every lane count (``make bench-lanes``), and
+       with B delayed at 2 and 5 lanes (runs/s14).
    * - W3
      - The mend synthesizes to 113,635 cells, above release 2.0's
        108,500 and above the one-level fit of about 110,000, and the

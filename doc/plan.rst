@@ -561,11 +561,13 @@ that leaves out the first and last 1,024 cycles of the stream and the
 end-of-frame sweep. The primitive rate must reach 950 a thousand cycles,
 and the entry rate 950 a thousand cycles for each lane.
 
-At most 32 writes are outstanding, so a response latency of ``L`` core
-cycles from AW to B caps the write rate at 32 / ``L`` blocks a cycle.
-Each footprint gives six full blocks a bank, so the workload writes 0.37
-blocks a cycle at ``LANES`` = 2 and 0.91 at ``LANES`` = 5, and its rates
-hold while responses return within about 85 and 35 cycles.
+At most 32 writes are outstanding, and the write master counts each one
+from the cycle before its AW until the cycle after its B. A response
+latency of ``L`` core cycles, from the write's AW and W handshakes to its
+B response, therefore caps the write rate at about 32 / (``L`` + 4)
+blocks a cycle. Five entries fill a block, so the workload writes about
+0.4 blocks a cycle at ``LANES`` = 2 and 0.95 at ``LANES`` = 5, and its
+rates hold while ``L`` is within about 80 and 29 cycles (runs/s14).
 
 Line changes and empty primitives
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -62,3 +62,4 @@ s12c5_layout,2026-12-25,4724236,final with hold ECO; sign-off slack only (1056 h
 s13_bench_lanes,2026-12-26,7dffe2e,RTL bench at LANES 2 to 5 (LANES 5 workload 966.0 prims a kcycle; 791.1 at 90160d3),,,,,,,
 s13a_layout,2026-12-26,ec8d8b0,final with hold ECO; sign-off slack before the ECO (2 router violations after the first route; cleared by the ECO),20.9,0,3.8,,0,,
 s13b_layout,2026-12-26,2ed1dcf,final with hold ECO; full sign-off (runs/s13),11.1,0,8.1,28,0,19596,130679
+s14_b_latency,2026-12-26,146f17b,RTL bench workload with B delayed L cycles (LANES 5: 953.3 at L 29; LANES 2: 952.9 at L 80),,,,,,,
